@@ -1,0 +1,439 @@
+=========================================================
+Minorca-SFE Semaphore and Fence Wait Engine Specification
+=========================================================
+
+1. Design
+=========
+
+The semaphore and fence wait engine (SFE) parks wait commands from the GPU's
+1,024 hardware queues and wakes each queue when a write to the semaphore
+aperture makes its predicate true. Four wait channels come in from the queue
+parsers on the north edge, two release channels come in from the L2 atomic
+unit on the south edge, and two wake channels return queue IDs on the north
+edge. One engine serves every graphics, compute and copy engine.
+
+Waits are hashed to eight identical bank partitions. A bank keeps its waiters
+in hashed chains and walks a chain for every release that lands in its
+bucket. The top level holds the wait router, the release router, the wake
+collector, the AXI4-Lite register block and the reset and scan entry.
+
+The engine is implemented in ASAP7. The core clock runs at 900 MHz
+(1.111 ns) at the SS corner, 0.63 V and 100 C, from the first synthesis.
+The ports, registers and data formats are given in the interface
+specification (``doc/interface.rst``). This document gives the architecture,
+the rules behind the three promises of the engine, and the physical plan.
+
+1.1 Promises
+------------
+
+The engine keeps three promises at its ports.
+
+1. A queue has at most one parked wait. This is a rule of the queue parsers,
+   and the engine relies on it.
+2. Waiters on one address that one release satisfies wake in the order of
+   their wait handshakes, and the wakes that one release causes on an address
+   leave before those of a later release to the same address.
+3. A release never misses a wait accepted before it, and a wait never wakes on
+   a value that memory no longer held when the wait was accepted.
+
+The engine cannot read memory. A wait whose value is already in memory is
+woken by the release that the queue parser issues after every wait handshake
+(an atomic add of zero, section 6.4).
+
+2. Levels, Clocks and Modes
+===========================
+
+The names below are used by the constraints, the flow and the sign-off
+configuration.
+
+.. table:: Levels, clocks and modes
+
+   ==================  ====================  ===============================================
+   Item                Name                  Notes
+   ==================  ====================  ===============================================
+   Top level           ``sfe``               module ``sfe``
+   Bank partition      ``sfe_bank``          hardened once, placed eight times
+                                             (``u_bank0`` to ``u_bank7``)
+   Core clock          ``clk``               1.111 ns
+   Register clock      ``reg_clk``           2.222 ns, rising edges aligned with every
+                                             second ``clk`` rising edge
+   Modes               ``func``, ``shift``   shift runs every clock at 10 ns with
+                                             ``scan_en`` held at 1
+   Resets              ``rst_n``,            active low, synchronous to ``clk`` and
+                       ``reg_rst_n``         ``reg_clk``
+   Sizing parameter    ``BUCKETS``           buckets per bank, 64 planned, 32 to 128
+   ==================  ====================  ===============================================
+
+``reg_clk`` is divided outside the block by the clock controller that also
+makes ``clk``, and arrives phase aligned. The constraints define it on its
+port with its edges tied to ``clk``, so every crossing between the two clocks
+is a timed synchronous path. No clock in the design is asynchronous.
+
+3. Units and Pipeline
+=====================
+
+3.1 Top level
+-------------
+
+The top level contains the units below.
+
+.. table:: Top-level units
+
+   ====================  ===================  ===========================================================
+   Unit                  Place                Function
+   ====================  ===================  ===========================================================
+   Wait router           north band, centre   two-entry skid buffer per channel with registered ready;
+                                              bank and bucket hash; per-bank arbitration by age over
+                                              every buffered wait; two-beat park transfer with the
+                                              bank's release sequence number as stamp
+   Release router        south band, centre   two-entry skid buffer per channel; hash; per-bank
+                                              selection by age; 5-bit release sequence number per
+                                              bank; release credits; the transit hold (rule 2)
+   Wake collector        north band, centre   wake0 serves banks 0 to 3 and wake1 banks 4 to 7; a
+                                              round-robin arbiter per channel that passes the grant on
+                                              after every transfer; two-entry output buffers
+   Register block        west column          AXI4-Lite slave on ``reg_clk``; identification, control,
+                                              per-bank occupancy and event counters kept in the
+                                              ``clk`` domain
+   Reset and scan entry  west column          reset pipelines to every bank, scan port distribution
+   ====================  ===================  ===========================================================
+
+The wake arbiter follows the output channel control of "An Area-Efficient
+Router for the Data-Intensive Architecture (DIVA) System", section 3.1. The
+grant moves to the next requesting bank after every transfer, so no bank can
+starve the others of its wake channel.
+
+3.2 Bank partition
+------------------
+
+Each bank contains the parts below.
+
+.. table:: Bank contents
+
+   ==========================  ============================================================
+   Part                        Contents
+   ==========================  ============================================================
+   Bucket table                ``BUCKETS`` entries of head, tail and valid, in flops
+   Free map                    128 bits, one for each waiter entry
+   Waiter SRAMs                two 128 x 64 single-port SRAMs (value, predicate, size,
+                               word half and queue)
+   Link SRAM                   one 128 x 64 two-port SRAM with bit mask (next pointer and
+                               address tag)
+   Recent-release buffer       16 entries of address, value and sequence number
+   Release queue               4 entries, returned to the top by ``rel_credit``
+   Park queue                  two slots for each wait channel, returned by
+                               ``park_credit``
+   Walk controller             one waiter every two cycles
+   Wake queue                  8 entries with a head register
+   ==========================  ============================================================
+
+The hash is an XOR fold of byte address bits 45 to 3. Both halves of an
+8-byte word therefore share a bank and a bucket, and one release value (the
+whole aligned word) serves 32-bit and 64-bit waiters on that word.
+
+3.3 Walk
+--------
+
+A release to a bucket with waiters starts a walk. One walk step takes two
+cycles. In the first, the link and waiter SRAMs are read at the current
+entry and the entry register loads. In the second, the predicate compare and
+the unlink decision pick the next link-SRAM read address. The walk step is
+one of the two one-cycle loops of the design, and it keeps at least 150 ps of
+slack in the base revision for the late change (section 10).
+
+3.4 Release-to-wake latency
+---------------------------
+
+The latency below counts from the release handshake (cycle 0) to the wake
+handshake, for a waiter at the head of its chain with wake ready held high.
+
+.. table:: Release-to-wake pipeline
+
+   =====  ================================================================
+   Cycle  Stage
+   =====  ================================================================
+   0      release handshake, input register loads
+   1      hash, credit check, age order, per-bank band register loads
+   2      south band wire, then in the bank the bucket lookup, RRB write
+          and SRAM read address
+   3      SRAM read, entry register loads
+   4      predicate compare and unlink, wake queue push
+   5      collector grant and bank pop, output buffer loads
+   6      wake handshake
+   =====  ================================================================
+
+The idle latency is six cycles. A park write that holds the waiter SRAMs adds
+one, and the three other banks of the same wake channel can add three, so the
+worst case is ten cycles against the limit of eleven. Every band stage is in
+the first verified RTL, with the same latency for every bank, because port
+behaviour is held cycle-exact from then on.
+
+4. Memories
+===========
+
+Every SRAM sits behind a wrapper module. The project writes the behavioural
+models of both macros, since the kit ships no usable model for either.
+
+.. table:: SRAM macros of one bank
+
+   ================================  ======================  ==============  ==========================
+   Instance                          Macro                   Size (um)       Use
+   ================================  ======================  ==============  ==========================
+   ``u_waiter_lo``, ``u_waiter_hi``  ``fakeram7_128x64``     16.72 x 21.60   waiter entry
+   ``u_link``                        ``fakeregfile_128x64``  8.36 x 33.60    next pointer, address tag
+   ================================  ======================  ==============  ==========================
+
+The waiter SRAMs are single-port, so a walk read and a park write never share
+a cycle. A walk read takes the first free cycle, and a park write waits one
+cycle when a walk read holds the port. The link SRAM reads for the walk and
+writes with a bit mask. An unlink rewrites the predecessor's next pointer,
+and a park writes the new entry's tag and then the old tail's next pointer.
+Entry validity lives in the bucket table and the free map, so the SRAMs need
+no initialization after reset.
+
+The 24 macros have typical-only timing views. They are timed with a 10%
+derate, and every figure that rests on them is an estimate.
+
+5. Interfaces Between the Levels
+================================
+
+The bank's ports are on its north and south edges only, because its east and
+west edges face other banks across narrow channels. Every boundary is
+registered on both sides except ``wake_pop``, which closes the collector
+loop.
+
+.. table:: Bank ports
+
+   ==========  ====================  =========  ================================================
+   Bank edge   Port                  Direction  Contents
+   ==========  ====================  =========  ================================================
+   North       ``park_valid``,       in         two beats of 72 bits, beat 0 then beat 1 in
+               ``park_data[71:0]``              consecutive cycles
+   North       ``park_credit[3:0]``  out        one pulse for each freed park slot, one bit for
+                                                each wait channel
+   North       ``wake_valid``,       out        the wake head register
+               ``wake_queue[15:0]``
+   North       ``wake_pop``          in         the collector takes the head in this cycle
+   North       ``stat_*``            out        occupancy, park and wake pulses, stall level
+   South       ``rel_*``             in         address, bucket, size, value, sequence number,
+                                                valid
+   South       ``rel_credit``        out        one pulse for each freed release-queue slot
+   North       ``clk``, ``rst_n``,   in, out    clock, bank reset, scan
+               ``scan_*``
+   ==========  ====================  =========  ================================================
+
+The park beats are laid out as below.
+
+.. table:: Park bus beats
+
+   ====  ======  ==============================
+   Beat  Bits    Field
+   ====  ======  ==============================
+   0     43:0    address
+   0     59:44   queue ID
+   0     62:60   predicate
+   0     63      size
+   0     65:64   wait channel
+   1     63:0    compare value
+   1     68:64   stamp
+   ====  ======  ==============================
+
+6. Ordering Rules
+=================
+
+The promises of section 1.1 rest on the rules below. Each rule names the
+case that it closes.
+
+6.1 Credits and transit
+-----------------------
+
+1. A wait channel accepts only while every bank holds a free park slot for
+   it that no accepted wait has claimed yet, two slots for each channel in
+   each bank. A wait in transit therefore never waits for space in its bank,
+   only for its bank's park bus, which carries one park every two cycles. It
+   reaches the park queue within 18 cycles of its handshake.
+2. The recent-release buffer (RRB) of a bank holds the last 16 releases that
+   the bank processed. The release router holds back releases to a bank
+   while 16 releases have been sent to it after the handshake of a wait for
+   that bank that is still in transit. The hold lasts at most the transit
+   time, so it cannot deadlock.
+
+6.2 Checks of a park
+--------------------
+
+3. Every wait carries its bank's release sequence number at its handshake
+   as a stamp. It counts the releases to that bank whose handshake came
+   before the wait's; a release in the same cycle counts as after the wait.
+   Every RRB entry carries the sequence number of its release.
+4. A park is neither checked nor appended until its bank has processed every
+   release numbered before its stamp. Without this, a park could match an
+   older release that a second queued release had already overwritten before
+   the wait was accepted.
+5. The park is then checked against the RRB. It matches entries at or after
+   its stamp, and, of the entries before its stamp for its address, only the
+   youngest, which holds the value that memory had at the handshake. A check
+   sees an RRB write made in the same cycle.
+6. From then on the park is checked against every release that the bank
+   processes, until its last link write is visible to the next bucket
+   lookup, or it is woken. A park waits in the queue for a free entry or for
+   the walk of its bucket to end, and appends before the next release to
+   that bucket starts.
+
+6.3 Order
+---------
+
+7. Both routers hand a bank its transfers in handshake order. Within one
+   cycle, wait channel 0 is older than 1, 2 and 3, and release channel 0 is
+   older than release channel 1.
+8. A walk wakes its waiters in chain order, and then the matching parks of
+   the park queue in their order. Each bank uses one wake channel, so the
+   wakes of one address leave in order.
+
+6.4 Matching and values
+-----------------------
+
+A release carries the whole aligned 8-byte word after the write, whatever the
+size of the write. Releases, waiters, parks and RRB entries match on byte
+address bits 45 to 3. The waiter's size and its byte address bit 2 then select
+the compared data: the whole word for a 64-bit waiter, and the lower or upper
+half for a 32-bit waiter. A 32-bit write that completes a 64-bit value
+therefore wakes the 64-bit waiter.
+
+After every wait handshake, the queue parser issues an atomic add of zero to
+the wait's address. The L2 atomic unit then sends a release with the current
+word, which wakes the queue if memory already satisfies its predicate. Without
+it, a wait whose value was written more than 16 bank releases earlier would
+park until the next write to that word.
+
+6.5 Full bank
+-------------
+
+A bank with no free entry keeps the park slots of the channels that sent to
+it, so those channels stop accepting at their ports until a wake frees an
+entry. Releases are never held for a park, so a full bank drains as long as
+releases keep arriving. The occupancy and the stall count of every bank are
+visible in the register block.
+
+This is a known limitation. If the release that would free an entry can only
+be issued by a queue whose wait is blocked at a closed port, the system
+hangs. The engine's 1,024 entries cover the 1,024 queues only when the waits
+spread over the banks. The limitation is listed as open in the design review
+record (``doc/design_review.rst``).
+
+7. Clocks, Reset, Scan and Gating
+=================================
+
+7.1 Clock
+---------
+
+``clk`` enters at the west edge and runs as a trunk to the strip's centre,
+where a balanced tree feeds the eight bank clock pins and the top's
+registers. The top's registers are delayed to match the bank's own insertion
+delay, so that skew stays under 100 ps across the hierarchy.
+
+7.2 Resets
+----------
+
+Both resets are synchronous and pipelined, because ASAP7 scan flops have no
+asynchronous reset.
+
+A core reset (``rst_n``) alone empties every bank, clears the core-domain
+counters and drops the transfers in flight. The wait and release ports are
+not ready and the wake ports show no valid from the first reset cycle until
+the reset pipelines have finished and the credits are loaded. The register
+port keeps working during a core reset. Its reads of core-domain state
+return the reset values, and the status register shows the core as not
+ready.
+
+A register reset (``reg_rst_n``) alone returns the AXI4-Lite slave to idle
+and the control register to its reset value. The core keeps running and its
+counters keep counting. The register port accepts no transfer during the
+reset and in the cycle after it.
+
+7.3 Clock gating
+----------------
+
+Each bank has one clock gate for the whole bank, enabled from registered
+signals one cycle ahead of any arriving transfer, and gates for enabled
+register groups that synthesis infers. The bank's reset, registered one cycle
+ahead in the top, opens every gate for the reset pipeline's depth plus one
+cycle, so that an idle, gated bank still resets. Every gate's test enable is
+``scan_en``.
+
+7.4 Scan
+--------
+
+Each bank has four scan chains and the top has four. Every chain stays on one
+clock and inside one partition. Top scan pins 4b to 4b+3 belong to bank b,
+and pins 32 to 35 to the top's own chains.
+
+8. Floorplan
+============
+
+The outline is a strip of about 7:1 between the queue parsers (north) and the
+L2 atomic unit (south). The bank order follows the data flow: banks 0 to 7 sit
+west to east in one row, with the routers and the collector at the centre of
+two bands.
+
+.. table:: Floorplan regions (first estimate)
+
+   ============  =========================  ===================================================
+   Region        Size (um)                  Contents
+   ============  =========================  ===================================================
+   North band    880 x 22                   wait router and collector at the centre, park and
+                                            wake buses with their pipeline flops
+   Bank row      8 banks of 96 x 84,        one bank partition each, all in R0
+                 channels of 8
+   South band    880 x 24                   release router at the centre, release buses
+   West column   24 x bank height           register block, reset and scan entry
+   ============  =========================  ===================================================
+
+The band heights come from the wires that cross the centre on each side. The
+north band carries about 420 (four park buses of 73 wires each way from the
+centre, wake and credit returns), and the south band about 490 (release buses
+of 119 wires to four banks on each side, plus credits). They are set so that
+these wires use at most half of the M4 and M6 tracks.
+
+Inside a bank the three SRAMs stand in a column at the east edge, with their
+pins facing west. The walk controller and the link logic sit beside them, the
+park logic toward the north edge and the release logic toward the south edge.
+Channels between banks carry only power and the clock. The partitions route
+on M1 to M6 and have their supply pins on M6. The top routes on M1 to M7,
+carries M7 straps down to the banks and an M8 and M9 mesh.
+
+Utilization is standard-cell area plus macro area over core area, and is 52%
+in each bank at RTL freeze.
+
+9. Budgets
+==========
+
+Every path across a level boundary holds back 0.12 T or more for
+uncertainty, skew between the levels and OCV on the unshared clock paths.
+
+.. table:: Boundary budgets (T = 1.111 ns)
+
+   ===========================  ===============================  ======================================
+   Path                         Top                              Bank
+   ===========================  ===============================  ======================================
+   Park and release buses       0.60 T in the band               0.28 T to the first register
+   Collector loop               0.65 T (wire both ways, grant)   0.10 T clock to pin, then 0.12 T from
+                                                                 ``wake_pop`` to the head register
+   Static IR drop               2%                               1%
+   Clock skew                   100 ps across the hierarchy, measured flat
+   ===========================  ===============================  ======================================
+
+The port delays of the bank's own constraints follow from this split. The
+park and release inputs arrive at 0.72 T, ``wake_pop`` at 0.88 T, and the
+wake head must leave the bank by 0.10 T (an output delay of 0.90 T). If the
+collector loop misses at placement, each wake arbiter moves above the middle
+of its four banks, with the output buffers staying at the wake pins.
+
+10. Late Change
+===============
+
+A functional change after netlist freeze replaces the 32-bit greater and less
+predicates with a compare of the wrapped difference, so that fence counters
+survive rollover. It lands in the walk step and in the RRB and park checks,
+which use one shared compare module. Both revisions are delivered. Each bank
+carries spare cells from its first layout, placed in the walk controller's
+area, and the change reuses the existing clock leaves and scan chains.

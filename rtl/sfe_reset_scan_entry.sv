@@ -1,0 +1,56 @@
+// ============================================================================
+// sfe_reset_scan_entry.sv : core reset pipelines and scan port distribution
+// ============================================================================
+
+module sfe_reset_scan_entry
+  import sfe_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+
+  output logic                      core_reset_n,
+  output logic [BANKS-1:0]          bank_reset_n,
+  output logic                      core_ready,
+  output logic                      port_enable,
+
+  // Bits 35:32 feed the top's own chains, which are stitched after synthesis.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [4*BANKS+3:0]        scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [4*BANKS+3:0]        scan_out,
+  output logic [BANKS-1:0][3:0]     bank_scan_in,
+  input  logic [BANKS-1:0][3:0]     bank_scan_out
+);
+
+  logic reset_stage;
+
+  // Reset pipelines
+  // Each bank gets its own final register, so that the bank sees its reset
+  // from a flop one cycle ahead of its own use and the flow can place that
+  // flop towards the bank.
+  always_ff @(posedge clk) begin
+    reset_stage  <= rst_n;
+    core_reset_n <= reset_stage;
+    bank_reset_n <= {BANKS{reset_stage}};
+  end
+
+  // core_ready rises one cycle after the core reset ends, which leaves room
+  // for a bank that registers its reset once more.
+  always_ff @(posedge clk) begin
+    core_ready <= core_reset_n;
+  end
+
+  // Port ready and valid flops take rst_n as it arrives, so that no port
+  // accepts from the first clock edge of a reset, ahead of the pipelines.
+  assign port_enable = rst_n & core_ready;
+
+  // Scan distribution
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_scan_in[bank] = scan_in[4*bank +: 4];
+      scan_out[4*bank +: 4] = bank_scan_out[bank];
+    end
+    scan_out[4*BANKS +: 4] = 4'b0000;
+  end
+
+endmodule
