@@ -31,8 +31,8 @@ The engine keeps three promises at its ports.
 1. A queue has at most one parked wait. This is a rule of the queue parsers,
    and the engine relies on it.
 2. Waiters on one address that one release satisfies wake in the order of
-   their wait handshakes, and the wakes that one release causes on an address
-   leave before those of a later release to the same address.
+   their wait handshakes. Wakes that different releases cause are not ordered
+   by those releases (section 6.3).
 3. A release never misses a wait accepted before it, and a wait never wakes on
    a value that memory no longer held when the wait was accepted.
 
@@ -273,21 +273,36 @@ case that it closes.
    its stamp, and, of the entries before its stamp for its address, only the
    youngest, which holds the value that memory had at the handshake. A check
    sees an RRB write made in the same cycle.
-6. From then on the park is checked against every release that the bank
-   processes, until its last link write is visible to the next bucket
-   lookup, or it is woken. A park waits in the queue for a free entry or for
-   the walk of its bucket to end, and appends before the next release to
-   that bucket starts.
+6. The RRB check is made in the cycle that makes the park checkable. That is
+   the cycle in which it enters the park queue, or, if releases numbered
+   before its stamp are still queued, the cycle in which the last of them is
+   processed. A check made a cycle later can miss a release that another
+   release pushed out of the RRB in between.
+7. From then on the park is checked against every release at or after its
+   stamp that the bank processes, whether or not its RRB check has been made,
+   until its last link write is visible to the next bucket lookup, or it is
+   woken. A release numbered before its stamp is never compared with it.
+8. A park waits in the queue for a free entry or for the walk of its bucket to
+   end, and appends before the next release to that bucket starts. A walk does
+   not start on a bucket while a park appends to it, and an append does not
+   start while a walk of its bucket is in progress.
+9. A park that its RRB check matches keeps its slot, and its wake is pushed
+   only when no walk of its bucket is in progress, or by that walk's park step
+   in queue order. Pushed at once, it would leave ahead of older waiters in the
+   chain that the same release wakes a cycle later.
 
 6.3 Order
 ---------
 
-7. Both routers hand a bank its transfers in handshake order. Within one
-   cycle, wait channel 0 is older than 1, 2 and 3, and release channel 0 is
-   older than release channel 1.
-8. A walk wakes its waiters in chain order, and then the matching parks of
-   the park queue in their order. Each bank uses one wake channel, so the
-   wakes of one address leave in order.
+10. Both routers hand a bank its transfers in handshake order. Within one
+    cycle, wait channel 0 is older than 1, 2 and 3, and release channel 0 is
+    older than release channel 1.
+11. A walk wakes its waiters in chain order, and then the matching parks of
+    the park queue in their order. Each bank uses one wake channel, so the
+    waiters that one release wakes on one address leave in handshake order.
+12. Wakes of one address are not ordered by the releases that caused them. A
+    wait whose park is still in transit when a later release wakes an older
+    waiter is woken afterwards, from the RRB, by an earlier release.
 
 6.4 Matching and values
 -----------------------
@@ -437,3 +452,81 @@ survive rollover. It lands in the walk step and in the RRB and park checks,
 which use one shared compare module. Both revisions are delivered. Each bank
 carries spare cells from its first layout, placed in the walk controller's
 area, and the change reuses the existing clock leaves and scan chains.
+
+11. Verification
+================
+
+11.1 Protocol models
+--------------------
+
+The ordering rules were model-checked with two Murphi models before the RTL
+was written, and ``make model`` runs both with rumur (outside CI). Both check
+the same properties. Every entry is free or in exactly one chain, and a queue
+holds at most one wait in the engine. A wake is allowed only when its
+predicate holds for a value that memory held at or after the wait's
+handshake. Waiters on one address that one release wakes leave in handshake
+order. A release wakes every wait accepted before it that it satisfies, and
+the engine does not deadlock. A message that its receiver does not expect (a
+park with no free slot, a release into a full release queue, a wake for a
+queue with no wait, a credit above its limit) is an error.
+
+The message model (``models/sfe_messages.m``) has the queue parsers, both
+routers, one bank and the wake port, exchanging waits, parks, releases,
+credits and wakes as atomic steps in any interleaving. The bank model
+(``models/sfe_bank_pipeline.m``) runs cycle by cycle with the bucket table,
+chains in the link SRAM, the free map, the RRB with sequence numbers, the park
+queue, the walk with its read and evaluate cycles, the two-step append, the
+release queue and the wake queue. It has only the stalls and bypasses of
+section 6. Their sizes and results are listed below.
+
+.. table:: Model sizes and results
+
+   ===============================  ===========================  ===========================
+   Item                             Message model                Bank model
+   ===============================  ===========================  ===========================
+   Addresses (8-byte words)         2                            2, in one bucket or in two
+   Values, predicates               0 to 2, equal and greater    0 to 2, equal and greater
+                                    or equal                     or equal
+   Waits, releases per run          3, 3                         2, 3
+   Wait channels, park slots each   2, 1                         2, 1
+   Entries, buckets                 2, one per address           3, 2
+   RRB, release queue, wake queue   2, 2, unbounded              2, 1, 1
+   States, run time                 12.4 million, 104 s          30.6 million, 191 s
+   Result                           no error, both covers hit    no error, both covers hit
+   ===============================  ===========================  ===========================
+
+The models leave out the following.
+
+* The message model has one bank, so the hash, the bucket table and the
+  collector are not in it, and a full bank is reached with two entries.
+* The bank model runs at most two waits, so a full bank is not reached in it.
+  Its queues hold one entry, and compare values are cut to 1.
+* Every wait is 64-bit and every release carries the whole word, so the
+  choice of the compared half for a 32-bit waiter is not checked. Reserved
+  predicates, resets, scan and clock gating are not modelled.
+* A release that depends on a wait blocked by a full bank is not modelled
+  (section 6.5).
+* Liveness is not proven, because rumur's liveness pass did not finish within
+  five minutes. Deadlock is checked as the absence of a stuck state (message
+  model) and of a state that only steps back to itself (bank model).
+
+Rules 6, 7, 8, 9 and 12 of section 6 were settled while the models were
+written. Each model was also rebuilt with a known-bad rule set
+(``make model MODEL_FAULT=N``) to show that it catches the fault, as listed
+below.
+
+.. table:: Planted faults
+
+   =======  ===========  =====================================================  =========================================
+   Model    MODEL_FAULT  Rule set                                               Result
+   =======  ===========  =====================================================  =========================================
+   message  1            no release hold                                        missed wake
+   message  2            no stamps, every RRB entry matches                     wake on a value not held at the handshake
+   message  3            park checked before earlier releases are processed     wake on a value not held at the handshake
+   message  4            park checked one step late                             missed wake
+   bank     1            no same-cycle RRB bypass                               wake on a value not held at the handshake
+   bank     2            walk starts on a bucket while a park appends           waiters of one release out of order
+   bank     3            RRB match woken during its bucket's walk               waiters of one release out of order
+   =======  ===========  =====================================================  =========================================
+
+Each counterexample is a directed case of the testbench's ordering run.

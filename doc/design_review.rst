@@ -1,0 +1,137 @@
+Design Review
+=============
+
+1 Review record
+---------------
+
+The plan was reviewed before any design work by reviewers who had no part in it and worked only from the
+specification and the plan. Each finding below is a failing case that they could show step by step. The plan was
+fixed where the case is a fault of the design, and the covering test or run is named with it. Rows R12 to R15 are
+cases at the ports that were decided while the interface was specified. Runs written ``test=NAME`` are runs of the
+top-level testbench. The two Murphi models are ``models/sfe_messages.m`` and ``models/sfe_bank_pipeline.m``, run
+by ``make model``, and ``MODEL_FAULT=N`` rebuilds the rule set that a finding describes so that the model shows its
+counterexample.
+
+The findings, their severity, the fix and the covering run are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Bank 3 is full. A wait for A greater or equal 10 is accepted and held outside the bank with no park slot. The
+       release A := 11 walks and enters the RRB, 16 releases to other addresses push it out, and the wait parks
+       later, misses and never wakes. Eight waits to one bank on the two-beat park bus also exceeded the stated
+       transit bound.
+     - high
+     - A wait channel accepts only while every bank holds a free park slot for it. The release router holds
+       releases to a bank while 16 have passed a wait for that bank in transit. A park is compared against every
+       release that its bank processes.
+     - test=full_bank, test=ordering (eight waits to one bank), both models, ``sfe_messages`` with
+       ``MODEL_FAULT=1``
+   * - R2
+     - Bucket 17 holds entry 5. A wait checks the RRB at cycle 4 and misses, writes its tag at 5 and the old tail's
+       link at 6. A release to the same address looks the bucket up at 5, sees tail 5 and stops, so the wait is
+       linked after the release passed and was checked before its RRB write.
+     - high
+     - A park stays in the compared set until its last link write is visible to the next bucket lookup, and a
+       check sees an RRB write made in the same cycle. A walk does not start on a bucket while a park appends to it.
+     - test=race (every offset from -4 to +8 cycles), ``sfe_bank_pipeline`` with ``MODEL_FAULT=2``
+   * - R3
+     - Release A := 1 wakes queue 7. Queue 7 writes A := 0 and then waits for A equal 1. The first release is still
+       in the RRB, so the wait wakes at once while A holds 0.
+     - high
+     - Waits and RRB entries carry the bank's release sequence number. A park matches entries at or after its
+       stamp and, of the older entries for its address, only the youngest.
+     - test=ordering (semaphore reuse), ``sfe_messages`` with ``MODEL_FAULT=2``
+   * - R4
+     - Bank 4 has no release credit in cycles 100 to 103. A := 1 arrives on release1 at 100 and A := 2 on release0
+       at 101. Channel 0 wins at 104, so the waiter for 2 wakes before the waiter for 1 and the RRB's youngest
+       entry for A holds 1 while memory holds 2.
+     - medium
+     - Both routers serve a bank by age, with channel 0 first only within one cycle.
+     - test=backpressure (two-channel reorder under release backpressure)
+   * - R5
+     - Two waits to bank 5 arrive on wait0 and wait1 at cycle 0. A wait to A in bank 3 sits behind the second one
+       from cycle 1, and a later wait to A on wait2 reaches bank 3 first, so a release wakes the later wait first.
+     - medium
+     - The wait router arbitrates each bank by age over every buffered wait, not only the channel heads.
+     - test=ordering (cross-channel order)
+   * - R6
+     - The collector loop was split as 0.20 T out of the bank, 0.80 T in the top and 0.25 T into the bank, which
+       adds to 1,389 ps against 1,081 ps. Each level could meet its share while the flat loop to bank 0 missed by
+       about 310 ps.
+     - high
+     - The split is 0.10 T out of the bank, 0.65 T in the top and 0.12 T into the bank, with 0.12 T or more held
+       back. If placement misses, each wake arbiter moves above the middle of its four banks.
+     - collector loop in the placed-timing run records of both levels, flat timing across the hierarchy at SS
+   * - R7
+     - The park and release buses were split as 0.70 T in the top and 0.30 T in the bank. With bank 0's clock
+       100 ps ahead of the center, the path has 981 ps against 1,051 ps of budgets before OCV on the unshared
+       clock paths.
+     - medium
+     - The split is 0.60 T in the top and 0.28 T in the bank.
+     - flat timing across the hierarchy at SS and FF
+   * - R8
+     - A walk read that falls in a park-write slot slips a cycle and the three other banks of wake0 add three, so
+       the head wake lands at cycle 11 before closure adds anything. A band flop added later would also change the
+       port signature.
+     - medium
+     - A walk read takes the first free cycle, the bucket lookup is made in the bank's input cycle (idle 6, worst
+       10) and every band stage is in the first verified RTL with equal latency for every bank.
+     - test=latency (``FIGURE head_wake_cycles``), the port signature of every run
+   * - R9
+     - Bank 6 holds 40 waiters and its clock gate is closed. ``rst_n`` is asserted alone for 20 cycles and opens
+       no gate, so after reset the bank still holds 40 entries and wakes queues that were reset.
+     - high
+     - The bank's reset, registered a cycle ahead in the top, opens every gate for the reset pipeline's depth
+       plus one cycle.
+     - test=reset_core (idle gated bank), on RTL and in gate-level simulation
+   * - R10
+     - The cell limit is twice the estimate and the size check allows 1.5 times that, so a 60,000-cell bank passes
+       while it needs 111% of the bank's area.
+     - high by the sign-off rule
+     - No change. The limit is a ceiling against a runaway netlist, since synthesis settings alone move the count
+       by half. The planned size is held by ``BUCKETS``, the cell count reported at every synthesis against 24,000
+       per bank and 12,000 at the top, and 52% utilization at RTL freeze.
+     - cell count table of the trial-netlist run record, utilization check at RTL freeze
+   * - R11
+     - ``power.macro_mw`` adds 2 mW to each SRAM's own Liberty power, so each SRAM counts about 4.5 mW.
+     - low
+     - No change. The sign-off command cannot replace a macro's Liberty power, and the sum is stricter than the
+       specification's 2 mW.
+     - IR drop run at each level
+   * - R12
+     - A bank is busy in a long walk. A is written with 5 and then 0, and both releases are queued. A wait for A
+       equal 5 is accepted while memory holds 0 and checks the RRB, whose youngest entry for A is still 5.
+     - high
+     - A park is neither checked nor appended until its bank has processed every release numbered before its
+       stamp.
+     - test=ordering (overwritten value), ``sfe_messages`` with ``MODEL_FAULT=3``
+   * - R13
+     - One bank holds 128 waiters. It keeps the park slots of the channels that sent to it, so those wait ports
+       stop accepting for every bank until a wake frees an entry. A system in which that wake needs a blocked wait
+       hangs.
+     - medium
+     - Open and listed as a known limitation. Releases are never held for a park, so the bank drains whenever
+       releases arrive. Occupancy and stall counts are visible in the register block.
+     - test=full_bank
+   * - R14
+     - A wait whose value was written more than 16 bank releases earlier finds no RRB entry and parks until the
+       next write, because the engine cannot read memory.
+     - medium
+     - Covered by the integration rule that the queue parser issues an atomic add of zero to the wait's address
+       after every wait handshake, so a release carries the current value.
+     - test=ordering (old value), both models (such a wait is never owed a wake)
+   * - R15
+     - The word at 0x1000 holds 0x00000001_00000000. A 64-bit wait for 0x00000002_00000000 is parked and a 32-bit
+       write of 2 to 0x1004 follows. Matched on 4-byte addresses and the written half, the wait never wakes.
+     - high
+     - A release matches on byte address bits 45 to 3 and carries the whole 8-byte word after the write. The
+       waiter's size and byte address bit 2 choose the compared half.
+     - test=ordering (32-bit write under a 64-bit wait)
