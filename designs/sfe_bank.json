@@ -1,0 +1,95 @@
+{
+  "top": "sfe_bank",
+  "files": [
+    "rtl/sfe_pkg.sv",
+    "rtl/sfe_bank.sv",
+    "rtl/sfe_bank_append.sv",
+    "rtl/sfe_bank_bucket_table.sv",
+    "rtl/sfe_bank_compare.sv",
+    "rtl/sfe_bank_free_map.sv",
+    "rtl/sfe_bank_park_queue.sv",
+    "rtl/sfe_bank_release_queue.sv",
+    "rtl/sfe_bank_rrb.sv",
+    "rtl/sfe_bank_wake_queue.sv",
+    "rtl/sfe_bank_walk.sv",
+    "rtl/sfe_sram_link.sv",
+    "rtl/sfe_sram_waiter.sv",
+    "rtl/sfe_clock_gate.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "sfe_tb",
+    "files": [
+      "rtl/sfe.sv",
+      "rtl/sfe_age_matrix.sv",
+      "rtl/sfe_output_buffer.sv",
+      "rtl/sfe_register_block.sv",
+      "rtl/sfe_release_router.sv",
+      "rtl/sfe_reset_scan_entry.sv",
+      "rtl/sfe_round_robin_arbiter.sv",
+      "rtl/sfe_skid_control.sv",
+      "rtl/sfe_wait_router.sv",
+      "rtl/sfe_wake_collector.sv",
+      "model/sfe_model_pkg.sv",
+      "tb/sfe_tb_port_checker.sv",
+      "tb/sfe_tb_register_master.sv",
+      "tb/sfe_tb_signature.sv",
+      "tb/sfe_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=ordering",
+      "+test=race",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=full_bank",
+      "+test=backpressure",
+      "+test=latency",
+      "+test=workload",
+      "+test=registers",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/sfe_model_pkg.sv",
+  "macros": [
+    "fakeram7_128x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/sfe_bank.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_head_wake_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "An Area-Efficient Router for the Data-Intensive Architecture (DIVA) System"
+    ]
+  }
+}
