@@ -7,7 +7,10 @@ Design Review
 The plan was reviewed before any design work by reviewers who had no part in it and worked only from the
 specification and the plan. Each finding below is a failing case that they could show step by step. The plan was
 fixed where the case is a fault of the design, and the covering test or run is named with it. Rows R12 to R15 are
-cases at the ports that were decided while the interface was specified. Runs written ``test=NAME`` are runs of the
+cases at the ports that were decided while the interface was specified. Rows R16 to R21 come from a second review,
+after the first synthesis, of the changes made since (the bus budget, the ordering rules that the models settled,
+8-byte matching, the parser's add of zero, the full-bank limitation and the bank's release rate). That review also
+raised R13 from medium to high, because 137 queues waiting on one word are enough to close every wait port. Runs written ``test=NAME`` are runs of the
 top-level testbench. The two Murphi models are ``models/sfe_messages.m`` and ``models/sfe_bank_pipeline.m``, run
 by ``make model``, and ``MODEL_FAULT=N`` rebuilds the rule set that a finding describes so that the model shows its
 counterexample.
@@ -117,7 +120,7 @@ The findings, their severity, the fix and the covering run are listed in the tab
      - One bank holds 128 waiters. It keeps the park slots of the channels that sent to it, so those wait ports
        stop accepting for every bank until a wake frees an entry. A system in which that wake needs a blocked wait
        hangs.
-     - medium
+     - high
      - Open and listed as a known limitation. Releases are never held for a park, so the bank drains whenever
        releases arrive. Occupancy and stall counts are visible in the register block.
      - test=full_bank
@@ -135,3 +138,47 @@ The findings, their severity, the fix and the covering run are listed in the tab
      - A release matches on byte address bits 45 to 3 and carries the whole 8-byte word after the write. The
        waiter's size and byte address bit 2 choose the compared half.
      - test=ordering (32-bit write under a 64-bit wait)
+   * - R16
+     - In the first synthesis the bank's input cycle (bucket head lookup among 64, then the SRAM read address) took
+       about 360 ps against the 0.28 T (311 ps) that the bank had, while the band path from the centre needs only a
+       flop and buffered wire.
+     - high
+     - The bus split is 0.45 T in the band and 0.38 T in the bank. The reserve grows to 0.17 T, because at 0.12 T
+       only 3 ps was left for OCV on the unshared clock branches to an end bank once uncertainty and skew were
+       taken.
+     - placed timing of the bank (input paths) and of the top (band paths to bank 0 and bank 7), flat timing
+   * - R17
+     - Wake0 is held not ready and a bank's wake queue is full. An older park on word A matches the RRB but cannot
+       push its wake. A younger wait on A parks into the bucket's chain, and a release satisfying both starts a walk,
+       which wakes the younger waiter first.
+     - high
+     - A walk does not start on a bucket while a park of that bucket holds a matched wake that the wake queue has
+       not taken.
+     - test=ordering (matched park behind a full wake queue)
+   * - R18
+     - Bank 2 is full. A park with stamp 3 misses its RRB check, the bank processes releases 3 to 18 to other words,
+       and release 19 writes the awaited value. (19 - 3) mod 32 = 16 reads as older than the stamp, so the release
+       is skipped and the wait never wakes.
+     - high
+     - A park carries a checked flag once it has become checkable, and every later release is compared with it
+       without a stamp test.
+     - test=full_bank (more than 32 releases while a park waits)
+   * - R19
+     - Two releases reach one bank in one cycle. If the first, to an empty bucket, holds the bank's lookup for two
+       cycles, the second (a head-of-chain waiter) wakes at cycle 8 when idle, and with the park-write slot and the
+       other three banks of its wake channel at cycle 12, against the limit of 11.
+     - medium
+     - A release to an empty bucket occupies the bank's lookup for one cycle only.
+     - test=latency (a same-bank pair ahead of the measured release)
+   * - R20
+     - At the M4 and M6 pitches, a 22 um north band holds 801 tracks and a 24 um south band 875, so the planned
+       420 and 490 crossing wires take 52% and 56%, above the plan's half.
+     - medium
+     - The bands are 23 um and 27 um, and the die about 884 x 134 um.
+     - floorplan check in CI, global route overflow of the top
+   * - R21
+     - The wait router needs the release router's sequence numbers and the release router needs the wait handshakes,
+       but the bank row lies between the two bands and its channels were planned for power and clock only.
+     - medium
+     - The channel between banks 3 and 4 is 12 um wide and carries these signals, while the other channels stay at 8 um.
+     - floorplan check in CI, placed timing of the top (paths between the routers)

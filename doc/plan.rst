@@ -164,7 +164,10 @@ handshake, for a waiter at the head of its chain with wake ready held high.
 
 The idle latency is six cycles. A park write that holds the waiter SRAMs adds
 one, and the three other banks of the same wake channel can add three, so the
-worst case is ten cycles against the limit of eleven. Every band stage is in
+worst case is ten cycles against the limit of eleven. A release to an empty
+bucket must occupy the bank's lookup for one cycle only. A second cycle would
+delay a head-of-chain release that follows it into the same bank, and the worst
+case would reach twelve. Every band stage is in
 the first verified RTL, with the same latency for every bank, because port
 behaviour is held cycle-exact from then on.
 
@@ -281,11 +284,18 @@ case that it closes.
 7. From then on the park is checked against every release at or after its
    stamp that the bank processes, whether or not its RRB check has been made,
    until its last link write is visible to the next bucket lookup, or it is
-   woken. A release numbered before its stamp is never compared with it.
+   woken. A release numbered before its stamp is never compared with it. Once
+   a park has become checkable it carries a checked flag, and every later
+   release is compared with it without a stamp test. The 5-bit stamp would
+   otherwise wrap for a park that waits through more than 16 releases in a
+   full bank, and the next matching release would be skipped.
 8. A park waits in the queue for a free entry or for the walk of its bucket to
    end, and appends before the next release to that bucket starts. A walk does
    not start on a bucket while a park appends to it, and an append does not
-   start while a walk of its bucket is in progress.
+   start while a walk of its bucket is in progress. A walk also does not start
+   on a bucket while a park of that bucket holds a matched wake that the full
+   wake queue has not yet taken, so that an older matched park is never
+   overtaken by a younger waiter that the same release wakes.
 9. A park that its RRB check matches keeps its slot, and its wake is pushed
    only when no walk of its bucket is in progress, or by that walk's park step
    in queue order. Pushed at once, it would leave ahead of older waiters in the
@@ -395,11 +405,12 @@ two bands.
    ============  =========================  ===================================================
    Region        Size (um)                  Contents
    ============  =========================  ===================================================
-   North band    880 x 22                   wait router and collector at the centre, park and
+   North band    884 x 23                   wait router and collector at the centre, park and
                                             wake buses with their pipeline flops
    Bank row      8 banks of 96 x 84,        one bank partition each, all in R0
-                 channels of 8
-   South band    880 x 24                   release router at the centre, release buses
+                 channels of 8, and 12
+                 between banks 3 and 4
+   South band    884 x 27                   release router at the centre, release buses
    West column   24 x bank height           register block, reset and scan entry
    ============  =========================  ===================================================
 
@@ -407,12 +418,21 @@ The band heights come from the wires that cross the centre on each side. The
 north band carries about 420 (four park buses of 73 wires each way from the
 centre, wake and credit returns), and the south band about 490 (release buses
 of 119 wires to four banks on each side, plus credits). They are set so that
-these wires use at most half of the M4 and M6 tracks.
+these wires use at most half of the M4 and M6 tracks. At the M4 and M6 pitches
+(48 nm and 64 nm) a 22 um band holds 801 tracks and a 24 um band 875, so the
+bands are 23 um (north) and 27 um (south), and the die is about 884 x 134 um.
+
+The wait router needs the release router's sequence numbers for the stamps,
+and the release router needs the wait handshakes for the transit hold. These
+signals cross the bank row in the channel between banks 3 and 4, which is
+12 um wide, the most that the specification allows. Every other channel is
+8 um wide.
 
 Inside a bank the three SRAMs stand in a column at the east edge, with their
 pins facing west. The walk controller and the link logic sit beside them, the
 park logic toward the north edge and the release logic toward the south edge.
-Channels between banks carry only power and the clock. The partitions route
+Channels between banks carry power and the clock, and the centre channel
+also carries the signals between the two routers. The partitions route
 on M1 to M6 and have their supply pins on M6. The top routes on M1 to M7,
 carries M7 straps down to the banks and an M8 and M9 mesh.
 
@@ -423,14 +443,17 @@ in each bank at RTL freeze.
 ==========
 
 Every path across a level boundary holds back 0.12 T or more for
-uncertainty, skew between the levels and OCV on the unshared clock paths.
+uncertainty, skew between the levels and OCV on the unshared clock paths. The
+buses hold back 0.17 T, because 0.12 T leaves only 3 ps for OCV once the
+30 ps uncertainty and 100 ps of skew are taken, and the unshared clock branch
+from the centre to an end bank is about 200 ps on each side.
 
 .. table:: Boundary budgets (T = 1.111 ns)
 
    ===========================  ===============================  ======================================
    Path                         Top                              Bank
    ===========================  ===============================  ======================================
-   Park and release buses       0.60 T in the band               0.28 T to the first register
+   Park and release buses       0.45 T in the band               0.38 T to the first register
    Collector loop               0.65 T (wire both ways, grant)   0.10 T clock to pin, then 0.12 T from
                                                                  ``wake_pop`` to the head register
    Static IR drop               2%                               1%
@@ -438,8 +461,16 @@ uncertainty, skew between the levels and OCV on the unshared clock paths.
    ===========================  ===============================  ======================================
 
 The port delays of the bank's own constraints follow from this split. The
-park and release inputs arrive at 0.72 T, ``wake_pop`` at 0.88 T, and the
-wake head must leave the bank by 0.10 T (an output delay of 0.90 T). If the
+park and release inputs arrive at 0.62 T, ``wake_pop`` at 0.88 T, and the
+wake head must leave the bank by 0.10 T (an output delay of 0.90 T).
+
+The first split gave the buses 0.60 T in the band and 0.28 T in the bank. The
+bank's input cycle looks up the bucket head among 64 and drives the SRAM read
+address, which took about 360 ps in the first synthesis against 311 ps, while
+a band path from the centre to the end bank needs a flop (about 70 ps), about
+400 um of buffered wire (about 200 ps) and no logic. The band now has 0.45 T
+and the bank 0.38 T. Placed timing of the top must show the band paths to
+bank 0 and bank 7 within 0.45 T. If the
 collector loop misses at placement, each wake arbiter moves above the middle
 of its four banks, with the output buffers staying at the wake pins.
 

@@ -1,0 +1,500 @@
+=============================================
+Minorca-SFE Interface Specification
+=============================================
+
+1. Design
+=========
+
+The semaphore and fence wait engine parks wait commands from the queue
+parsers and wakes each queue when a release from the L2 atomic unit makes its
+predicate true. It has four wait channels, two release channels and two wake
+channels, all valid/ready, and an AXI4-Lite register port. The engine cannot
+read memory. It knows the value of an 8-byte word only from the releases to
+that word, each of which carries the whole word after the write.
+
+Waits and releases are hashed to eight banks. Each bank holds up to 128
+parked waiters in hashed chains and walks the chain of a bucket for every
+release to that bucket. Banks 0 to 3 wake on ``wake0`` and banks 4 to 7 on
+``wake1``.
+
+This document states what is seen at the ports and registers. The testbench
+(``tb/sfe_tb.sv``) and the reference model (``model/sfe_model_pkg.sv``) are
+written from it.
+
+2. Clocks and Resets
+====================
+
+The engine has two clocks and two resets, listed below. There is no
+asynchronous clock.
+
+.. table:: Clocks and resets
+
+   =============  ==========  ============================================================
+   Port           Period      Notes
+   =============  ==========  ============================================================
+   ``clk``        1.111 ns    core clock, every wait, release and wake port
+   ``reg_clk``    2.222 ns    register port, rising edges aligned with every second
+                              ``clk`` rising edge
+   ``rst_n``      sync        core reset, active low, sampled on ``clk``
+   ``reg_rst_n``  sync        register port reset, active low, sampled on ``reg_clk``
+   =============  ==========  ============================================================
+
+Each reset must be held low for at least four cycles of its own clock. Both
+must be asserted together at power-up. Section 9 states what each reset does
+alone.
+
+3. Ports
+========
+
+Every channel is valid/ready. A transfer (handshake) happens at a rising
+edge of the channel's clock at which valid and ready are both high. Valid never depends on
+ready, and data must hold while valid waits for ready. Every output is driven
+from a flop. The ports are listed below in the order of the module header,
+grouped by edge.
+
+.. table:: Ports of ``sfe``
+
+   =====  ========================================  =====  =====  =========  ====================================
+   Edge   Port                                      Dir    Width  Clock      Notes
+   =====  ========================================  =====  =====  =========  ====================================
+   West   ``clk``                                   in     1                 core clock
+   West   ``rst_n``                                 in     1      clk        core reset, active low
+   West   ``reg_clk``                               in     1                 register clock
+   West   ``reg_rst_n``                             in     1      reg_clk    register reset, active low
+   West   ``reg_awvalid``, ``reg_awready``          in,    1, 1   reg_clk    write address channel
+                                                    out
+   West   ``reg_awaddr``                            in     12     reg_clk    byte address
+   West   ``reg_wvalid``, ``reg_wready``            in,    1, 1   reg_clk    write data channel
+                                                    out
+   West   ``reg_wdata``, ``reg_wstrb``              in     32, 4  reg_clk
+   West   ``reg_bvalid``, ``reg_bready``            out,   1, 1   reg_clk    write response channel
+                                                    in
+   West   ``reg_bresp``                             out    2      reg_clk    always OKAY (0)
+   West   ``reg_arvalid``, ``reg_arready``          in,    1, 1   reg_clk    read address channel
+                                                    out
+   West   ``reg_araddr``                            in     12     reg_clk    byte address
+   West   ``reg_rvalid``, ``reg_rready``            out,   1, 1   reg_clk    read data channel
+                                                    in
+   West   ``reg_rdata``, ``reg_rresp``              out    32, 2  reg_clk    ``reg_rresp`` always OKAY (0)
+   West   ``scan_en``                               in     1                 0 in functional operation
+   West   ``scan_in``                               in     36                ignored in functional operation
+   West   ``scan_out``                              out    36                low in the RTL, stitched later
+   North  ``wait0_valid`` to ``wait3_valid``        in     1      clk        from the queue parsers
+   North  ``wait0_ready`` to ``wait3_ready``        out    1      clk
+   North  ``wait0_data`` to ``wait3_data``          in     128    clk        section 4.1
+   North  ``wake0_valid``, ``wake1_valid``          out    1      clk        to the queue parsers
+   North  ``wake0_ready``, ``wake1_ready``          in     1      clk
+   North  ``wake0_data``, ``wake1_data``            out    16     clk        queue ID of the woken wait
+   South  ``release0_valid``, ``release1_valid``    in     1      clk        from the L2 atomic unit
+   South  ``release0_ready``, ``release1_ready``    out    1      clk
+   South  ``release0_data``, ``release1_data``      in     128    clk        section 4.2
+   =====  ========================================  =====  =====  =========  ====================================
+
+4. Data Formats
+===============
+
+Addresses are carried as field bits 43 to 0, which hold byte address bits 45
+to 2. A word address in this document is the 8-byte word number, field bits
+43 to 1. For example, byte address 0x1004 is field address 0x401, in word
+0x200.
+
+4.1 Wait command
+----------------
+
+A wait command has the layout below.
+
+.. table:: ``waitN_data``
+
+   =========  ===============  ==============================================================
+   Bits       Field            Notes
+   =========  ===============  ==============================================================
+   43:0       address          byte address bits 45 to 2
+   107:44     compare value    a 32-bit wait uses bits 75:44 and ignores bits 107:76
+   110:108    predicate        table below
+   111        size             0 for 32 bits, 1 for 64 bits
+   127:112    queue ID         returned on the wake
+   =========  ===============  ==============================================================
+
+The predicate reads "memory value OP compare value", with both sides
+unsigned. Its codes are listed below.
+
+.. table:: Predicate codes
+
+   ====  ======================  =========================
+   Code  Predicate               Satisfied when
+   ====  ======================  =========================
+   0     equal                   memory == compare
+   1     not equal               memory != compare
+   2     greater                 memory > compare
+   3     greater or equal        memory >= compare
+   4     less                    memory < compare
+   5     less or equal           memory <= compare
+   6, 7  reserved                never
+   ====  ======================  =========================
+
+A wait with a reserved code is accepted and parked like any other, but no
+release satisfies it. It holds its queue and its waiter entry until a core
+reset.
+
+4.2 Release
+-----------
+
+A release has the layout below.
+
+.. table:: ``releaseN_data``
+
+   =========  ===============  ==============================================================
+   Bits       Field            Notes
+   =========  ===============  ==============================================================
+   43:0       address          byte address bits 45 to 2 of the write
+   44         size             size of the write, 0 for 32 bits, 1 for 64 bits; not used
+                               for matching
+   63:45      reserved         ignored
+   127:64     value            the whole aligned 8-byte word after the write, whatever the
+                               size of the write
+   =========  ===============  ==============================================================
+
+Bits 95:64 hold the lower 4-byte half of the word (byte address bit 2 = 0)
+and bits 127:96 the upper half.
+
+4.3 Wake
+--------
+
+A wake carries the 16-bit queue ID of the woken wait on ``wakeN_data``.
+A wait in bank b wakes on ``wake0`` when b is 0 to 3 and on ``wake1`` when b
+is 4 to 7.
+
+4.4 Matching
+------------
+
+A release matches a wait when both lie in the same 8-byte word (field bits
+43:1 equal). The release size and field bit 0 of the release are not used.
+The waiter then selects the compared memory data as listed below.
+
+.. table:: Compared data
+
+   ==========  ===============  ==========================  ===================
+   Wait size   Field bit 0      Memory data                 Compare value
+   ==========  ===============  ==========================  ===================
+   64          0 or 1           value[63:0] (bits 127:64)   bits 107:44
+   32          0                value[31:0] (bits 95:64)    bits 75:44
+   32          1                value[63:32] (bits 127:96)  bits 75:44
+   ==========  ===============  ==========================  ===================
+
+A 64-bit wait should use an 8-byte aligned address. If field bit 0 is 1, it
+still compares the whole aligned word.
+
+5. Bank and Bucket Hash
+=======================
+
+The hash folds the word address into ``FOLD = 3 + log2(BUCKETS)`` bits. For
+every field bit i from 1 to 43, fold bit ``(i - 1) mod FOLD`` is XORed with
+address bit i. The bank is fold bits 2:0 and the bucket is fold bits
+``FOLD-1:3``. With 64 buckets, FOLD is 9, and a word number below 512 is its
+own fold (bank = word bits 2:0, bucket = word bits 8:3). Both halves of a
+word share a bank and a bucket.
+
+6. Operation
+============
+
+6.1 Handshake order
+-------------------
+
+Every rule below refers to one order of all wait and release handshakes.
+Transfers of earlier cycles come first. Within one cycle, the waits come
+before the releases, wait channel 0 before 1, 2 and 3, and release channel 0
+before release channel 1.
+
+The value of a word at a wait's handshake is the value carried by the last
+release to that word before the wait in this order.
+
+6.2 Waits
+---------
+
+A queue may have at most one wait in the engine, from its handshake until
+its wake is delivered. The queue parsers keep this rule and the engine does
+not check it. A wait port is ready only while every bank holds a free park
+slot for that channel (two for each channel in each bank). Each bank takes one
+park every two cycles, so waits that crowd into one bank slow their channels
+down. An accepted wait reaches its bank within 18 cycles.
+
+After every wait handshake, the queue parser must issue an atomic add of
+zero to the wait's address, so that the L2 atomic unit sends a release with
+the current word. This release wakes the wait if memory already satisfies
+it. Without it, a wait whose value was written more than 16 releases of its
+bank earlier stays parked until the next write to its word.
+
+6.3 Wakes
+---------
+
+The wakes follow the rules below.
+
+1. A wait must be woken by the first release after it in handshake order
+   whose word value satisfies it.
+2. A wait may also be woken before that release, but only if the word's
+   value at its handshake satisfies it. The engine can do so when that value
+   is among the last 16 releases that the wait's bank processed.
+3. No other wake ever happens, and a wait is woken at most once.
+4. Waiters on one word woken by one release wake in handshake order.
+5. Wakes caused by an earlier release to a word leave before those caused by
+   a later release to that word, if the wait of the earlier one was accepted
+   at least 32 cycles before the later release. A wait accepted closer to the
+   later release can leave after its wakes, because its park may still be in
+   transit (up to 18 cycles) when the later release walks the chain. It is
+   then woken from the recent releases of its bank.
+6. A wake under rule 2 may be caused either by the value at its handshake or
+   by the first release that satisfies it.
+7. The order of wakes on different words is free.
+
+With ``wakeN_ready`` held high, every required wake is delivered within
+2,000 cycles of its release handshake. This covers four full walks of a
+bank's release queue over 128 waiters.
+
+6.4 Latency and throughput
+--------------------------
+
+The release-to-wake latency of a waiter at the head of its chain, counted
+from the release handshake (cycle 0) to the wake handshake with
+``wakeN_ready`` held high, is given below. A waiter behind others in its
+chain waits one walk step of two cycles for each of them.
+
+.. table:: Head-of-chain release-to-wake latency
+
+   ==========================================================  ======
+   Condition                                                   Cycles
+   ==========================================================  ======
+   idle engine                                                 6
+   a park write holds the waiter SRAMs in the walk read cycle  +1
+   the three other banks of the wake channel hold wakes        +3
+   worst case                                                  10
+   limit of the specification                                  11
+   ==========================================================  ======
+
+Both release ports accept a release in every cycle when their releases
+spread over the banks. The stated throughput is two releases per cycle. It
+holds with each port offered a release to a different bank in every cycle,
+rotating over all eight banks, and with about one wait for every 20 releases
+mixed in, each followed by its add-of-zero release. A bank processes a
+release to an empty bucket in one cycle and walks one waiter every two
+cycles, so long chains or dense waits in one bank lower the rate.
+
+A release port can stop accepting in two cases. Its two-entry input buffer
+fills when it holds a release for a bank whose release queue (four entries)
+is full. It also holds releases to a bank while 16 releases have been sent to
+that bank since the handshake of a wait for it that is still in transit. The
+second hold lasts at most the 18-cycle transit.
+
+7. Requests That Meet
+=====================
+
+The table below gives the outcome wherever requests meet on one address or
+resource. An order not named here is free.
+
+.. table:: Outcome of meeting requests
+
+   ============================================  =====================================================
+   Case                                          Outcome
+   ============================================  =====================================================
+   A wait and a release to one word in the       The release is after the wait. The wait is woken if
+   same cycle                                    the release satisfies it.
+   Two releases to one word in the same cycle    ``release0`` is older. The word takes the value of
+   (``release0`` and ``release1``)               ``release1``. Wakes caused by ``release0`` leave
+                                                 before those of ``release1``, and a waiter satisfied
+                                                 by both is woken once, by ``release0``.
+   Two releases to one word in consecutive       Processed in handshake order, with the same outcome
+   cycles or on one channel                      as above. A release port stalled by backpressure
+                                                 does not reorder them.
+   Waits to one word on different channels       Handshake order decides (channel 0 first within a
+                                                 cycle). One release wakes them in that order.
+   Two 32-bit waits on the two halves of a word  One release can wake both. Each compares its own
+   and a 64-bit release                          half, and they wake in handshake order.
+   A 64-bit wait and a 32-bit write to either    The release carries the whole new word, and the
+   half                                          64-bit wait compares all of it.
+   A wait satisfied by a value written long      It parks. The parser's add-of-zero release wakes
+   before (over 16 bank releases)                it (section 6.2).
+   A release that leaves a value and a second    A wait accepted after the second release is not
+   one that overwrites it, both queued in a      woken by the first value.
+   busy bank, then a wait for the first value
+   Wakes of several banks on one wake channel    Round-robin arbitration among the four banks. The
+                                                 grant passes on after every transfer, so no bank
+                                                 starves.
+   Waits of four channels to one bank            Served by age over the park bus, one park every two
+                                                 cycles. Channels stop while their slots are taken.
+   Wake backpressure                             Wakes wait in the two-entry output buffer of the
+                                                 channel and in each bank's wake queue (eight
+                                                 entries). A bank with a full wake queue pauses its
+                                                 walk, so its release queue fills, and release and
+                                                 wait ports can stop accepting. No wake is lost or
+                                                 reordered, and the flow resumes when ready rises.
+   A full bank (128 parked waiters)              Section 8.
+   A register access to core-domain state        Section 9.1.
+   during a core reset
+   A wait or release presented in the first      Section 9.3.
+   cycle after a reset
+   ============================================  =====================================================
+
+8. Full Bank
+============
+
+A bank holds at most 128 parked waiters. A further wait hashed to a full bank
+is still accepted while its channel has a free park slot there. Its park
+then waits in the bank's park queue and holds that slot. It is compared with
+every release that the bank processes, and it is woken without taking an
+entry if a release satisfies it. While both slots of a channel in a full bank
+are held, that channel's ``waitN_ready`` stays low for every bank. Channels
+that did not send to the full bank keep working. A wake that frees an entry
+lets the oldest waiting park in, and the channel accepts again. Releases are
+never held for a park, so a full bank drains as long as releases arrive. The
+bank's ``OCCUPANCY`` register reads 128, and its ``STALLS`` register counts
+the cycles in which a park waits for an entry.
+
+This is an open limitation. If the release that would free an entry can only
+come from a queue whose wait is blocked at a closed port, the system hangs.
+Software must keep the waits of one bank below 128 to avoid it.
+
+9. Resets
+=========
+
+9.1 Core reset alone
+--------------------
+
+While ``rst_n`` is low, every bank is emptied and every transfer in flight
+is dropped, so no wait accepted before the reset is ever woken. The event
+counters, occupancy and stall counts clear. The outputs seen at the first
+``clk`` edge that samples ``rst_n`` low still come from before the reset. A
+wait or release taken at that edge is dropped, and a wake taken there counts
+as delivered. From the next edge on, ``waitN_ready``, ``releaseN_ready`` and
+``wakeN_valid`` are low. They stay so until the reset pipelines have finished
+and the credits are loaded, at most 16 ``clk`` cycles after ``rst_n`` rises.
+A bank whose clock gate is closed resets like any other.
+
+The register port keeps working during a core reset. Reads of ``STATUS``,
+the counters, ``OCCUPANCY`` and ``STALLS`` return 0, ``STATUS.core_ready``
+rises once the core is ready, and ``CTRL`` keeps its value and can be
+written. A write to ``CLEAR`` has no further effect.
+
+9.2 Register reset alone
+------------------------
+
+While ``reg_rst_n`` is low, the AXI4-Lite slave returns to idle and drops any
+transaction in progress without a response. ``CTRL`` returns to its reset
+value. ``reg_awready``, ``reg_wready`` and ``reg_arready`` are low during the
+reset and in the ``reg_clk`` cycle after it, and ``reg_bvalid`` and
+``reg_rvalid`` are low. The core keeps running, its ports keep their flow,
+and the counters keep counting under the reset value of ``CTRL``.
+
+9.3 First cycle after a reset
+-----------------------------
+
+In the first ``clk`` cycle after ``rst_n`` rises, ``wakeN_valid`` is low,
+and the wait and release ports may still be not ready. A transfer presented
+then waits for ready and completes normally. In the first ``reg_clk`` cycle
+after ``reg_rst_n`` rises, the register port is not ready and has no
+response valid. A request presented then is accepted in a later cycle and
+completes normally.
+
+10. Registers
+=============
+
+The register port is an AXI4-Lite slave on ``reg_clk`` with a 12-bit byte
+address and 32-bit data. It takes one write (address and data in either
+order or together) and one read at a time, and the two are independent.
+Every response is OKAY. A read returns registers sampled at its address
+handshake. Reads of unmapped addresses return 0, and writes to them are
+ignored. Every writable bit lies in byte 0, so a write changes a register
+only when ``reg_wstrb`` bit 0 is set. The registers are listed below.
+
+.. table:: Register map
+
+   =============  ==========  ======  ============  =========================================================
+   Address        Name        Access  Reset         Contents
+   =============  ==========  ======  ============  =========================================================
+   0x000          ID          RO      0x5FE00100    identification
+   0x004          CTRL        RW      0x00000001    bit 0 count_enable, bit 1 gate_disable, other bits read 0
+   0x008          STATUS      RO      0             bit 0 core_ready
+   0x00C          CLEAR       WO      (reads 0)     writing 1 to bit 0 clears WAITS, RELEASES, WAKES and
+                                                    every STALLS register
+   0x010          WAITS       RO      0             waits accepted at the four wait ports
+   0x014          RELEASES    RO      0             releases accepted at the two release ports
+   0x018          WAKES       RO      0             wakes delivered at the two wake ports
+   0x020 + 4 b    OCCUPANCY   RO      0             parked waiters in bank b (0 to 128), b = 0 to 7
+   0x040 + 4 b    STALLS      RO      0             cycles in which bank b had a park waiting for an entry
+   =============  ==========  ======  ============  =========================================================
+
+The counters are 32 bits wide and wrap. They are kept in the ``clk`` domain
+and count only while ``count_enable`` is 1. ``gate_disable`` forces every
+bank clock gate open and changes nothing at the ports. A register read whose
+address handshake comes at least 32 ``clk`` cycles after the last port
+transfer returns settled values.
+
+11. Verification
+================
+
+The testbench drives the ports as the queue parsers and the L2 atomic unit
+would, and it checks every wake against the reference model. The model
+applies the rules of section 6 to the waits and releases in handshake order,
+with a memory image built from the release values. The testbench also
+checks the reset rules of section 9 at every cycle and the register values at
+quiet points.
+
+The testbench keeps a signature of every output port, so that later RTL can
+be held cycle-exact to the first verified RTL. In every ``clk`` cycle from
+the end of the first reset, it feeds the vector below into a CRC-32
+(reflected polynomial 0xEDB88320, start value 0xFFFFFFFF, no final
+inversion), bit 0 first. Data bits enter only in cycles in which their valid
+is high, and are 0 otherwise, so the signature does not depend on state that
+no reset defines. ``scan_out`` is left out, because the netlist drives it
+from the scan chains.
+
+.. table:: Signature vector
+
+   =======  ==========================================
+   Bits     Signal
+   =======  ==========================================
+   3:0      ``wait3_ready`` to ``wait0_ready``
+   5:4      ``release1_ready``, ``release0_ready``
+   6        ``wake0_valid``
+   22:7     ``wake0_data``
+   23       ``wake1_valid``
+   39:24    ``wake1_data``
+   40       ``reg_awready``
+   41       ``reg_wready``
+   42       ``reg_arready``
+   43       ``reg_bvalid``
+   45:44    ``reg_bresp``
+   46       ``reg_rvalid``
+   78:47    ``reg_rdata``
+   80:79    ``reg_rresp``
+   =======  ==========================================
+
+Each run prints its signature. The expected values are kept in
+``tests/cases/signatures.hex``, written by ``tools/update_signatures.py`` from
+the log of a passing run. A run with an expected value fails on a mismatch.
+With ``+signature_check=1``, a run without an expected value fails too.
+
+The runs are selected by ``+test=NAME`` and ``+seed=N``, as listed below.
+
+.. table:: Testbench runs
+
+   ================  ==========================================================================
+   Run               Contents
+   ================  ==========================================================================
+   ordering          directed ordering cases, including a full bank racing a wait, eight waits
+                     to one bank, semaphore reuse, two writes reordered across release
+                     channels, cross-channel waits to one word, an overwritten value in a busy
+                     bank, a value older than 16 bank releases, and a 32-bit write that
+                     satisfies a 64-bit wait
+   race              a wait and a release to one bucket at every offset from -4 to +8 cycles
+   reset_core        ``rst_n`` alone in traffic and with an idle, gated bank, then transfers
+                     in the first cycle after the reset
+   reset_reg         ``reg_rst_n`` alone in traffic and in a half-done register write, then a
+                     register access in the first cycle after the reset
+   full_bank         128 waiters in one bank, the stopped wait ports and their release
+   backpressure      wake ready held low and toggled under traffic
+   latency           head-of-chain latency over both SRAM slot phases with the other banks of
+                     the wake channel busy, prints ``FIGURE head_wake_cycles``
+   workload          sustained releases with waits and wakes mixed in, prints
+                     ``FIGURE releases_per_cycle``
+   registers         register map, counters, clear, count enable and gate disable
+   random            random traffic over all predicates and sizes, one run for each seed
+   ================  ==========================================================================
