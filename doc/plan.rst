@@ -457,7 +457,7 @@ from the centre to an end bank is about 200 ps on each side.
    Collector loop               0.65 T (wire both ways, grant)   0.10 T clock to pin, then 0.12 T from
                                                                  ``wake_pop`` to the head register
    Static IR drop               2%                               1%
-   Clock skew                   100 ps across the hierarchy, measured flat
+   Clock skew                   100 ps across the hierarchy      measured flat
    ===========================  ===============================  ======================================
 
 The port delays of the bank's own constraints follow from this split. The
