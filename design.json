@@ -66,23 +66,24 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=ordering",
-      "+test=race",
-      "+test=reset_core",
-      "+test=reset_reg",
-      "+test=full_bank",
-      "+test=backpressure",
-      "+test=latency",
-      "+test=workload",
-      "+test=registers",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=ordering +signature_check=1",
+      "+test=race +signature_check=1",
+      "+test=reset_core +signature_check=1",
+      "+test=reset_reg +signature_check=1",
+      "+test=full_bank +signature_check=1",
+      "+test=backpressure +signature_check=1",
+      "+test=latency +signature_check=1",
+      "+test=workload +signature_check=1",
+      "+test=registers +signature_check=1",
+      "+test=random +seed=1 +signature_check=1",
+      "+test=random +seed=2 +signature_check=1"
     ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/sfe_model_pkg.sv",
   "macros": [
+    "sfe_bank",
     "fakeram7_128x64",
     "fakeregfile_128x64"
   ],

@@ -55,17 +55,17 @@
     "seconds": 40,
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=ordering",
-      "+test=race",
-      "+test=reset_core",
-      "+test=reset_reg",
-      "+test=full_bank",
-      "+test=backpressure",
-      "+test=latency",
-      "+test=workload",
-      "+test=registers",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=ordering +signature_check=1",
+      "+test=race +signature_check=1",
+      "+test=reset_core +signature_check=1",
+      "+test=reset_reg +signature_check=1",
+      "+test=full_bank +signature_check=1",
+      "+test=backpressure +signature_check=1",
+      "+test=latency +signature_check=1",
+      "+test=workload +signature_check=1",
+      "+test=registers +signature_check=1",
+      "+test=random +seed=1 +signature_check=1",
+      "+test=random +seed=2 +signature_check=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -410,7 +410,7 @@ only when ``reg_wstrb`` bit 0 is set. The registers are listed below.
    Address        Name        Access  Reset         Contents
    =============  ==========  ======  ============  =========================================================
    0x000          ID          RO      0x5FE00100    identification
-   0x004          CTRL        RW      0x00000001    bit 0 count_enable, bit 1 gate_disable, other bits read 0
+   0x004          CTRL        RW      0x00000001    bit 0 count_enable, other bits reserved and read 0
    0x008          STATUS      RO      0             bit 0 core_ready
    0x00C          CLEAR       WO      (reads 0)     writing 1 to bit 0 clears WAITS, RELEASES, WAKES and
                                                     every STALLS register
@@ -422,10 +422,11 @@ only when ``reg_wstrb`` bit 0 is set. The registers are listed below.
    =============  ==========  ======  ============  =========================================================
 
 The counters are 32 bits wide and wrap. They are kept in the ``clk`` domain
-and count only while ``count_enable`` is 1. ``gate_disable`` forces every
-bank clock gate open and changes nothing at the ports. A register read whose
-address handshake comes at least 32 ``clk`` cycles after the last port
-transfer returns settled values.
+and count only while ``count_enable`` is 1. ``WAITS``, ``RELEASES`` and
+``WAKES`` settle within 32 ``clk`` cycles of the last port transfer.
+``OCCUPANCY`` and ``STALLS`` follow the work of the bank, which can go on for
+up to 2,000 cycles after the last transfer when long chains are walked,
+because a park joins its chain only when the walk of its bucket has ended.
 
 11. Verification
 ================
@@ -495,6 +496,6 @@ The runs are selected by ``+test=NAME`` and ``+seed=N``, as listed below.
                      the wake channel busy, prints ``FIGURE head_wake_cycles``
    workload          sustained releases with waits and wakes mixed in, prints
                      ``FIGURE releases_per_cycle``
-   registers         register map, counters, clear, count enable and gate disable
+   registers         register map, strobes, counters, clear and count enable
    random            random traffic over all predicates and sizes, one run for each seed
    ================  ==========================================================================

@@ -1,0 +1,2076 @@
+// ============================================================================
+// sfe_tb.sv : self-checking testbench of the wait engine
+// ============================================================================
+
+module sfe_tb;
+
+  import sfe_model_pkg::*;
+
+  localparam longint WATCHDOG_CYCLES = 200000;
+  localparam string  SIGNATURE_FILE  = "tests/cases/signatures.hex";
+
+  // Release operations
+  localparam int STORE = 0;
+  localparam int ADD   = 1;
+
+  // Add-of-zero policy after a wait handshake
+  localparam int ADD_ZERO_OFF    = 0;
+  localparam int ADD_ZERO_QUEUE  = 1;
+  localparam int ADD_ZERO_STREAM = 2;
+
+  // Wake ready policy
+  localparam int READY_HIGH   = 0;
+  localparam int READY_LOW    = 1;
+  localparam int READY_RANDOM = 2;
+
+  typedef struct {
+    wait_command_t command;
+    longint        at;
+    int            add_zero;
+  } wait_item_t;
+
+  typedef struct {
+    int          kind;
+    logic [43:0] address;
+    logic        size64;
+    logic [63:0] operand;
+    longint      at;
+  } release_item_t;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  logic clk;
+  logic reg_clk;
+  logic rst_n;
+  logic reg_rst_n;
+  real  period_ns;
+  int   half_high_ps;
+  int   half_low_ps;
+
+  // reg_clk toggles at every clk rising edge, so its rising edges fall on
+  // every second clk rising edge, in the same time step.
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.111;
+    end
+    half_high_ps = $rtoi(period_ns * 500.0 + 0.5);
+    half_low_ps  = $rtoi(period_ns * 1000.0 + 0.5) - half_high_ps;
+    clk     = 1'b0;
+    reg_clk = 1'b0;
+    forever begin
+      #(half_low_ps * 1ps);
+      clk     = 1'b1;
+      reg_clk = !reg_clk;
+      #(half_high_ps * 1ps);
+      clk     = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+
+  logic [3:0]   wait_valid;
+  logic [3:0]   wait_ready;
+  logic [127:0] wait_data [4];
+  logic [1:0]   release_valid;
+  logic [1:0]   release_ready;
+  logic [127:0] release_data [2];
+  logic [1:0]   wake_valid;
+  logic [1:0]   wake_ready;
+  logic [15:0]  wake_data [2];
+
+  logic        reg_awvalid;
+  logic        reg_awready;
+  logic [11:0] reg_awaddr;
+  logic        reg_wvalid;
+  logic        reg_wready;
+  logic [31:0] reg_wdata;
+  logic [3:0]  reg_wstrb;
+  logic        reg_bvalid;
+  logic        reg_bready;
+  logic [1:0]  reg_bresp;
+  logic        reg_arvalid;
+  logic        reg_arready;
+  logic [11:0] reg_araddr;
+  logic        reg_rvalid;
+  logic        reg_rready;
+  logic [31:0] reg_rdata;
+  logic [1:0]  reg_rresp;
+
+  logic        scan_en;
+  logic [35:0] scan_in;
+  logic [35:0] scan_out;
+
+  sfe dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .reg_clk        (reg_clk),
+    .reg_rst_n      (reg_rst_n),
+    .reg_awvalid    (reg_awvalid),
+    .reg_awready    (reg_awready),
+    .reg_awaddr     (reg_awaddr),
+    .reg_wvalid     (reg_wvalid),
+    .reg_wready     (reg_wready),
+    .reg_wdata      (reg_wdata),
+    .reg_wstrb      (reg_wstrb),
+    .reg_bvalid     (reg_bvalid),
+    .reg_bready     (reg_bready),
+    .reg_bresp      (reg_bresp),
+    .reg_arvalid    (reg_arvalid),
+    .reg_arready    (reg_arready),
+    .reg_araddr     (reg_araddr),
+    .reg_rvalid     (reg_rvalid),
+    .reg_rready     (reg_rready),
+    .reg_rdata      (reg_rdata),
+    .reg_rresp      (reg_rresp),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .wait0_valid    (wait_valid[0]),
+    .wait0_ready    (wait_ready[0]),
+    .wait0_data     (wait_data[0]),
+    .wait1_valid    (wait_valid[1]),
+    .wait1_ready    (wait_ready[1]),
+    .wait1_data     (wait_data[1]),
+    .wait2_valid    (wait_valid[2]),
+    .wait2_ready    (wait_ready[2]),
+    .wait2_data     (wait_data[2]),
+    .wait3_valid    (wait_valid[3]),
+    .wait3_ready    (wait_ready[3]),
+    .wait3_data     (wait_data[3]),
+    .wake0_valid    (wake_valid[0]),
+    .wake0_ready    (wake_ready[0]),
+    .wake0_data     (wake_data[0]),
+    .wake1_valid    (wake_valid[1]),
+    .wake1_ready    (wake_ready[1]),
+    .wake1_data     (wake_data[1]),
+    .release0_valid (release_valid[0]),
+    .release0_ready (release_ready[0]),
+    .release0_data  (release_data[0]),
+    .release1_valid (release_valid[1]),
+    .release1_ready (release_ready[1]),
+    .release1_data  (release_data[1])
+  );
+
+  // ==========================================================================
+  // Register master, port rules and signature
+  // ==========================================================================
+
+  int master_errors;
+  int checker_errors;
+  bit checks_on;
+
+  sfe_tb_register_master u_register_master (
+    .clk         (clk),
+    .reg_clk     (reg_clk),
+    .reg_rst_n   (reg_rst_n),
+    .reg_awvalid (reg_awvalid),
+    .reg_awready (reg_awready),
+    .reg_awaddr  (reg_awaddr),
+    .reg_wvalid  (reg_wvalid),
+    .reg_wready  (reg_wready),
+    .reg_wdata   (reg_wdata),
+    .reg_wstrb   (reg_wstrb),
+    .reg_bvalid  (reg_bvalid),
+    .reg_bready  (reg_bready),
+    .reg_arvalid (reg_arvalid),
+    .reg_arready (reg_arready),
+    .reg_araddr  (reg_araddr),
+    .reg_rvalid  (reg_rvalid),
+    .reg_rready  (reg_rready),
+    .reg_rdata   (reg_rdata),
+    .error_count (master_errors)
+  );
+
+  sfe_tb_port_checker u_port_checker (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .reg_clk       (reg_clk),
+    .reg_rst_n     (reg_rst_n),
+    .enable        (checks_on),
+    .wait_ready    (wait_ready),
+    .release_ready (release_ready),
+    .wake_valid    (wake_valid),
+    .wake_ready    (wake_ready),
+    .wake_data     ({wake_data[1], wake_data[0]}),
+    .reg_awready   (reg_awready),
+    .reg_wready    (reg_wready),
+    .reg_arready   (reg_arready),
+    .reg_bvalid    (reg_bvalid),
+    .reg_bready    (reg_bready),
+    .reg_bresp     (reg_bresp),
+    .reg_rvalid    (reg_rvalid),
+    .reg_rready    (reg_rready),
+    .reg_rdata     (reg_rdata),
+    .reg_rresp     (reg_rresp),
+    .error_count   (checker_errors)
+  );
+
+  // Data enters only while its valid is high. scan_out is left out, since
+  // the netlist drives it from the scan chains.
+  localparam int SIGNATURE_WIDTH = 81;
+
+  logic [SIGNATURE_WIDTH-1:0] signature_sample;
+  logic [31:0]                signature;
+
+  assign signature_sample = {
+    reg_rvalid ? reg_rresp : 2'b00,
+    reg_rvalid ? reg_rdata : 32'd0,
+    reg_rvalid,
+    reg_bvalid ? reg_bresp : 2'b00,
+    reg_bvalid,
+    reg_arready,
+    reg_wready,
+    reg_awready,
+    wake_valid[1] ? wake_data[1] : 16'd0,
+    wake_valid[1],
+    wake_valid[0] ? wake_data[0] : 16'd0,
+    wake_valid[0],
+    release_ready,
+    wait_ready
+  };
+
+  sfe_tb_signature #(
+    .WIDTH (SIGNATURE_WIDTH)
+  ) u_signature (
+    .clk    (clk),
+    .enable (checks_on),
+    .sample (signature_sample),
+    .crc    (signature)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  sfe_model      model;
+  longint        cycle;
+  longint        random_state;
+  string         test_name;
+  int            seed;
+  int            test_errors;
+
+  wait_item_t    wait_queue [4][$];
+  release_item_t release_queue [2][$];
+  release_item_t pending_add_zero [8][$];
+  bit            busy_queue [int];
+
+  int            add_zero_mode;
+  int            wake_ready_mode [2];
+  int            wake_ready_percent [2];
+  bit            stream_on;
+  int            stream_store_percent;
+
+  // Port counts since the last clear, for the counter registers
+  longint        waits_counted;
+  longint        releases_counted;
+  longint        wakes_counted;
+  bit            count_enable;
+  bit            counters_known;
+  bit            stalls_expected_zero;
+
+  // Handshake log of the current cycle
+  longint        last_wait_cycle [4];
+  longint        last_release_cycle [2];
+  longint        release_handshakes;
+  longint        release_stalls [2];
+
+  initial begin
+    model                = new();
+    cycle                = 0;
+    test_errors          = 0;
+    add_zero_mode        = ADD_ZERO_QUEUE;
+    wake_ready_mode      = '{READY_HIGH, READY_HIGH};
+    wake_ready_percent   = '{100, 100};
+    stream_on            = 1'b0;
+    stream_store_percent = 75;
+    waits_counted        = 0;
+    releases_counted     = 0;
+    wakes_counted        = 0;
+    count_enable         = 1'b1;
+    counters_known       = 1'b1;
+    stalls_expected_zero = 1'b1;
+    release_handshakes   = 0;
+    release_stalls       = '{0, 0};
+    checks_on            = 1'b0;
+    last_wait_cycle      = '{-1, -1, -1, -1};
+    last_release_cycle   = '{-1, -1};
+    wait_valid           = '0;
+    release_valid        = '0;
+    wake_ready           = '0;
+    foreach (wait_data[i]) begin
+      wait_data[i] = '0;
+    end
+    foreach (release_data[i]) begin
+      release_data[i] = '0;
+    end
+    scan_en   = 1'b0;
+    scan_in   = '0;
+    rst_n     = 1'b0;
+    reg_rst_n = 1'b0;
+  end
+
+  // ==========================================================================
+  // Random numbers
+  // ==========================================================================
+
+  // Own generator, so that a run repeats whatever the simulator seeds
+  function automatic longint next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    longint value;
+    value = next_random();
+    return int'((value >> 16) & 64'h7FFF_FFFF) % limit;
+  endfunction
+
+  function automatic bit chance(int percent);
+    int draw;
+    draw = random_below(100);
+    return draw < percent;
+  endfunction
+
+  // ==========================================================================
+  // Port engine
+  // ==========================================================================
+
+  function automatic logic [63:0] release_value(release_item_t item);
+    logic [63:0] word;
+    logic [31:0] half;
+    word = model.memory_word(word_of(item.address));
+    if (item.size64) begin
+      return item.kind == ADD ? word + item.operand : item.operand;
+    end
+    half = item.address[0] ? word[63:32] : word[31:0];
+    half = item.kind == ADD ? half + item.operand[31:0] : item.operand[31:0];
+    if (item.address[0]) begin
+      word[63:32] = half;
+    end else begin
+      word[31:0] = half;
+    end
+    return word;
+  endfunction
+
+  function automatic logic [127:0] release_payload(release_item_t item);
+    logic [127:0] data;
+    data = pack_release(item.address, item.size64, release_value(item));
+    // Reserved bits carry noise, since the engine must ignore them
+    data[63:45] = 19'(next_random());
+    return data;
+  endfunction
+
+  function automatic logic [127:0] wait_payload(wait_command_t command);
+    logic [127:0] data;
+    data = pack_wait(command);
+    if (!command.size64) begin
+      data[107:76] = 32'(next_random());
+    end
+    return data;
+  endfunction
+
+  function automatic void queue_add_zero(int channel, wait_command_t command, int mode);
+    release_item_t item;
+    item.kind    = ADD;
+    item.address = command.address;
+    item.size64  = command.size64;
+    item.operand = '0;
+    item.at      = 0;
+    if (mode == ADD_ZERO_STREAM) begin
+      pending_add_zero[bank_of(command.address)].push_back(item);
+    end else begin
+      release_queue[channel % 2].push_back(item);
+    end
+  endfunction
+
+  always @(posedge clk) begin : port_engine
+    bit wait_taken [4];
+    bit release_taken [2];
+
+    cycle = cycle + 1;
+
+    // Wakes first, then waits by channel, then releases by channel
+    for (int channel = 0; channel < 2; channel++) begin
+      if (wake_valid[channel] && wake_ready[channel]) begin
+        model.wake_handshake(cycle, channel, wake_data[channel]);
+        busy_queue.delete(int'(wake_data[channel]));
+        if (count_enable) begin
+          wakes_counted++;
+        end
+      end
+    end
+
+    for (int channel = 0; channel < 4; channel++) begin
+      wait_taken[channel] = wait_valid[channel] && wait_ready[channel];
+      if (wait_taken[channel]) begin
+        wait_item_t item;
+        item = wait_queue[channel].pop_front();
+        last_wait_cycle[channel] = cycle;
+        if (rst_n) begin
+          model.wait_handshake(cycle, channel, wait_data[channel]);
+          if (count_enable) begin
+            waits_counted++;
+          end
+          if (item.add_zero != ADD_ZERO_OFF) begin
+            queue_add_zero(channel, item.command, item.add_zero);
+          end
+        end else begin
+          busy_queue.delete(int'(item.command.queue_id));
+        end
+      end
+    end
+
+    for (int channel = 0; channel < 2; channel++) begin
+      release_taken[channel] = release_valid[channel] && release_ready[channel];
+      if (release_valid[channel] && !release_ready[channel]) begin
+        release_stalls[channel]++;
+      end
+      if (release_taken[channel]) begin
+        void'(release_queue[channel].pop_front());
+        last_release_cycle[channel] = cycle;
+        model.release_handshake(cycle, channel, release_data[channel]);
+        release_handshakes++;
+        if (count_enable && rst_n) begin
+          releases_counted++;
+        end
+      end
+    end
+
+    // Core reset drops every wait in the engine
+    if (!rst_n) begin
+      foreach (model.records[queue_id]) begin
+        if (model.records[queue_id].parked) begin
+          busy_queue.delete(queue_id);
+        end
+      end
+      model.reset();
+      waits_counted    = 0;
+      releases_counted = 0;
+      wakes_counted    = 0;
+    end
+    model.check_deadlines(cycle);
+
+    // Next wait on each channel
+    for (int channel = 0; channel < 4; channel++) begin
+      if (!wait_valid[channel] || wait_taken[channel]) begin
+        if (wait_queue[channel].size() > 0 && wait_queue[channel][0].at <= cycle + 1) begin
+          wait_valid[channel] <= 1'b1;
+          wait_data[channel]  <= wait_payload(wait_queue[channel][0].command);
+        end else begin
+          wait_valid[channel] <= 1'b0;
+        end
+      end
+    end
+
+    // Next release on each channel
+    for (int channel = 0; channel < 2; channel++) begin
+      if (!release_valid[channel] || release_taken[channel]) begin
+        if (stream_on && release_queue[channel].size() == 0) begin
+          release_queue[channel].push_back(stream_release(channel, cycle + 1));
+        end
+        if (release_queue[channel].size() > 0 && release_queue[channel][0].at <= cycle + 1) begin
+          release_valid[channel] <= 1'b1;
+          release_data[channel]  <= release_payload(release_queue[channel][0]);
+        end else begin
+          release_valid[channel] <= 1'b0;
+        end
+      end
+    end
+
+    // Wake ready does not look at valid
+    for (int channel = 0; channel < 2; channel++) begin
+      case (wake_ready_mode[channel])
+        READY_HIGH: wake_ready[channel] <= 1'b1;
+        READY_LOW:  wake_ready[channel] <= 1'b0;
+        default:    wake_ready[channel] <= chance(wake_ready_percent[channel]);
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Stimulus tasks
+  // ==========================================================================
+
+  task automatic step(input int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  // A queue ID is not reused within a run, so that every check by queue ID
+  // sees the wait it means
+  function automatic int free_queue();
+    int queue_id;
+    do begin
+      queue_id = random_below(65536);
+    end while (busy_queue.exists(queue_id) || model.records.exists(queue_id));
+    return queue_id;
+  endfunction
+
+  function automatic wait_command_t make_wait(logic [43:0] address, logic [2:0] predicate, logic size64,
+                                              logic [63:0] value, int queue_id);
+    wait_command_t command;
+    command.address   = address;
+    command.predicate = predicate;
+    command.size64    = size64;
+    command.value     = value;
+    command.queue_id  = 16'(queue_id);
+    return command;
+  endfunction
+
+  // Queues a wait and returns its queue ID. at is the earliest handshake cycle.
+  function automatic int send_wait(int channel, logic [43:0] address, logic [2:0] predicate, logic size64,
+                                   logic [63:0] value, longint at = 0, int chosen_queue = -1);
+    wait_item_t item;
+    int         queue_id;
+    queue_id = chosen_queue >= 0 ? chosen_queue : free_queue();
+    busy_queue[queue_id] = 1'b1;
+    item.command  = make_wait(address, predicate, size64, value, queue_id);
+    item.at       = at;
+    item.add_zero = add_zero_mode;
+    wait_queue[channel].push_back(item);
+    return queue_id;
+  endfunction
+
+  function automatic void send_release(int channel, int kind, logic [43:0] address, logic size64,
+                                       logic [63:0] operand, longint at = 0);
+    release_item_t item;
+    item.kind    = kind;
+    item.address = address;
+    item.size64  = size64;
+    item.operand = operand;
+    item.at      = at;
+    release_queue[channel].push_back(item);
+  endfunction
+
+  function automatic bit queues_empty();
+    for (int channel = 0; channel < 4; channel++) begin
+      if (wait_queue[channel].size() > 0) begin
+        return 1'b0;
+      end
+    end
+    for (int channel = 0; channel < 2; channel++) begin
+      if (release_queue[channel].size() > 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void fail(string text);
+    test_errors++;
+    if (test_errors <= 20) begin
+      $display("ERROR cycle %0d: %s", cycle, text);
+    end
+  endfunction
+
+  // Until every queued transfer is taken and every required wake delivered
+  task automatic settle(input int limit);
+    int waited;
+    waited = 0;
+    while ((!queues_empty() || model.outstanding_required() > 0) && waited < limit) begin
+      step(8);
+      waited += 8;
+    end
+    if (!queues_empty()) begin
+      fail($sformatf("transfers still queued after %0d cycles", limit));
+    end
+    step(40);
+  endtask
+
+  task automatic expect_woken(input int queue_id, input string text);
+    if (!model.was_woken(queue_id)) begin
+      fail($sformatf("%s: queue 0x%04h not woken", text, queue_id));
+    end
+  endtask
+
+  task automatic expect_parked(input int queue_id, input string text);
+    if (!model.is_parked(queue_id)) begin
+      fail($sformatf("%s: queue 0x%04h not parked", text, queue_id));
+    end
+  endtask
+
+  // ==========================================================================
+  // Register access
+  // ==========================================================================
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] value, input int data_lead = 0,
+                                input logic [3:0] strobe = 4'hF);
+    bit done;
+    u_register_master.write_register(address, value, strobe, data_lead, 0, done);
+    if (!done) begin
+      fail($sformatf("write of 0x%03h did not complete", address));
+    end
+    if (strobe[0] && address == 12'h004) begin
+      count_enable = value[0];
+    end
+    if (strobe[0] && address == 12'h00C && value[0]) begin
+      waits_counted    = 0;
+      releases_counted = 0;
+      wakes_counted    = 0;
+    end
+    @(negedge clk);
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] value, input int response_delay = 0);
+    bit done;
+    u_register_master.read_register(address, response_delay, value, done);
+    if (!done) begin
+      fail($sformatf("read of 0x%03h did not complete", address));
+    end
+    @(negedge clk);
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string text);
+    logic [31:0] value;
+    read_register(address, value);
+    if (value !== expected) begin
+      fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", text, address, value, expected));
+    end
+  endtask
+
+  // A bank can still be walking long chains well after the last transfer,
+  // and parks append only when their bucket's walk ends, so the occupancy is
+  // read again until it settles.
+  task automatic expect_occupancy(input int bank, input string text);
+    logic [31:0] value;
+    for (int waited = 0; waited <= 2000; waited += 100) begin
+      read_register(12'h020 + 12'(4 * bank), value);
+      if (value == 32'(model.parked_in_bank(bank))) begin
+        return;
+      end
+      step(100);
+    end
+    fail($sformatf("%s, OCCUPANCY %0d: reads %0d, expected %0d", text, bank, value, model.parked_in_bank(bank)));
+  endtask
+
+  // Counters and occupancy against the bench's own counts, at a quiet point
+  task automatic check_counters(input string text);
+    if (counters_known) begin
+      expect_register(12'h010, 32'(waits_counted), {text, ", WAITS"});
+      expect_register(12'h014, 32'(releases_counted), {text, ", RELEASES"});
+      expect_register(12'h018, 32'(wakes_counted), {text, ", WAKES"});
+    end
+    for (int bank = 0; bank < 8; bank++) begin
+      expect_occupancy(bank, text);
+      if (stalls_expected_zero) begin
+        expect_register(12'h040 + 12'(4 * bank), 32'd0, $sformatf("%s, STALLS %0d", text, bank));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Address pool and random traffic
+  // ==========================================================================
+
+  logic [43:0] pool [$];
+  bit          traffic_on;
+  int          traffic_wait_percent;
+  int          traffic_release_percent;
+  int          traffic_reserved_budget;
+  int          traffic_busy_limit;
+
+  initial begin
+    traffic_on              = 1'b0;
+    traffic_wait_percent    = 20;
+    traffic_release_percent = 25;
+    traffic_reserved_budget = 0;
+    traffic_busy_limit      = 200;
+  end
+
+  // Words collide on purpose. A third of them share bucket 7 of their bank,
+  // and half of them sit in banks 2 and 5.
+  task automatic build_pool(input int words);
+    pool.delete();
+    for (int i = 0; i < words; i++) begin
+      int bank;
+      int bucket;
+      case (i % 4)
+        0:       bank = 2;
+        1:       bank = 5;
+        default: bank = random_below(8);
+      endcase
+      bucket = (i % 3 == 0) ? 7 : random_below(BUCKETS);
+      pool.push_back(make_address(bank, bucket, 1 + i, 1'b0));
+    end
+  endtask
+
+  function automatic logic [63:0] small_value(logic size64);
+    if (size64) begin
+      return {32'(random_below(2)), 32'(random_below(8))};
+    end
+    return 64'(random_below(8));
+  endfunction
+
+  // A predicate and compare value that some small value satisfies
+  function automatic void random_predicate(logic size64, output logic [2:0] predicate, output logic [63:0] value);
+    predicate = 3'(random_below(6));
+    value     = small_value(size64);
+    if (predicate == GREATER && value[31:0] == 32'd7) begin
+      value[31:0] = 32'd6;
+    end
+    if (predicate == LESS && value == 64'd0) begin
+      value = 64'd1;
+    end
+  endfunction
+
+  always @(negedge clk) begin : random_traffic
+    if (traffic_on) begin
+      for (int channel = 0; channel < 4; channel++) begin
+        if (wait_queue[channel].size() < 2 && busy_queue.size() < traffic_busy_limit &&
+            chance(traffic_wait_percent)) begin
+          logic [43:0] address;
+          logic        size64;
+          logic [2:0]  predicate;
+          logic [63:0] value;
+          address = pool[random_below(pool.size())];
+          size64  = chance(40);
+          if (!size64) begin
+            address[0] = chance(50);
+          end else if (chance(10)) begin
+            address[0] = 1'b1;
+          end
+          random_predicate(size64, predicate, value);
+          if (traffic_reserved_budget > 0 && chance(2)) begin
+            predicate = 3'(6 + random_below(2));
+            traffic_reserved_budget--;
+          end
+          void'(send_wait(channel, address, predicate, size64, value));
+        end
+      end
+      for (int channel = 0; channel < 2; channel++) begin
+        if (release_queue[channel].size() < 2 && chance(traffic_release_percent)) begin
+          logic [43:0] address;
+          logic        size64;
+          address = pool[random_below(pool.size())];
+          size64  = chance(40);
+          address[0] = chance(50);
+          if (chance(25)) begin
+            send_release(channel, ADD, address, size64, 64'd1);
+          end else begin
+            send_release(channel, STORE, address, size64, small_value(size64));
+          end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Sustained release stream
+  // ==========================================================================
+
+  // Each channel steps through all eight banks, channel 1 four banks
+  // behind channel 0, so the two always go to different banks.
+  logic [43:0] semaphore_words [8][$];
+  logic [43:0] scratch_words [8][$];
+
+  function automatic release_item_t stream_release(int channel, longint at);
+    release_item_t item;
+    int            bank;
+    bank = int'((at + 4 * channel) % 8);
+    if (pending_add_zero[bank].size() > 0) begin
+      item = pending_add_zero[bank].pop_front();
+    end else if (chance(100 - stream_store_percent)) begin
+      item.kind    = ADD;
+      item.address = semaphore_words[bank][random_below(semaphore_words[bank].size())];
+      item.size64  = 1'b1;
+      item.operand = 64'd1;
+    end else begin
+      item.kind    = STORE;
+      item.address = scratch_words[bank][random_below(scratch_words[bank].size())];
+      item.size64  = chance(50);
+      item.operand = next_random();
+    end
+    item.at = 0;
+    return item;
+  endfunction
+
+  // ==========================================================================
+  // Reset
+  // ==========================================================================
+
+  task automatic core_reset(input int cycles);
+    rst_n = 1'b0;
+    step(cycles);
+    rst_n = 1'b1;
+  endtask
+
+  // Ready on every wait and release port within 16 cycles of the reset end
+  task automatic expect_ready_after_reset(input string text);
+    logic [3:0] wait_seen;
+    logic [1:0] release_seen;
+    wait_seen    = '0;
+    release_seen = '0;
+    for (int i = 0; i < 16; i++) begin
+      step(1);
+      wait_seen    = wait_seen | wait_ready;
+      release_seen = release_seen | release_ready;
+    end
+    if (wait_seen != 4'hF || release_seen != 2'h3) begin
+      fail($sformatf("%s: ports not ready 16 cycles after the reset (wait 0x%h, release 0x%h)",
+                     text, wait_seen, release_seen));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run ordering
+  // ==========================================================================
+
+  // Fills a bank with waiters that nothing satisfies yet, eight to a word
+  // and one word to a bucket, and returns the words.
+  task automatic fill_bank(input int bank, input int count, input logic [63:0] value, output logic [43:0] words [$]);
+    int saved_mode;
+    saved_mode = add_zero_mode;
+    add_zero_mode = ADD_ZERO_OFF;
+    words.delete();
+    for (int i = 0; i < (count + 7) / 8; i++) begin
+      words.push_back(make_address(bank, 40 + i % (BUCKETS - 40), 100 + i, 1'b0));
+    end
+    for (int i = 0; i < count; i++) begin
+      void'(send_wait(i % 4, words[i / 8], EQUAL, 1'b1, value));
+    end
+    add_zero_mode = saved_mode;
+    settle(4000);
+  endtask
+
+  task automatic drain_word(input logic [43:0] word, input logic [63:0] value);
+    send_release(0, STORE, word, 1'b1, value);
+    settle(4000);
+  endtask
+
+  task automatic drain_words(input logic [43:0] words [$], input logic [63:0] value);
+    for (int i = 0; i < words.size(); i++) begin
+      send_release(i % 2, STORE, words[i], 1'b1, value);
+    end
+    settle(4000);
+  endtask
+
+  // Holds a bank busy: a chain of waiters in one bucket and a release that walks it
+  task automatic long_walk(input int bank, input int bucket, input int length, output logic [43:0] word);
+    int saved_mode;
+    saved_mode = add_zero_mode;
+    add_zero_mode = ADD_ZERO_OFF;
+    word = make_address(bank, bucket, 900 + bucket, 1'b0);
+    for (int i = 0; i < length; i++) begin
+      void'(send_wait(i % 4, word, EQUAL, 1'b1, 64'hFFFF));
+    end
+    add_zero_mode = saved_mode;
+    settle(2000);
+  endtask
+
+  task automatic run_ordering();
+    logic [43:0] words [$];
+    logic [43:0] address;
+    logic [43:0] other;
+    logic [43:0] chain_word;
+    int          queue_id;
+    int          queues [$];
+    longint      start;
+
+    // A full bank races a wait, whose park must still see the release
+    $display("CASE full bank race");
+    fill_bank(3, 128, 64'h77, words);
+    address = make_address(3, 5, 7, 1'b0);
+    start = cycle + 4;
+    queue_id = send_wait(0, address, GREATER_OR_EQUAL, 1'b1, 64'd10, start);
+    send_release(0, STORE, address, 1'b1, 64'd11, start + 1);
+    for (int i = 0; i < 16; i++) begin
+      send_release(i % 2, STORE, make_address(3, 20 + i, 300 + i, 1'b0), 1'b1, 64'(i), start + 2);
+    end
+    settle(2000);
+    expect_woken(queue_id, "full bank race");
+    drain_words(words, 64'h77);
+
+    // Eight waits to one bank, then the release
+    $display("CASE eight waits to one bank");
+    address = make_address(5, 9, 11, 1'b0);
+    queues.delete();
+    start = cycle + 4;
+    for (int i = 0; i < 8; i++) begin
+      queues.push_back(send_wait(i % 4, make_address(5, 9, 11, i % 2), EQUAL, 1'b0, 64'd3, start));
+    end
+    send_release(1, STORE, address, 1'b1, {32'd3, 32'd3}, start + 2);
+    settle(1000);
+    foreach (queues[i]) begin
+      expect_woken(queues[i], "eight waits to one bank");
+    end
+
+    // Semaphore reuse, where an old release of the value must not wake the new wait
+    $display("CASE semaphore reuse");
+    address = make_address(6, 17, 5, 1'b0);
+    queue_id = send_wait(0, address, EQUAL, 1'b0, 64'd1);
+    settle(200);
+    send_release(0, STORE, address, 1'b0, 64'd1);
+    settle(200);
+    expect_woken(queue_id, "semaphore reuse, first wait");
+    send_release(1, STORE, address, 1'b0, 64'd0);
+    step(2);
+    queue_id = send_wait(2, address, EQUAL, 1'b0, 64'd1);
+    settle(200);
+    step(100);
+    expect_parked(queue_id, "semaphore reuse, second wait");
+    send_release(0, STORE, address, 1'b0, 64'd1);
+    settle(200);
+    expect_woken(queue_id, "semaphore reuse, second wait");
+
+    // Two writes across the release channels behind a stalled bank
+    $display("CASE release reorder under backpressure");
+    address = make_address(4, 12, 21, 1'b0);
+    queues.delete();
+    queues.push_back(send_wait(0, address, EQUAL, 1'b1, 64'd1));
+    queues.push_back(send_wait(1, address, EQUAL, 1'b1, 64'd2));
+    long_walk(4, 30, 40, chain_word);
+    // Five walks fill the bank's release queue from release0, so the two
+    // writes wait in the input buffers, the older one on release1.
+    start = cycle + 2;
+    for (int i = 0; i < 5; i++) begin
+      send_release(0, STORE, chain_word, 1'b1, 64'(i), start);
+    end
+    send_release(1, STORE, address, 1'b1, 64'd1, start + 6);
+    send_release(0, STORE, address, 1'b1, 64'd2, start + 7);
+    settle(3000);
+    expect_woken(queues[0], "release reorder, first value");
+    expect_woken(queues[1], "release reorder, second value");
+    if (model.wake_cycle_of(queues[0]) > model.wake_cycle_of(queues[1])) begin
+      fail("release reorder: the wake of the second value came first");
+    end
+    drain_word(chain_word, 64'hFFFF);
+
+    // Waits to one word on different channels keep their handshake order
+    $display("CASE cross-channel order");
+    address = make_address(3, 14, 31, 1'b0);
+    other   = make_address(5, 2, 32, 1'b0);
+    queues.delete();
+    add_zero_mode = ADD_ZERO_OFF;
+    start = cycle + 4;
+    void'(send_wait(0, other, EQUAL, 1'b1, 64'hFFFF, start));
+    void'(send_wait(1, make_address(5, 3, 33, 1'b0), EQUAL, 1'b1, 64'hFFFF, start));
+    queues.push_back(send_wait(1, address, EQUAL, 1'b1, 64'd4, start + 1));
+    queues.push_back(send_wait(2, address, EQUAL, 1'b1, 64'd4, start + 2));
+    send_release(0, STORE, address, 1'b1, 64'd4, start + 12);
+    settle(500);
+    add_zero_mode = ADD_ZERO_QUEUE;
+    expect_woken(queues[0], "cross-channel order");
+    expect_woken(queues[1], "cross-channel order");
+    if (model.wake_cycle_of(queues[0]) >= model.wake_cycle_of(queues[1])) begin
+      fail("cross-channel order: the later wait woke first");
+    end
+    drain_word(other, 64'hFFFF);
+    drain_word(make_address(5, 3, 33, 1'b0), 64'hFFFF);
+
+    // Overwritten value in a busy bank (5 then 0 queued, then a wait for 5)
+    $display("CASE overwritten value in a busy bank");
+    address = make_address(2, 3, 41, 1'b0);
+    long_walk(2, 50, 40, chain_word);
+    start = cycle + 2;
+    send_release(0, STORE, chain_word, 1'b1, 64'd1, start);
+    send_release(0, STORE, address, 1'b0, 64'd5, start + 1);
+    send_release(0, STORE, address, 1'b0, 64'd0, start + 2);
+    queue_id = send_wait(3, address, EQUAL, 1'b0, 64'd5, start + 4);
+    settle(1000);
+    step(100);
+    expect_parked(queue_id, "overwritten value");
+    send_release(1, STORE, address, 1'b0, 64'd5);
+    settle(1000);
+    expect_woken(queue_id, "overwritten value, later write");
+    drain_word(chain_word, 64'hFFFF);
+
+    // A value older than 16 bank releases needs the add of zero
+    $display("CASE value older than 16 releases");
+    address = make_address(7, 8, 51, 1'b1);
+    send_release(0, STORE, address, 1'b0, 64'd7);
+    for (int i = 0; i < 20; i++) begin
+      send_release(i % 2, STORE, make_address(7, 10 + i, 500 + i, 1'b0), 1'b1, 64'(i));
+    end
+    settle(500);
+    add_zero_mode = ADD_ZERO_OFF;
+    queue_id = send_wait(1, address, EQUAL, 1'b0, 64'd7);
+    add_zero_mode = ADD_ZERO_QUEUE;
+    settle(200);
+    step(100);
+    expect_parked(queue_id, "old value without the add of zero");
+    send_release(1, ADD, address, 1'b0, 64'd0);
+    settle(500);
+    expect_woken(queue_id, "old value after the add of zero");
+
+    // 32-bit write completes a 64-bit value (byte address 0x1000)
+    $display("CASE 32-bit write under a 64-bit wait");
+    address = 44'h400;
+    send_release(0, STORE, address, 1'b1, 64'h0000_0001_0000_0000);
+    settle(100);
+    queue_id = send_wait(0, address, EQUAL, 1'b1, 64'h0000_0002_0000_0000);
+    settle(200);
+    step(50);
+    expect_parked(queue_id, "64-bit wait before the 32-bit write");
+    send_release(1, STORE, 44'h401, 1'b0, 64'd2);
+    settle(500);
+    expect_woken(queue_id, "64-bit wait after the 32-bit write");
+
+    // Both halves under one 64-bit release
+    $display("CASE 32-bit waits under a 64-bit release");
+    address = make_address(1, 33, 61, 1'b0);
+    queues.delete();
+    queues.push_back(send_wait(0, address, EQUAL, 1'b0, 64'd5));
+    queues.push_back(send_wait(1, {address[43:1], 1'b1}, EQUAL, 1'b0, 64'd6));
+    queues.push_back(send_wait(2, address, GREATER, 1'b0, 64'd4));
+    settle(200);
+    send_release(0, STORE, address, 1'b1, {32'd6, 32'd5});
+    settle(500);
+    foreach (queues[i]) begin
+      expect_woken(queues[i], "32-bit waits under a 64-bit release");
+    end
+
+    // Wait and release to one word in one cycle
+    $display("CASE wait and release in one cycle");
+    address = make_address(0, 44, 71, 1'b0);
+    add_zero_mode = ADD_ZERO_OFF;
+    start = cycle + 4;
+    queue_id = send_wait(3, address, EQUAL, 1'b1, 64'd9, start);
+    send_release(1, STORE, address, 1'b1, 64'd9, start);
+    settle(300);
+    add_zero_mode = ADD_ZERO_QUEUE;
+    if (last_wait_cycle[3] != last_release_cycle[1]) begin
+      fail("wait and release in one cycle: handshakes fell in different cycles");
+    end
+    expect_woken(queue_id, "wait and release in one cycle");
+
+    // Two releases to one word in one cycle
+    $display("CASE two releases in one cycle");
+    address = make_address(6, 45, 81, 1'b0);
+    queues.delete();
+    queues.push_back(send_wait(0, address, EQUAL, 1'b1, 64'd1));
+    queues.push_back(send_wait(1, address, EQUAL, 1'b1, 64'd2));
+    queues.push_back(send_wait(2, address, GREATER_OR_EQUAL, 1'b1, 64'd1));
+    settle(200);
+    start = cycle + 4;
+    send_release(0, STORE, address, 1'b1, 64'd1, start);
+    send_release(1, STORE, address, 1'b1, 64'd2, start);
+    settle(300);
+    foreach (queues[i]) begin
+      expect_woken(queues[i], "two releases in one cycle");
+    end
+    if (model.wake_cycle_of(queues[1]) < model.wake_cycle_of(queues[2])) begin
+      fail("two releases in one cycle: a wake of release1 came before one of release0");
+    end
+
+    // Two consecutive releases on one channel, reserved predicates
+    $display("CASE consecutive releases and reserved predicates");
+    address = make_address(2, 46, 91, 1'b0);
+    queues.delete();
+    queues.push_back(send_wait(0, address, LESS, 1'b0, 64'd3));
+    queues.push_back(send_wait(1, address, NOT_EQUAL, 1'b0, 64'd0));
+    queues.push_back(send_wait(2, address, LESS_OR_EQUAL, 1'b0, 64'd4));
+    queues.push_back(send_wait(3, address, 3'd6, 1'b0, 64'd0));
+    queues.push_back(send_wait(0, address, 3'd7, 1'b1, 64'd0));
+    settle(200);
+    send_release(0, STORE, address, 1'b0, 64'd8);
+    send_release(0, STORE, address, 1'b0, 64'd2);
+    settle(300);
+    expect_woken(queues[0], "consecutive releases, less");
+    expect_woken(queues[1], "consecutive releases, not equal");
+    expect_woken(queues[2], "consecutive releases, less or equal");
+    expect_parked(queues[3], "reserved predicate 6");
+    expect_parked(queues[4], "reserved predicate 7");
+
+    run_model_cases();
+  endtask
+
+  // ==========================================================================
+  // Cases from the protocol models
+  // ==========================================================================
+
+  // Filler waits that nothing satisfies, to keep a bank's park bus busy
+  task automatic park_fillers(input int bank, input int first_channel, input int count, input longint at,
+                              output logic [43:0] words [$]);
+    for (int i = 0; i < count; i++) begin
+      words.push_back(make_address(bank, 50 + i, 7100 + i + 16 * first_channel, 1'b0));
+      void'(send_wait(first_channel + i % (4 - first_channel), words[$], EQUAL, 1'b0, 64'd99, at + i));
+    end
+  endtask
+
+  task automatic run_model_cases();
+    logic [43:0] address;
+    logic [43:0] other;
+    logic [43:0] fillers [$];
+    int          queues [$];
+    int          queue_id;
+    longint      start;
+
+    // Release passing a wait in transit, 17 more releases behind it
+    $display("CASE model 1: release passes a wait in transit");
+    address = make_address(2, 21, 7001, 1'b0);
+    send_release(0, STORE, address, 1'b0, 64'd3);
+    settle(100);
+    start = cycle + 12;
+    fillers.delete();
+    park_fillers(2, 1, 8, start - 8, fillers);
+    queue_id = send_wait(0, address, GREATER_OR_EQUAL, 1'b0, 64'd5, start);
+    send_release(0, STORE, address, 1'b0, 64'd5, start + 1);
+    for (int i = 0; i < 17; i++) begin
+      send_release(0, STORE, make_address(2, 22 + i, 7010 + i, 1'b0), 1'b1, 64'(i), start + 2 + i);
+    end
+    settle(500);
+    expect_woken(queue_id, "model case 1");
+    drain_words(fillers, 64'd99);
+
+    // Semaphore reuse: the same queue waits again for an older value
+    $display("CASE model 2: stale recent release after semaphore reuse");
+    address = make_address(3, 23, 7002, 1'b0);
+    send_release(0, STORE, address, 1'b0, 64'd0);
+    settle(100);
+    start = cycle + 4;
+    queues.delete();
+    queues.push_back(send_wait(0, address, EQUAL, 1'b0, 64'd1, start));
+    queues.push_back(send_wait(1, address, GREATER_OR_EQUAL, 1'b0, 64'd2, start));
+    send_release(0, STORE, address, 1'b0, 64'd0, start + 2);
+    send_release(0, STORE, address, 1'b0, 64'd1, start + 3);
+    while ((wait_queue[0].size() > 0 || !model.was_woken(queues[0])) && cycle < start + 200) begin
+      step(1);
+    end
+    expect_woken(queues[0], "model case 2, first wait");
+    void'(send_wait(0, address, EQUAL, 1'b0, 64'd0, cycle + 1, queues[0]));
+    settle(300);
+    step(100);
+    expect_parked(queues[0], "model case 2, wait for the older value");
+    expect_parked(queues[1], "model case 2, greater or equal 2");
+    send_release(1, STORE, address, 1'b0, 64'd2);
+    settle(300);
+    expect_parked(queues[0], "model case 2, wait for the older value");
+    expect_woken(queues[1], "model case 2, greater or equal 2");
+    send_release(1, STORE, address, 1'b0, 64'd0);
+    settle(300);
+    expect_woken(queues[0], "model case 2, wait for the older value");
+
+    // Value overwritten before the park is checked, in a stalled bank
+    $display("CASE model 3: value overwritten before the check");
+    address = make_address(4, 24, 7003, 1'b0);
+    other   = make_address(4, 24, 7004, 1'b0);
+    // Fourteen waiters fill the wake queue and the output buffer, so the walk
+    // of C stalls and the two writes to A wait in the bank's release queue.
+    start = cycle + 20;
+    queues.delete();
+    add_zero_mode = ADD_ZERO_OFF;
+    for (int i = 0; i < 14; i++) begin
+      queues.push_back(send_wait(i % 4, other, EQUAL, 1'b0, 64'd9, start - 16 + i));
+    end
+    add_zero_mode = ADD_ZERO_QUEUE;
+    while (cycle < start - 2) begin
+      step(1);
+    end
+    wake_ready_mode = '{READY_LOW, READY_LOW};
+    send_release(0, STORE, other, 1'b0, 64'd9, start - 1);
+    queue_id = send_wait(0, address, EQUAL, 1'b0, 64'd1, start);
+    send_release(0, STORE, address, 1'b0, 64'd0, start + 1);
+    send_release(0, STORE, address, 1'b0, 64'd1, start + 2);
+    queues.push_back(send_wait(1, address, EQUAL, 1'b0, 64'd0, start + 3));
+    while (cycle < start + 30) begin
+      step(1);
+    end
+    wake_ready_mode = '{READY_HIGH, READY_HIGH};
+    settle(500);
+    step(100);
+    for (int i = 0; i < 14; i++) begin
+      expect_woken(queues[i], "model case 3, waiters of the stalled walk");
+    end
+    expect_woken(queue_id, "model case 3, equal 1");
+    if (model.satisfied_at_handshake(queues[14])) begin
+      $display("NOTE model case 3: the release ports held both writes back, so the last wait saw 0");
+    end else begin
+      expect_parked(queues[14], "model case 3, equal 0 accepted while memory held 1");
+    end
+    drain_word(address, 64'd0);
+
+    // Park checked only once the releases before its stamp are processed
+    $display("CASE model 4: park checked in its first checkable cycle");
+    address = make_address(5, 25, 7005, 1'b0);
+    send_release(0, STORE, address, 1'b0, 64'd2);
+    settle(100);
+    start = cycle + 12;
+    fillers.delete();
+    park_fillers(5, 2, 8, start - 8, fillers);
+    queues.delete();
+    queues.push_back(send_wait(0, address, EQUAL, 1'b0, 64'd1, start));
+    queues.push_back(send_wait(1, address, EQUAL, 1'b0, 64'd0, start));
+    send_release(0, STORE, address, 1'b0, 64'd0, start + 1);
+    send_release(0, STORE, address, 1'b0, 64'd1, start + 2);
+    for (int i = 0; i < 15; i++) begin
+      send_release(0, STORE, make_address(5, 26 + i, 7020 + i, 1'b0), 1'b1, 64'(i), start + 3 + i);
+    end
+    settle(500);
+    expect_woken(queues[0], "model case 4, equal 1");
+    expect_woken(queues[1], "model case 4, equal 0");
+    drain_words(fillers, 64'd99);
+
+    // Overwritten value reaching the bank as the park arrives
+    $display("CASE model 5: check in the cycle of an overwriting release");
+    queues.delete();
+    for (int offset = 0; offset <= 8; offset++) begin
+      address = make_address(6, 27, 7030 + offset, 1'b0);
+      start = cycle + 10;
+      for (int i = 0; i < 4; i++) begin
+        send_release(0, STORE, make_address(6, 28 + i, 7040 + i, 1'b0), 1'b1, 64'(i), start - 4 + i);
+      end
+      send_release(0, STORE, address, 1'b0, 64'd1, start);
+      send_release(0, STORE, address, 1'b0, 64'd0, start + 1);
+      queue_id = send_wait(0, address, EQUAL, 1'b0, 64'd1, start + offset);
+      settle(300);
+      if (offset == 0) begin
+        expect_woken(queue_id, "model case 5, wait before both releases");
+      end else if (offset >= 2) begin
+        expect_parked(queue_id, $sformatf("model case 5, wait %0d cycles after the first release", offset));
+        queues.push_back(queue_id);
+      end
+    end
+    for (int offset = 1; offset <= 8; offset++) begin
+      send_release(offset % 2, STORE, make_address(6, 27, 7030 + offset, 1'b0), 1'b0, 64'd1);
+    end
+    settle(500);
+
+    // Two waiters and a release into an empty bucket, at offsets -4 to +8
+    $display("CASE model 6: walk against an append to the same bucket");
+    for (int offset = -4; offset <= 8; offset++) begin
+      address = make_address(7, 30 + (offset + 4), 7050 + offset, 1'b0);
+      start = cycle + 10;
+      queues.delete();
+      queues.push_back(send_wait(0, address, EQUAL, 1'b0, 64'd1, start));
+      queues.push_back(send_wait(1, address, EQUAL, 1'b0, 64'd1, start + 1));
+      send_release(1, STORE, address, 1'b0, 64'd1, start + offset);
+      settle(300);
+      expect_woken(queues[0], $sformatf("model case 6, offset %0d, first waiter", offset));
+      expect_woken(queues[1], $sformatf("model case 6, offset %0d, second waiter", offset));
+      if (model.wake_cycle_of(queues[0]) > model.wake_cycle_of(queues[1])) begin
+        fail($sformatf("model case 6, offset %0d: the second waiter woke first", offset));
+      end
+    end
+
+    // A recent-release match during the walk of its own bucket
+    $display("CASE model 7: recent-release match during a walk");
+    for (int offset = -2; offset <= 4; offset++) begin
+      address = make_address(1, 45 + (offset + 2), 7070 + offset, 1'b0);
+      start = cycle + 4;
+      queues.delete();
+      queues.push_back(send_wait(0, address, EQUAL, 1'b0, 64'd1, start));
+      queues.push_back(send_wait(1, address, EQUAL, 1'b0, 64'd1, start + 1));
+      queues.push_back(send_wait(2, address, EQUAL, 1'b0, 64'd1, start + 20));
+      send_release(0, STORE, address, 1'b0, 64'd1, start + 22 + offset);
+      settle(300);
+      foreach (queues[i]) begin
+        expect_woken(queues[i], $sformatf("model case 7, offset %0d", offset));
+      end
+      if (model.wake_cycle_of(queues[0]) > model.wake_cycle_of(queues[1]) ||
+          model.wake_cycle_of(queues[1]) > model.wake_cycle_of(queues[2])) begin
+        fail($sformatf("model case 7, offset %0d: waiters of one release out of handshake order", offset));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Run race
+  // ==========================================================================
+
+  // A wait and a release to one bucket at offsets -4 to +8 (release minus
+  // wait), with an older entry in the bucket or with an empty bucket. The
+  // add of zero goes out on the other release channel.
+  task automatic run_race();
+    int     queue_id;
+    int     resident;
+    longint start;
+    for (int pass = 0; pass < 3; pass++) begin
+      add_zero_mode = pass == 1 ? ADD_ZERO_QUEUE : ADD_ZERO_OFF;
+      if (pass < 2) begin
+        int saved_mode;
+        saved_mode = add_zero_mode;
+        add_zero_mode = ADD_ZERO_OFF;
+        resident = send_wait(0, make_address(6, 17, 1000 + pass, 1'b0), EQUAL, 1'b1, 64'hFFFF);
+        add_zero_mode = saved_mode;
+        settle(200);
+      end
+      for (int offset = -4; offset <= 8; offset++) begin
+        logic [43:0] address;
+        int          bucket;
+        bucket  = pass < 2 ? 17 : 18 + (offset + 4);
+        address = make_address(6, bucket, 2000 + 16 * pass + offset + 4, 1'b0);
+        start   = cycle + 10;
+        queue_id   = send_wait((offset + 4) % 4, address, EQUAL, 1'b1, 64'd5, start);
+        send_release((offset + 5) % 2, STORE, address, 1'b1, 64'd5, start + offset);
+        settle(400);
+        if (last_release_cycle[(offset + 5) % 2] - last_wait_cycle[(offset + 4) % 4] != offset) begin
+          fail($sformatf("race offset %0d: handshakes %0d cycles apart", offset,
+                         last_release_cycle[(offset + 5) % 2] - last_wait_cycle[(offset + 4) % 4]));
+        end
+        if (offset >= 0 || pass == 1) begin
+          expect_woken(queue_id, $sformatf("race pass %0d offset %0d", pass, offset));
+        end else if (model.is_parked(queue_id)) begin
+          // Woken or parked are both legal. A parked one gets its add of zero now.
+          send_release(0, ADD, address, 1'b1, 64'd0);
+          settle(400);
+          expect_woken(queue_id, $sformatf("race pass %0d offset %0d, add of zero", pass, offset));
+        end
+      end
+      if (pass < 2) begin
+        expect_parked(resident, "race, older entry of the bucket");
+        send_release(1, STORE, make_address(6, 17, 1000 + pass, 1'b0), 1'b1, 64'hFFFF);
+        settle(400);
+        expect_woken(resident, "race, older entry of the bucket");
+      end
+    end
+    add_zero_mode = ADD_ZERO_QUEUE;
+  endtask
+
+  // ==========================================================================
+  // Run reset_core
+  // ==========================================================================
+
+  task automatic run_reset_core();
+    logic [43:0] words [$];
+    logic [43:0] address;
+    logic [31:0] value;
+    int          queues [$];
+    int          saved_mode;
+
+    // Idle, gated bank with 40 waiters, then the reset
+    $display("CASE core reset with an idle gated bank");
+    fill_bank(6, 40, 64'h9, words);
+    step(200);
+    rst_n = 1'b0;
+    step(4);
+    read_register(12'h008, value);
+    if (value[0] !== 1'b0) begin
+      fail("STATUS.core_ready set during a core reset");
+    end
+    expect_register(12'h000, 32'h5FE0_0100, "ID during a core reset");
+    expect_register(12'h004, 32'h1, "CTRL during a core reset");
+    expect_register(12'h038, 32'h0, "OCCUPANCY 6 during a core reset");
+    expect_register(12'h010, 32'h0, "WAITS during a core reset");
+    step(8);
+
+    // Transfers valid from the first cycle after the reset
+    queues.delete();
+    for (int channel = 0; channel < 4; channel++) begin
+      queues.push_back(send_wait(channel, make_address(channel, 20, 3000 + channel, 1'b0), EQUAL, 1'b1, 64'd3, cycle + 2));
+    end
+    send_release(0, STORE, make_address(4, 21, 3010, 1'b0), 1'b1, 64'd1, cycle + 2);
+    send_release(1, STORE, make_address(5, 22, 3011, 1'b0), 1'b1, 64'd2, cycle + 2);
+    step(1);
+    rst_n = 1'b1;
+    expect_ready_after_reset("first core reset");
+    settle(300);
+    foreach (queues[i]) begin
+      expect_parked(queues[i], "wait presented in the first cycle after a core reset");
+    end
+    expect_register(12'h008, 32'h1, "STATUS after a core reset");
+    expect_register(12'h038, 32'h0, "OCCUPANCY 6 after a core reset");
+
+    // The reset waiters must stay asleep
+    drain_words(words, 64'h9);
+    for (int channel = 0; channel < 4; channel++) begin
+      send_release(channel % 2, STORE, make_address(channel, 20, 3000 + channel, 1'b0), 1'b1, 64'd3);
+    end
+    settle(500);
+    foreach (queues[i]) begin
+      expect_woken(queues[i], "wait presented in the first cycle after a core reset");
+    end
+    check_counters("after the first core reset");
+
+    // Reset in traffic, with the ports held valid through it
+    $display("CASE core reset in traffic");
+    write_register(12'h004, 32'h0);
+    build_pool(24);
+    traffic_reserved_budget = 2;
+    wake_ready_mode  = '{READY_RANDOM, READY_RANDOM};
+    wake_ready_percent = '{70, 70};
+    traffic_on = 1'b1;
+    step(400);
+    rst_n = 1'b0;
+    step(3);
+    expect_register(12'h004, 32'h0, "CTRL during a core reset in traffic");
+    write_register(12'h00C, 32'h1);
+    step(6);
+    rst_n = 1'b1;
+    step(300);
+
+    // A short reset under wake backpressure
+    $display("CASE short core reset");
+    wake_ready_mode = '{READY_LOW, READY_LOW};
+    step(100);
+    rst_n = 1'b0;
+    step(4);
+    rst_n = 1'b1;
+    wake_ready_mode = '{READY_RANDOM, READY_HIGH};
+    step(300);
+    traffic_on = 1'b0;
+    wake_ready_mode = '{READY_HIGH, READY_HIGH};
+    settle(3000);
+    write_register(12'h004, 32'h1);
+    step(40);
+    check_counters("after the core resets in traffic");
+
+    // Reset with every port idle and the first-cycle wake path busy
+    $display("CASE core reset, then a release in the first cycle");
+    saved_mode = add_zero_mode;
+    address = make_address(0, 9, 3100, 1'b0);
+    queues.delete();
+    queues.push_back(send_wait(0, address, EQUAL, 1'b1, 64'd6));
+    settle(200);
+    send_release(0, STORE, address, 1'b1, 64'd6, cycle + 7);
+    queues.push_back(send_wait(1, address, EQUAL, 1'b1, 64'd6, cycle + 7));
+    core_reset(6);
+    expect_ready_after_reset("third core reset");
+    settle(300);
+    add_zero_mode = saved_mode;
+    if (model.was_woken(queues[0])) begin
+      fail("a wait from before the core reset was woken");
+    end
+    step(40);
+  endtask
+
+  // ==========================================================================
+  // Run reset_reg
+  // ==========================================================================
+
+  task automatic run_reset_reg();
+    logic [43:0] address;
+    int          queue_id;
+    logic [31:0] waits_before;
+    logic [31:0] waits_after;
+    logic [31:0] value;
+    bit          done;
+
+    build_pool(24);
+    traffic_on = 1'b1;
+    step(100);
+
+    // Half-done write, then a register reset in traffic
+    $display("CASE register reset during a write");
+    counters_known = 1'b0;
+    write_register(12'h004, 32'h0);
+    read_register(12'h010, waits_before);
+    u_register_master.write_address_only(12'h004);
+    @(negedge clk);
+    step(6);
+    reg_rst_n = 1'b0;
+    step(12);
+
+    // Request in the first register cycle after the reset
+    @(posedge reg_clk);
+    @(negedge clk);
+    reg_rst_n = 1'b1;
+    u_register_master.read_register(12'h004, 0, value, done);
+    @(negedge clk);
+    if (!done || value !== 32'h1) begin
+      fail($sformatf("CTRL after a register reset reads 0x%08h", value));
+    end
+    count_enable = 1'b1;
+    read_register(12'h010, waits_after);
+    if (waits_after < waits_before) begin
+      fail("WAITS went back across a register reset");
+    end
+
+    // Read in flight when the reset comes
+    $display("CASE register reset during a read");
+    fork
+      begin
+        logic [31:0] dropped;
+        bit          read_done;
+        u_register_master.read_register(12'h000, 40, dropped, read_done);
+        if (read_done) begin
+          fail("a read survived a register reset");
+        end
+      end
+      begin
+        step(12);
+        reg_rst_n = 1'b0;
+        step(8);
+      end
+    join
+    @(posedge reg_clk);
+    @(negedge clk);
+    reg_rst_n = 1'b1;
+    u_register_master.write_register(12'h004, 32'h0, 4'hF, 0, 0, done);
+    @(negedge clk);
+    if (!done) begin
+      fail("write in the first cycle after a register reset did not complete");
+    end
+    count_enable = 1'b0;
+    expect_register(12'h004, 32'h0, "CTRL written right after a register reset");
+    step(200);
+    traffic_on = 1'b0;
+    settle(3000);
+    write_register(12'h004, 32'h1);
+    write_register(12'h00C, 32'h1);
+    counters_known = 1'b1;
+    check_counters("after the register resets in traffic");
+
+    // Idle engine with its bank gates closed: the core must not notice
+    $display("CASE register reset with idle gated banks");
+    address = make_address(3, 9, 7000, 1'b0);
+    queue_id = send_wait(2, address, EQUAL, 1'b1, 64'd5);
+    settle(200);
+    step(100);
+    reg_rst_n = 1'b0;
+    step(10);
+    reg_rst_n = 1'b1;
+    expect_parked(queue_id, "wait across a register reset");
+    send_release(1, STORE, address, 1'b1, 64'd5);
+    settle(300);
+    expect_woken(queue_id, "wait across a register reset");
+    check_counters("after a register reset with idle banks");
+  endtask
+
+  // ==========================================================================
+  // Run full_bank
+  // ==========================================================================
+
+  task automatic run_full_bank();
+    logic [43:0] words [$];
+    logic [43:0] first_word;
+    logic [43:0] second_word;
+    logic [31:0] stalls;
+    logic [31:0] stalls_later;
+    int          first_park;
+    int          second_park;
+    int          third_park;
+    int          other_queue;
+    int          free_channel_queue;
+    bit          ready_seen;
+
+    stalls_expected_zero = 1'b0;
+    add_zero_mode = ADD_ZERO_OFF;
+    fill_bank(1, 128, 64'h77, words);
+    expect_register(12'h024, 32'd128, "OCCUPANCY 1 of a full bank");
+    expect_register(12'h044, 32'd0, "STALLS 1 before the full bank stalls");
+
+    // Two more parks on channel 2 take both of its slots in bank 1
+    $display("CASE wait ports stop at a full bank");
+    first_word  = make_address(1, 2, 4000, 1'b0);
+    second_word = make_address(1, 3, 4001, 1'b0);
+    first_park  = send_wait(2, first_word, EQUAL, 1'b1, 64'h55);
+    second_park = send_wait(2, second_word, EQUAL, 1'b1, 64'h56);
+    step(40);
+    other_queue = send_wait(2, make_address(0, 4, 4002, 1'b0), EQUAL, 1'b1, 64'h57);
+    ready_seen = 1'b0;
+    for (int i = 0; i < 100; i++) begin
+      step(1);
+      ready_seen |= wait_ready[2];
+    end
+    if (ready_seen || wait_queue[2].size() == 0) begin
+      fail("wait2 accepted while both of its slots in the full bank were held");
+    end
+    free_channel_queue = send_wait(0, make_address(4, 5, 4003, 1'b0), EQUAL, 1'b1, 64'h58);
+    step(40);
+    expect_parked(free_channel_queue, "wait0 while the full bank holds wait2");
+    read_register(12'h044, stalls);
+    if (stalls == 0) begin
+      fail("STALLS 1 did not count while parks waited");
+    end
+
+    // A release wakes one waiting park without an entry
+    $display("CASE a release wakes a waiting park");
+    send_release(0, STORE, first_word, 1'b1, 64'h55);
+    settle(300);
+    expect_woken(first_park, "waiting park woken without an entry");
+    expect_parked(other_queue, "wait2 after its slot came back");
+    third_park = send_wait(2, make_address(1, 6, 4004, 1'b0), EQUAL, 1'b1, 64'h59);
+    step(60);
+    read_register(12'h044, stalls_later);
+    if (stalls_later <= stalls) begin
+      fail("STALLS 1 stopped counting while a park waited");
+    end
+    expect_register(12'h024, 32'd128, "OCCUPANCY 1 while parks wait");
+
+    // A wake frees entries and both waiting parks go in
+    $display("CASE a wake frees the full bank");
+    send_release(1, STORE, words[0], 1'b1, 64'h77);
+    settle(600);
+    expect_parked(second_park, "second waiting park after entries were freed");
+    expect_parked(third_park, "third waiting park after entries were freed");
+    expect_register(12'h024, 32'd122, "OCCUPANCY 1 after eight wakes and two parks");
+    send_release(0, STORE, second_word, 1'b1, 64'h56);
+    send_release(1, STORE, make_address(1, 6, 4004, 1'b0), 1'b1, 64'h59);
+    send_release(0, STORE, make_address(0, 4, 4002, 1'b0), 1'b1, 64'h57);
+    send_release(1, STORE, make_address(4, 5, 4003, 1'b0), 1'b1, 64'h58);
+    words.delete(0);
+    drain_words(words, 64'h77);
+    expect_register(12'h024, 32'd0, "OCCUPANCY 1 after the drain");
+
+    // Clear resets every stall count
+    write_register(12'h00C, 32'h1);
+    stalls_expected_zero = 1'b1;
+    add_zero_mode = ADD_ZERO_QUEUE;
+  endtask
+
+  // ==========================================================================
+  // Run backpressure
+  // ==========================================================================
+
+  task automatic run_backpressure();
+    logic [43:0] address;
+    int          queues [$];
+    longint      stalls_before;
+
+    model.wake_timeout = 6000;
+    build_pool(32);
+
+    // Both wake channels held low in traffic
+    $display("CASE wake ready held low");
+    wake_ready_mode = '{READY_LOW, READY_LOW};
+    traffic_wait_percent = 30;
+    traffic_release_percent = 40;
+    traffic_on = 1'b1;
+    stalls_before = release_stalls[0] + release_stalls[1];
+    step(500);
+    $display("NOTE release ports held a release back in %0d port cycles of 1000 under wake backpressure",
+             release_stalls[0] + release_stalls[1] - stalls_before);
+
+    // Random ready, then one long burst on one word
+    $display("CASE wake ready toggling");
+    wake_ready_mode = '{READY_RANDOM, READY_RANDOM};
+    wake_ready_percent = '{30, 60};
+    step(1200);
+    traffic_on = 1'b0;
+    settle(6000);
+
+    $display("CASE 64 wakes from one release");
+    address = make_address(0, 12, 5000, 1'b0);
+    add_zero_mode = ADD_ZERO_OFF;
+    queues.delete();
+    for (int i = 0; i < 64; i++) begin
+      queues.push_back(send_wait(i % 4, address, GREATER_OR_EQUAL, 1'b0, 64'd1));
+    end
+    settle(2000);
+    wake_ready_percent = '{25, 100};
+    send_release(0, STORE, address, 1'b0, 64'd1);
+    settle(6000);
+    foreach (queues[i]) begin
+      expect_woken(queues[i], "burst under backpressure");
+    end
+    wake_ready_mode = '{READY_HIGH, READY_HIGH};
+    add_zero_mode = ADD_ZERO_QUEUE;
+    settle(1000);
+  endtask
+
+  // ==========================================================================
+  // Run latency
+  // ==========================================================================
+
+  int worst_head_wake;
+
+  // One head-of-chain measurement in the target bank. The three other banks
+  // of its wake channel get four wakes each from releases around the target
+  // release, and park_offset places a park to the target bank near it. An
+  // offset of 99 leaves that part out.
+  task automatic latency_trial(input int target, input int busy_offset, input int park_offset, input int trial,
+                               output int latency);
+    logic [43:0] head_word;
+    logic [43:0] busy_words [$];
+    int          head;
+    int          first_bank;
+    longint      start;
+    longint      release_cycle;
+
+    first_bank = (target / 4) * 4;
+    head_word  = make_address(target, 60, 6000 + trial, 1'b0);
+    head = send_wait(0, head_word, EQUAL, 1'b1, 64'd1);
+    busy_words.delete();
+    for (int bank = first_bank; bank < first_bank + 4; bank++) begin
+      if (bank != target) begin
+        busy_words.push_back(make_address(bank, 61, 6000 + trial, 1'b0));
+        if (busy_offset != 99) begin
+          for (int i = 0; i < 4; i++) begin
+            void'(send_wait(1 + i % 3, busy_words[$], EQUAL, 1'b1, 64'd1));
+          end
+        end
+      end
+    end
+    settle(400);
+
+    start = cycle + 20;
+    release_cycle = start;
+    send_release(0, STORE, head_word, 1'b1, 64'd1, start);
+    if (busy_offset != 99) begin
+      send_release(1, STORE, busy_words[0], 1'b1, 64'd1, start + busy_offset);
+      send_release(1, STORE, busy_words[1], 1'b1, 64'd1, start + busy_offset + 1);
+      send_release(1, STORE, busy_words[2], 1'b1, 64'd1, start + busy_offset + 2);
+    end
+    if (park_offset != 99) begin
+      void'(send_wait(3, make_address(target, 62, 7000 + trial, 1'b0), EQUAL, 1'b1, 64'hFFFF, start + park_offset));
+    end
+    settle(600);
+    if (last_release_cycle[0] != release_cycle) begin
+      fail($sformatf("latency trial %0d: target release at cycle %0d, planned %0d", trial, last_release_cycle[0], release_cycle));
+    end
+    latency = int'(model.wake_cycle_of(head) - release_cycle);
+    if (!model.was_woken(head)) begin
+      fail($sformatf("latency trial %0d: head waiter not woken", trial));
+      latency = 0;
+    end
+  endtask
+
+  task automatic run_latency();
+    int latency;
+    int trial;
+    int seen [int];
+    string histogram;
+    add_zero_mode = ADD_ZERO_OFF;
+    worst_head_wake = 0;
+    trial = 0;
+
+    // Idle engine
+    for (int target = 0; target < 8; target += 5) begin
+      latency_trial(target, 99, 99, trial, latency);
+      trial++;
+      $display("LATENCY bank %0d idle: %0d cycles", target, latency);
+      if (latency != 6) begin
+        fail($sformatf("idle head-of-chain latency %0d cycles in bank %0d, specified 6", latency, target));
+      end
+      worst_head_wake = latency > worst_head_wake ? latency : worst_head_wake;
+    end
+
+    // Park phases, busy wake channel, and both together
+    for (int target = 0; target < 8; target += 5) begin
+      for (int busy_offset = -4; busy_offset <= 0; busy_offset++) begin
+        for (int park_offset = -5; park_offset <= 3; park_offset++) begin
+          latency_trial(target, busy_offset == -4 ? 99 : busy_offset, park_offset == -5 ? 99 : park_offset, trial, latency);
+          trial++;
+          seen[latency] = seen.exists(latency) ? seen[latency] + 1 : 1;
+          if (latency > 10) begin
+            fail($sformatf("head-of-chain latency %0d cycles (bank %0d, busy %0d, park %0d), worst case 10",
+                           latency, target, busy_offset, park_offset));
+          end
+          worst_head_wake = latency > worst_head_wake ? latency : worst_head_wake;
+        end
+      end
+    end
+    histogram = "";
+    foreach (seen[cycles]) begin
+      histogram = {histogram, $sformatf(" %0d:%0d", cycles, seen[cycles])};
+    end
+    $display("LATENCY trials by cycles%s", histogram);
+    $display("LATENCY worst over %0d trials: %0d cycles", trial, worst_head_wake);
+    $display("FIGURE head_wake_cycles %0d", worst_head_wake);
+    add_zero_mode = ADD_ZERO_QUEUE;
+  endtask
+
+  // ==========================================================================
+  // Run workload
+  // ==========================================================================
+
+  task automatic run_workload();
+    longint window_start;
+    longint window_releases;
+    longint window_stalls [2];
+    int     window_cycles;
+    int     waits_sent;
+    real    rate;
+
+    for (int bank = 0; bank < 8; bank++) begin
+      semaphore_words[bank].delete();
+      scratch_words[bank].delete();
+      for (int i = 0; i < 8; i++) begin
+        semaphore_words[bank].push_back(make_address(bank, 8 * i % BUCKETS, 8000 + i, 1'b0));
+      end
+      for (int i = 0; i < 32; i++) begin
+        scratch_words[bank].push_back(make_address(bank, random_below(BUCKETS), 9000 + i, chance(50)));
+      end
+    end
+    add_zero_mode = ADD_ZERO_STREAM;
+    stream_store_percent = 70;
+    stream_on = 1'b1;
+
+    // One wait in about ten cycles, each with its add of zero in the stream
+    window_cycles = 2000;
+    waits_sent = 0;
+    for (int i = 0; i < 300 + window_cycles; i++) begin
+      if (i == 300) begin
+        window_start    = cycle;
+        window_releases = release_handshakes;
+        window_stalls   = release_stalls;
+      end
+      if (chance(10) && busy_queue.size() < 160) begin
+        int          channel;
+        int          bank;
+        logic [43:0] address;
+        logic [63:0] current;
+        channel = random_below(4);
+        if (wait_queue[channel].size() == 0) begin
+          bank    = random_below(8);
+          address = semaphore_words[bank][random_below(8)];
+          current = model.memory_word(word_of(address));
+          if (chance(70)) begin
+            void'(send_wait(channel, address, GREATER_OR_EQUAL, 1'b1, current + 64'(1 + random_below(3))));
+          end else if (chance(50)) begin
+            void'(send_wait(channel, address, EQUAL, 1'b1, current + 64'd1));
+          end else begin
+            void'(send_wait(channel, address, GREATER, 1'b0, current + 64'd1));
+          end
+          waits_sent++;
+        end
+      end
+      step(1);
+    end
+    rate = real'(release_handshakes - window_releases) / real'(cycle - window_start);
+    $display("WORKLOAD release ports not ready in %0d and %0d cycles of the window", release_stalls[0] - window_stalls[0],
+             release_stalls[1] - window_stalls[1]);
+    $display("WORKLOAD %0d releases and %0d waits in %0d cycles", release_handshakes - window_releases,
+             waits_sent, cycle - window_start);
+    $display("FIGURE releases_per_cycle %0.3f", rate);
+    if (release_handshakes - window_releases < 2 * (cycle - window_start)) begin
+      fail($sformatf("sustained release rate %0.3f per cycle, specified 2", rate));
+    end
+
+    // Drain: stream off, the pending adds of zero still go out
+    stream_on = 1'b0;
+    for (int bank = 0; bank < 8; bank++) begin
+      while (pending_add_zero[bank].size() > 0) begin
+        release_queue[bank % 2].push_back(pending_add_zero[bank].pop_front());
+      end
+    end
+    settle(3000);
+    add_zero_mode = ADD_ZERO_QUEUE;
+  endtask
+
+  // ==========================================================================
+  // Run registers
+  // ==========================================================================
+
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [31:0] held [3];
+
+    // Map and reset values
+    $display("CASE register map");
+    expect_register(12'h000, 32'h5FE0_0100, "ID");
+    expect_register(12'h004, 32'h1, "CTRL reset value");
+    expect_register(12'h008, 32'h1, "STATUS");
+    expect_register(12'h00C, 32'h0, "CLEAR reads 0");
+    write_register(12'h004, 32'hFFFF_FFFF, 2);
+    expect_register(12'h004, 32'h1, "CTRL keeps bit 0 alone");
+    write_register(12'h004, 32'h0, -2);
+    expect_register(12'h004, 32'h0, "CTRL written to 0");
+    write_register(12'h004, 32'h2);
+    expect_register(12'h004, 32'h0, "CTRL bit 1 is reserved");
+    write_register(12'h004, 32'h1, 0, 4'hE);
+    expect_register(12'h004, 32'h0, "CTRL after a write without strobe 0");
+    write_register(12'h004, 32'h1, 0, 4'h1);
+    expect_register(12'h004, 32'h1, "CTRL after a write with strobe 0 alone");
+    write_register(12'h01C, 32'hFFFF_FFFF);
+    write_register(12'h080, 32'hFFFF_FFFF);
+    foreach (held[i]) begin
+      held[i] = 0;
+    end
+    expect_register(12'h01C, 32'h0, "unmapped 0x01C");
+    expect_register(12'h060, 32'h0, "unmapped 0x060");
+    expect_register(12'h080, 32'h0, "unmapped 0x080");
+    expect_register(12'hFFC, 32'h0, "unmapped 0xFFC");
+    expect_register(12'h00C, 32'h0, "CLEAR after writes");
+    write_register(12'h00C, 32'h1);
+
+    // Counting with traffic
+    $display("CASE counters in traffic");
+    build_pool(24);
+    traffic_reserved_budget = 3;
+    traffic_on = 1'b1;
+    wake_ready_mode = '{READY_RANDOM, READY_HIGH};
+    wake_ready_percent = '{80, 100};
+    fork
+      begin
+        step(600);
+      end
+      begin
+        for (int i = 0; i < 12; i++) begin
+          read_register(12'h020 + 12'(4 * (i % 8)), value, i % 3);
+        end
+      end
+    join
+    traffic_on = 1'b0;
+    wake_ready_mode = '{READY_HIGH, READY_HIGH};
+    settle(3000);
+    check_counters("counters after traffic");
+
+    // Count enable off: the counters hold
+    $display("CASE count enable");
+    read_register(12'h010, held[0]);
+    read_register(12'h014, held[1]);
+    read_register(12'h018, held[2]);
+    write_register(12'h004, 32'h0);
+    traffic_on = 1'b1;
+    step(300);
+    traffic_on = 1'b0;
+    settle(3000);
+    expect_register(12'h010, held[0], "WAITS with counting off");
+    expect_register(12'h014, held[1], "RELEASES with counting off");
+    expect_register(12'h018, held[2], "WAKES with counting off");
+    write_register(12'h00C, 32'h1, 0, 4'hE);
+    expect_register(12'h010, held[0], "WAITS after a clear without strobe 0");
+
+    // Clear, then a read beside a write in traffic
+    $display("CASE clear in traffic");
+    write_register(12'h00C, 32'h1);
+    expect_register(12'h010, 32'h0, "WAITS after clear");
+    expect_register(12'h014, 32'h0, "RELEASES after clear");
+    expect_register(12'h018, 32'h0, "WAKES after clear");
+    traffic_on = 1'b1;
+    fork
+      begin
+        step(400);
+      end
+      begin
+        logic [31:0] id;
+        read_register(12'h000, id, 3);
+        if (id !== 32'h5FE0_0100) begin
+          fail("ID read beside a write");
+        end
+      end
+      begin
+        write_register(12'h00C, 32'h0);
+      end
+    join
+    traffic_on = 1'b0;
+    settle(3000);
+    check_counters("counters after a clear in traffic");
+  endtask
+
+  // ==========================================================================
+  // Run random
+  // ==========================================================================
+
+  task automatic run_random();
+    build_pool(16 + random_below(24));
+    traffic_reserved_budget = 4;
+    traffic_on = 1'b1;
+    for (int phase = 0; phase < 6; phase++) begin
+      traffic_wait_percent    = 10 + random_below(40);
+      traffic_release_percent = 10 + random_below(50);
+      add_zero_mode           = chance(80) ? ADD_ZERO_QUEUE : ADD_ZERO_OFF;
+      for (int channel = 0; channel < 2; channel++) begin
+        wake_ready_mode[channel]    = chance(50) ? READY_HIGH : READY_RANDOM;
+        wake_ready_percent[channel] = 20 + random_below(80);
+      end
+      step(600);
+    end
+    traffic_on = 1'b0;
+    add_zero_mode = ADD_ZERO_QUEUE;
+    wake_ready_mode = '{READY_HIGH, READY_HIGH};
+    settle(4000);
+  endtask
+
+  // ==========================================================================
+  // Signature
+  // ==========================================================================
+
+  // Bit 32 of an entry marks it as present. The index is 16 * run + seed mod 16.
+  logic [32:0] expected_signatures [0:255];
+
+  function automatic int run_index(string name);
+    case (name)
+      "ordering":     return 0;
+      "race":         return 1;
+      "reset_core":   return 2;
+      "reset_reg":    return 3;
+      "full_bank":    return 4;
+      "backpressure": return 5;
+      "latency":      return 6;
+      "workload":     return 7;
+      "registers":    return 8;
+      "random":       return 9;
+      default:        return -1;
+    endcase
+  endfunction
+
+  task automatic check_signature(input int index, input bit check_required);
+    int file;
+    foreach (expected_signatures[i]) begin
+      expected_signatures[i] = '0;
+    end
+    file = $fopen(SIGNATURE_FILE, "r");
+    if (file != 0) begin
+      $fclose(file);
+      $readmemh(SIGNATURE_FILE, expected_signatures);
+    end
+    $display("SIGNATURE test=%s seed=%0d index=%0d crc=%08h", test_name, seed, index, signature);
+    if (expected_signatures[index][32]) begin
+      if (expected_signatures[index][31:0] != signature) begin
+        fail($sformatf("signature %08h, expected %08h", signature, expected_signatures[index][31:0]));
+      end
+    end else if (check_required) begin
+      fail("no expected signature for this run");
+    end else begin
+      $display("NOTE no expected signature for this run");
+    end
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin : main
+    int index;
+    int signature_check;
+    int total;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "random";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("signature_check=%d", signature_check)) begin
+      signature_check = 0;
+    end
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
+    void'(next_random());
+    index = run_index(test_name);
+
+    // Both resets together at power-up
+    step(20);
+    rst_n     = 1'b1;
+    reg_rst_n = 1'b1;
+    checks_on = 1'b1;
+    step(30);
+
+    if (index < 0) begin
+      fail($sformatf("unknown run %s", test_name));
+    end else begin
+      $display("RUN test=%s seed=%0d", test_name, seed);
+      case (test_name)
+        "ordering":     run_ordering();
+        "race":         run_race();
+        "reset_core":   run_reset_core();
+        "reset_reg":    run_reset_reg();
+        "full_bank":    run_full_bank();
+        "backpressure": run_backpressure();
+        "latency":      run_latency();
+        "workload":     run_workload();
+        "registers":    run_registers();
+        default:        run_random();
+      endcase
+      settle(4000);
+      check_counters("end of run");
+      model.final_check(cycle);
+      check_signature(16 * index + seed % 16, signature_check != 0);
+    end
+
+    total = test_errors + model.error_count + checker_errors + master_errors;
+    $display("RESULT cycles %0d waits %0d releases %0d wakes %0d errors %0d", cycle, model.waits_seen,
+             model.releases_seen, model.wakes_seen, total);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    wait (cycle >= WATCHDOG_CYCLES);
+    $display("ERROR watchdog: run still going after %0d cycles", WATCHDOG_CYCLES);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
