@@ -454,7 +454,7 @@ from the centre to an end bank is about 200 ps on each side.
    Path                         Top                              Bank
    ===========================  ===============================  ======================================
    Park and release buses       0.45 T in the band               0.38 T to the first register
-   Collector loop               0.65 T (wire both ways, grant)   0.10 T clock to pin, then 0.12 T from
+   Collector loop               0.62 T (wire both ways, grant)   0.13 T clock to pin, then 0.12 T from
                                                                  ``wake_pop`` to the head register
    Static IR drop               2%                               1%
    Clock skew                   100 ps across the hierarchy      measured flat
@@ -462,7 +462,7 @@ from the centre to an end bank is about 200 ps on each side.
 
 The port delays of the bank's own constraints follow from this split. The
 park and release inputs arrive at 0.62 T, ``wake_pop`` at 0.88 T, and the
-wake head must leave the bank by 0.10 T (an output delay of 0.90 T).
+wake head must leave the bank by 0.13 T (an output delay of 0.87 T).
 
 The first split gave the buses 0.60 T in the band and 0.28 T in the bank. The
 bank's input cycle looks up the bucket head among 64 and drives the SRAM read
@@ -473,6 +473,12 @@ and the bank 0.38 T. Placed timing of the top must show the band paths to
 bank 0 and bank 7 within 0.45 T. If the
 collector loop misses at placement, each wake arbiter moves above the middle
 of its four banks, with the output buffers staying at the wake pins.
+
+The collector loop first gave the bank 0.10 T from clock to pin. A scan flop
+to its output (59 ps), an inverter (16 ps) and the port buffer (32 ps) need
+about 107 ps, against the 81 ps that 0.10 T leaves after the uncertainty. The
+top's share of the loop showed 365 ps of slack at placement, so 0.03 T moved
+from the top to the bank.
 
 10. Late Change
 ===============

@@ -31,3 +31,51 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
+
+# ============================================================================
+# Port budgets: the specification's split between the top and the bank
+# ============================================================================
+
+# Park and release buses: 0.45 T in the top's band, 0.38 T here
+[[timing.port]]
+name     = ["park_valid", "park_data*", "rel_*"]
+modes    = ["func"]
+input_ns = [0.0, 0.689]
+
+# Collector loop: wake_pop leaves 0.12 T to the head register
+[[timing.port]]
+name     = ["wake_pop"]
+modes    = ["func"]
+input_ns = [0.0, 0.978]
+
+# Collector loop: the wake head leaves the bank within 0.13 T
+[[timing.port]]
+name      = ["wake_valid", "wake_queue*"]
+modes     = ["func"]
+output_ns = [0.0, 0.967]
+
+# Registered outputs toward the top's band
+[[timing.port]]
+name      = ["park_credit*", "rel_credit", "stat_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.800]
+
+# Reset and scan, shared evenly with the top
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# Every pin in scan shift
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+# Drivers and loads of the top's band cells
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0

@@ -1,0 +1,140 @@
+# ============================================================================
+# Makefile : synthesis and physical flow of sfe_bank and sfe
+# ============================================================================
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE   ?= python3
+BUILD        ?= build
+RTL          ?= rtl
+THREADS      := 8
+YOSYS        ?= yosys
+OPENROAD     ?= openroad
+
+export TMPDIR := /tmp
+export FLOW_HOME PLATFORM_DIR BUILD THREADS
+
+.PHONY: all synth floorplan place views images early clean FORCE
+.DELETE_ON_ERROR:
+
+# Every tool session takes THREADS threads, so sessions run one at a time
+.NOTPARALLEL:
+
+all: place
+
+# ============================================================================
+# Sources
+# ============================================================================
+
+sfe_bank_RTL := $(RTL)/sfe_pkg.sv \
+                $(sort $(wildcard $(RTL)/sfe_bank*.sv) $(wildcard $(RTL)/sfe_sram_*.sv)) \
+                $(RTL)/sfe_clock_gate.sv
+sfe_RTL      := $(RTL)/sfe_pkg.sv \
+                $(filter-out $(sfe_bank_RTL),$(sort $(wildcard $(RTL)/sfe*.sv)))
+
+FLOW_LIB     := $(sort $(wildcard flow/lib/*.tcl))
+BANK_VIEWS   := $(BUILD)/sfe_bank/views/sfe_bank.lef \
+                $(BUILD)/sfe_bank/views/sfe_bank_SS.lib \
+                $(BUILD)/sfe_bank/views/sfe_bank_TT.lib \
+                $(BUILD)/sfe_bank/views/sfe_bank_FF.lib
+
+# Blocks whose views each level reads, and the LEFs of its macros
+sfe_bank_BLOCKS :=
+sfe_BLOCKS      := $(BANK_VIEWS)
+sfe_bank_LEFS   := $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+sfe_LEFS        := $(BUILD)/sfe_bank/views/sfe_bank.lef
+CELL_LEFS       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# ============================================================================
+# Stage rules
+# ============================================================================
+# A stage reruns only when the stamp of its inputs changes. The stamp is
+# rewritten only when the content of an input changes, so a rebuilt input
+# with the same content stops the chain there.
+
+run_time = /usr/bin/time -f '%e s, %M kB' -o $(BUILD)/$(1)/logs/$(2).time
+run_openroad = mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports && \
+               DESIGN=$(1) $(call run_time,$(1),$(2)) \
+               $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
+               -log $(BUILD)/$(1)/logs/$(2).log flow/stages/$(2).tcl
+
+define level
+$(BUILD)/$(1)/stamps/synth: $$($(1)_RTL) flow/synth.tcl flow/$(1)/setup.tcl $$($(1)_BLOCKS) FORCE
+	@tools/stamp.sh $$@ $$(filter-out FORCE,$$^) -v "$$($(1)_RTL)"
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/stamps/synth
+	mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	DESIGN=$(1) RTL_FILES="$$($(1)_RTL)" $(call run_time,$(1),synth) \
+	  $(YOSYS) -q -c flow/synth.tcl -l $(BUILD)/$(1)/logs/synth.log
+
+$(BUILD)/$(1)/stamps/floorplan: $(BUILD)/$(1)/1_synth.v flow/stages/floorplan.tcl \
+    flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl constraints/$(1).sdc $(FLOW_LIB) $$($(1)_BLOCKS) FORCE
+	@tools/stamp.sh $$@ $$(filter-out FORCE,$$^)
+
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/stamps/floorplan
+	$(call run_openroad,$(1),floorplan)
+
+$(BUILD)/$(1)/stamps/place: $(BUILD)/$(1)/2_floorplan.odb flow/stages/place.tcl \
+    flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1).sdc $(FLOW_LIB) $$($(1)_BLOCKS) FORCE
+	@tools/stamp.sh $$@ $$(filter-out FORCE,$$^)
+
+$(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/stamps/place
+	$(call run_openroad,$(1),place)
+
+$(BUILD)/$(1)/3_place.png: $(BUILD)/$(1)/3_place.odb tools/layout_image.py
+	$$(PYTHON_EXE) tools/layout_image.py --def $(BUILD)/$(1)/3_place.def \
+	  $$(addprefix --lef ,$(CELL_LEFS) $$($(1)_LEFS)) --out $$@
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-image $(1)-clean
+$(1)-synth: $(BUILD)/$(1)/1_synth.v
+$(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
+$(1)-place: $(BUILD)/$(1)/3_place.odb
+$(1)-image: $(BUILD)/$(1)/3_place.png
+$(1)-clean:
+	rm -rf $(BUILD)/$(1)
+endef
+
+$(eval $(call level,sfe_bank))
+$(eval $(call level,sfe))
+
+# Bank views for the top, one session for each corner
+$(BUILD)/sfe_bank/stamps/views: $(BUILD)/sfe_bank/3_place.odb flow/stages/views.tcl \
+    flow/sfe_bank/setup.tcl flow/sfe_bank/clock.tcl constraints/sfe_bank.sdc $(FLOW_LIB) FORCE
+	@tools/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(BUILD)/sfe_bank/views/sfe_bank_%.lib: $(BUILD)/sfe_bank/stamps/views
+	mkdir -p $(BUILD)/sfe_bank/views $(BUILD)/sfe_bank/logs
+	DESIGN=sfe_bank CORNER=$* $(call run_time,sfe_bank,views_$*) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
+	  -log $(BUILD)/sfe_bank/logs/views_$*.log flow/stages/views.tcl
+
+$(BUILD)/sfe_bank/views/sfe_bank.lef: $(BUILD)/sfe_bank/views/sfe_bank_SS.lib
+	@test -f $@
+
+# ============================================================================
+# Aggregate targets
+# ============================================================================
+
+synth: sfe_bank-synth sfe-synth
+floorplan: sfe_bank-floorplan sfe-floorplan
+place: sfe_bank-place sfe-place
+views: $(BANK_VIEWS)
+images: sfe_bank-image sfe-image
+
+# Placed bank against its floorplan and scan rules
+.PHONY: sfe_bank-check-floorplan
+sfe_bank-check-floorplan: $(BUILD)/sfe_bank/3_place.odb
+	DESIGN=sfe_bank $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) tools/check_floorplan.tcl
+
+# Constraints and taps of the placed levels
+early: $(BUILD)/sfe_bank/3_place.odb $(BUILD)/sfe/3_place.odb
+	signoff run signoff/sfe_bank.toml --early $(BUILD)/sfe_bank/3_place.odb
+	signoff run signoff/sfe.toml --early $(BUILD)/sfe/3_place.odb
+
+clean: sfe_bank-clean sfe-clean
+
+FORCE:
+
+-include mk/*.mk

@@ -1,0 +1,7 @@
+# ============================================================================
+# clock.tcl : sfe clock tree settings
+# ============================================================================
+
+# The platform's clock wire estimate is 51 ohm/um, while the trunk and the
+# tree are routed on M5 at 19, so estimate clock nets as M5.
+set_wire_rc -clock -layer M5

@@ -1,0 +1,135 @@
+# ============================================================================
+# floorplan.tcl : sfe strip, bank row, pins and power grid
+# ============================================================================
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+# Each band is as high as its crossing wires need when they take no more
+# than band_track_share of the M4 and M6 tracks.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_height 0.27
+set site_width 0.054
+set tracks_per_um [expr {1.0 / 0.048 + 1.0 / 0.064}]
+set north_band [expr {ceil($north_band_wires / ($band_track_share * $tracks_per_um) / $row_height) * $row_height}]
+set south_band [expr {ceil($south_band_wires / ($band_track_share * $tracks_per_um) / $row_height) * $row_height}]
+
+set bank_master [[ord::get_db] findMaster sfe_bank]
+set bank_width  [expr {[$bank_master getWidth] / double($dbu)}]
+set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sfe_bank"} {
+    lappend banks [list [$inst getName] $inst]
+  }
+}
+set banks [lsort -dictionary -index 0 $banks]
+if {[llength $banks] != 8} {
+  error "floorplan: [llength $banks] banks found, 8 expected"
+}
+
+# Banks repeat at their width plus one channel, and the bank row adds a
+# halo above and below the banks
+set row_pitch   [expr {ceil(($bank_width + $channel) / $site_width) * $site_width}]
+set core_width  [expr {ceil(($west_column + 8 * $row_pitch - $channel) / $site_width / 4) * 4 * $site_width}]
+set bank_row    [expr {ceil(($bank_height + 2 * $bank_halo) / $row_height) * $row_height}]
+set core_height [expr {$south_band + $bank_row + $north_band}]
+set die_width   [expr {$core_width + 2 * $core_margin}]
+set die_height  [expr {$core_height + 2 * $core_margin}]
+puts [format "outline: bands %.2f north, %.2f south, banks %.2f x %.2f, core %.2f x %.2f um, aspect %.1f" \
+  $north_band $south_band $bank_width $bank_height $core_width $core_height \
+  [expr {$die_width / $die_height}]]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin \
+                [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# ============================================================================
+# Bank row
+# ============================================================================
+
+# Banks 0 to 7 west to east, all R0, so that every copy sees the same
+# orientation of its pins and SRAMs.
+set x [expr {$core_margin + $west_column}]
+set y [expr {$core_margin + $south_band + $bank_halo}]
+set y [expr {ceil(($y - $core_margin) / $row_height) * $row_height + $core_margin}]
+foreach entry $banks {
+  set inst [lindex $entry 1]
+  $inst setOrient R0
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  puts [format "floorplan: %s at %.3f %.3f" [$inst getName] $x $y]
+  set x [expr {$x + $row_pitch}]
+}
+
+# ============================================================================
+# Taps
+# ============================================================================
+
+# Rows stop half a channel from each bank, so the channels between banks
+# hold no cells and carry only power and the clock.
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x [expr {$channel / 2 + $site_width}] \
+  -halo_width_y $bank_halo
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and M5/M6 straps in the bands and the west column, M7 straps over
+# the whole strip down to the banks' M6 pins, and an M8/M9 mesh that the
+# bumps feed. The upper vias take wider cut pitches, because the default
+# arrays break the V6 and V8 spacing rules.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.8   -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.8   -pitch 43.2 -offset 8.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# The banks' supply pins are their M6 straps
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells sfe_bank \
+  -halo [list $bank_halo $bank_halo $bank_halo $bank_halo]
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+pdngen
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+# Wait and wake at the middle of the north edge, wake0 toward banks 0 to 3
+# and wake1 toward banks 4 to 7. Release at the middle of the south edge.
+set middle [expr {$die_width / 2}]
+place_edge_pins [ports_matching {wait0_* wait1_*}] north [expr {$middle - 150}] [expr {$middle - 12}] $edge_pin_layer
+place_edge_pins [ports_matching {wake0_*}]         north [expr {$middle - 12}]  $middle                $edge_pin_layer
+place_edge_pins [ports_matching {wake1_*}]         north $middle                [expr {$middle + 12}]  $edge_pin_layer
+place_edge_pins [ports_matching {wait2_* wait3_*}] north [expr {$middle + 12}]  [expr {$middle + 150}] $edge_pin_layer
+place_edge_pins [ports_matching {release0_* release1_*}] south [expr {$middle - 75}] [expr {$middle + 75}] $edge_pin_layer
+
+# Scan at the south end of the west edge, clocks and resets in the middle,
+# the register port to the north
+set third [expr {$die_height / 3}]
+place_edge_pins [ports_matching {scan_en scan_in[*] scan_out[*]}] west 0 $third $west_pin_layer
+place_edge_pins [ports_matching {rst_n clk reg_clk reg_rst_n}] west $third [expr {$third + 6}] $west_pin_layer
+place_edge_pins [ports_matching {reg_aw* reg_w* reg_b* reg_ar* reg_rvalid reg_rready reg_rdata[*] reg_rresp[*]}] west [expr {$third + 6}] $die_height $west_pin_layer
+check_pins_placed

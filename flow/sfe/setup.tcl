@@ -1,0 +1,52 @@
+# ============================================================================
+# setup.tcl : sfe settings by flow stage
+# ============================================================================
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+set macros               {}
+set blocks               {sfe_bank}
+set abc_delay_ps         1111
+set clock_gate_min_flops 4
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set core_margin          1.08
+set west_column          24.0
+set channel              8.0
+set bank_halo            1.08
+set north_band_wires     420
+set south_band_wires     490
+set band_track_share     0.5
+set edge_pin_layer       M5
+set west_pin_layer       M4
+set min_routing_layer    M2
+set max_routing_layer    M7
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place_density        0.55
+
+# The placer's congestion estimate counts the banks' obstructions as
+# overflow, so routability mode only slows the top down.
+set place_options        {}
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+# Worst paths of each boundary and loop, by title
+set report_paths {
+  "Collector loop: bank wake_valid to wake_pop"    {-from [get_pins u_bank*/wake_valid] -to [get_pins u_bank*/wake_pop]}
+  "Park bus to the banks"                          {-to [get_pins {u_bank*/park_valid u_bank*/park_data[*]}]}
+  "Release bus to the banks"                       {-to [get_pins -filter "direction == input" u_bank*/rel_*]}
+  "Bank outputs to top registers"                  {-from [get_cells u_bank*]}
+  "Wait, wake and release ports"                   {-from [get_ports {wait* wake* release*}]}
+  "Register to register"                           {-from [all_registers -clock_pins] -to [all_registers -data_pins]}
+}
