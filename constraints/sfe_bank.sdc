@@ -74,7 +74,7 @@ set outside [at_mean_arrival clk]
 if {$mode eq "func"} {
 
   # North edge: park bus from the top's band registers
-  set_input_delay {*}$outside -max [expr {0.62 * $period}] [get_ports {park_valid park_data[*]}]
+  set_input_delay {*}$outside -max [expr {0.52 * $period}] [get_ports {park_valid park_data[*]}]
   set_input_delay {*}$outside -min 0 [get_ports {park_valid park_data[*]}]
   set_output_delay {*}$outside -max [expr {0.72 * $period}] [get_ports {park_credit[*]}]
   set_output_delay {*}$outside -min 0 [get_ports {park_credit[*]}]
@@ -97,7 +97,7 @@ if {$mode eq "func"} {
 
   # South edge: release bus from the top's band registers
   set release [get_ports {rel_valid rel_addr[*] rel_bucket[*] rel_value[*] rel_seq[*]}]
-  set_input_delay {*}$outside -max [expr {0.62 * $period}] $release
+  set_input_delay {*}$outside -max [expr {0.52 * $period}] $release
   set_input_delay {*}$outside -min 0 $release
   set_output_delay {*}$outside -max [expr {0.72 * $period}] [get_ports rel_credit]
   set_output_delay {*}$outside -min 0 [get_ports rel_credit]

@@ -143,9 +143,9 @@ The findings, their severity, the fix and the covering run are listed in the tab
        about 360 ps against the 0.28 T (311 ps) that the bank had, while the band path from the centre needs only a
        flop and buffered wire.
      - high
-     - The bus split is 0.45 T in the band and 0.38 T in the bank. The reserve grows to 0.17 T, because at 0.12 T
-       only 3 ps was left for OCV on the unshared clock branches to an end bank once uncertainty and skew were
-       taken.
+     - The reserve grows to 0.17 T, because at 0.12 T only 3 ps was left for OCV on the unshared clock branches to
+       an end bank once uncertainty and skew were taken. The split moved to 0.45 T in the band and 0.38 T in the
+       bank, and after the first placement of the top, whose release band used about 0.25 T, to 0.35 T and 0.48 T.
      - placed timing of the bank (input paths) and of the top (band paths to bank 0 and bank 7), flat timing
    * - R17
      - Wake0 is held not ready and a bank's wake queue is full. An older park on word A matches the RRB but cannot

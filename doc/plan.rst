@@ -453,7 +453,7 @@ from the centre to an end bank is about 200 ps on each side.
    ===========================  ===============================  ======================================
    Path                         Top                              Bank
    ===========================  ===============================  ======================================
-   Park and release buses       0.45 T in the band               0.38 T to the first register
+   Park and release buses       0.35 T in the band               0.48 T to the first register
    Collector loop               0.62 T (wire both ways, grant)   0.13 T clock to pin, then 0.12 T from
                                                                  ``wake_pop`` to the head register
    Static IR drop               2%                               1%
@@ -461,16 +461,21 @@ from the centre to an end bank is about 200 ps on each side.
    ===========================  ===============================  ======================================
 
 The port delays of the bank's own constraints follow from this split. The
-park and release inputs arrive at 0.62 T, ``wake_pop`` at 0.88 T, and the
+park and release inputs arrive at 0.52 T, ``wake_pop`` at 0.88 T, and the
 wake head must leave the bank by 0.13 T (an output delay of 0.87 T).
 
 The first split gave the buses 0.60 T in the band and 0.28 T in the bank. The
 bank's input cycle looks up the bucket head among 64 and drives the SRAM read
 address, which took about 360 ps in the first synthesis against 311 ps, while
 a band path from the centre to the end bank needs a flop (about 70 ps), about
-400 um of buffered wire (about 200 ps) and no logic. The band now has 0.45 T
-and the bank 0.38 T. Placed timing of the top must show the band paths to
-bank 0 and bank 7 within 0.45 T. If the
+400 um of buffered wire (about 200 ps) and no logic. The split was first moved
+to 0.45 T in the band and 0.38 T in the bank. The first placement of the top
+then showed the release band using about 0.25 T (225 ps of slack within
+0.45 T), while the bank's lookup still needed about 0.48 T after placement,
+most of it in the buffer tree of the bucket index, which selects among 64
+entries of 7 bits. The split is now 0.35 T in the band and 0.48 T in the bank,
+which leaves 0.10 T of margin in the band. Placed timing of the top must show
+the band paths to bank 0 and bank 7 within 0.35 T. If the
 collector loop misses at placement, each wake arbiter moves above the middle
 of its four banks, with the output buffers staying at the wake pins.
 

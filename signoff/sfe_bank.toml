@@ -36,11 +36,11 @@ reason = "scan flops are swapped in and chains stitched after synthesis"
 # Port budgets: the specification's split between the top and the bank
 # ============================================================================
 
-# Park and release buses: 0.45 T in the top's band, 0.38 T here
+# Park and release buses: 0.35 T in the top's band, 0.48 T here
 [[timing.port]]
 name     = ["park_valid", "park_data*", "rel_*"]
 modes    = ["func"]
-input_ns = [0.0, 0.689]
+input_ns = [0.0, 0.578]
 
 # Collector loop: wake_pop leaves 0.12 T to the head register
 [[timing.port]]
