@@ -217,9 +217,9 @@ loop.
    North       ``wake_valid``,       out        the wake head register
                ``wake_queue[15:0]``
    North       ``wake_pop``          in         the collector takes the head in this cycle
-   North       ``stat_*``            out        occupancy, park and wake pulses, stall level
-   South       ``rel_*``             in         address, bucket, size, value, sequence number,
-                                                valid
+   North       ``stat_*``            out        occupancy count and stall level
+   South       ``rel_*``             in         address bits 43 to 1 of the field, bucket,
+                                                value, sequence number, valid
    South       ``rel_credit``        out        one pulse for each freed release-queue slot
    North       ``clk``, ``rst_n``,   in, out    clock, bank reset, scan
                ``scan_*``

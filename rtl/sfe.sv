@@ -91,18 +91,11 @@ module sfe
   logic [BANKS-1:0][7:0]             bank_occupancy;
   logic [BANKS-1:0]                  bank_stall;
   logic [BANKS-1:0]                  rel_valid;
-  logic [BANKS-1:0][ADDR_BITS-1:0]   rel_addr;
+  logic [BANKS-1:0][ADDR_BITS-1:1]   rel_addr;
   logic [BANKS-1:0][BUCKET_BITS-1:0] rel_bucket;
-  logic [BANKS-1:0]                  rel_size;
   logic [BANKS-1:0][VALUE_BITS-1:0]  rel_value;
   logic [BANKS-1:0][SEQ_BITS-1:0]    rel_seq;
   logic [BANKS-1:0]                  rel_credit;
-
-  // The register map has no count of bank parks and wakes.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [BANKS-1:0] bank_park_event;
-  logic [BANKS-1:0] bank_wake_event;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   logic [BANKS-1:0][SEQ_BITS-1:0] bank_sequence;
   logic [BANKS-1:0]               transit_valid;
@@ -214,7 +207,6 @@ module sfe
     .rel_valid        (rel_valid),
     .rel_addr         (rel_addr),
     .rel_bucket       (rel_bucket),
-    .rel_size         (rel_size),
     .rel_value        (rel_value),
     .rel_seq          (rel_seq),
     .rel_credit       (rel_credit),
@@ -240,13 +232,10 @@ module sfe
     .wake_queue     (bank_wake_queue[0]),
     .wake_pop       (bank_wake_pop[0]),
     .stat_occupancy (bank_occupancy[0]),
-    .stat_park      (bank_park_event[0]),
-    .stat_wake      (bank_wake_event[0]),
     .stat_stall     (bank_stall[0]),
     .rel_valid      (rel_valid[0]),
     .rel_addr       (rel_addr[0]),
     .rel_bucket     (rel_bucket[0]),
-    .rel_size       (rel_size[0]),
     .rel_value      (rel_value[0]),
     .rel_seq        (rel_seq[0]),
     .rel_credit     (rel_credit[0])
@@ -265,13 +254,10 @@ module sfe
     .wake_queue     (bank_wake_queue[1]),
     .wake_pop       (bank_wake_pop[1]),
     .stat_occupancy (bank_occupancy[1]),
-    .stat_park      (bank_park_event[1]),
-    .stat_wake      (bank_wake_event[1]),
     .stat_stall     (bank_stall[1]),
     .rel_valid      (rel_valid[1]),
     .rel_addr       (rel_addr[1]),
     .rel_bucket     (rel_bucket[1]),
-    .rel_size       (rel_size[1]),
     .rel_value      (rel_value[1]),
     .rel_seq        (rel_seq[1]),
     .rel_credit     (rel_credit[1])
@@ -290,13 +276,10 @@ module sfe
     .wake_queue     (bank_wake_queue[2]),
     .wake_pop       (bank_wake_pop[2]),
     .stat_occupancy (bank_occupancy[2]),
-    .stat_park      (bank_park_event[2]),
-    .stat_wake      (bank_wake_event[2]),
     .stat_stall     (bank_stall[2]),
     .rel_valid      (rel_valid[2]),
     .rel_addr       (rel_addr[2]),
     .rel_bucket     (rel_bucket[2]),
-    .rel_size       (rel_size[2]),
     .rel_value      (rel_value[2]),
     .rel_seq        (rel_seq[2]),
     .rel_credit     (rel_credit[2])
@@ -315,13 +298,10 @@ module sfe
     .wake_queue     (bank_wake_queue[3]),
     .wake_pop       (bank_wake_pop[3]),
     .stat_occupancy (bank_occupancy[3]),
-    .stat_park      (bank_park_event[3]),
-    .stat_wake      (bank_wake_event[3]),
     .stat_stall     (bank_stall[3]),
     .rel_valid      (rel_valid[3]),
     .rel_addr       (rel_addr[3]),
     .rel_bucket     (rel_bucket[3]),
-    .rel_size       (rel_size[3]),
     .rel_value      (rel_value[3]),
     .rel_seq        (rel_seq[3]),
     .rel_credit     (rel_credit[3])
@@ -340,13 +320,10 @@ module sfe
     .wake_queue     (bank_wake_queue[4]),
     .wake_pop       (bank_wake_pop[4]),
     .stat_occupancy (bank_occupancy[4]),
-    .stat_park      (bank_park_event[4]),
-    .stat_wake      (bank_wake_event[4]),
     .stat_stall     (bank_stall[4]),
     .rel_valid      (rel_valid[4]),
     .rel_addr       (rel_addr[4]),
     .rel_bucket     (rel_bucket[4]),
-    .rel_size       (rel_size[4]),
     .rel_value      (rel_value[4]),
     .rel_seq        (rel_seq[4]),
     .rel_credit     (rel_credit[4])
@@ -365,13 +342,10 @@ module sfe
     .wake_queue     (bank_wake_queue[5]),
     .wake_pop       (bank_wake_pop[5]),
     .stat_occupancy (bank_occupancy[5]),
-    .stat_park      (bank_park_event[5]),
-    .stat_wake      (bank_wake_event[5]),
     .stat_stall     (bank_stall[5]),
     .rel_valid      (rel_valid[5]),
     .rel_addr       (rel_addr[5]),
     .rel_bucket     (rel_bucket[5]),
-    .rel_size       (rel_size[5]),
     .rel_value      (rel_value[5]),
     .rel_seq        (rel_seq[5]),
     .rel_credit     (rel_credit[5])
@@ -390,13 +364,10 @@ module sfe
     .wake_queue     (bank_wake_queue[6]),
     .wake_pop       (bank_wake_pop[6]),
     .stat_occupancy (bank_occupancy[6]),
-    .stat_park      (bank_park_event[6]),
-    .stat_wake      (bank_wake_event[6]),
     .stat_stall     (bank_stall[6]),
     .rel_valid      (rel_valid[6]),
     .rel_addr       (rel_addr[6]),
     .rel_bucket     (rel_bucket[6]),
-    .rel_size       (rel_size[6]),
     .rel_value      (rel_value[6]),
     .rel_seq        (rel_seq[6]),
     .rel_credit     (rel_credit[6])
@@ -415,13 +386,10 @@ module sfe
     .wake_queue     (bank_wake_queue[7]),
     .wake_pop       (bank_wake_pop[7]),
     .stat_occupancy (bank_occupancy[7]),
-    .stat_park      (bank_park_event[7]),
-    .stat_wake      (bank_wake_event[7]),
     .stat_stall     (bank_stall[7]),
     .rel_valid      (rel_valid[7]),
     .rel_addr       (rel_addr[7]),
     .rel_bucket     (rel_bucket[7]),
-    .rel_size       (rel_size[7]),
     .rel_value      (rel_value[7]),
     .rel_seq        (rel_seq[7]),
     .rel_credit     (rel_credit[7])

@@ -34,20 +34,12 @@ module sfe_bank
   output logic [QUEUE_BITS-1:0]      wake_queue,
   input  logic                       wake_pop,
   output logic [7:0]                 stat_occupancy,
-  output logic                       stat_park,
-  output logic                       stat_wake,
   output logic                       stat_stall,
 
   // South edge
   input  logic                       rel_valid,
-  /* verilator lint_off UNUSEDSIGNAL */
-  // Matching uses byte address bits 45 to 3, and the size of a write never takes part.
-  input  logic [ADDR_BITS-1:0]       rel_addr,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [ADDR_BITS-1:1]       rel_addr,
   input  logic [$clog2(BUCKETS)-1:0] rel_bucket,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                       rel_size,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [VALUE_BITS-1:0]      rel_value,
   input  logic [SEQ_BITS-1:0]        rel_seq,
   output logic                       rel_credit
@@ -61,18 +53,18 @@ module sfe_bank
   logic                    gate_enable;
   logic                    activity;
 
-  logic                    next_valid;
+  logic                    release_stored;
+  logic [BUCKET_WIDTH-1:0] stored_bucket;
   logic [ADDR_BITS-1:1]    next_address;
   logic [BUCKET_WIDTH-1:0] next_bucket;
-  logic [BUCKETS-1:0]      next_select;
   logic [VALUE_BITS-1:0]   next_value;
   logic [SEQ_BITS-1:0]     next_sequence;
   logic                    take;
-  logic                    lookup_enable;
-  logic                    release_queue_busy;
 
-  logic                    lookup_valid;
-  logic [ENTRY_BITS-1:0]   lookup_head;
+  logic                    input_valid;
+  logic [ENTRY_BITS-1:0]   input_head;
+  logic                    stored_valid;
+  logic [ENTRY_BITS-1:0]   stored_head;
   logic [ENTRY_BITS-1:0]   walk_last;
   logic                    append_bucket_valid;
   logic [ENTRY_BITS-1:0]   append_bucket_tail;
@@ -109,13 +101,15 @@ module sfe_bank
   logic [SLOTS-1:0]        result_slot;
   logic                    result_hit;
 
-  logic [BUCKETS-1:0]      blocked_buckets;
-  logic                    check_hold;
+  logic                    blocked_input;
+  logic                    blocked_stored;
+  logic                    check_hold_next;
+  logic                    beat_hold;
   logic                    wake_pending;
+  logic                    wake_pending_next;
   logic                    drain;
   logic [QUEUE_BITS-1:0]   drain_queue;
   logic [WAIT_PORTS-1:0]   credit;
-  logic                    arrived;
   logic                    stall;
   logic                    park_busy;
 
@@ -171,7 +165,7 @@ module sfe_bank
     reset_delayed <= rst_n;
   end
 
-  assign activity = release_queue_busy
+  assign activity = release_stored
                  || walk_busy
                  || park_busy
                  || result_valid
@@ -179,8 +173,6 @@ module sfe_bank
                  || wake_busy
                  || |park_credit
                  || rel_credit
-                 || stat_park
-                 || stat_wake
                  || stat_stall;
 
   assign gate_enable = !rst_n || !reset_delayed || park_valid || rel_valid || activity;
@@ -199,22 +191,31 @@ module sfe_bank
   sfe_bank_release_queue #(
     .BUCKETS (BUCKETS)
   ) u_release_queue (
-    .clk           (bank_clock),
-    .rst_n         (rst_n),
-    .in_valid      (rel_valid),
-    .in_address    (rel_addr[ADDR_BITS-1:1]),
-    .in_bucket     (rel_bucket),
-    .in_value      (rel_value),
-    .in_sequence   (rel_seq),
-    .select_enable (lookup_enable),
-    .take          (take),
-    .out_valid     (next_valid),
-    .out_address   (next_address),
-    .out_bucket    (next_bucket),
-    .out_select    (next_select),
-    .out_value     (next_value),
-    .out_sequence  (next_sequence),
-    .busy          (release_queue_busy)
+    .clk              (bank_clock),
+    .rst_n            (rst_n),
+    .in_valid         (rel_valid),
+    .in_address       (rel_addr),
+    .in_bucket        (rel_bucket),
+    .in_value         (rel_value),
+    .in_sequence      (rel_seq),
+    .in_chain         (input_valid),
+    .in_head          (input_head),
+    .walk_bucket      (release_bucket),
+    .walk_set_head    (table_set_head),
+    .walk_clear       (table_clear),
+    .walk_head        (table_head),
+    .append_bucket    (append_bucket),
+    .append_set_first (append_set_first),
+    .append_entry     (append_table_entry),
+    .take             (take),
+    .stored           (release_stored),
+    .stored_bucket    (stored_bucket),
+    .stored_chain     (stored_valid),
+    .stored_head      (stored_head),
+    .out_address      (next_address),
+    .out_bucket       (next_bucket),
+    .out_value        (next_value),
+    .out_sequence     (next_sequence)
   );
 
   sfe_bank_bucket_table #(
@@ -222,9 +223,9 @@ module sfe_bank
   ) u_bucket_table (
     .clk              (bank_clock),
     .rst_n            (rst_n),
-    .lookup_select    (next_select),
-    .lookup_valid     (lookup_valid),
-    .lookup_head      (lookup_head),
+    .lookup_bucket    (rel_bucket),
+    .lookup_valid     (input_valid),
+    .lookup_head      (input_head),
     .append_bucket    (append_bucket),
     .append_valid     (append_bucket_valid),
     .append_tail      (append_bucket_tail),
@@ -271,19 +272,24 @@ module sfe_bank
   ) u_walk (
     .clk                 (bank_clock),
     .rst_n               (rst_n),
-    .next_valid          (next_valid),
+    .in_valid            (rel_valid),
+    .queue_stored        (release_stored),
     .next_address        (next_address),
     .next_bucket         (next_bucket),
-    .next_select         (next_select),
     .next_value          (next_value),
     .next_sequence       (next_sequence),
-    .lookup_enable       (lookup_enable),
     .take                (take),
-    .lookup_valid        (lookup_valid),
-    .lookup_head         (lookup_head),
-    .blocked_buckets     (blocked_buckets),
-    .check_hold          (check_hold),
+    .input_valid         (input_valid),
+    .input_head          (input_head),
+    .stored_valid        (stored_valid),
+    .stored_head         (stored_head),
+    .blocked_input       (blocked_input),
+    .blocked_stored      (blocked_stored),
+    .check_hold_next     (check_hold_next),
+    .beat_hold           (beat_hold),
     .wake_pending        (wake_pending),
+    .wake_pending_next   (wake_pending_next),
+    .append_start        (append_start),
     .release_fresh       (release_fresh),
     .release_address     (release_address),
     .release_value       (release_value),
@@ -404,9 +410,14 @@ module sfe_bank
     .engine_busy             (engine_busy),
     .walk_bucket             (release_bucket),
     .any_free                (any_free),
-    .blocked_buckets         (blocked_buckets),
-    .check_hold              (check_hold),
+    .input_bucket            (rel_bucket),
+    .stored_bucket           (stored_bucket),
+    .blocked_input           (blocked_input),
+    .blocked_stored          (blocked_stored),
+    .check_hold_next         (check_hold_next),
+    .beat_hold               (beat_hold),
     .wake_pending            (wake_pending),
+    .wake_pending_next       (wake_pending_next),
     .drain                   (drain),
     .drain_queue             (drain_queue),
     .append_candidate        (append_candidate),
@@ -419,7 +430,6 @@ module sfe_bank
     .append_queue            (append_queue),
     .append_bucket           (append_bucket),
     .credit                  (credit),
-    .arrived                 (arrived),
     .stall                   (stall),
     .busy                    (park_busy)
   );
@@ -465,14 +475,10 @@ module sfe_bank
     if (!rst_n) begin
       park_credit <= '0;
       rel_credit  <= 1'b0;
-      stat_park   <= 1'b0;
-      stat_wake   <= 1'b0;
       stat_stall  <= 1'b0;
     end else begin
       park_credit <= credit;
       rel_credit  <= take;
-      stat_park   <= arrived;
-      stat_wake   <= push;
       stat_stall  <= stall;
     end
   end

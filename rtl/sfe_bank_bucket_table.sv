@@ -12,7 +12,7 @@ module sfe_bank_bucket_table
   input  logic                    rst_n,
 
   // Release lookup
-  input  logic [BUCKETS-1:0]      lookup_select,
+  input  logic [BUCKET_WIDTH-1:0] lookup_bucket,
   output logic                    lookup_valid,
   output logic [ENTRY_BITS-1:0]   lookup_head,
 
@@ -41,16 +41,10 @@ module sfe_bank_bucket_table
   logic [ENTRY_BITS-1:0] tail [BUCKETS];
 
   // Read ports
-  // The walk reads its tail from the registered bucket, which keeps the late release lookup
-  // down to what the SRAM address and the start decision need.
-  always_comb begin
-    lookup_valid = 1'b0;
-    lookup_head  = '0;
-    for (int b = 0; b < BUCKETS; b++) begin
-      lookup_valid = lookup_valid | (lookup_select[b] & valid[b]);
-      lookup_head  = lookup_head | ({ENTRY_BITS{lookup_select[b]}} & head[b]);
-    end
-  end
+  // Only the arriving release is looked up here, with the late bucket on the select lines. The
+  // walk reads its tail from the registered bucket.
+  assign lookup_valid = valid[lookup_bucket];
+  assign lookup_head  = head[lookup_bucket];
 
   assign walk_last = tail[walk_bucket];
 

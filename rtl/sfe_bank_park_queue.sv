@@ -54,9 +54,14 @@ module sfe_bank_park_queue
   input  logic                    engine_busy,
   input  logic [BUCKET_WIDTH-1:0] walk_bucket,
   input  logic                    any_free,
-  output logic [BUCKETS-1:0]      blocked_buckets,
-  output logic                    check_hold,
+  input  logic [BUCKET_WIDTH-1:0] input_bucket,
+  input  logic [BUCKET_WIDTH-1:0] stored_bucket,
+  output logic                    blocked_input,
+  output logic                    blocked_stored,
+  output logic                    check_hold_next,
+  output logic                    beat_hold,
   output logic                    wake_pending,
+  output logic                    wake_pending_next,
 
   // Wake of a matched park
   input  logic                    drain,
@@ -75,7 +80,6 @@ module sfe_bank_park_queue
 
   // Status
   output logic [WAIT_PORTS-1:0]   credit,
-  output logic                    arrived,
   output logic                    stall,
   output logic                    busy
 );
@@ -116,12 +120,16 @@ module sfe_bank_park_queue
   logic                          second_beat;
   logic [1:0]                    beat_channel;
   logic [BUCKET_WIDTH-1:0]       beat_bucket;
+  logic [BUCKET_WIDTH-1:0]       beat_bucket_held;
   logic [SLOTS-1:0]              beat_slot;
   logic [SLOTS-1:0]              first_slot;
   logic [SLOTS-1:0]              second_slot;
   logic [SLOTS-1:0]              bucket_match;
 
+  logic [SLOTS-1:0]              empty;
+  logic [SLOTS-1:0]              filling;
   logic [SLOTS-1:0]              occupied;
+  logic [SLOTS-1:0]              checking;
   logic [SLOTS-1:0]              waiting;
   logic [SLOTS-1:0]              live;
   logic [SLOTS-1:0]              appending;
@@ -136,7 +144,9 @@ module sfe_bank_park_queue
   logic                          check_ready;
   logic                          check_pass;
   logic [SLOTS-1:0]              wait_next;
-  logic [SLOTS-1:0]              candidate;
+  logic                          any_wait;
+  logic [SLOTS-1:0]              oldest_wait;
+  logic [SLOTS-1:0]              field_select;
   logic [ADDR_BITS-1:0]          candidate_address;
   logic [VALUE_BITS-1:0]         candidate_value;
   logic [2:0]                    candidate_predicate;
@@ -144,10 +154,17 @@ module sfe_bank_park_queue
   logic [SEQ_BITS-1:0]           candidate_stamp;
   logic [VALUE_BITS-1:0]         beat_value;
   logic [SEQ_BITS-1:0]           beat_stamp;
+  logic [SEQ_BITS-1:0]           beat_distance;
+  logic                          beat_ready;
 
   logic [SLOTS-1:0]              eligible;
+  logic [SLOTS-1:0]              blocking;
+  logic [SLOTS-1:0]              input_hits;
+  logic [SLOTS-1:0]              stored_hits;
   logic [SLOTS-1:0]              append_pick;
   logic [SLOTS-1:0]              drain_pick;
+  logic [SLOTS-1:0]              result_here;
+  logic [SLOTS-1:0]              waking_next;
   logic [SLOTS-1:0]              leave;
 
   // Park bus beats
@@ -159,7 +176,6 @@ module sfe_bank_park_queue
   assign beat_value   = park_data[PARK1_VALUE_LSB +: VALUE_BITS];
   assign beat_stamp   = park_data[PARK1_STAMP_LSB +: SEQ_BITS];
   assign second_slot  = second_beat ? beat_slot : '0;
-  assign arrived      = second_beat;
 
   always_comb begin
     for (int c = 0; c < WAIT_PORTS; c++) begin
@@ -183,16 +199,18 @@ module sfe_bank_park_queue
   end
 
   // Slot fields
+  // An empty slot follows beat 0 on the bus and a slot awaiting its second beat follows
+  // beat 1, so the fields never wait for park_valid. The state alone says which load counts.
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (first_slot[s]) begin
+      if (empty[s]) begin
         address[s]   <= park_data[PARK0_ADDR_LSB +: ADDR_BITS];
         queue[s]     <= park_data[PARK0_QUEUE_LSB +: QUEUE_BITS];
         predicate[s] <= park_data[PARK0_PRED_LSB +: 3];
         size[s]      <= park_data[PARK0_SIZE_BIT];
         bucket[s]    <= beat_bucket;
       end
-      if (second_slot[s]) begin
+      if (filling[s]) begin
         value[s] <= beat_value;
         stamp[s] <= beat_stamp;
       end
@@ -200,22 +218,26 @@ module sfe_bank_park_queue
   end
 
   // Arrival order
-  // A new slot is younger than every occupied slot. Its column is cleared in every other row,
-  // because a slot that is used again is younger than the ones it once preceded.
+  // Rows and columns are written while the new slot waits for its second beat, when its bucket
+  // is registered. A slot is a member of no set in that cycle, so the late order changes nothing.
+  always_ff @(posedge clk) begin
+    beat_bucket_held <= beat_bucket;
+  end
+
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      bucket_match[s] = bucket[s] == beat_bucket;
+      bucket_match[s] = bucket[s] == beat_bucket_held;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (first_slot[s]) begin
-        ahead[s]       <= occupied;
-        same_bucket[s] <= occupied & bucket_match;
+      if (filling[s]) begin
+        ahead[s]       <= occupied & ~filling;
+        same_bucket[s] <= occupied & ~filling & bucket_match;
       end else begin
-        ahead[s]       <= ahead[s] & ~first_slot;
-        same_bucket[s] <= same_bucket[s] & ~first_slot;
+        ahead[s]       <= ahead[s] & ~filling;
+        same_bucket[s] <= same_bucket[s] & ~filling;
       end
     end
   end
@@ -224,7 +246,10 @@ module sfe_bank_park_queue
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       logic [SEQ_BITS-1:0] distance;
+      empty[s]     = state[s] == SLOT_EMPTY;
+      filling[s]   = state[s] == SLOT_FIRST_BEAT;
       occupied[s]  = state[s] != SLOT_EMPTY;
+      checking[s]  = state[s] == SLOT_CHECK;
       waiting[s]   = state[s] == SLOT_WAIT;
       live[s]      = state[s] == SLOT_LIVE;
       appending[s] = state[s] == SLOT_APPEND;
@@ -254,21 +279,23 @@ module sfe_bank_park_queue
   // Check candidate
   // The oldest waiting slot is loaded into the check register every cycle, ready or not. A
   // younger park never has an earlier stamp, so when the oldest is not ready none is. A park
-  // completing on the bus is younger than every waiting slot and is chosen only when none waits,
-  // which keeps the late park_valid at the last multiplexer.
+  // completing on the bus is younger than every waiting slot and is chosen only when none waits.
+  // Its value and stamp come straight from the bus, and park_valid steers only the slot bits.
   assign check_distance = processed_next - check_stamp;
   assign check_ready    = check_distance <= SEQ_BITS'(RRB_DEPTH);
   assign check_pass     = check_valid && check_ready;
   assign check_go       = check_pass;
 
-  assign wait_next = waiting & ~(check_pass ? check_slot : '0);
-  assign candidate = (|wait_next) ? oldest(wait_next, ahead) : second_slot;
+  assign wait_next    = waiting & ~(check_pass ? check_slot : '0);
+  assign any_wait     = |wait_next;
+  assign oldest_wait  = oldest(wait_next, ahead);
+  assign field_select = any_wait ? oldest_wait : beat_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       check_valid <= 1'b0;
     end else begin
-      check_valid <= |wait_next || second_beat;
+      check_valid <= any_wait || second_beat;
     end
   end
 
@@ -279,21 +306,21 @@ module sfe_bank_park_queue
     candidate_size      = 1'b0;
     candidate_stamp     = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      candidate_address   = candidate_address | ({ADDR_BITS{candidate[s]}} & address[s]);
-      candidate_value     = candidate_value | ({VALUE_BITS{candidate[s]}} & (second_slot[s] ? beat_value : value[s]));
-      candidate_predicate = candidate_predicate | ({3{candidate[s]}} & predicate[s]);
-      candidate_size      = candidate_size | (candidate[s] & size[s]);
-      candidate_stamp     = candidate_stamp | ({SEQ_BITS{candidate[s]}} & (second_slot[s] ? beat_stamp : stamp[s]));
+      candidate_address   = candidate_address | ({ADDR_BITS{field_select[s]}} & address[s]);
+      candidate_value     = candidate_value | ({VALUE_BITS{oldest_wait[s]}} & value[s]);
+      candidate_predicate = candidate_predicate | ({3{field_select[s]}} & predicate[s]);
+      candidate_size      = candidate_size | (field_select[s] & size[s]);
+      candidate_stamp     = candidate_stamp | ({SEQ_BITS{oldest_wait[s]}} & stamp[s]);
     end
   end
 
   always_ff @(posedge clk) begin
-    check_slot      <= candidate;
+    check_slot      <= any_wait ? oldest_wait : second_slot;
     check_address   <= candidate_address;
-    check_value     <= candidate_value;
+    check_value     <= any_wait ? candidate_value : beat_value;
     check_predicate <= candidate_predicate;
     check_size      <= candidate_size;
-    check_stamp     <= candidate_stamp;
+    check_stamp     <= any_wait ? candidate_stamp : beat_stamp;
   end
 
   assign check_release_equal     = |(check_slot & release_equal);
@@ -301,8 +328,22 @@ module sfe_bank_park_queue
 
   // Release hold
   // A ready park must be checked before the bank takes another release, or that release could
-  // push a post-stamp entry out of the buffer before the check reads it.
-  assign check_hold = |(waiting & ready & ~(check_valid ? check_slot : '0));
+  // push a post-stamp entry out of the buffer before the check reads it. The hold of the next
+  // cycle is formed here for a cycle without a take, because a take leaves the walk busy then.
+  // The part that a park completing on the bus adds has a flop of its own, to keep the late
+  // beat away from the walk's start flag.
+  assign beat_distance = processed_next - beat_stamp;
+  assign beat_ready    = beat_distance <= SEQ_BITS'(RRB_DEPTH);
+
+  assign check_hold_next = |(wait_next & ready & ~oldest_wait);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_hold <= 1'b0;
+    end else begin
+      beat_hold <= second_beat && any_wait && beat_ready;
+    end
+  end
 
   // Append candidate
   // A park appends only behind every older park of its bucket and never into a bucket under walk.
@@ -310,7 +351,7 @@ module sfe_bank_park_queue
     for (int s = 0; s < SLOTS; s++) begin
       eligible[s] = live[s]
                  && any_free
-                 && !(|(same_bucket[s] & occupied))
+                 && !(|(same_bucket[s] & occupied & ~filling))
                  && !(engine_busy && bucket[s] == walk_bucket);
     end
   end
@@ -338,17 +379,30 @@ module sfe_bank_park_queue
   // Buckets closed to releases
   // A live park that can take an entry appends before the next release to its bucket.
   always_comb begin
-    blocked_buckets = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      if ((live[s] && any_free) || appending[s]) begin
-        blocked_buckets[bucket[s]] = 1'b1;
-      end
+      blocking[s]    = (live[s] && any_free) || appending[s];
+      input_hits[s]  = blocking[s] && bucket[s] == input_bucket;
+      stored_hits[s] = blocking[s] && bucket[s] == stored_bucket;
     end
   end
+
+  assign blocked_input  = |input_hits;
+  assign blocked_stored = |stored_hits;
 
   // Matched parks
   assign wake_pending = |waking;
   assign drain_pick   = oldest(waking, ahead);
+  assign result_here  = result_valid ? result_slot : '0;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      waking_next[s] = (checking[s] && (live_hit[s] || (result_here[s] && result_hit)))
+                    || (live[s] && live_hit[s])
+                    || (waking[s] && !(drain && drain_pick[s]));
+    end
+  end
+
+  assign wake_pending_next = |waking_next;
 
   always_comb begin
     drain_queue = '0;
@@ -380,9 +434,9 @@ module sfe_bank_park_queue
             end
           end
           SLOT_CHECK: begin
-            if (live_hit[s] || (result_valid && result_slot[s] && result_hit)) begin
+            if (live_hit[s] || (result_here[s] && result_hit)) begin
               state[s] <= SLOT_WAKE;
-            end else if (result_valid && result_slot[s]) begin
+            end else if (result_here[s]) begin
               state[s] <= SLOT_LIVE;
             end
           end

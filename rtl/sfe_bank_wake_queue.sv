@@ -25,53 +25,56 @@ module sfe_bank_wake_queue
   logic [2:0]            write_pointer;
   logic [2:0]            read_pointer;
   logic [3:0]            count;
+  logic                  load_held;
+  logic [2:0]            read_index;
   logic                  stored;
   logic [QUEUE_BITS-1:0] head_source;
   logic                  load_popped;
   logic                  load_kept;
-  logic                  read_popped;
-  logic                  read_kept;
-  logic                  write_popped;
-  logic                  write_kept;
-  logic [3:0]            count_popped;
-  logic [3:0]            count_kept;
+  logic                  load;
+  logic                  valid_popped;
+  logic                  valid_kept;
+  logic [QUEUE_BITS-1:0] queue_popped;
+  logic [QUEUE_BITS-1:0] queue_kept;
 
-  assign stored = count != 4'd0;
-  assign space  = !count[3];
-  assign busy   = head_valid || stored;
+  // Queue state
+  // A head load is taken off the read pointer and the count one cycle late, through
+  // load_held, so that wake_pop steers only the head register and that one flop.
+  assign read_index = read_pointer + {2'b00, load_held};
+  assign stored     = count != 4'd0 && !(count == 4'd1 && load_held);
+  assign space      = !count[3] || load_held;
+  assign busy       = head_valid || stored;
 
   // Outcomes with and without a pop
-  // wake_pop arrives late, so both outcomes are formed first and the pop selects one. A push is
-  // written at the write pointer even when it goes straight to the head, because that slot is
-  // free whenever a push is allowed.
-  assign head_source = stored ? storage[read_pointer] : push_queue;
+  // Every push is written at the write pointer, and a push that goes straight to the head is
+  // passed over by the read pointer in the same cycle.
+  assign head_source = stored ? storage[read_index] : push_queue;
 
   assign load_popped = stored || push;
   assign load_kept   = !head_valid && (stored || push);
 
-  assign read_popped  = stored;
-  assign read_kept    = !head_valid && stored;
-  assign write_popped = push && stored;
-  assign write_kept   = push && (head_valid || stored);
+  assign valid_popped = load_popped;
+  assign valid_kept   = head_valid || load_kept;
+  assign queue_popped = load_popped ? head_source : head_queue;
+  assign queue_kept   = load_kept ? head_source : head_queue;
 
-  assign count_popped = count + {3'b000, write_popped} - {3'b000, read_popped};
-  assign count_kept   = count + {3'b000, write_kept} - {3'b000, read_kept};
+  assign load = pop ? load_popped : load_kept;
 
   // Head register
+  // The queue bits have no reset, because they count only with head_valid and a reset term
+  // would add a gate behind the late pop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
+      load_held  <= 1'b0;
     end else begin
-      head_valid <= pop ? load_popped : (head_valid || load_kept);
+      head_valid <= pop ? valid_popped : valid_kept;
+      load_held  <= load;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_queue <= '0;
-    end else if (pop ? load_popped : load_kept) begin
-      head_queue <= head_source;
-    end
+    head_queue <= pop ? queue_popped : queue_kept;
   end
 
   // Storage
@@ -88,9 +91,9 @@ module sfe_bank_wake_queue
       read_pointer  <= '0;
       count         <= '0;
     end else begin
-      write_pointer <= write_pointer + {2'b00, pop ? write_popped : write_kept};
-      read_pointer  <= read_pointer + {2'b00, pop ? read_popped : read_kept};
-      count         <= pop ? count_popped : count_kept;
+      write_pointer <= write_pointer + {2'b00, push};
+      read_pointer  <= read_index;
+      count         <= count - {3'b000, load_held} + {3'b000, push};
     end
   end
 

@@ -16,21 +16,26 @@ module sfe_bank_walk
   input  logic                    rst_n,
 
   // Next release
-  input  logic                    next_valid,
+  input  logic                    in_valid,
+  input  logic                    queue_stored,
   input  logic [ADDR_BITS-1:1]    next_address,
   input  logic [BUCKET_WIDTH-1:0] next_bucket,
-  input  logic [BUCKETS-1:0]      next_select,
   input  logic [VALUE_BITS-1:0]   next_value,
   input  logic [SEQ_BITS-1:0]     next_sequence,
-  output logic                    lookup_enable,
   output logic                    take,
 
   // Bucket of the next release
-  input  logic                    lookup_valid,
-  input  logic [ENTRY_BITS-1:0]   lookup_head,
-  input  logic [BUCKETS-1:0]      blocked_buckets,
-  input  logic                    check_hold,
+  input  logic                    input_valid,
+  input  logic [ENTRY_BITS-1:0]   input_head,
+  input  logic                    stored_valid,
+  input  logic [ENTRY_BITS-1:0]   stored_head,
+  input  logic                    blocked_input,
+  input  logic                    blocked_stored,
+  input  logic                    check_hold_next,
+  input  logic                    beat_hold,
   input  logic                    wake_pending,
+  input  logic                    wake_pending_next,
+  input  logic                    append_start,
 
   // Release in process
   output logic                    release_fresh,
@@ -118,6 +123,14 @@ module sfe_bank_walk
 
   engine_t               engine;
   logic                  idle;
+  logic                  idle_kept;
+  logic                  start_ready;
+  logic                  start_held;
+  logic                  lookup_open;
+  logic                  lookup_valid;
+  logic [ENTRY_BITS-1:0] lookup_head;
+  logic [ENTRY_BITS-1:0] walk_address;
+  logic [ENTRY_BITS-1:0] park_address;
   logic                  start_read;
   logic                  continue_read;
   logic                  read_enable;
@@ -145,19 +158,29 @@ module sfe_bank_walk
   logic                  unlink_write;
 
   // Release start
-  // The waiter port belongs to a park write in its write cycle, and matched parks of the last
-  // release reach the wake queue before the next release starts.
-  assign idle          = engine == ENGINE_IDLE;
-  assign lookup_enable = idle && !append_write;
+  // start_held registers the idle-cycle conditions that do not depend on the release. A take
+  // leaves the engine busy in the next cycle, so release_fresh masks that cycle, and beat_hold
+  // adds a park that completed on the bus behind an unchecked one.
+  assign idle        = engine == ENGINE_IDLE;
+  assign lookup_open = idle && !append_write;
 
-  assign take = idle
-             && next_valid
-             && !wake_pending
-             && !check_hold
-             && !append_write
-             && !(|(blocked_buckets & next_select));
+  assign lookup_valid = queue_stored ? stored_valid : input_valid;
+  assign lookup_head  = queue_stored ? stored_head : input_head;
+
+  assign take = start_ready && (queue_stored ? !blocked_stored : (in_valid && !blocked_input));
 
   assign start_read = take && lookup_valid;
+
+  assign idle_kept   = idle || engine == ENGINE_PARKS || (engine == ENGINE_WALK && proceed && entry_last);
+  assign start_ready = start_held && !release_fresh && !beat_hold;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_held <= 1'b1;
+    end else begin
+      start_held <= idle_kept && !wake_pending_next && !append_start && !check_hold_next;
+    end
+  end
 
   // Release register
   // Loaded in every idle cycle and used only after a take, which keeps the late release
@@ -202,15 +225,17 @@ module sfe_bank_walk
   assign unlink       = proceed && match;
   assign unlink_write = unlink && previous_valid && !entry_last;
 
-  // The lookup is all zero outside idle cycles and in park write cycles, so the address sources
-  // are merged by OR and the late lookup meets no multiplexer on its way to the pins.
+  // The other address sources come from registers and are merged first, so the late lookup
+  // meets one multiplexer on its way to the pins.
   assign continue_read = proceed && !entry_last;
-  assign read_address  = lookup_head | (idle ? '0 : entry_next);
+  assign walk_address  = idle ? '0 : entry_next;
+  assign park_address  = append_write ? append_entry : walk_address;
+  assign read_address  = lookup_open ? lookup_head : walk_address;
 
   // SRAM read enable
   // An idle cycle with a release waiting reads the looked-up head whether or not the release
   // starts, so the late lookup reaches only the address pins. Only a started read is kept.
-  assign read_enable = (idle && next_valid && !wake_pending && !check_hold && !append_write) || continue_read;
+  assign read_enable = (start_ready && (queue_stored || in_valid)) || continue_read;
 
   // Engine
   always_ff @(posedge clk) begin
@@ -301,7 +326,7 @@ module sfe_bank_walk
   // Waiter SRAM port
   assign waiter_enable     = append_write || read_enable;
   assign waiter_write      = append_write;
-  assign waiter_address    = lookup_head | (append_write ? append_entry : (idle ? '0 : entry_next));
+  assign waiter_address    = lookup_open ? lookup_head : park_address;
   assign waiter_low_write  = append_value;
   assign waiter_high_write = 64'({append_predicate, append_size, append_queue});
 

@@ -38,7 +38,6 @@ package sfe_pkg;
 
   // Release channel data (128 bits)
   localparam int REL_ADDR_LSB  = 0;
-  localparam int REL_SIZE_BIT  = 44;
   localparam int REL_VALUE_LSB = 64;
 
   // Park bus, beat 0
@@ -77,15 +76,11 @@ package sfe_pkg;
   endfunction
 
   function automatic logic [BANK_BITS-1:0] bank_of(input logic [ADDR_BITS-1:0] addr);
-    logic [FOLD_BITS-1:0] folded;
-    folded = fold(addr);
-    return folded[BANK_BITS-1:0];
+    return BANK_BITS'(fold(addr));
   endfunction
 
   function automatic logic [BUCKET_BITS-1:0] bucket_of(input logic [ADDR_BITS-1:0] addr);
-    logic [FOLD_BITS-1:0] folded;
-    folded = fold(addr);
-    return folded[FOLD_BITS-1:BANK_BITS];
+    return BUCKET_BITS'(fold(addr) >> BANK_BITS);
   endfunction
 
 endpackage

@@ -18,7 +18,7 @@ module sfe_register_block
   input  logic                           reg_clk,
   input  logic                           reg_rst_n,
 
-  // Address bits 1:0, data bits 31:2 and strobes 3:1 reach no register bit.
+  // Address bits 1:0, data bits 31:1 and strobes 3:1 reach no register bit.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic                           reg_awvalid,
   output logic                           reg_awready,
@@ -109,12 +109,11 @@ module sfe_register_block
   // reg_rst_n is used as it arrives, because the block sits next to its pin.
   // ready_enable keeps the AXI readies low for one cycle after the reset.
   logic        ready_enable;
-  logic        gate_disable;
   logic        write_address_held;
   logic        write_to_ctrl;
   logic        write_to_clear;
   logic        write_data_held;
-  logic [1:0]  write_bits;
+  logic        write_bit;
   logic        write_lane;
   logic        write_fire;
   logic        write_address_next;
@@ -159,24 +158,22 @@ module sfe_register_block
     end
 
     if (reg_wvalid && reg_wready) begin
-      write_bits <= reg_wdata[1:0];
+      write_bit  <= reg_wdata[0];
       write_lane <= reg_wstrb[0];
     end
   end
 
   // CTRL and CLEAR
-  // The banks have no input for gate_disable yet, so the bit is only stored.
+  // CTRL bit 1 is reserved and reads 0.
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       count_enable  <= 1'b1;
-      gate_disable  <= 1'b0;
       clear_request <= 1'b0;
     end else begin
       if (write_fire && write_to_ctrl && write_lane) begin
-        count_enable <= write_bits[0];
-        gate_disable <= write_bits[1];
+        count_enable <= write_bit;
       end
-      clear_request <= write_fire & write_to_clear & write_lane & write_bits[0];
+      clear_request <= write_fire & write_to_clear & write_lane & write_bit;
     end
   end
 
@@ -189,7 +186,7 @@ module sfe_register_block
     read_value = '0;
     case (reg_araddr[11:2])
       REG_ID[11:2]:       read_value = ID_VALUE;
-      REG_CTRL[11:2]:     read_value = {30'd0, gate_disable, count_enable};
+      REG_CTRL[11:2]:     read_value = {31'd0, count_enable};
       REG_STATUS[11:2]:   read_value = {31'd0, core_ready};
       REG_WAITS[11:2]:    read_value = wait_count;
       REG_RELEASES[11:2]: read_value = release_count;

@@ -11,16 +11,16 @@ module sfe_release_router
 
   input  logic [RELEASE_PORTS-1:0]              release_valid,
   output logic [RELEASE_PORTS-1:0]              release_ready,
-  // Bits 63:45 of a release are reserved and ignored.
+  // Matching uses byte address bits 45 to 3, so address bit 0 and the size never reach a bank,
+  // and bits 63:45 are reserved.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [RELEASE_PORTS-1:0][127:0]       release_data,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [RELEASE_PORTS-1:0]              release_accepted,
 
   output logic [BANKS-1:0]                      rel_valid,
-  output logic [BANKS-1:0][ADDR_BITS-1:0]       rel_addr,
+  output logic [BANKS-1:0][ADDR_BITS-1:1]       rel_addr,
   output logic [BANKS-1:0][BUCKET_BITS-1:0]     rel_bucket,
-  output logic [BANKS-1:0]                      rel_size,
   output logic [BANKS-1:0][VALUE_BITS-1:0]      rel_value,
   output logic [BANKS-1:0][SEQ_BITS-1:0]        rel_seq,
   input  logic [BANKS-1:0]                      rel_credit,
@@ -65,8 +65,7 @@ module sfe_release_router
   // Entries and hash
   // ==========================================================================
 
-  logic [SLOTS-1:0][ADDR_BITS-1:0]   entry_addr;
-  logic [SLOTS-1:0]                  entry_size;
+  logic [SLOTS-1:0][ADDR_BITS-1:1]   entry_addr;
   logic [SLOTS-1:0][VALUE_BITS-1:0]  entry_value;
   logic [SLOTS-1:0][BANK_BITS-1:0]   entry_bank;
   logic [SLOTS-1:0][BUCKET_BITS-1:0] entry_bucket;
@@ -75,8 +74,7 @@ module sfe_release_router
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < SLOTS; entry++) begin
       if (entry_load[entry]) begin
-        entry_addr[entry]  <= release_data[entry / 2][REL_ADDR_LSB +: ADDR_BITS];
-        entry_size[entry]  <= release_data[entry / 2][REL_SIZE_BIT];
+        entry_addr[entry]  <= release_data[entry / 2][REL_ADDR_LSB + 1 +: ADDR_BITS - 1];
         entry_value[entry] <= release_data[entry / 2][REL_VALUE_LSB +: VALUE_BITS];
       end
     end
@@ -84,8 +82,8 @@ module sfe_release_router
 
   always_comb begin
     for (int entry = 0; entry < SLOTS; entry++) begin
-      entry_bank[entry]   = bank_of(entry_addr[entry]);
-      entry_bucket[entry] = bucket_of(entry_addr[entry]);
+      entry_bank[entry]   = bank_of({entry_addr[entry], 1'b0});
+      entry_bucket[entry] = bucket_of({entry_addr[entry], 1'b0});
     end
   end
 
@@ -133,9 +131,8 @@ module sfe_release_router
   logic [BANKS-1:0]                  bank_pending;
   logic [BANKS-1:0]                  hold;
   logic [BANKS-1:0]                  send;
-  logic [BANKS-1:0][ADDR_BITS-1:0]   addr_next;
+  logic [BANKS-1:0][ADDR_BITS-1:1]   addr_next;
   logic [BANKS-1:0][BUCKET_BITS-1:0] bucket_next;
-  logic [BANKS-1:0]                  size_next;
   logic [BANKS-1:0][VALUE_BITS-1:0]  value_next;
 
   // Oldest release of each bank
@@ -144,15 +141,13 @@ module sfe_release_router
       bank_pending[bank] = 1'b0;
       addr_next[bank]    = '0;
       bucket_next[bank]  = '0;
-      size_next[bank]    = 1'b0;
       value_next[bank]   = '0;
       for (int entry = 0; entry < SLOTS; entry++) begin
         logic winner;
         winner = entry_oldest[entry] & (entry_bank[entry] == BANK_BITS'(bank));
         bank_pending[bank] = bank_pending[bank] | winner;
-        addr_next[bank]    = addr_next[bank] | ({ADDR_BITS{winner}} & entry_addr[entry]);
+        addr_next[bank]    = addr_next[bank] | ({(ADDR_BITS - 1){winner}} & entry_addr[entry]);
         bucket_next[bank]  = bucket_next[bank] | ({BUCKET_BITS{winner}} & entry_bucket[entry]);
-        size_next[bank]    = size_next[bank] | (winner & entry_size[entry]);
         value_next[bank]   = value_next[bank] | ({VALUE_BITS{winner}} & entry_value[entry]);
       end
     end
@@ -206,7 +201,6 @@ module sfe_release_router
       if (send[bank]) begin
         rel_addr[bank]   <= addr_next[bank];
         rel_bucket[bank] <= bucket_next[bank];
-        rel_size[bank]   <= size_next[bank];
         rel_value[bank]  <= value_next[bank];
         rel_seq[bank]    <= sent_count[bank];
       end

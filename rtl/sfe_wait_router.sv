@@ -176,7 +176,6 @@ module sfe_wait_router
 
   logic [BANKS-1:0]                first_beat_sent;
   logic [BANKS-1:0]                bank_active;
-  logic [BANKS-1:0]                second_beat_on_bus;
   logic [BANKS-1:0][PARK_BITS-1:0] park_next;
   logic [BANKS-1:0][SEQ_BITS-1:0]  oldest_stamp;
 
@@ -205,8 +204,6 @@ module sfe_wait_router
     end
   end
 
-  assign second_beat_on_bus = park_valid & ~first_beat_sent;
-
   // Park bus registers
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -230,24 +227,19 @@ module sfe_wait_router
   // Oldest wait in transit per bank
   // ==========================================================================
 
-  // A wait is in transit until its beat 1 has been on the bus. The release
-  // router sees this one cycle late, which only lengthens a hold.
+  // A wait is in transit until the bank takes its beat 1, which is the
+  // cycle after its entry leaves. The release router sees this one cycle
+  // late, which only lengthens a hold.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       transit_valid <= '0;
     end else begin
-      transit_valid <= bank_active | second_beat_on_bus;
+      transit_valid <= bank_active;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      if (second_beat_on_bus[bank]) begin
-        transit_stamp[bank] <= park_data[bank][PARK1_STAMP_LSB +: SEQ_BITS];
-      end else begin
-        transit_stamp[bank] <= oldest_stamp[bank];
-      end
-    end
+    transit_stamp <= oldest_stamp;
   end
 
 endmodule
