@@ -14,7 +14,7 @@ OPENROAD     ?= openroad
 export TMPDIR := /tmp
 export FLOW_HOME PLATFORM_DIR BUILD THREADS
 
-.PHONY: all synth floorplan place views images early clean FORCE
+.PHONY: all synth floorplan place views images check-floorplan early clean FORCE
 .DELETE_ON_ERROR:
 
 # Every tool session takes THREADS threads, so sessions run one at a time
@@ -87,7 +87,19 @@ $(BUILD)/$(1)/3_place.png: $(BUILD)/$(1)/3_place.odb tools/layout_image.py
 	$$(PYTHON_EXE) tools/layout_image.py --def $(BUILD)/$(1)/3_place.def \
 	  $$(addprefix --lef ,$(CELL_LEFS) $$($(1)_LEFS)) --out $$@
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-image $(1)-clean
+# Placed level against its floorplan and scan rules. CHECK_DB names another
+# database of the level, such as a scratch copy. Only a PASS line passes, so
+# a check that stops early fails.
+$(1)-check-floorplan: $(BUILD)/$(1)/3_place.odb
+	mkdir -p $(BUILD)/$(1)/reports
+	-DESIGN=$(1) CHECK_DB="$$(CHECK_DB)" $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
+	  tools/check_floorplan.tcl > $(BUILD)/$(1)/reports/check_floorplan.txt 2>&1
+	@grep -v '^\[INFO' $(BUILD)/$(1)/reports/check_floorplan.txt
+	@grep -q '^CHECK PASS' $(BUILD)/$(1)/reports/check_floorplan.txt || \
+	  { grep -q '^CHECK FAIL' $(BUILD)/$(1)/reports/check_floorplan.txt || \
+	    echo "CHECK FAIL $(1): the check stopped before its result"; exit 1; }
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-image $(1)-clean $(1)-check-floorplan
 $(1)-synth: $(BUILD)/$(1)/1_synth.v
 $(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
 $(1)-place: $(BUILD)/$(1)/3_place.odb
@@ -123,10 +135,7 @@ place: sfe_bank-place sfe-place
 views: $(BANK_VIEWS)
 images: sfe_bank-image sfe-image
 
-# Placed bank against its floorplan and scan rules
-.PHONY: sfe_bank-check-floorplan
-sfe_bank-check-floorplan: $(BUILD)/sfe_bank/3_place.odb
-	DESIGN=sfe_bank $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) tools/check_floorplan.tcl
+check-floorplan: sfe_bank-check-floorplan sfe-check-floorplan
 
 # Constraints and taps of the placed levels
 early: $(BUILD)/sfe_bank/3_place.odb $(BUILD)/sfe/3_place.odb

@@ -76,7 +76,8 @@
       "+test=workload +signature_check=1",
       "+test=registers +signature_check=1",
       "+test=random +seed=1 +signature_check=1",
-      "+test=random +seed=2 +signature_check=1"
+      "+test=random +seed=2 +signature_check=1",
+      "+test=review +signature_check=1"
     ],
     "timescale": "1ns/1ps"
   },

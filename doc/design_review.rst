@@ -153,23 +153,25 @@ The findings, their severity, the fix and the covering run are listed in the tab
        which wakes the younger waiter first.
      - high
      - A walk does not start on a bucket while a park of that bucket holds a matched wake that the wake queue has
-       not taken.
-     - test=ordering (matched park behind a full wake queue)
+       not taken. The RTL already met this. Checking it showed a one-cycle window in which a release was taken in
+       the cycle of a matching RRB check, which now holds that release for one cycle.
+     - test=review (matched park behind a full wake queue), the changed signatures of nine runs
    * - R18
      - Bank 2 is full. A park with stamp 3 misses its RRB check, the bank processes releases 3 to 18 to other words,
        and release 19 writes the awaited value. (19 - 3) mod 32 = 16 reads as older than the stamp, so the release
        is skipped and the wait never wakes.
      - high
      - A park carries a checked flag once it has become checkable, and every later release is compared with it
-       without a stamp test.
-     - test=full_bank (more than 32 releases while a park waits)
+       without a stamp test. The RTL already met this, since its live compare has no stamp term.
+     - test=review (more than 32 releases while a park waits)
    * - R19
      - Two releases reach one bank in one cycle. If the first, to an empty bucket, holds the bank's lookup for two
        cycles, the second (a head-of-chain waiter) wakes at cycle 8 when idle, and with the park-write slot and the
        other three banks of its wake channel at cycle 12, against the limit of 11.
      - medium
-     - A release to an empty bucket occupies the bank's lookup for one cycle only.
-     - test=latency (a same-bank pair ahead of the measured release)
+     - A release to an empty bucket occupies the bank's lookup for one cycle only. Open: the RTL still takes two,
+       and the review run fails at 8 cycles against 7 (worst seen 11, the limit).
+     - test=review (a same-bank pair ahead of the measured release)
    * - R20
      - At the M4 and M6 pitches, a 22 um north band holds 801 tracks and a 24 um south band 875, so the planned
        420 and 490 crossing wires take 52% and 56%, above the plan's half.

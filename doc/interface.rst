@@ -260,15 +260,24 @@ chain waits one walk step of two cycles for each of them.
 
 .. table:: Head-of-chain release-to-wake latency
 
-   ==========================================================  ======
-   Condition                                                   Cycles
-   ==========================================================  ======
-   idle engine                                                 6
-   a park write holds the waiter SRAMs in the walk read cycle  +1
-   the three other banks of the wake channel hold wakes        +3
-   worst case                                                  10
-   limit of the specification                                  11
-   ==========================================================  ======
+   ==============================================================  ======
+   Condition                                                       Cycles
+   ==============================================================  ======
+   idle engine                                                     6
+   a park write holds the waiter SRAMs in the walk read cycle      +1
+   the three other banks of the wake channel hold wakes            +3
+   worst case of a release alone in its bank                       10
+   a release on ``release0`` to an empty bucket of the same bank   +1
+   in the same cycle, ahead of the release on ``release1``
+   worst case                                                      11
+   limit of the specification                                      11
+   ==============================================================  ======
+
+The release router hands a bank one release per cycle, so the second of two
+releases to one bank in one cycle reaches the bank a cycle after the first.
+A release to an empty bucket holds the bank for that cycle only. A
+head-of-chain waiter behind such a release therefore wakes 7 cycles after its
+release in an idle engine, and within the limit in the worst case.
 
 Both release ports accept a release in every cycle when their releases
 spread over the banks. The stated throughput is two releases per cycle. It
@@ -315,6 +324,10 @@ resource. An order not named here is free.
    A release that leaves a value and a second    A wait accepted after the second release is not
    one that overwrites it, both queued in a      woken by the first value.
    busy bank, then a wait for the first value
+   A wait matched by a recent release while its  Rules 4 and 5 of section 6.3 hold unchanged. When a
+   bank's wake queue is full, and a younger      later release satisfies both waits and the older was
+   wait on the same word                         accepted at least 32 cycles before it, the older wake
+                                                 leaves first.
    Wakes of several banks on one wake channel    Round-robin arbitration among the four banks. The
                                                  grant passes on after every transfer, so no bank
                                                  starves.
@@ -339,14 +352,15 @@ resource. An order not named here is free.
 A bank holds at most 128 parked waiters. A further wait hashed to a full bank
 is still accepted while its channel has a free park slot there. Its park
 then waits in the bank's park queue and holds that slot. It is compared with
-every release that the bank processes, and it is woken without taking an
-entry if a release satisfies it. While both slots of a channel in a full bank
-are held, that channel's ``waitN_ready`` stays low for every bank. Channels
-that did not send to the full bank keep working. A wake that frees an entry
-lets the oldest waiting park in, and the channel accepts again. Releases are
-never held for a park, so a full bank drains as long as releases arrive. The
-bank's ``OCCUPANCY`` register reads 128, and its ``STALLS`` register counts
-the cycles in which a park waits for an entry.
+every release that the bank processes, however many pass while it waits, and
+it is woken without taking an entry if a release satisfies it. While both
+slots of a channel in a full bank are held, that channel's ``waitN_ready``
+stays low for every bank. Channels that did not send to the full bank keep
+working. A wake that frees an entry lets the oldest waiting park in, and the
+channel accepts again. Releases are never held for a park, so a full bank
+drains as long as releases arrive. The bank's ``OCCUPANCY`` register reads
+128, and its ``STALLS`` register counts the cycles in which a park waits for
+an entry.
 
 This is an open limitation. If the release that would free an entry can only
 come from a queue whose wait is blocked at a closed port, the system hangs.
@@ -498,4 +512,11 @@ The runs are selected by ``+test=NAME`` and ``+seed=N``, as listed below.
                      ``FIGURE releases_per_cycle``
    registers         register map, strobes, counters, clear and count enable
    random            random traffic over all predicates and sizes, one run for each seed
+   review            a recent-release match held behind a full wake queue with a younger wait
+                     on its word, a park in a full bank through more than 32 releases, two
+                     releases to one bank in one cycle ahead of a head-of-chain wake (prints
+                     its worst latency as a ``NOTE`` line), and sweeps over every bank: parks
+                     in every slot of a full bank, two waiters in every bucket, a match in
+                     every recent-release entry, an overwritten value, and wait and release
+                     races
    ================  ==========================================================================

@@ -295,7 +295,10 @@ case that it closes.
    start while a walk of its bucket is in progress. A walk also does not start
    on a bucket while a park of that bucket holds a matched wake that the full
    wake queue has not yet taken, so that an older matched park is never
-   overtaken by a younger waiter that the same release wakes.
+   overtaken by a younger waiter that the same release wakes. No release is
+   taken in the cycle in which a park's RRB check matches, since the matched
+   park holds its wake only from the next cycle on. The RTL is stricter than
+   this rule and takes no release at all while any matched wake is held.
 9. A park that its RRB check matches keeps its slot, and its wake is pushed
    only when no walk of its bucket is in progress, or by that walk's park step
    in queue order. Pushed at once, it would leave ahead of older waiters in the

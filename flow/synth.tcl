@@ -45,7 +45,16 @@ foreach block $blocks {
 # Elaboration
 # ============================================================================
 
-read_slang --top $design --ignore-assertions {*}$::env(RTL_FILES)
+# The top's units keep their own modules through mapping, so that every
+# cell of the flat netlist carries its unit's name for the floorplan.
+if {[llength $units]} {
+  read_slang --keep-hierarchy --top $design --ignore-assertions {*}$::env(RTL_FILES)
+  foreach unit $units {
+    setattr -mod -set keep_hierarchy 1 $unit*
+  }
+} else {
+  read_slang --top $design --ignore-assertions {*}$::env(RTL_FILES)
+}
 hierarchy -check -top $design
 
 # ============================================================================
@@ -84,6 +93,16 @@ splitnets
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 insbuf -buf BUFx2_ASAP7_75t_L A Y
+
+# Public names for the cells of each unit, then one flat netlist
+if {[llength $units]} {
+  foreach unit $units {
+    yosys rename -enumerate $unit*
+    setattr -mod -unset keep_hierarchy $unit*
+  }
+  flatten
+  opt_clean -purge
+}
 
 # ============================================================================
 # Reports and netlist

@@ -176,6 +176,7 @@ package sfe_model_pkg;
 
     longint       next_order;
     longint       wake_timeout;
+    int           required_open;
     int           error_count;
     int           waits_seen;
     int           releases_seen;
@@ -184,6 +185,7 @@ package sfe_model_pkg;
     function new();
       next_order    = 0;
       wake_timeout  = 2000;
+      required_open = 0;
       error_count   = 0;
       waits_seen    = 0;
       releases_seen = 0;
@@ -212,6 +214,7 @@ package sfe_model_pkg;
       parked_by_word.delete();
       deadlines.delete();
       delivered.delete();
+      required_open = 0;
     endfunction
 
     function void wait_handshake(longint cycle, int channel, logic [127:0] data);
@@ -221,6 +224,9 @@ package sfe_model_pkg;
       queue_id          = int'(record.command.queue_id);
       if (records.exists(queue_id) && records[queue_id].parked) begin
         report_error(cycle, $sformatf("second wait of queue 0x%04h", queue_id));
+        if (records[queue_id].required_cause >= 0) begin
+          required_open--;
+        end
       end
       record.parked          = 1'b1;
       record.order           = next_order;
@@ -268,6 +274,7 @@ package sfe_model_pkg;
         if (records[queue_id].required_cause < 0 && satisfies(records[queue_id].command, value)) begin
           records[queue_id].required_cause = cause;
           records[queue_id].required_cycle = cycle;
+          required_open++;
           deadlines.push_back('{deadline: cycle + wake_timeout, queue_id: queue_id, order: records[queue_id].order});
         end
       end
@@ -345,6 +352,9 @@ package sfe_model_pkg;
                                     handshake_cycle: records[queue_id].handshake_cycle});
       end
 
+      if (records[queue_id].required_cause >= 0) begin
+        required_open--;
+      end
       records[queue_id].parked     = 1'b0;
       records[queue_id].wake_cycle = cycle;
     endfunction
@@ -381,15 +391,9 @@ package sfe_model_pkg;
       return records.exists(queue_id) ? records[queue_id].wake_cycle : -1;
     endfunction
 
+    // Kept as a count, since settle asks for it every eight cycles
     function int outstanding_required();
-      int count;
-      count = 0;
-      foreach (records[queue_id]) begin
-        if (records[queue_id].parked && records[queue_id].required_cause >= 0) begin
-          count++;
-        end
-      end
-      return count;
+      return required_open;
     endfunction
 
     function int parked_in_bank(int bank);

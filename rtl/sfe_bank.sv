@@ -100,6 +100,7 @@ module sfe_bank
   logic                    result_valid;
   logic [SLOTS-1:0]        result_slot;
   logic                    result_hit;
+  logic                    check_hit;
 
   logic                    blocked_input;
   logic                    blocked_stored;
@@ -263,6 +264,8 @@ module sfe_bank
     .result_hit              (result_hit)
   );
 
+  assign check_hit = result_valid && result_hit;
+
   // ==========================================================================
   // Walk controller and memories
   // ==========================================================================
@@ -287,6 +290,7 @@ module sfe_bank
     .blocked_stored      (blocked_stored),
     .check_hold_next     (check_hold_next),
     .beat_hold           (beat_hold),
+    .check_hit           (check_hit),
     .wake_pending        (wake_pending),
     .wake_pending_next   (wake_pending_next),
     .append_start        (append_start),

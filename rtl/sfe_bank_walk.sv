@@ -33,6 +33,7 @@ module sfe_bank_walk
   input  logic                    blocked_stored,
   input  logic                    check_hold_next,
   input  logic                    beat_hold,
+  input  logic                    check_hit,
   input  logic                    wake_pending,
   input  logic                    wake_pending_next,
   input  logic                    append_start,
@@ -160,7 +161,9 @@ module sfe_bank_walk
   // Release start
   // start_held registers the idle-cycle conditions that do not depend on the release. A take
   // leaves the engine busy in the next cycle, so release_fresh masks that cycle, and beat_hold
-  // adds a park that completed on the bus behind an unchecked one.
+  // adds a park that completed on the bus behind an unchecked one. A buffer check that hits
+  // holds the take of its cycle, because the park turns matched too late for start_held, and a
+  // walk started then could push the wakes of a later release ahead of the park's own.
   assign idle        = engine == ENGINE_IDLE;
   assign lookup_open = idle && !append_write;
 
@@ -172,7 +175,7 @@ module sfe_bank_walk
   assign start_read = take && lookup_valid;
 
   assign idle_kept   = idle || engine == ENGINE_PARKS || (engine == ENGINE_WALK && proceed && entry_last);
-  assign start_ready = start_held && !release_fresh && !beat_hold;
+  assign start_ready = start_held && !release_fresh && !beat_hold && !check_hit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -151,5 +151,7 @@ taps, exceptions and constraints, and failed ``sdc``, because the bank's
 configuration gives no ``[[timing.port]]`` budgets for the port delays,
 drivers and loads that its SDC sets.
 
-.. image:: 02_bank_placement.png
+.. figure:: 02_bank_placement.png
    :width: 100%
+
+   Run 2e, placed bank. Cells are coloured by unit, the SRAMs are grey.

@@ -136,5 +136,7 @@ come from the bank's tree and the top's tree is balanced to it. Flat timing
 across both levels was not run. The congestion at the north pins was not
 worked on, and the scan chains are not stitched.
 
-.. image:: 03_top_placement.png
+.. figure:: 03_top_placement.png
    :width: 100%
+
+   Run 3d, placed top. The banks are grey.

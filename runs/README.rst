@@ -28,13 +28,23 @@ Run  Level     Stage      WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC      Area
 3b   sfe       placement  -475.1    -757.1    +1.0                 not run  82,065      ``03_top_placement.rst``
 3c   sfe       placement  +1.2      0         +1.0       364       not run  82,179      ``03_top_placement.rst``
 3d   sfe       placement  +2.6      0         +0.9       128       not run  81,289      ``03_top_placement.rst``
+4a   sfe_bank  placement  -94.8     -4.49     +2.3       0         not run  5,027       ``04_bank_input_budget.rst``
+4b   sfe_bank  placement  -7.1      -0.01     +2.5       0         not run  5,019       ``04_bank_input_budget.rst``
+4c   sfe_bank  placement  -7.1      -0.01     +2.5       0         not run  5,019       ``04_bank_input_budget.rst``
+5a   sfe       global                                    755       not run              ``05_top_floorplan.rst``
+5b   sfe       detailed                                            not run              ``05_top_floorplan.rst``
+5c   sfe       placement  -28.0     -0.07     +1.2       0         not run  81,317      ``05_top_floorplan.rst``
+7a   sfe_bank  placement  -0.1      -0.0001   +1.0       0         not run  5,029       ``07_final_rtl.rst``
+7b   sfe       placement  -21.0     -0.08     +1.2       0         not run  81,465      ``07_final_rtl.rst``
 ===  ========  =========  ========  ========  =========  ========  =======  ==========  ==========================
 
-Run 3a stopped in detailed placement (DPL-0033), and run 2b kept no figures
-beyond its slack. Area is the standard-cell and macro area that
-``report_design_area`` gives, with the eight banks in the top's figure, and
-the area of run 1 is the bank's synthesized cell area. Runs 2e and 3d are
-the latest, and 3d reads the views of 2e.
+Runs 3a and 5b stopped in detailed placement (DPL-0033, DPL-0036), run 5a
+ran global placement without timing or repair as a check of the pin order,
+and run 2b kept no figures beyond its slack. Area is the standard-cell and
+macro area that ``report_design_area`` gives, with the eight banks in the
+top's figure, and the area of run 1 is the bank's synthesized cell area.
+Runs 7a and 7b are the latest, on the RTL after the timing restructuring, and
+7b reads the views of 7a.
 
 2. Commands
 -----------
@@ -51,6 +61,31 @@ Target                             Result
 ``make views``                     the bank's LEF and its SS, TT and FF Liberty
 ``make sfe-place``                 ``build/sfe/3_place.odb`` and its report
 ``make images``                    a PNG of each placed level
-``make sfe_bank-check-floorplan``  the placed bank against its floorplan rules
+``make sfe_bank-check-floorplan``  the placed bank against its floorplan and scan
+                                   rules, ``CHECK PASS`` or ``CHECK FAIL``
+``make sfe-check-floorplan``       the same for the placed top
 ``make early``                     ``signoff run --early`` on both placed levels
 =================================  ================================================
+
+The checks take ``CHECK_DB=FILE`` to check another database of the level.
+
+3. Clean build
+--------------
+
+CI starts from an empty build folder. ``make sfe-synth`` then builds the
+bank's placement and its views first, because the top's synthesis reads the
+bank's Liberty model. The table gives the times measured from an empty
+``build/sfe_bank`` and ``build/sfe`` (run 7), with 8 threads.
+
+=========================  ========
+Command                    Time (s)
+=========================  ========
+``make sfe_bank-place``    347.5
+``make sfe-synth``         401.7
+``make sfe-place``         415.0
+=========================  ========
+
+The bank's RTL changed while ``make sfe-synth`` ran, so that command also
+rebuilt the bank (330 s). After ``make sfe_bank-place`` it needs the three
+views and the top's synthesis, about 75 s. The record of runs 7a and 7b
+gives the stages.

@@ -277,6 +277,7 @@ module sfe_tb;
   longint        last_release_cycle [2];
   longint        release_handshakes;
   longint        release_stalls [2];
+  int            bank_releases [8];
 
   initial begin
     model                = new();
@@ -295,6 +296,7 @@ module sfe_tb;
     stalls_expected_zero = 1'b1;
     release_handshakes   = 0;
     release_stalls       = '{0, 0};
+    bank_releases        = '{default: 0};
     checks_on            = 1'b0;
     last_wait_cycle      = '{-1, -1, -1, -1};
     last_release_cycle   = '{-1, -1};
@@ -436,6 +438,7 @@ module sfe_tb;
         last_release_cycle[channel] = cycle;
         model.release_handshake(cycle, channel, release_data[channel]);
         release_handshakes++;
+        bank_releases[bank_of(release_data[channel][43:0])]++;
         if (count_enable && rst_n) begin
           releases_counted++;
         end
@@ -450,6 +453,7 @@ module sfe_tb;
         end
       end
       model.reset();
+      bank_releases    = '{default: 0};
       waits_counted    = 0;
       releases_counted = 0;
       wakes_counted    = 0;
@@ -1959,6 +1963,647 @@ module sfe_tb;
   endtask
 
   // ==========================================================================
+  // Run review
+  // ==========================================================================
+
+  task automatic await_handshake(input int queue_id, input int limit);
+    for (int waited = 0; waited < limit && !model.records.exists(queue_id); waited++) begin
+      step(1);
+    end
+    if (!model.records.exists(queue_id)) begin
+      fail($sformatf("wait of queue 0x%04h not accepted within %0d cycles", queue_id, limit));
+    end
+  endtask
+
+  // Twelve waiters on the filler word stall their walk while wake0 is held
+  // not ready, so the older park matches the recent value 1 with no room for
+  // its wake. In the third variant both waits come in one cycle. The release
+  // of 2 comes at least 60 cycles after the older handshake, which leaves the
+  // older wake no excuse to follow the younger.
+  task automatic review_matched_park(input int variant, input int ready_delay, input int trial);
+    logic [43:0] word;
+    logic [43:0] filler;
+    int          older;
+    int          younger;
+    longint      start;
+    string       label;
+    string       names [3];
+
+    names  = '{"own bucket", "shared bucket", "waits in one cycle"};
+    label  = $sformatf("matched park behind a full wake queue, %s, ready at %0d", names[variant], ready_delay);
+    word   = make_address(2, 10 + trial, 7200 + trial, 1'b0);
+    filler = make_address(2, variant == 1 ? 10 + trial : 30 + trial, 7300 + trial, 1'b0);
+    add_zero_mode = ADD_ZERO_OFF;
+
+    send_release(0, STORE, word, 1'b1, 64'd1);
+    for (int i = 0; i < 12; i++) begin
+      void'(send_wait(i % 4, filler, EQUAL, 1'b1, 64'd7));
+    end
+    settle(400);
+
+    wake_ready_mode[0] = READY_LOW;
+    send_release(1, STORE, filler, 1'b1, 64'd7);
+    step(40);
+
+    if (variant == 2) begin
+      older   = send_wait(0, word, GREATER_OR_EQUAL, 1'b1, 64'd1, cycle + 2);
+      younger = send_wait(1, word, GREATER_OR_EQUAL, 1'b1, 64'd2, cycle + 2);
+      await_handshake(younger, 100);
+    end else begin
+      older = send_wait(0, word, GREATER_OR_EQUAL, 1'b1, 64'd1);
+      await_handshake(older, 100);
+      step(10);
+      younger = send_wait(1, word, GREATER_OR_EQUAL, 1'b1, 64'd2);
+      await_handshake(younger, 100);
+    end
+    step(20);
+
+    start = model.records[older].handshake_cycle + 60;
+    if (start < cycle + 12) begin
+      start = cycle + 12;
+    end
+    send_release(0, STORE, word, 1'b1, 64'd2, start);
+    while (cycle < start + ready_delay) begin
+      step(1);
+    end
+    wake_ready_mode[0] = READY_HIGH;
+    settle(1000);
+
+    expect_woken(older, {label, ", older"});
+    expect_woken(younger, {label, ", younger"});
+    if (model.was_woken(older) && model.was_woken(younger) &&
+        model.wake_cycle_of(younger) < model.wake_cycle_of(older)) begin
+      fail($sformatf("%s: wake0 gave the younger queue 0x%04h at cycle %0d before the older queue 0x%04h at cycle %0d",
+                     label, younger, model.wake_cycle_of(younger), older, model.wake_cycle_of(older)));
+    end
+    add_zero_mode = ADD_ZERO_QUEUE;
+  endtask
+
+  // A park in a full bank misses its check and then passes the given number
+  // of releases to other words of the bank before the release that
+  // satisfies it. Every eighth passing release walks a chain of eight.
+  task automatic review_full_bank_park(input int bank, input logic [43:0] fillers [$], input int passing,
+                                       input bit free_entry, input int trial);
+    logic [43:0] word;
+    int          park;
+    string       label;
+
+    if (free_entry) begin
+      label = $sformatf("park in a full bank through %0d releases and a freed entry", passing + 1);
+    end else begin
+      label = $sformatf("park in a full bank through %0d releases", passing);
+    end
+    word  = make_address(bank, 2 + trial, 7400 + trial, 1'b0);
+    add_zero_mode = ADD_ZERO_OFF;
+
+    send_release(0, STORE, word, 1'b1, 64'd1);
+    settle(200);
+    park = send_wait(3, word, EQUAL, 1'b1, 64'h5A);
+    await_handshake(park, 100);
+    step(40);
+    expect_register(12'h020 + 12'(4 * bank), 32'd128, {label, ", OCCUPANCY"});
+
+    for (int i = 0; i < passing; i++) begin
+      if (i % 8 == 7) begin
+        send_release(i % 2, STORE, fillers[(i / 8) % fillers.size()], 1'b1, 64'h78);
+      end else begin
+        send_release(i % 2, STORE, make_address(bank, 20 + i % 16, 7500 + 64 * trial + i, 1'b0), 1'b1, 64'(i));
+      end
+    end
+    settle(2000);
+    expect_parked(park, {label, ", before its value"});
+
+    if (free_entry) begin
+      send_release(0, STORE, fillers[0], 1'b1, 64'h77);
+      settle(1000);
+      expect_parked(park, {label, ", after the freed entry"});
+      expect_occupancy(bank, {label, ", after the freed entry"});
+    end
+
+    send_release(1, STORE, word, 1'b1, 64'h5A);
+    settle(1000);
+    expect_woken(park, label);
+    add_zero_mode = ADD_ZERO_QUEUE;
+  endtask
+
+  // Release0 to an empty bucket and release1 to the bucket of a head-of-chain
+  // waiter, both to one bank in one cycle. The other three banks of the wake
+  // channel get eight wakes each from releases at busy_offset, enough to keep
+  // the arbiter full, and a park to the target bank comes at park_offset. An
+  // offset of 99 leaves that part out. Alone, the pair must wake in 7 cycles,
+  // the idle 6 and one for the release ahead of it in the bank.
+  task automatic review_pair_trial(input int target, input int busy_offset, input int park_offset, input int trial,
+                                   output int latency);
+    logic [43:0] head_word;
+    logic [43:0] empty_word;
+    logic [43:0] busy_words [$];
+    int          head;
+    int          first_bank;
+    longint      start;
+    longint      empty_cycle;
+    longint      head_cycle;
+
+    first_bank = (target / 4) * 4;
+    head_word  = make_address(target, 60, 7600 + trial, 1'b0);
+    empty_word = make_address(target, 59, 7600 + trial, 1'b0);
+    head = send_wait(0, head_word, EQUAL, 1'b1, 64'd1);
+    busy_words.delete();
+    for (int bank = first_bank; bank < first_bank + 4; bank++) begin
+      if (bank != target) begin
+        busy_words.push_back(make_address(bank, 61, 7600 + trial, 1'b0));
+        if (busy_offset != 99) begin
+          for (int i = 0; i < 8; i++) begin
+            void'(send_wait(1 + i % 3, busy_words[$], EQUAL, 1'b1, 64'd1));
+          end
+        end
+      end
+    end
+    settle(400);
+
+    // Each channel's queue is kept in time order
+    start = cycle + 20;
+    if (busy_offset != 99 && busy_offset < 0) begin
+      send_release(0, STORE, busy_words[0], 1'b1, 64'd1, start + busy_offset);
+      send_release(1, STORE, busy_words[1], 1'b1, 64'd1, start + busy_offset);
+      send_release(0, STORE, busy_words[2], 1'b1, 64'd1, start + busy_offset + 1);
+    end
+    send_release(0, STORE, empty_word, 1'b1, 64'd3, start);
+    send_release(1, STORE, head_word, 1'b1, 64'd1, start);
+    if (busy_offset != 99 && busy_offset > 0) begin
+      send_release(0, STORE, busy_words[0], 1'b1, 64'd1, start + busy_offset);
+      send_release(1, STORE, busy_words[1], 1'b1, 64'd1, start + busy_offset);
+      send_release(0, STORE, busy_words[2], 1'b1, 64'd1, start + busy_offset + 1);
+    end
+    if (park_offset != 99) begin
+      void'(send_wait(3, make_address(target, 62, 7800 + trial, 1'b0), EQUAL, 1'b1, 64'hFFFF, start + park_offset));
+    end
+    settle(600);
+    if (park_offset != 99) begin
+      send_release(1, STORE, make_address(target, 62, 7800 + trial, 1'b0), 1'b1, 64'hFFFF);
+      settle(200);
+    end
+
+    empty_cycle = model.release_cycles[word_of(empty_word)][0];
+    head_cycle  = model.release_cycles[word_of(head_word)][0];
+    if (empty_cycle != start || head_cycle != start) begin
+      fail($sformatf("same-bank pair trial %0d: releases at cycles %0d and %0d, planned %0d", trial, empty_cycle,
+                     head_cycle, start));
+    end
+    latency = int'(model.wake_cycle_of(head) - head_cycle);
+    if (!model.was_woken(head)) begin
+      fail($sformatf("same-bank pair trial %0d: head waiter 0x%04h not woken", trial, head));
+      latency = 0;
+    end else if (latency > 11) begin
+      fail($sformatf("same-bank pair, bank %0d, busy %0d, park %0d: wake%0d of queue 0x%04h at cycle %0d, %0d cycles after the releases at cycle %0d, limit 11",
+                     target, busy_offset, park_offset, target / 4, head, model.wake_cycle_of(head), latency, head_cycle));
+    end else if (busy_offset == 99 && park_offset == 99 && latency > 7) begin
+      fail($sformatf("same-bank pair, bank %0d, idle: wake%0d of queue 0x%04h at cycle %0d, %0d cycles after the releases at cycle %0d, specified 7",
+                     target, target / 4, head, model.wake_cycle_of(head), latency, head_cycle));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Sweeps over every bank
+  // --------------------------------------------------------------------------
+
+  int sweep_serial;
+
+  initial begin
+    sweep_serial = 0;
+  end
+
+  // As settle, in single cycles and without the tail
+  task automatic settle_short(input int limit);
+    int waited;
+    waited = 0;
+    while ((!queues_empty() || model.outstanding_required() > 0) && waited < limit) begin
+      step(1);
+      waited++;
+    end
+    if (!queues_empty()) begin
+      fail($sformatf("transfers still queued after %0d cycles", limit));
+    end
+  endtask
+
+  // Tags with high bits set, so that address compares see both polarities
+  function automatic int sweep_tag();
+    sweep_serial++;
+    return (random_below(1 << 19) << 11) | (sweep_serial % 2048);
+  endfunction
+
+  // A predicate with its compare value, the word before the park and the
+  // release that must satisfy it. The values reach bit 6 and the upper half.
+  typedef struct {
+    logic [2:0]  predicate;
+    logic        size64;
+    bit          upper_half;
+    logic [63:0] compare;
+    logic [63:0] prior;
+    logic [63:0] released;
+  } live_case_t;
+
+  function automatic live_case_t live_case(int index);
+    case (index % 8)
+      0:       return '{EQUAL, 1'b1, 1'b0, 64'h1234_5678_9ABC_DEF0, 64'h1234_5678_9ABC_DEF1, 64'h1234_5678_9ABC_DEF0};
+      1:       return '{NOT_EQUAL, 1'b0, 1'b0, 64'h40, 64'h40, 64'h0};
+      2:       return '{GREATER, 1'b0, 1'b0, 64'h40, 64'h40, 64'h41};
+      3:       return '{GREATER_OR_EQUAL, 1'b1, 1'b0, 64'h1_0000_0000, 64'h0_FFFF_FFFF, 64'h1_0000_0005};
+      4:       return '{LESS, 1'b0, 1'b1, 64'h80, 64'h80_0000_0000, 64'h7F_FFFF_FFFF};
+      5:       return '{LESS_OR_EQUAL, 1'b0, 1'b0, 64'hC0, 64'hC1, 64'hC0};
+      6:       return '{GREATER, 1'b1, 1'b0, 64'h1_0000_0040, 64'h1_0000_0040, 64'h1_0000_0041};
+      default: return '{NOT_EQUAL, 1'b1, 1'b0, 64'h5, 64'h5, 64'h1_0000_0005};
+    endcase
+  endfunction
+
+  // A full bank with a park in every slot, each woken by the live compare,
+  // then eight parks that take the entries of a filler word one at a time,
+  // each as soon as a release frees it. Sixteen rounds free every entry
+  // once and give every slot every predicate twice.
+  task automatic review_bank_churn(input int bank);
+    logic [43:0] fillers [16];
+    logic [43:0] words [8];
+    logic [43:0] chain;
+    int          parks [8];
+    live_case_t  cases [8];
+
+    // Eight waiters to a word, each for its own value
+    add_zero_mode = ADD_ZERO_OFF;
+    for (int i = 0; i < 128; i++) begin
+      if (i % 8 == 0) begin
+        fillers[i / 8] = make_address(bank, 40 + i / 8, sweep_tag(), 1'b0);
+      end
+      void'(send_wait(i % 4, fillers[i / 8], EQUAL, 1'b1, 64'h70 + 64'(i % 8)));
+    end
+    settle(4000);
+
+    for (int round = 0; round < 16; round++) begin
+
+      // Values before the parks
+      for (int slot = 0; slot < 8; slot++) begin
+        cases[slot] = live_case(slot + round);
+        words[slot] = make_address(bank, slot, sweep_tag(), cases[slot].upper_half);
+        send_release(slot % 2, STORE, words[slot], 1'b1, cases[slot].prior);
+      end
+      settle_short(100);
+      step(4);
+
+      // Two parks on each channel fill both of its slots
+      for (int slot = 0; slot < 8; slot++) begin
+        parks[slot] = send_wait(slot / 2, words[slot], cases[slot].predicate, cases[slot].size64, cases[slot].compare);
+      end
+      settle_short(200);
+      step(30);
+      for (int slot = 0; slot < 8; slot++) begin
+        expect_parked(parks[slot], $sformatf("bank %0d round %0d slot %0d, before its release", bank, round, slot));
+        send_release(slot % 2, STORE, words[slot], 1'b1, cases[slot].released);
+      end
+      settle_short(600);
+      step(4);
+      for (int slot = 0; slot < 8; slot++) begin
+        expect_woken(parks[slot], $sformatf("bank %0d round %0d slot %0d, live compare", bank, round, slot));
+      end
+
+      // Eight parks on one word, then the filler waiters one by one
+      chain = make_address(bank, 16 + round, sweep_tag(), 1'b0);
+      for (int slot = 0; slot < 8; slot++) begin
+        void'(send_wait(slot / 2, chain, EQUAL, 1'b1, 64'h77));
+      end
+      settle_short(200);
+      step(30);
+      for (int i = 0; i < 8; i++) begin
+        send_release(i % 2, STORE, fillers[round], 1'b1, 64'h70 + 64'(i));
+        settle_short(200);
+        step(6);
+      end
+      fillers[round] = chain;
+    end
+    expect_occupancy(bank, $sformatf("bank %0d after the churn", bank));
+    for (int i = 0; i < 16; i++) begin
+      send_release(i % 2, STORE, fillers[i], 1'b1, 64'h77);
+    end
+    settle(4000);
+    add_zero_mode = ADD_ZERO_QUEUE;
+  endtask
+
+  // Two waiters in every bucket of every bank, which fills every bank. The
+  // tail is unlinked, a third waiter appends behind the head, and one
+  // release wakes both.
+  task automatic review_bucket_sweep();
+    logic [43:0] heads [8][BUCKETS];
+    logic [43:0] tails [8][BUCKETS];
+    int          count;
+
+    add_zero_mode = ADD_ZERO_OFF;
+    for (int bucket = 0; bucket < BUCKETS; bucket++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        heads[bank][bucket] = make_address(bank, bucket, sweep_tag(), 1'b0);
+        tails[bank][bucket] = make_address(bank, bucket, sweep_tag(), 1'b1);
+        void'(send_wait((bank + bucket) % 4, heads[bank][bucket], EQUAL, 1'b1, 64'd1));
+      end
+    end
+    for (int bucket = 0; bucket < BUCKETS; bucket++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        void'(send_wait((bank + bucket + 2) % 4, tails[bank][bucket], EQUAL, 1'b0, 64'd2));
+      end
+    end
+    settle(6000);
+    for (int bank = 0; bank < 8; bank++) begin
+      expect_occupancy(bank, $sformatf("bank %0d with two waiters in every bucket", bank));
+    end
+
+    count = 0;
+    for (int bucket = 0; bucket < BUCKETS; bucket++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        send_release(count % 2, STORE, tails[bank][bucket], 1'b1, {32'd2, 32'd0});
+        count++;
+      end
+    end
+    settle(6000);
+
+    for (int bucket = 0; bucket < BUCKETS; bucket++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        void'(send_wait((bank + bucket + 1) % 4, heads[bank][bucket], GREATER_OR_EQUAL, 1'b1, 64'd1));
+      end
+    end
+    settle(6000);
+
+    for (int bucket = 0; bucket < BUCKETS; bucket++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        send_release(count % 2, STORE, heads[bank][bucket], 1'b1, 64'd1);
+        count++;
+      end
+    end
+    settle(6000);
+    add_zero_mode = ADD_ZERO_QUEUE;
+  endtask
+
+  // A wait and the release that satisfies it in one cycle. Sixteen pairs
+  // for every bank reach every recent-release entry, and the next sixteen
+  // reach each entry again with the upper tag bits inverted. In the last
+  // eight a second release to the bank follows in the next cycle.
+  task automatic review_entry_sweep();
+    logic [43:0] words [$];
+    int          queues [$];
+    int          tags [8][16];
+    longint      start;
+    longint      release_cycle;
+
+    add_zero_mode = ADD_ZERO_OFF;
+    start = cycle + 8;
+    for (int pair = 0; pair < 8 * 40; pair++) begin
+      int          bank;
+      int          round;
+      int          tag;
+      logic [63:0] value;
+      bank  = pair % 8;
+      round = pair / 8;
+      if (round < 16) begin
+        tag = sweep_tag();
+        tags[bank][round] = tag;
+      end else if (round < 32) begin
+        tag = tags[bank][round - 16] ^ 32'h3FFF_FFFF;
+      end else begin
+        tag = sweep_tag();
+      end
+      value = {32'(next_random()), 32'(next_random())};
+      words.push_back(make_address(bank, 20 + round % 20, tag, 1'b0));
+      queues.push_back(send_wait(pair % 4, words[$], EQUAL, 1'b1, value, start + 4 * pair));
+      send_release(pair % 2, STORE, words[$], 1'b1, value, start + 4 * pair);
+      if (round >= 32) begin
+        send_release((pair + 1) % 2, STORE, make_address(bank, 45, sweep_tag(), 1'b0), 1'b1, value, start + 4 * pair + 1);
+      end
+    end
+    settle(4000);
+    foreach (queues[i]) begin
+      release_cycle = model.release_cycles[word_of(words[i])][0];
+      if (!model.records.exists(queues[i]) || model.records[queues[i]].handshake_cycle != release_cycle) begin
+        fail($sformatf("recent-entry sweep, pair %0d: wait and release not in one cycle", i));
+      end
+      expect_woken(queues[i], $sformatf("recent-entry sweep, bank %0d round %0d", i % 8, i / 8));
+    end
+    add_zero_mode = ADD_ZERO_QUEUE;
+  endtask
+
+  // An overwritten value in one bank at a time: a walk of forty waiters
+  // holds 5 and then 0 in the bank's release queue while waits for 5 park
+  // in all eight slots. Padding releases give the stamps of the two passes
+  // opposite values of bit 3.
+  task automatic review_busy_sweep();
+    logic [43:0] chains [8];
+    logic [43:0] word;
+    int          queues [8];
+    int          padding;
+
+    add_zero_mode = ADD_ZERO_OFF;
+    for (int bank = 0; bank < 8; bank++) begin
+      chains[bank] = make_address(bank, 50, sweep_tag(), 1'b0);
+    end
+    for (int i = 0; i < 40; i++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        void'(send_wait((i + bank) % 4, chains[bank], EQUAL, 1'b1, 64'hFFFF));
+      end
+    end
+    settle(3000);
+
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        word = make_address(bank, 51, sweep_tag(), pass == 1);
+        padding = 0;
+        while ((((bank_releases[bank] + padding + 3) >> 3) & 1) != pass) begin
+          padding++;
+        end
+        for (int i = 0; i < padding; i++) begin
+          send_release(i % 2, STORE, make_address(bank, 52, sweep_tag(), 1'b0), 1'b1, 64'(i));
+        end
+        settle_short(200);
+        step(4);
+
+        send_release(0, STORE, chains[bank], 1'b1, 64'd1);
+        send_release(0, STORE, word, 1'b0, 64'd5);
+        send_release(0, STORE, word, 1'b0, 64'd0);
+        settle_short(50);
+        for (int slot = 0; slot < 8; slot++) begin
+          queues[slot] = send_wait(slot / 2, word, EQUAL, 1'b0, 64'd5);
+        end
+        settle_short(400);
+        step(100);
+        for (int slot = 0; slot < 8; slot++) begin
+          expect_parked(queues[slot], $sformatf("overwritten value in busy bank %0d, pass %0d", bank, pass));
+        end
+        send_release(1, STORE, word, 1'b0, 64'd5);
+        settle_short(600);
+        for (int slot = 0; slot < 8; slot++) begin
+          expect_woken(queues[slot], $sformatf("overwritten value in busy bank %0d, pass %0d, later write", bank, pass));
+        end
+      end
+    end
+    for (int bank = 0; bank < 8; bank++) begin
+      send_release(bank % 2, STORE, chains[bank], 1'b1, 64'hFFFF);
+    end
+    settle(4000);
+    add_zero_mode = ADD_ZERO_QUEUE;
+  endtask
+
+  // A wait and a release to one bucket at offsets -4 to +8 in every bank,
+  // four cycles apart, on every wait channel. In the second pass a filler
+  // park goes one cycle ahead on the same channel, so the race park takes
+  // the channel's second slot.
+  task automatic review_race_sweep();
+    logic [43:0] residents [8];
+    logic [43:0] fillers [8];
+    logic [43:0] words [8];
+    int          resident_queues [8];
+    int          queues [8];
+    longint      start;
+
+    add_zero_mode = ADD_ZERO_OFF;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        residents[bank] = make_address(bank, 17, sweep_tag(), 1'b0);
+        fillers[bank]   = make_address(bank, 18, sweep_tag(), 1'b0);
+        resident_queues[bank] = send_wait(bank % 4, residents[bank], EQUAL, 1'b1, 64'hFFFF);
+      end
+      settle(400);
+
+      for (int trial = 0; trial < 4 * 13; trial++) begin
+        int offset;
+        offset = trial % 13 - 4;
+        start = cycle + 12;
+        for (int bank = 0; bank < 8; bank++) begin
+          int channel;
+          channel = (bank + trial / 13) % 4;
+          words[bank] = make_address(bank, 17, sweep_tag(), 1'b0);
+          if (pass == 1) begin
+            void'(send_wait(channel, fillers[bank], EQUAL, 1'b1, 64'hFFFF, start + 4 * bank - 1));
+          end
+          queues[bank] = send_wait(channel, words[bank], EQUAL, 1'b1, 64'd5, start + 4 * bank);
+        end
+        for (int bank = 0; bank < 8; bank++) begin
+          send_release(bank % 2, STORE, words[bank], 1'b1, 64'd5, start + 4 * bank + offset);
+        end
+        settle(600);
+        for (int bank = 0; bank < 8; bank++) begin
+          longint apart;
+          if (!model.records.exists(queues[bank])) begin
+            fail($sformatf("race sweep, bank %0d offset %0d: wait not accepted", bank, offset));
+            continue;
+          end
+          apart = model.release_cycles[word_of(words[bank])][0] - model.records[queues[bank]].handshake_cycle;
+          if (apart != offset) begin
+            fail($sformatf("race sweep, bank %0d offset %0d: handshakes %0d cycles apart", bank, offset, apart));
+          end
+          if (model.is_parked(queues[bank])) begin
+            if (offset >= 0) begin
+              fail($sformatf("race sweep, bank %0d offset %0d: queue 0x%04h not woken", bank, offset, queues[bank]));
+            end
+            send_release(bank % 2, ADD, words[bank], 1'b1, 64'd0);
+          end
+        end
+        settle(600);
+      end
+      for (int bank = 0; bank < 8; bank++) begin
+        expect_parked(resident_queues[bank], $sformatf("race sweep, older entry in bank %0d", bank));
+        send_release(bank % 2, STORE, residents[bank], 1'b1, 64'hFFFF);
+        if (pass == 1) begin
+          send_release(bank % 2, STORE, fillers[bank], 1'b1, 64'hFFFF);
+        end
+      end
+      settle(1000);
+    end
+    add_zero_mode = ADD_ZERO_QUEUE;
+  endtask
+
+  task automatic run_review();
+    logic [43:0] fillers [$];
+    int          delays [$];
+    int          passing [$];
+    int          busy_offsets [$];
+    int          latency;
+    int          worst;
+    int          idle [2];
+    int          trial;
+    int          seen [int];
+    string       histogram;
+
+    // Runs first, so that each bank's first sixteen pairs meet recent-release
+    // entries that were never written since reset
+    $display("CASE review sweep: every recent-release entry");
+    review_entry_sweep();
+
+    $display("CASE review R17: matched park behind a full wake queue");
+    delays = '{-8, -1, 0, 1, 3, 8};
+    trial = 0;
+    for (int variant = 0; variant < 3; variant++) begin
+      foreach (delays[i]) begin
+        review_matched_park(variant, delays[i], trial);
+        trial++;
+      end
+    end
+
+    // Passing counts put the satisfying release 16, 33, 48 and 56 releases
+    // after the stamp, and 48 for the park that takes a freed entry.
+    $display("CASE review R18: park in a full bank through more than 32 releases");
+    stalls_expected_zero = 1'b0;
+    fill_bank(5, 128, 64'h77, fillers);
+    passing = '{16, 33, 48, 56};
+    foreach (passing[i]) begin
+      review_full_bank_park(5, fillers, passing[i], 1'b0, i);
+    end
+    review_full_bank_park(5, fillers, 47, 1'b1, passing.size());
+    drain_words(fillers, 64'h77);
+    write_register(12'h00C, 32'h1);
+    stalls_expected_zero = 1'b1;
+
+    $display("CASE review R19: two releases to one bank in one cycle");
+    add_zero_mode = ADD_ZERO_OFF;
+    busy_offsets = '{99, -7, -6, -5, -4, -3, -2, 1, 2};
+    worst = 0;
+    trial = 0;
+    foreach (idle[i]) begin
+      idle[i] = 0;
+    end
+    for (int side = 0; side < 2; side++) begin
+      foreach (busy_offsets[i]) begin
+        for (int park_offset = -7; park_offset <= 3; park_offset++) begin
+          int offset;
+          offset = park_offset == -7 ? 99 : park_offset;
+          review_pair_trial(side == 0 ? 1 : 6, busy_offsets[i], offset, trial, latency);
+          trial++;
+          seen[latency] = seen.exists(latency) ? seen[latency] + 1 : 1;
+          worst = latency > worst ? latency : worst;
+          if (busy_offsets[i] == 99 && offset == 99) begin
+            idle[side] = latency;
+          end
+        end
+      end
+    end
+    histogram = "";
+    foreach (seen[cycles]) begin
+      histogram = {histogram, $sformatf(" %0d:%0d", cycles, seen[cycles])};
+    end
+    $display("NOTE same-bank pair head wake %0d cycles at worst, idle %0d and %0d, limit 11, trials by cycles%s", worst,
+             idle[0], idle[1], histogram);
+    add_zero_mode = ADD_ZERO_QUEUE;
+
+    $display("CASE review sweep: parks in every slot of every full bank");
+    stalls_expected_zero = 1'b0;
+    for (int bank = 0; bank < 8; bank++) begin
+      review_bank_churn(bank);
+    end
+    write_register(12'h00C, 32'h1);
+    stalls_expected_zero = 1'b1;
+
+    $display("CASE review sweep: two waiters in every bucket");
+    review_bucket_sweep();
+
+    $display("CASE review sweep: overwritten value in every busy bank");
+    review_busy_sweep();
+
+    $display("CASE review sweep: wait and release races in every bank");
+    review_race_sweep();
+  endtask
+
+  // ==========================================================================
   // Signature
   // ==========================================================================
 
@@ -1977,6 +2622,7 @@ module sfe_tb;
       "workload":     return 7;
       "registers":    return 8;
       "random":       return 9;
+      "review":       return 10;
       default:        return -1;
     endcase
   endfunction
@@ -1996,6 +2642,8 @@ module sfe_tb;
       if (expected_signatures[index][31:0] != signature) begin
         fail($sformatf("signature %08h, expected %08h", signature, expected_signatures[index][31:0]));
       end
+    end else if (check_required && file == 0) begin
+      fail($sformatf("no expected signature for this run, %s not found", SIGNATURE_FILE));
     end else if (check_required) begin
       fail("no expected signature for this run");
     end else begin
@@ -2046,6 +2694,7 @@ module sfe_tb;
         "latency":      run_latency();
         "workload":     run_workload();
         "registers":    run_registers();
+        "review":       run_review();
         default:        run_random();
       endcase
       settle(4000);

@@ -5,9 +5,10 @@
 """Write tests/cases/signatures.hex from the logs of bench runs.
 
 Each log must hold the line "SIGNATURE test=NAME seed=N index=I crc=HEX" and
-end in BENCH PASS. A log that failed only on its signature is accepted too, so
-that a deliberate change of port behaviour can be recorded. Entries of runs
-that no given log covers are kept.
+end in BENCH PASS. A log that failed only on its signature, or only for want
+of an expected one, is accepted too, so that a deliberate change of port
+behaviour or a new run can be recorded. Entries of runs that no given log
+covers are kept.
 
     tools/update_signatures.py build/signoff/sfe/bench/run.*.log
 """
@@ -19,6 +20,8 @@ import sys
 
 OUTPUT = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases" / "signatures.hex"
 SIGNATURE = re.compile(r"^SIGNATURE test=(\S+) seed=(\d+) index=(\d+) crc=([0-9a-fA-F]{8})\s*$", re.M)
+SIGNATURE_ERROR = re.compile(r": (signature [0-9a-fA-F]{8}, expected [0-9a-fA-F]{8}|no expected signature for this run)")
+RESULT = re.compile(r"^RESULT .* errors (\d+)\s*$", re.M)
 ENTRY = re.compile(r"^@([0-9a-fA-F]+)\s+1([0-9a-fA-F]{8})\s*//\s*(.*)$")
 HEADER = """\
 // ============================================================================
@@ -33,8 +36,12 @@ def accepted(text):
     """True when the run passed, or failed on its signature alone."""
     if re.search(r"^BENCH PASS\s*$", text, re.M):
         return True
+    if not re.search(r"^BENCH FAIL\s*$", text, re.M):
+        return False
     errors = re.findall(r"^ERROR.*$", text, re.M)
-    return bool(errors) and all(": signature " in line for line in errors)
+    result = RESULT.findall(text)
+    return (len(errors) == 1 and bool(SIGNATURE_ERROR.search(errors[0]))
+            and len(result) == 1 and int(result[0]) == 1)
 
 
 def read_existing(path):

@@ -75,6 +75,33 @@ proc set_flow_dont_use {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASR* DHLx* DLLx*}
 }
 
+# Cells that placement or repair left inside a region join its group. The
+# legalizer keeps every other cell out of a region, so port and repair
+# buffers placed there would otherwise stop detailed placement.
+proc adopt_region_cells {} {
+  set block [ord::get_db_block]
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    set adopted 0
+    foreach box [$region getBoundaries] {
+      foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        lassign [$inst getLocation] x y
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          $group addInst $inst
+          incr adopted
+        }
+      }
+    }
+    puts "adopt_region_cells: $adopted cells join [$group getName]"
+  }
+}
+
 # ============================================================================
 # Reports
 # ============================================================================

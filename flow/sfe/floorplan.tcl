@@ -30,14 +30,16 @@ if {[llength $banks] != 8} {
   error "floorplan: [llength $banks] banks found, 8 expected"
 }
 
-# Banks repeat at their width plus one channel, and the bank row adds a
-# halo above and below the banks
-set row_pitch   [expr {ceil(($bank_width + $channel) / $site_width) * $site_width}]
-set core_width  [expr {ceil(($west_column + 8 * $row_pitch - $channel) / $site_width / 4) * 4 * $site_width}]
-set bank_row    [expr {ceil(($bank_height + 2 * $bank_halo) / $row_height) * $row_height}]
-set core_height [expr {$south_band + $bank_row + $north_band}]
-set die_width   [expr {$core_width + 2 * $core_margin}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
+# Channels are whole sites wide. The channel between banks 3 and 4 is
+# wider, because the signals between the two routers cross the bank row there.
+set channel_width [expr {round($channel / $site_width) * $site_width}]
+set router_width  [expr {round($router_channel / $site_width) * $site_width}]
+set core_width    [expr {$west_column + 8 * $bank_width + 6 * $channel_width + $router_width}]
+set core_width    [expr {ceil($core_width / $site_width / 4) * 4 * $site_width}]
+set bank_row      [expr {ceil(($bank_height + 2 * $bank_halo) / $row_height) * $row_height}]
+set core_height   [expr {$south_band + $bank_row + $north_band}]
+set die_width     [expr {$core_width + 2 * $core_margin}]
+set die_height    [expr {$core_height + 2 * $core_margin}]
 puts [format "outline: bands %.2f north, %.2f south, banks %.2f x %.2f, core %.2f x %.2f um, aspect %.1f" \
   $north_band $south_band $bank_width $bank_height $core_width $core_height \
   [expr {$die_width / $die_height}]]
@@ -54,28 +56,60 @@ source $platform/openRoad/make_tracks.tcl
 
 # Banks 0 to 7 west to east, all R0, so that every copy sees the same
 # orientation of its pins and SRAMs.
+set bank_south [expr {$core_margin + $south_band + $bank_halo}]
+set bank_south [expr {ceil(($bank_south - $core_margin) / $row_height) * $row_height + $core_margin}]
 set x [expr {$core_margin + $west_column}]
-set y [expr {$core_margin + $south_band + $bank_halo}]
-set y [expr {ceil(($y - $core_margin) / $row_height) * $row_height + $core_margin}]
 foreach entry $banks {
-  set inst [lindex $entry 1]
+  lassign $entry name inst
+  if {$name eq "u_bank4"} {
+    set router_west [expr {$x - $channel_width}]
+    set x [expr {$router_west + $router_width}]
+  }
   $inst setOrient R0
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($bank_south * $dbu)}]
   $inst setPlacementStatus FIRM
-  puts [format "floorplan: %s at %.3f %.3f" [$inst getName] $x $y]
-  set x [expr {$x + $row_pitch}]
+  puts [format "floorplan: %s at %.3f %.3f" $name $x $bank_south]
+  set x [expr {$x + $bank_width + $channel_width}]
 }
+set centre [expr {$router_west + $router_width / 2}]
+puts [format "floorplan: channels %.3f um, router channel %.3f um centred at %.3f" \
+  $channel_width $router_width $centre]
+
+# ============================================================================
+# West column
+# ============================================================================
+
+# The register block and the reset and scan entry are held in a region west
+# of bank 0, next to their pins on the west edge.
+set column_east [expr {$core_margin + $west_column - $channel_width / 2 - $site_width}]
+set column [odb::dbRegion_create $block west_column]
+odb::dbBox_create $column \
+  [expr {round($core_margin * $dbu)}] [expr {round(($bank_south - $bank_halo) * $dbu)}] \
+  [expr {round($column_east * $dbu)}] [expr {round(($bank_south + $bank_height + $bank_halo) * $dbu)}]
+set column_group [odb::dbGroup_create $column west_column]
+set members 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(u_register_block|u_reset_scan_entry)\.} [$inst getName]]} {
+    $column_group addInst $inst
+    incr members
+  }
+}
+if {$members == 0} {
+  error "floorplan: no cell of u_register_block or u_reset_scan_entry found"
+}
+puts "floorplan: $members cells in the west column"
 
 # ============================================================================
 # Taps
 # ============================================================================
 
 # Rows stop half a channel from each bank, so the channels between banks
-# hold no cells and carry only power and the clock.
+# hold no cells and carry only power and the clock. The router channel keeps
+# a strip of rows in its middle for the repeaters of the crossing wires.
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L \
   -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x [expr {$channel / 2 + $site_width}] \
+  -halo_width_x [expr {$channel_width / 2 + $site_width}] \
   -halo_width_y $bank_halo
 
 # ============================================================================
@@ -117,14 +151,40 @@ pdngen
 # Pins
 # ============================================================================
 
-# Wait and wake at the middle of the north edge, wake0 toward banks 0 to 3
-# and wake1 toward banks 4 to 7. Release at the middle of the south edge.
-set middle [expr {$die_width / 2}]
-place_edge_pins [ports_matching {wait0_* wait1_*}] north [expr {$middle - 150}] [expr {$middle - 12}] $edge_pin_layer
-place_edge_pins [ports_matching {wake0_*}]         north [expr {$middle - 12}]  $middle                $edge_pin_layer
-place_edge_pins [ports_matching {wake1_*}]         north $middle                [expr {$middle + 12}]  $edge_pin_layer
-place_edge_pins [ports_matching {wait2_* wait3_*}] north [expr {$middle + 12}]  [expr {$middle + 150}] $edge_pin_layer
-place_edge_pins [ports_matching {release0_* release1_*}] south [expr {$middle - 75}] [expr {$middle + 75}] $edge_pin_layer
+# Wait data in park bus order. Park bit p carries one wait bit in beat 0
+# (address, queue, predicate, size) and value bit p in beat 1. The pins of
+# both, for all four channels, stand together, so that the router's buffers
+# and park multiplexers for bit p sit under them and only the park buses run
+# along the band.
+set beat0_bits {}
+for {set bit 0} {$bit < 44} {incr bit} {
+  lappend beat0_bits $bit
+}
+for {set bit 112} {$bit < 128} {incr bit} {
+  lappend beat0_bits $bit
+}
+lappend beat0_bits 108 109 110 111
+set wait_slices {}
+for {set park_bit 0} {$park_bit < 64} {incr park_bit} {
+  set slice {}
+  foreach channel {0 1 2 3} {
+    lappend slice "wait${channel}_data\[[lindex $beat0_bits $park_bit]\]" \
+                  "wait${channel}_data\[[expr {44 + $park_bit}]\]"
+  }
+  lappend wait_slices $slice
+}
+set west_slices [concat {*}[lrange $wait_slices 0 31]]
+set east_slices [concat {*}[lrange $wait_slices 32 63]]
+
+# Wait handshakes and wake at the centre of the strip (the router channel),
+# wake0 toward banks 0 to 3 and wake1 toward banks 4 to 7, with the wait
+# data on either side. Release at the centre of the south edge.
+place_edge_pins $west_slices north [expr {$centre - $wait_span}] [expr {$centre - 16}] $edge_pin_layer
+place_edge_pins [ports_matching {wait*_valid wait*_ready}] north [expr {$centre - 16}] [expr {$centre - 12}] $edge_pin_layer
+place_edge_pins [ports_matching {wake0_*}] north [expr {$centre - 12}] $centre $edge_pin_layer
+place_edge_pins [ports_matching {wake1_*}] north $centre [expr {$centre + 12}] $edge_pin_layer
+place_edge_pins $east_slices north [expr {$centre + 12}] [expr {$centre + $wait_span}] $edge_pin_layer
+place_edge_pins [ports_matching {release0_* release1_*}] south [expr {$centre - 75}] [expr {$centre + 75}] $edge_pin_layer
 
 # Scan at the south end of the west edge, clocks and resets in the middle,
 # the register port to the north

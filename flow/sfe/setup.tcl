@@ -8,6 +8,7 @@
 
 set macros               {}
 set blocks               {sfe_bank}
+set units                {sfe_wait_router sfe_wake_collector sfe_release_router sfe_register_block sfe_reset_scan_entry}
 set abc_delay_ps         1111
 set clock_gate_min_flops 4
 
@@ -18,11 +19,13 @@ set clock_gate_min_flops 4
 set core_margin          1.08
 set west_column          24.0
 set channel              8.0
+set router_channel       12.0
 set bank_halo            1.08
 set north_band_wires     420
 set south_band_wires     490
 set band_track_share     0.5
 set edge_pin_layer       M5
+set wait_span            150.0
 set west_pin_layer       M4
 set min_routing_layer    M2
 set max_routing_layer    M7

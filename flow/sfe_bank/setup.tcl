@@ -8,6 +8,7 @@
 
 set macros               {fakeram7_128x64 fakeregfile_128x64}
 set blocks               {}
+set units                {}
 set abc_delay_ps         1111
 set clock_gate_min_flops 4
 

@@ -38,6 +38,7 @@ report_floating_nets
 # Detailed placement
 # ============================================================================
 
+adopt_region_cells
 detailed_placement
 estimate_parasitics -placement
 
@@ -46,10 +47,14 @@ estimate_parasitics -placement
 # ============================================================================
 
 repair_timing -setup -repair_tns 100
+adopt_region_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
+
+# Supply pins of the port, repair and timing buffers
+global_connect
 
 write_db $out/3_place.odb
 write_def $out/3_place.def
