@@ -169,8 +169,9 @@ The findings, their severity, the fix and the covering run are listed in the tab
        cycles, the second (a head-of-chain waiter) wakes at cycle 8 when idle, and with the park-write slot and the
        other three banks of its wake channel at cycle 12, against the limit of 11.
      - medium
-     - A release to an empty bucket occupies the bank's lookup for one cycle only. Open: the RTL still takes two,
-       and the review run fails at 8 cycles against 7 (worst seen 11, the limit).
+     - A release to an empty bucket occupies the bank's lookup for one cycle only. The engine stays idle after such
+       a take, and only a take that starts a walk masks the next cycle. A live park compare that hits holds the
+       take of its cycle, as a buffer check hit does. The review run measures 7 cycles idle and 11 at worst.
      - test=review (a same-bank pair ahead of the measured release)
    * - R20
      - At the M4 and M6 pitches, a 22 um north band holds 801 tracks and a 24 um south band 875, so the planned

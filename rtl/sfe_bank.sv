@@ -108,6 +108,7 @@ module sfe_bank
   logic                    beat_hold;
   logic                    wake_pending;
   logic                    wake_pending_next;
+  logic                    live_match;
   logic                    drain;
   logic [QUEUE_BITS-1:0]   drain_queue;
   logic [WAIT_PORTS-1:0]   credit;
@@ -291,6 +292,7 @@ module sfe_bank
     .check_hold_next     (check_hold_next),
     .beat_hold           (beat_hold),
     .check_hit           (check_hit),
+    .live_hit            (live_match),
     .wake_pending        (wake_pending),
     .wake_pending_next   (wake_pending_next),
     .append_start        (append_start),
@@ -422,6 +424,7 @@ module sfe_bank
     .beat_hold               (beat_hold),
     .wake_pending            (wake_pending),
     .wake_pending_next       (wake_pending_next),
+    .live_match              (live_match),
     .drain                   (drain),
     .drain_queue             (drain_queue),
     .append_candidate        (append_candidate),

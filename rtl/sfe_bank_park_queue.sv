@@ -62,6 +62,7 @@ module sfe_bank_park_queue
   output logic                    beat_hold,
   output logic                    wake_pending,
   output logic                    wake_pending_next,
+  output logic                    live_match,
 
   // Wake of a matched park
   input  logic                    drain,
@@ -403,6 +404,7 @@ module sfe_bank_park_queue
   end
 
   assign wake_pending_next = |waking_next;
+  assign live_match        = |live_hit;
 
   always_comb begin
     drain_queue = '0;

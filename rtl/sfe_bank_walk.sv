@@ -34,6 +34,7 @@ module sfe_bank_walk
   input  logic                    check_hold_next,
   input  logic                    beat_hold,
   input  logic                    check_hit,
+  input  logic                    live_hit,
   input  logic                    wake_pending,
   input  logic                    wake_pending_next,
   input  logic                    append_start,
@@ -116,9 +117,8 @@ module sfe_bank_walk
   localparam int SIZE_BIT      = QUEUE_BITS;
   localparam int PREDICATE_LSB = QUEUE_BITS + 1;
 
-  typedef enum logic [1:0] {
+  typedef enum logic {
     ENGINE_IDLE,
-    ENGINE_PARKS,
     ENGINE_WALK
   } engine_t;
 
@@ -127,6 +127,7 @@ module sfe_bank_walk
   logic                  idle_kept;
   logic                  start_ready;
   logic                  start_held;
+  logic                  walk_fresh;
   logic                  lookup_open;
   logic                  lookup_valid;
   logic [ENTRY_BITS-1:0] lookup_head;
@@ -160,10 +161,12 @@ module sfe_bank_walk
 
   // Release start
   // start_held registers the idle-cycle conditions that do not depend on the release. A take
-  // leaves the engine busy in the next cycle, so release_fresh masks that cycle, and beat_hold
-  // adds a park that completed on the bus behind an unchecked one. A buffer check that hits
-  // holds the take of its cycle, because the park turns matched too late for start_held, and a
-  // walk started then could push the wakes of a later release ahead of the park's own.
+  // that starts a walk leaves the engine busy in the next cycle, so walk_fresh masks that
+  // cycle, while a release to an empty bucket leaves the lookup free for the next release. The
+  // parks compare against a release in the cycle after its take, so beat_hold adds a park that
+  // completed on the bus behind an unchecked one. A buffer check or a live park compare that
+  // hits holds the take of its cycle, because the park turns matched too late for start_held,
+  // and a walk started then could push the wakes of a later release ahead of the park's own.
   assign idle        = engine == ENGINE_IDLE;
   assign lookup_open = idle && !append_write;
 
@@ -174,8 +177,8 @@ module sfe_bank_walk
 
   assign start_read = take && lookup_valid;
 
-  assign idle_kept   = idle || engine == ENGINE_PARKS || (engine == ENGINE_WALK && proceed && entry_last);
-  assign start_ready = start_held && !release_fresh && !beat_hold && !check_hit;
+  assign idle_kept   = idle || (proceed && entry_last);
+  assign start_ready = start_held && !walk_fresh && !beat_hold && !check_hit && !live_hit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -200,9 +203,11 @@ module sfe_bank_walk
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       release_fresh  <= 1'b0;
+      walk_fresh     <= 1'b0;
       processed_next <= '0;
     end else begin
       release_fresh <= take;
+      walk_fresh    <= start_read;
       if (take) begin
         processed_next <= next_sequence + SEQ_BITS'(1);
       end
@@ -255,14 +260,9 @@ module sfe_bank_walk
       end
       case (engine)
         ENGINE_IDLE: begin
-          if (take && lookup_valid) begin
+          if (start_read) begin
             engine <= ENGINE_WALK;
-          end else if (take) begin
-            engine <= ENGINE_PARKS;
           end
-        end
-        ENGINE_PARKS: begin
-          engine <= ENGINE_IDLE;
         end
         ENGINE_WALK: begin
           if (proceed && entry_last) begin
@@ -346,7 +346,9 @@ module sfe_bank_walk
   assign link_write_mask    = (append_write && !proceed) ? TAG_MASK : NEXT_MASK;
 
   // Status
-  assign engine_busy = !idle;
+  // The parks compare against a release in the cycle after its take, so its bucket stays
+  // closed to appends in that cycle even when the engine is already idle again.
+  assign engine_busy = !idle || release_fresh;
   assign busy        = !idle || release_fresh || read_pending || entry_valid;
 
 endmodule
