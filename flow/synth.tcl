@@ -57,6 +57,13 @@ if {[llength $units]} {
 }
 hierarchy -check -top $design
 
+# Registers that hold equal values but must stay apart, such as the
+# reset flop of each bank, which is placed towards its own bank
+yosys proc
+foreach register $kept_registers {
+  setattr -set keep 1 $register %ci1:+\$dff\[Q\]
+}
+
 # ============================================================================
 # Generic synthesis
 # ============================================================================

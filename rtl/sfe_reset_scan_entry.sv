@@ -27,11 +27,16 @@ module sfe_reset_scan_entry
   // Reset pipelines
   // Each bank gets its own final register, so that the bank sees its reset
   // from a flop one cycle ahead of its own use and the flow can place that
-  // flop towards the bank.
+  // flop towards the bank. Synthesis keeps these equal registers apart.
   always_ff @(posedge clk) begin
     reset_stage  <= rst_n;
     core_reset_n <= reset_stage;
-    bank_reset_n <= {BANKS{reset_stage}};
+  end
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_reset
+    always_ff @(posedge clk) begin
+      bank_reset_n[bank] <= reset_stage;
+    end
   end
 
   // core_ready rises one cycle after the core reset ends, which leaves room

@@ -80,7 +80,8 @@ puts [format "floorplan: channels %.3f um, router channel %.3f um centred at %.3
 # ============================================================================
 
 # The register block and the reset and scan entry are held in a region west
-# of bank 0, next to their pins on the west edge.
+# of bank 0, next to their pins on the west edge. The last reset flop of each
+# bank stays free, so that placement moves it towards its bank.
 set column_east [expr {$core_margin + $west_column - $channel_width / 2 - $site_width}]
 set column [odb::dbRegion_create $block west_column]
 odb::dbBox_create $column \
@@ -89,7 +90,8 @@ odb::dbBox_create $column \
 set column_group [odb::dbGroup_create $column west_column]
 set members 0
 foreach inst [$block getInsts] {
-  if {[regexp {^(u_register_block|u_reset_scan_entry)\.} [$inst getName]]} {
+  set name [$inst getName]
+  if {[regexp {^(u_register_block|u_reset_scan_entry)\.} $name] && ![string match *bank_reset_n* $name]} {
     $column_group addInst $inst
     incr members
   }

@@ -9,6 +9,7 @@
 set macros               {}
 set blocks               {sfe_bank}
 set units                {sfe_wait_router sfe_wake_collector sfe_release_router sfe_register_block sfe_reset_scan_entry}
+set kept_registers       {sfe_reset_scan_entry*/w:bank_reset_n sfe_reset_scan_entry*/w:core_reset_n}
 set abc_delay_ps         1111
 set clock_gate_min_flops 4
 
@@ -39,6 +40,28 @@ set place_density        0.55
 # The placer's congestion estimate counts the banks' obstructions as
 # overflow, so routability mode only slows the top down.
 set place_options        {}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The bank clock pins are macro sinks, which the tree builder balances with
+# the insertion delay of the bank's timing model.
+set cts_buffers          {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_root_buffer      BUFx12f_ASAP7_75t_SL
+set cts_cluster_size     20
+set cts_cluster_diameter 25
+set cts_detached_masters {}
+set hold_margin          5
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Placement left M2 and M4 at about a fifth of their tracks and M3, M5 and M7
+# almost empty, with the banks' obstructions already taken out.
+set layer_adjustments    {M2 0.4 M3 0.3 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
+set clock_layers         M4-M7
 
 # ============================================================================
 # Reports

@@ -9,6 +9,7 @@
 set macros               {fakeram7_128x64 fakeregfile_128x64}
 set blocks               {}
 set units                {}
+set kept_registers       {}
 set abc_delay_ps         1111
 set clock_gate_min_flops 4
 
@@ -32,6 +33,29 @@ set max_routing_layer    M6
 
 set place_density        0.62
 set place_options        {-routability_driven}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# SLVT clock buffers took 40 ps off the insertion delay of LVT ones, which
+# every clock gate's enable path would otherwise lose.
+set cts_buffers          {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_root_buffer      BUFx12f_ASAP7_75t_SL
+set cts_cluster_size     20
+set cts_cluster_diameter 25
+set cts_detached_masters $macros
+set hold_margin          10
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Placement left M2 at 48% and M3 at 37% of their tracks, M5 and M6 almost
+# empty. The lower layers keep more room for pin access, which pushes the
+# longer wires up.
+set layer_adjustments    {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.15}
+set clock_layers         M4-M6
 
 # ============================================================================
 # Reports

@@ -53,6 +53,10 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
+# Scan chains
+source flow/lib/scan.tcl
+stitch_scan_chains $reports/scan_chains.rpt
+
 # Supply pins of the port, repair and timing buffers
 global_connect
 
