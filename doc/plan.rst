@@ -439,6 +439,13 @@ also carries the signals between the two routers. The partitions route
 on M1 to M6 and have their supply pins on M6. The top routes on M1 to M7,
 carries M7 straps down to the banks and an M8 and M9 mesh.
 
+The top is fed from supply bumps in two rows, at a quarter and at three
+quarters of the die height, with one bump over every M9 strap pair (43.2 um
+pitch). VDD and VSS alternate along each row and from one row to the other,
+so bumps of one rail stand 86.4 um apart in a row. Each bump is a 16 um pad
+that meets its M9 strap at three points 6 um apart, and these points are the
+supply sources of the drop analysis (46 bumps on the current floorplan).
+
 Utilization is standard-cell area plus macro area over core area, and is 52%
 in each bank at RTL freeze.
 

@@ -2,7 +2,7 @@
 # sfe.toml : sign-off configuration of the top level
 # ============================================================================
 
-include  = "signoff/sfe.limits.toml"
+include  = ["signoff/sfe.limits.toml", "signoff/sfe.bumps.toml"]
 design   = "design.json"
 patience = 4
 

@@ -26,6 +26,11 @@ model = ["sim/fakeram7_128x64.sv"]
 name  = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
+# Each SRAM counts at 2 mW, whatever its activity
+[power]
+macro_mw.fakeram7_128x64    = 2.0
+macro_mw.fakeregfile_128x64 = 2.0
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
