@@ -10,6 +10,7 @@
     "rtl/sfe_bank_park_queue.sv",
     "rtl/sfe_bank_release_queue.sv",
     "rtl/sfe_bank_rrb.sv",
+    "rtl/sfe_bank_wake_head.sv",
     "rtl/sfe_bank_wake_queue.sv",
     "rtl/sfe_bank_walk.sv",
     "rtl/sfe_sram_link.sv",

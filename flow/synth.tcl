@@ -45,8 +45,9 @@ foreach block $blocks {
 # Elaboration
 # ============================================================================
 
-# The top's units keep their own modules through mapping, so that every
-# cell of the flat netlist carries its unit's name for the floorplan.
+# Units keep their own modules through mapping. At the top every cell then
+# carries its unit's name for the floorplan, and in the bank the wake head
+# keeps the late pop at its last multiplexer.
 if {[llength $units]} {
   read_slang --keep-hierarchy --top $design --ignore-assertions {*}$::env(RTL_FILES)
   foreach unit $units {
@@ -74,11 +75,6 @@ opt -purge
 
 # Clock gates on enabled register groups. SE is tied here and moved to
 # scan_en with the scan flops after synthesis.
-# Registers whose enable comes from a late port keep a multiplexer, since a
-# gate's enable must arrive a clock-tree depth earlier than a flop's data.
-foreach register $ungated_registers {
-  dffunmap -ce-only $register %ci1
-}
 clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min_flops
 
 # Registers keep the names of the signals they hold

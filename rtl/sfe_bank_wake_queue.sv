@@ -31,7 +31,6 @@ module sfe_bank_wake_queue
   logic [QUEUE_BITS-1:0] head_source;
   logic                  load_popped;
   logic                  load_kept;
-  logic                  load;
   logic                  valid_popped;
   logic                  valid_kept;
   logic [QUEUE_BITS-1:0] queue_popped;
@@ -58,24 +57,21 @@ module sfe_bank_wake_queue
   assign queue_popped = load_popped ? head_source : head_queue;
   assign queue_kept   = load_kept ? head_source : head_queue;
 
-  assign load = pop ? load_popped : load_kept;
-
   // Head register
-  // The queue bits have no reset, because they count only with head_valid and a reset term
-  // would add a gate behind the late pop.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_valid <= 1'b0;
-      load_held  <= 1'b0;
-    end else begin
-      head_valid <= pop ? valid_popped : valid_kept;
-      load_held  <= load;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    head_queue <= pop ? queue_popped : queue_kept;
-  end
+  sfe_bank_wake_head u_head (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .pop          (pop),
+    .valid_popped (valid_popped),
+    .valid_kept   (valid_kept),
+    .load_popped  (load_popped),
+    .load_kept    (load_kept),
+    .queue_popped (queue_popped),
+    .queue_kept   (queue_kept),
+    .head_valid   (head_valid),
+    .load_held    (load_held),
+    .head_queue   (head_queue)
+  );
 
   // Storage
   always_ff @(posedge clk) begin

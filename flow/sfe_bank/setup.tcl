@@ -8,9 +8,8 @@
 
 set macros               {fakeram7_128x64 fakeregfile_128x64}
 set blocks               {}
-set units                {}
+set units                {sfe_bank_wake_head}
 set kept_registers       {}
-set ungated_registers    {w:wake_queue}
 set abc_delay_ps         1111
 set clock_gate_min_flops 4
 
