@@ -497,15 +497,19 @@ The runs are selected by ``+test=NAME`` and ``+seed=N``, as listed below.
    ordering          directed ordering cases, including a full bank racing a wait, eight waits
                      to one bank, semaphore reuse, two writes reordered across release
                      channels, cross-channel waits to one word, an overwritten value in a busy
-                     bank, a value older than 16 bank releases, and a 32-bit write that
-                     satisfies a 64-bit wait
+                     bank, a value older than 16 bank releases, a 32-bit write that
+                     satisfies a 64-bit wait, sixteen waits to one bucket in every bank, and
+                     parks of two alternating channels appending while a release waits for
+                     their bucket
    race              a wait and a release to one bucket at every offset from -4 to +8 cycles
    reset_core        ``rst_n`` alone in traffic and with an idle, gated bank, then transfers
-                     in the first cycle after the reset
+                     in the first cycle after the reset, a core reset while every bank walks
+                     a long chain, and ``CTRL`` and ``CLEAR`` written during a core reset
    reset_reg         ``reg_rst_n`` alone in traffic and in a half-done register write, then a
                      register access in the first cycle after the reset
    full_bank         128 waiters in one bank, the stopped wait ports and their release
-   backpressure      wake ready held low and toggled under traffic
+   backpressure      wake ready held low and toggled under traffic, and the round-robin order
+                     of four banks with queued wakes on each wake channel
    latency           head-of-chain latency over both SRAM slot phases with the other banks of
                      the wake channel busy, prints ``FIGURE head_wake_cycles``
    workload          sustained releases with waits and wakes mixed in, prints
@@ -516,7 +520,8 @@ The runs are selected by ``+test=NAME`` and ``+seed=N``, as listed below.
                      on its word, a park in a full bank through more than 32 releases, two
                      releases to one bank in one cycle ahead of a head-of-chain wake (prints
                      its worst latency as a ``NOTE`` line), and sweeps over every bank: parks
-                     in every slot of a full bank, two waiters in every bucket, a match in
+                     in every slot of a full bank, two waiters in every bucket with a repeat
+                     of the tail's value that wakes nothing, a match in
                      every recent-release entry, an overwritten value, and wait and release
                      races
    ================  ==========================================================================

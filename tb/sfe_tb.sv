@@ -866,6 +866,85 @@ module sfe_tb;
     settle(2000);
   endtask
 
+  // Sixteen waits to one bucket behind an older waiter, four on each channel.
+  // Parks arrive faster than the bank appends them, so every slot in turn
+  // has a younger park of its bucket queued behind it. In the first pass
+  // the release comes while the parks still append, in the second after.
+  task automatic append_queue_sweep();
+    logic [43:0] resident;
+    logic [43:0] word;
+    int          resident_queue;
+    int          queues [$];
+    longint      start;
+
+    add_zero_mode = ADD_ZERO_OFF;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        resident = make_address(bank, 56, 7900 + 16 * pass + bank, 1'b0);
+        word     = make_address(bank, 56, 7940 + 16 * pass + bank, 1'b1);
+        resident_queue = send_wait(bank % 4, resident, EQUAL, 1'b1, 64'd3);
+        settle_short(100);
+        step(20);
+
+        start = cycle + 4;
+        queues.delete();
+        for (int i = 0; i < 16; i++) begin
+          queues.push_back(send_wait(i % 4, word, EQUAL, 1'b0, 64'd3, start));
+        end
+        if (pass == 0) begin
+          send_release(bank % 2, STORE, word, 1'b1, {32'd3, 32'd0}, start + 24);
+        end else begin
+          settle_short(400);
+          step(20);
+          foreach (queues[i]) begin
+            expect_parked(queues[i], $sformatf("sixteen waits to one bucket of bank %0d, before the release", bank));
+          end
+          send_release(bank % 2, STORE, word, 1'b1, {32'd3, 32'd0});
+        end
+        settle_short(600);
+        step(10);
+
+        // A wait taken after the release may stay parked, and gets its add of zero
+        foreach (queues[i]) begin
+          if (pass == 0 && model.is_parked(queues[i]) && model.satisfied_at_handshake(queues[i])) begin
+            send_release(0, ADD, word, 1'b0, 64'd0);
+            settle_short(200);
+          end
+          expect_woken(queues[i], $sformatf("sixteen waits to one bucket of bank %0d, pass %0d", bank, pass));
+        end
+        expect_parked(resident_queue, $sformatf("older waiter of the bucket in bank %0d", bank));
+        send_release((bank + 1) % 2, STORE, resident, 1'b1, 64'd3);
+        settle_short(200);
+        expect_woken(resident_queue, $sformatf("older waiter of the bucket in bank %0d", bank));
+      end
+    end
+
+    // Two channels alternate, so that each park takes the slot right behind
+    // a park of the other channel. The release reaches the bucket while the
+    // four parks still append one behind the other.
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int first = 0; first < 4; first++) begin
+        for (int second = 0; second < 4; second++) begin
+          if (second == first) begin
+            continue;
+          end
+          word  = make_address(bank, 57, sweep_tag(), 1'b0);
+          start = cycle + 4;
+          queues.delete();
+          for (int i = 0; i < 4; i++) begin
+            queues.push_back(send_wait(i % 2 == 0 ? first : second, word, EQUAL, 1'b1, 64'd3, start + i));
+          end
+          send_release(bank % 2, STORE, word, 1'b1, 64'd3, start + 12);
+          settle_short(300);
+          foreach (queues[i]) begin
+            expect_woken(queues[i], $sformatf("alternating parks of wait%0d and wait%0d in bank %0d", first, second, bank));
+          end
+        end
+      end
+    end
+    add_zero_mode = ADD_ZERO_QUEUE;
+  endtask
+
   task automatic run_ordering();
     logic [43:0] words [$];
     logic [43:0] address;
@@ -902,6 +981,9 @@ module sfe_tb;
     foreach (queues[i]) begin
       expect_woken(queues[i], "eight waits to one bank");
     end
+
+    $display("CASE sixteen waits to one bucket in every bank");
+    append_queue_sweep();
 
     // Semaphore reuse, where an old release of the value must not wake the new wait
     $display("CASE semaphore reuse");
@@ -1330,6 +1412,7 @@ module sfe_tb;
   // ==========================================================================
 
   task automatic run_reset_core();
+    logic [43:0] chains [8];
     logic [43:0] words [$];
     logic [43:0] address;
     logic [31:0] value;
@@ -1350,6 +1433,12 @@ module sfe_tb;
     expect_register(12'h004, 32'h1, "CTRL during a core reset");
     expect_register(12'h038, 32'h0, "OCCUPANCY 6 during a core reset");
     expect_register(12'h010, 32'h0, "WAITS during a core reset");
+    write_register(12'h004, 32'h0);
+    expect_register(12'h004, 32'h0, "CTRL written during a core reset");
+    write_register(12'h004, 32'h1);
+    expect_register(12'h004, 32'h1, "CTRL written back during a core reset");
+    write_register(12'h00C, 32'h1);
+    expect_register(12'h014, 32'h0, "RELEASES after a clear during a core reset");
     step(8);
 
     // Transfers valid from the first cycle after the reset
@@ -1412,6 +1501,41 @@ module sfe_tb;
     write_register(12'h004, 32'h1);
     step(40);
     check_counters("after the core resets in traffic");
+
+    // Forty waiters to one word in every bank, of which the last ten match
+    // the release. The reset comes while every bank walks the first thirty.
+    $display("CASE core reset during walks in every bank");
+    saved_mode = add_zero_mode;
+    add_zero_mode = ADD_ZERO_OFF;
+    for (int bank = 0; bank < 8; bank++) begin
+      chains[bank] = make_address(bank, 35, 3200 + bank, 1'b0);
+      for (int i = 0; i < 40; i++) begin
+        void'(send_wait((i + bank) % 4, chains[bank], EQUAL, 1'b1, i < 30 ? 64'd7 : 64'd5));
+      end
+    end
+    settle(3000);
+    for (int bank = 0; bank < 8; bank++) begin
+      send_release(bank % 2, STORE, chains[bank], 1'b1, 64'd5, cycle + 4 + bank / 2);
+    end
+    step(24);
+    core_reset(4);
+    expect_ready_after_reset("core reset during walks");
+    step(200);
+
+    queues.delete();
+    for (int bank = 0; bank < 8; bank++) begin
+      queues.push_back(send_wait(bank % 4, chains[bank], EQUAL, 1'b1, 64'd6));
+    end
+    settle(300);
+    for (int bank = 0; bank < 8; bank++) begin
+      send_release(bank % 2, STORE, chains[bank], 1'b1, 64'd6);
+    end
+    settle(300);
+    foreach (queues[i]) begin
+      expect_woken(queues[i], $sformatf("wait in bank %0d after a reset during its walk", i));
+    end
+    add_zero_mode = saved_mode;
+    check_counters("after a core reset during walks");
 
     // Reset with every port idle and the first-cycle wake path busy
     $display("CASE core reset, then a release in the first cycle");
@@ -1611,6 +1735,81 @@ module sfe_tb;
   // Run backpressure
   // ==========================================================================
 
+  // Eight waiters in every bank, woken while both wake channels are held
+  // not ready, so that each bank has all its wakes queued when ready
+  // returns. From the third wake on, which the arbiter chose with every
+  // bank requesting, a bank may not take a second turn on its channel
+  // while another bank of that channel still has a wake to give.
+  task automatic round_robin_case();
+    logic [43:0] words [8];
+    int          queues [8][$];
+    longint      wake_cycles [2][$];
+    int          wake_banks [2][$];
+
+    add_zero_mode = ADD_ZERO_OFF;
+    for (int bank = 0; bank < 8; bank++) begin
+      words[bank] = make_address(bank, 13, sweep_tag(), 1'b0);
+      for (int i = 0; i < 8; i++) begin
+        queues[bank].push_back(send_wait(i % 4, words[bank], EQUAL, 1'b1, 64'd2));
+      end
+    end
+    settle(1000);
+
+    wake_ready_mode = '{READY_LOW, READY_LOW};
+    for (int bank = 0; bank < 8; bank++) begin
+      send_release(bank % 2, STORE, words[bank], 1'b1, 64'd2);
+    end
+    step(200);
+    wake_ready_mode = '{READY_RANDOM, READY_RANDOM};
+    wake_ready_percent = '{40, 70};
+    settle(2000);
+    wake_ready_mode = '{READY_HIGH, READY_HIGH};
+
+    // Delivery order on each channel
+    for (int bank = 0; bank < 8; bank++) begin
+      foreach (queues[bank][i]) begin
+        int     channel;
+        int     position;
+        longint at;
+        expect_woken(queues[bank][i], $sformatf("four banks on a wake channel, bank %0d", bank));
+        channel  = bank / 4;
+        at       = model.wake_cycle_of(queues[bank][i]);
+        position = 0;
+        while (position < wake_cycles[channel].size() && wake_cycles[channel][position] < at) begin
+          position++;
+        end
+        wake_cycles[channel].insert(position, at);
+        wake_banks[channel].insert(position, bank);
+      end
+    end
+
+    for (int channel = 0; channel < 2; channel++) begin
+      for (int first = 2; first < wake_banks[channel].size(); first++) begin
+        int served [8];
+        int next;
+        served = '{default: 0};
+        next = first + 1;
+        while (next < wake_banks[channel].size() && wake_banks[channel][next] != wake_banks[channel][first]) begin
+          served[wake_banks[channel][next]]++;
+          next++;
+        end
+        if (next == wake_banks[channel].size()) begin
+          continue;
+        end
+        for (int later = next + 1; later < wake_banks[channel].size(); later++) begin
+          int bank;
+          bank = wake_banks[channel][later];
+          if (bank != wake_banks[channel][first] && served[bank] == 0) begin
+            fail($sformatf("wake%0d served bank %0d twice, at cycles %0d and %0d, while bank %0d waited", channel,
+                           wake_banks[channel][first], wake_cycles[channel][first], wake_cycles[channel][next], bank));
+            served[bank] = 1;
+          end
+        end
+      end
+    end
+    add_zero_mode = ADD_ZERO_QUEUE;
+  endtask
+
   task automatic run_backpressure();
     logic [43:0] address;
     int          queues [$];
@@ -1637,6 +1836,9 @@ module sfe_tb;
     step(1200);
     traffic_on = 1'b0;
     settle(6000);
+
+    $display("CASE four banks on each wake channel");
+    round_robin_case();
 
     $display("CASE 64 wakes from one release");
     address = make_address(0, 12, 5000, 1'b0);
@@ -2286,8 +2488,8 @@ module sfe_tb;
   endtask
 
   // Two waiters in every bucket of every bank, which fills every bank. The
-  // tail is unlinked, a third waiter appends behind the head, and one
-  // release wakes both.
+  // tail is unlinked, a repeat of its value wakes nothing, a third waiter
+  // appends behind the head, and one release wakes both.
   task automatic review_bucket_sweep();
     logic [43:0] heads [8][BUCKETS];
     logic [43:0] tails [8][BUCKETS];
@@ -2311,14 +2513,18 @@ module sfe_tb;
       expect_occupancy(bank, $sformatf("bank %0d with two waiters in every bucket", bank));
     end
 
+    // The second round repeats the value, which must wake nothing. The
+    // unlinked tail entries are still free then.
     count = 0;
-    for (int bucket = 0; bucket < BUCKETS; bucket++) begin
-      for (int bank = 0; bank < 8; bank++) begin
-        send_release(count % 2, STORE, tails[bank][bucket], 1'b1, {32'd2, 32'd0});
-        count++;
+    for (int round = 0; round < 2; round++) begin
+      for (int bucket = 0; bucket < BUCKETS; bucket++) begin
+        for (int bank = 0; bank < 8; bank++) begin
+          send_release(count % 2, STORE, tails[bank][bucket], 1'b1, {32'd2, 32'd0});
+          count++;
+        end
       end
+      settle(6000);
     end
-    settle(6000);
 
     for (int bucket = 0; bucket < BUCKETS; bucket++) begin
       for (int bank = 0; bank < 8; bank++) begin
