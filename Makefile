@@ -14,7 +14,7 @@ OPENROAD     ?= openroad
 export TMPDIR := /tmp
 export FLOW_HOME PLATFORM_DIR BUILD THREADS
 
-.PHONY: all synth floorplan place views images check-floorplan early clean FORCE
+.PHONY: all synth floorplan place cts route final views images check-floorplan early clean FORCE
 .DELETE_ON_ERROR:
 
 # Every tool session takes THREADS threads, so sessions run one at a time
@@ -32,7 +32,10 @@ sfe_bank_RTL := $(RTL)/sfe_pkg.sv \
 sfe_RTL      := $(RTL)/sfe_pkg.sv \
                 $(filter-out $(sfe_bank_RTL),$(sort $(wildcard $(RTL)/sfe*.sv)))
 
-FLOW_LIB     := $(sort $(wildcard flow/lib/*.tcl))
+# The top's clock trunk procedures count only for the top's clock stages
+FLOW_LIB     := $(filter-out flow/lib/clock_trunk.tcl,$(sort $(wildcard flow/lib/*.tcl)))
+sfe_bank_CLOCK :=
+sfe_CLOCK      := $(wildcard flow/lib/clock_trunk.tcl)
 BANK_VIEWS   := $(BUILD)/sfe_bank/views/sfe_bank.lef \
                 $(BUILD)/sfe_bank/views/sfe_bank_SS.lib \
                 $(BUILD)/sfe_bank/views/sfe_bank_TT.lib \
@@ -46,6 +49,12 @@ sfe_LEFS        := $(BUILD)/sfe_bank/views/sfe_bank.lef
 CELL_LEFS       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+CELL_GDS        := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                   $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# Layouts of the hardened blocks that each level places
+sfe_bank_GDS    :=
+sfe_GDS         := $(BUILD)/sfe_bank/6_final.gds
 
 # ============================================================================
 # Stage rules
@@ -83,8 +92,61 @@ $(BUILD)/$(1)/stamps/place: $(BUILD)/$(1)/2_floorplan.odb flow/stages/place.tcl 
 $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/stamps/place
 	$(call run_openroad,$(1),place)
 
+$(BUILD)/$(1)/stamps/cts: $(BUILD)/$(1)/3_place.odb flow/stages/cts.tcl \
+    flow/$(1)/setup.tcl flow/$(1)/clock.tcl $$($(1)_CLOCK) constraints/$(1).sdc $(FLOW_LIB) $$($(1)_BLOCKS) FORCE
+	@tools/stamp.sh $$@ $$(filter-out FORCE,$$^)
+
+$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/stamps/cts
+	$(call run_openroad,$(1),cts)
+
+$(BUILD)/$(1)/stamps/global_route: $(BUILD)/$(1)/4_cts.odb flow/stages/global_route.tcl \
+    flow/$(1)/setup.tcl constraints/$(1).sdc $(FLOW_LIB) $$($(1)_BLOCKS) FORCE
+	@tools/stamp.sh $$@ $$(filter-out FORCE,$$^)
+
+$(BUILD)/$(1)/5_1_global_route.odb: $(BUILD)/$(1)/stamps/global_route
+	$(call run_openroad,$(1),global_route)
+
+$(BUILD)/$(1)/stamps/route: $(BUILD)/$(1)/5_1_global_route.odb flow/stages/route.tcl \
+    flow/$(1)/setup.tcl constraints/$(1).sdc $(FLOW_LIB) $$($(1)_BLOCKS) FORCE
+	@tools/stamp.sh $$@ $$(filter-out FORCE,$$^)
+
+$(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/stamps/route
+	$(call run_openroad,$(1),route)
+
+$(BUILD)/$(1)/stamps/finish: $(BUILD)/$(1)/5_route.odb flow/stages/finish.tcl \
+    flow/$(1)/setup.tcl constraints/$(1).sdc $(FLOW_LIB) $$($(1)_BLOCKS) FORCE
+	@tools/stamp.sh $$@ $$(filter-out FORCE,$$^)
+
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/stamps/finish
+	$(call run_openroad,$(1),finish)
+
+$(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.sdc: $(BUILD)/$(1)/6_final.odb
+	@test -f $$@
+
+# GDS from the final DEF, the platform's cell layouts and the GDS of the
+# hardened blocks. KLayout finds the LEFs of its technology file from the
+# DEF's folder, so the file is made there. The SRAM macros have no layout in
+# the platform, and their cells stay empty, as the platform's own flow
+# allows for every fake.* cell.
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.def $$($(1)_GDS)
+	mkdir -p $(BUILD)/$(1)/logs
+	$$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(BUILD)/$(1)/klayout.lyt \
+	  --lef-files $(CELL_LEFS) $$($(1)_LEFS) --reference-dir $(BUILD)/$(1)
+	GDS_ALLOW_EMPTY='fake.*' $(call run_time,$(1),gds) \
+	  klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/6_final.def \
+	  -rd in_files="$(CELL_GDS) $$($(1)_GDS)" -rd seal_file= -rd layer_map= \
+	  -rd out_file=$$@ -rd tech_file=$(BUILD)/$(1)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/logs/gds.log 2>&1 || \
+	  { tail -20 $(BUILD)/$(1)/logs/gds.log; rm -f $$@; exit 1; }
+	@grep -E 'ERROR|WARNING' $(BUILD)/$(1)/logs/gds.log || true
+
 $(BUILD)/$(1)/3_place.png: $(BUILD)/$(1)/3_place.odb tools/layout_image.py
 	$$(PYTHON_EXE) tools/layout_image.py --def $(BUILD)/$(1)/3_place.def \
+	  $$(addprefix --lef ,$(CELL_LEFS) $$($(1)_LEFS)) --out $$@
+
+$(BUILD)/$(1)/6_final.png: $(BUILD)/$(1)/6_final.def tools/layout_image.py
+	$$(PYTHON_EXE) tools/layout_image.py --def $(BUILD)/$(1)/6_final.def \
 	  $$(addprefix --lef ,$(CELL_LEFS) $$($(1)_LEFS)) --out $$@
 
 # Placed level against its floorplan and scan rules. CHECK_DB names another
@@ -99,11 +161,16 @@ $(1)-check-floorplan: $(BUILD)/$(1)/3_place.odb
 	  { grep -q '^CHECK FAIL' $(BUILD)/$(1)/reports/check_floorplan.txt || \
 	    echo "CHECK FAIL $(1): the check stopped before its result"; exit 1; }
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-image $(1)-clean $(1)-check-floorplan
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final
+.PHONY: $(1)-image $(1)-final-image $(1)-clean $(1)-check-floorplan
 $(1)-synth: $(BUILD)/$(1)/1_synth.v
 $(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
 $(1)-place: $(BUILD)/$(1)/3_place.odb
+$(1)-cts: $(BUILD)/$(1)/4_cts.odb
+$(1)-route: $(BUILD)/$(1)/5_route.odb
+$(1)-final: $(BUILD)/$(1)/6_final.gds
 $(1)-image: $(BUILD)/$(1)/3_place.png
+$(1)-final-image: $(BUILD)/$(1)/6_final.png
 $(1)-clean:
 	rm -rf $(BUILD)/$(1)
 endef
@@ -111,9 +178,10 @@ endef
 $(eval $(call level,sfe_bank))
 $(eval $(call level,sfe))
 
-# Bank views for the top, one session for each corner
-$(BUILD)/sfe_bank/stamps/views: $(BUILD)/sfe_bank/3_place.odb flow/stages/views.tcl \
-    flow/sfe_bank/setup.tcl flow/sfe_bank/clock.tcl constraints/sfe_bank.sdc $(FLOW_LIB) FORCE
+# Bank views for the top from its routed database, one session for each
+# corner
+$(BUILD)/sfe_bank/stamps/views: $(BUILD)/sfe_bank/6_final.odb flow/stages/views.tcl \
+    flow/sfe_bank/setup.tcl constraints/sfe_bank.sdc $(FLOW_LIB) FORCE
 	@tools/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(BUILD)/sfe_bank/views/sfe_bank_%.lib: $(BUILD)/sfe_bank/stamps/views
@@ -132,6 +200,9 @@ $(BUILD)/sfe_bank/views/sfe_bank.lef: $(BUILD)/sfe_bank/views/sfe_bank_SS.lib
 synth: sfe_bank-synth sfe-synth
 floorplan: sfe_bank-floorplan sfe-floorplan
 place: sfe_bank-place sfe-place
+cts: sfe_bank-cts sfe-cts
+route: sfe_bank-route sfe-route
+final: sfe_bank-final sfe-final
 views: $(BANK_VIEWS)
 images: sfe_bank-image sfe-image
 

@@ -80,9 +80,9 @@ if {$mode eq "func"} {
   set_output_delay {*}$outside -min 0 [get_ports {park_credit[*]}]
 
   # North edge: collector loop, which crosses the top in one cycle
-  set_input_delay {*}$outside -max [expr {0.88 * $period}] [get_ports wake_pop]
+  set_input_delay {*}$outside -max [expr {0.83 * $period}] [get_ports wake_pop]
   set_input_delay {*}$outside -min 0 [get_ports wake_pop]
-  set_output_delay {*}$outside -max [expr {0.87 * $period}] [get_ports {wake_valid wake_queue[*]}]
+  set_output_delay {*}$outside -max [expr {0.83 * $period}] [get_ports {wake_valid wake_queue[*]}]
   set_output_delay {*}$outside -min 0 [get_ports {wake_valid wake_queue[*]}]
 
   # North edge: counters

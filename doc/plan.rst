@@ -464,15 +464,15 @@ from the centre to an end bank is about 200 ps on each side.
    Path                         Top                              Bank
    ===========================  ===============================  ======================================
    Park and release buses       0.35 T in the band               0.48 T to the first register
-   Collector loop               0.62 T (wire both ways, grant)   0.13 T clock to pin, then 0.12 T from
+   Collector loop               0.54 T (wire both ways, grant)   0.17 T clock to pin, then 0.17 T from
                                                                  ``wake_pop`` to the head register
    Static IR drop               2%                               1%
    Clock skew                   100 ps across the hierarchy      measured flat
    ===========================  ===============================  ======================================
 
 The port delays of the bank's own constraints follow from this split. The
-park and release inputs arrive at 0.52 T, ``wake_pop`` at 0.88 T, and the
-wake head must leave the bank by 0.13 T (an output delay of 0.87 T).
+park and release inputs arrive at 0.52 T, ``wake_pop`` at 0.83 T, and the
+wake head must leave the bank by 0.17 T (an output delay of 0.83 T).
 
 The first split gave the buses 0.60 T in the band and 0.28 T in the bank. The
 bank's input cycle looks up the bucket head among 64 and drives the SRAM read
@@ -494,6 +494,15 @@ to its output (59 ps), an inverter (16 ps) and the port buffer (32 ps) need
 about 107 ps, against the 81 ps that 0.10 T leaves after the uncertainty. The
 top's share of the loop showed 365 ps of slack at placement, so 0.03 T moved
 from the top to the bank.
+
+With the bank's clock tree built, the wake head register is clocked about
+70 ps after the mean arrival from which the port budgets count. Its outputs
+then missed the 0.13 T by 52 ps, and hold repair on ``wake_pop`` at FF
+(45 ps) left no setup window in the 0.12 T. The top's share of the loop used
+0.54 T at its last placement, so the top keeps 0.54 T, the bank gets 0.17 T
+from clock to pin and 0.17 T from ``wake_pop``, and 0.12 T remains for the
+uncertainty and the skew between the levels, as for every boundary path. Flat timing of the loop judges
+the result.
 
 10. Late Change
 ===============

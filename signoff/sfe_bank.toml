@@ -47,17 +47,17 @@ name     = ["park_valid", "park_data*", "rel_*"]
 modes    = ["func"]
 input_ns = [0.0, 0.578]
 
-# Collector loop: wake_pop leaves 0.12 T to the head register
+# Collector loop: wake_pop leaves 0.17 T to the head register
 [[timing.port]]
 name     = ["wake_pop"]
 modes    = ["func"]
-input_ns = [0.0, 0.978]
+input_ns = [0.0, 0.922]
 
-# Collector loop: the wake head leaves the bank within 0.13 T
+# Collector loop: the wake head leaves the bank within 0.17 T
 [[timing.port]]
 name      = ["wake_valid", "wake_queue*"]
 modes     = ["func"]
-output_ns = [0.0, 0.967]
+output_ns = [0.0, 0.922]
 
 # Registered outputs toward the top's band
 [[timing.port]]

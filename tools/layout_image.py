@@ -53,7 +53,7 @@ for inst in top.each_inst():
         continue
     if box.width() > 5 and box.height() > 5:
         group = "macro"
-    elif cell.name.startswith("TAPCELL"):
+    elif cell.name.startswith(("TAPCELL", "FILLER", "DECAP")):
         group = "tap"
     else:
         name = str(inst.property(1) or "")

@@ -69,17 +69,21 @@ proc set_layer_parasitics {} {
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
 }
 
-# Cells that no stage may add: the platform's list, and every flop or latch
-# without a scan twin
+# Cells that no stage may add: the platform's list, clock gates, and every
+# flop or latch without a scan twin. The rising-edge scan flops stay free,
+# so that repair can size the registers of port paths.
 proc set_flow_dont_use {} {
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASR* DHLx* DLLx*}
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASR* DHLx* DLLx*}
 }
 
 # Cells that placement or repair left inside a region join its group. The
 # legalizer keeps every other cell out of a region, so port and repair
-# buffers placed there would otherwise stop detailed placement.
+# buffers placed there would otherwise stop detailed placement. A cell west
+# or south of the core, such as a clock buffer at a pin, counts at the core
+# edge, because its nearest rows may lie in the region.
 proc adopt_region_cells {} {
   set block [ord::get_db_block]
+  set core  [$block getCoreArea]
   foreach group [$block getGroups] {
     set region [$group getRegion]
     if {$region eq "NULL"} {
@@ -92,6 +96,8 @@ proc adopt_region_cells {} {
           continue
         }
         lassign [$inst getLocation] x y
+        set x [expr {max($x, [$core xMin])}]
+        set y [expr {max($y, [$core yMin])}]
         if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
           $group addInst $inst
           incr adopted
@@ -99,6 +105,90 @@ proc adopt_region_cells {} {
       }
     }
     puts "adopt_region_cells: $adopted cells join [$group getName]"
+  }
+}
+
+# Extract the routed wires with the platform's rules, write them as SPEF and
+# read them back for every corner. Read once, the file would annotate only
+# the first corner, and hold at FF would be off.
+proc read_extracted_parasitics {} {
+  global platform out design
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/$design.spef
+  foreach scene [sta::scenes] {
+    read_spef -corner $scene $out/$design.spef
+  }
+}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Take the clock pins of every instance of the given masters off their nets,
+# and return each pin with its net
+proc detach_clock_pins {masters} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} {
+      continue
+    }
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock==1"] {
+      set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+      lappend detached [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+  puts "detach_clock_pins: [llength $detached] pins"
+  return $detached
+}
+
+# Connect each detached pin to the leaf of its old net's tree whose driver
+# is nearest. A leaf is a net of that tree that clocks a register, reached
+# through clock buffers alone, so gated branches are never chosen.
+proc attach_clock_pins {detached} {
+  foreach entry $detached {
+    lassign $entry iterm root
+    set leaves {}
+    set nets [list $root]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach sink [$net getITerms] {
+        if {![$sink isInputSignal]} {
+          continue
+        }
+        set master [[$sink getInst] getMaster]
+        if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+          if {$net ni $leaves} {
+            lappend leaves $net
+          }
+        } elseif {[regexp {^(BUF|CKINV|INV)} [$master getName]]} {
+          foreach output [[$sink getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend nets [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    lassign [$iterm getAvgXY] found x y
+    set best $root
+    set best_distance inf
+    foreach leaf $leaves {
+      set driver [$leaf getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      lassign [$driver getAvgXY] found leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    $iterm connect $best
+    puts "attach_clock_pins: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
   }
 }
 
@@ -141,12 +231,12 @@ proc report_stage {stage} {
   puts "report_stage: wrote $file"
 }
 
-# Standard cells by threshold voltage, taps and fill left out
+# Standard cells by threshold voltage, taps, decap and fill left out
 proc report_vt_mix {} {
   set counts [dict create L 0 SL 0]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
       continue
     }
     if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> vt]} {
@@ -157,4 +247,18 @@ proc report_vt_mix {} {
   dict for {vt count} $counts {
     puts [format "%-4s %7d cells %5.1f%%" $vt $count [expr {100.0 * $count / max($total, 1)}]]
   }
+}
+
+# Skew and insertion delay at every corner, written to the stage's clock
+# report
+proc report_clock_tree {stage} {
+  global reports
+  set file $reports/${stage}_clock.rpt
+  file delete $file
+  foreach name [sta::scenes] {
+    tee -file $file -append -quiet [list report_clock_skew -setup -scenes $name -digits 1]
+    tee -file $file -append -quiet [list report_clock_latency -scenes $name -digits 1]
+  }
+  tee -file $file -append -quiet [list report_cts]
+  puts "report_clock_tree: wrote $file"
 }

@@ -1,0 +1,82 @@
+# ============================================================================
+# cts.tcl : clock tree, timing and hold repair
+# ============================================================================
+
+source flow/lib/flow.tcl
+source flow/$design/setup.tcl
+
+read_db $out/3_place.odb
+read_libraries {SS FF}
+read_sdc constraints/$design.sdc
+set_layer_parasitics
+source flow/$design/clock.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_flow_dont_use
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+repair_clock_inverters
+
+# The tree builder puts SRAM clock pins on a macro tree of their own, which
+# clocked them well ahead of the registers. They are taken off the tree here
+# and join the nearest register leaf once it is built.
+set detached [detach_clock_pins $cts_detached_masters]
+
+# Dummy loads are left out, because with two corners loaded the tree builder
+# finds no layout for its dummy cell (CTS-0118) and stops.
+# A level whose clock.tcl builds its own trunk gives the tree builder only
+# the nets below the trunk's taps.
+set trunk_args {}
+if {[llength [info procs build_clock_trunk]]} {
+  set trunk_args [list -clk_nets [build_clock_trunk]]
+}
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+  -buf_list $cts_buffers -root_buf $cts_root_buffer \
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+  {*}$trunk_args
+
+attach_clock_pins $detached
+
+# ============================================================================
+# Legalisation
+# ============================================================================
+
+estimate_parasitics -placement
+adopt_region_cells
+detailed_placement
+
+# ============================================================================
+# Timing repair with propagated clocks
+# ============================================================================
+
+# The port delays follow the tree's mean arrival once the constraints are
+# read again with the tree built.
+set ::clock_tree_built 1
+read_sdc constraints/$design.sdc
+estimate_parasitics -placement
+report_clock_skew -setup -scenes SS -digits 1
+report_clock_skew -hold -scenes FF -digits 1
+
+repair_timing -setup -repair_tns 100
+
+# Hold is repaired with a margin because the top reads this level from its
+# views, and flat timing of both levels gave 4 to 6 ps less hold inside a
+# block than the block alone.
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+
+adopt_region_cells
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# ============================================================================
+# Results
+# ============================================================================
+
+estimate_parasitics -placement
+write_db $out/4_cts.odb
+report_stage cts
+report_clock_tree cts

@@ -1,0 +1,44 @@
+# ============================================================================
+# finish.tcl : filler cells, supply connections and hand-off files
+# ============================================================================
+
+source flow/lib/flow.tcl
+source flow/$design/setup.tcl
+
+read_db $out/5_route.odb
+read_libraries {SS FF}
+set ::clock_tree_built 1
+read_sdc constraints/$design.sdc
+set_layer_parasitics
+
+# ============================================================================
+# Filler cells
+# ============================================================================
+
+# Every row is filled, as the layout rules need continuous wells and
+# implants. Decap cells come first, the platform's plain fillers close the
+# gaps of one and two sites.
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+                  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+                  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+
+# ============================================================================
+# Hand-off files
+# ============================================================================
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+write_db $out/6_final.odb
+write_def $out/6_final.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out/6_final.v
+write_sdc -no_timestamp $out/6_final.sdc
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+read_extracted_parasitics
+report_stage final
+report_clock_tree final

@@ -1,0 +1,64 @@
+# ============================================================================
+# global_route.tcl : global routing and repair on routed parasitics
+# ============================================================================
+
+source flow/lib/flow.tcl
+source flow/$design/setup.tcl
+
+read_db $out/4_cts.odb
+read_libraries {SS FF}
+set ::clock_tree_built 1
+read_sdc constraints/$design.sdc
+set_layer_parasitics
+set_flow_dont_use
+
+# ============================================================================
+# Global routing
+# ============================================================================
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $reports/global_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ============================================================================
+# Repair on routed parasitics
+# ============================================================================
+
+repair_design
+global_route -start_incremental
+adopt_region_cells
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/global_route_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+global_route -start_incremental
+adopt_region_cells
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/global_route_congestion_timing.rpt
+check_placement -verbose
+global_connect
+
+# ============================================================================
+# Antennas
+# ============================================================================
+
+# The kit's technology LEF has no antenna rules and its libraries no diode
+# cell, so the check is made for the record and there is nothing to repair.
+check_antennas -report_file $reports/global_route_antennas.rpt
+
+# ============================================================================
+# Results
+# ============================================================================
+
+estimate_parasitics -global_routing
+write_db $out/5_1_global_route.odb
+report_stage global_route
+report_clock_tree global_route
