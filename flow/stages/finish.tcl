@@ -16,11 +16,9 @@ set_layer_parasitics
 # ============================================================================
 
 # Every row is filled, as the layout rules need continuous wells and
-# implants. Decap cells come first, the platform's plain fillers close the
-# gaps of one and two sites.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-                  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
-                  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# implants. Only plain fillers go in after routing, because decap cells
+# carry first-metal shapes that can break spacing to the routed wires.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 check_placement -verbose
 global_connect
 
