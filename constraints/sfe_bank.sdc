@@ -81,7 +81,9 @@ if {$mode eq "func"} {
 
   # North edge: collector loop, which crosses the top in one cycle
   set_input_delay {*}$outside -max [expr {0.83 * $period}] [get_ports wake_pop]
-  set_input_delay {*}$outside -min 0 [get_ports wake_pop]
+  # wake_pop holds for 0.06 T in the top, whose share of the loop has the
+  # setup slack for it, since the wake head is clocked after the mean arrival
+  set_input_delay {*}$outside -min [expr {0.06 * $period}] [get_ports wake_pop]
   set_output_delay {*}$outside -max [expr {0.83 * $period}] [get_ports {wake_valid wake_queue[*]}]
   set_output_delay {*}$outside -min 0 [get_ports {wake_valid wake_queue[*]}]
 

@@ -501,8 +501,10 @@ then missed the 0.13 T by 52 ps, and hold repair on ``wake_pop`` at FF
 (45 ps) left no setup window in the 0.12 T. The top's share of the loop used
 0.54 T at its last placement, so the top keeps 0.54 T, the bank gets 0.17 T
 from clock to pin and 0.17 T from ``wake_pop``, and 0.12 T remains for the
-uncertainty and the skew between the levels, as for every boundary path. Flat timing of the loop judges
-the result.
+uncertainty and the skew between the levels, as for every boundary path. The
+top also holds ``wake_pop`` for 0.06 T after the edge, because hold repair
+inside the bank would eat the bank's setup window, while the top's share of
+the loop has slack for the delay. Flat timing of the loop judges the result.
 
 10. Late Change
 ===============

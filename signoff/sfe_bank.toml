@@ -47,11 +47,12 @@ name     = ["park_valid", "park_data*", "rel_*"]
 modes    = ["func"]
 input_ns = [0.0, 0.578]
 
-# Collector loop: wake_pop leaves 0.17 T to the head register
+# Collector loop: wake_pop leaves 0.17 T to the head register and holds
+# 0.06 T in the top
 [[timing.port]]
 name     = ["wake_pop"]
 modes    = ["func"]
-input_ns = [0.0, 0.922]
+input_ns = [0.067, 0.922]
 
 # Collector loop: the wake head leaves the bank within 0.17 T
 [[timing.port]]
