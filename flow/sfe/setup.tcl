@@ -62,6 +62,7 @@ set hold_margin          5
 # almost empty, with the banks' obstructions already taken out.
 set layer_adjustments    {M2 0.4 M3 0.3 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
 set clock_layers         M4-M7
+set route_iterations     20
 
 # ============================================================================
 # Reports

@@ -51,10 +51,12 @@ set hold_margin          10
 # Routing
 # ============================================================================
 
-# Placement left M2 at 48% and M3 at 37% of their tracks, M5 and M6 almost
-# empty. The lower layers keep more room for pin access, which pushes the
-# longer wires up.
-set layer_adjustments    {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.15}
+# With 0.5 on M2 global routing left M2 at 59% and M5 and M6 below 10%,
+# and detailed routing then spent 27 minutes on its first pass and ended it
+# with 10,793 violations, most of them end-of-line spacing on M2. The lower
+# layers keep more room for pin access, which pushes the longer wires up.
+set layer_adjustments    {M2 0.7 M3 0.5 M4 0.3 M5 0.15 M6 0.15}
+set route_iterations     20
 set clock_layers         M4-M6
 
 # ============================================================================

@@ -20,7 +20,10 @@ set_thread_count $::env(THREADS)
 # ============================================================================
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
-detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1
+# The router stops after a fixed number of passes, so that a level that does
+# not converge still ends with a database and a violation report.
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1 \
+  -droute_end_iter $route_iterations
 
 check_antennas -report_file $reports/route_antennas.rpt
 
