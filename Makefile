@@ -178,11 +178,16 @@ endef
 $(eval $(call level,sfe_bank))
 $(eval $(call level,sfe))
 
-# Bank views for the top from its routed database, one session for each
-# corner
-$(BUILD)/sfe_bank/stamps/views: $(BUILD)/sfe_bank/6_final.odb flow/stages/views.tcl \
-    flow/sfe_bank/setup.tcl constraints/sfe_bank.sdc $(FLOW_LIB) FORCE
-	@tools/stamp.sh $@ $(filter-out FORCE,$^)
+# Bank views for the top, one session for each corner, from the routed
+# database. CI, which stops at placement, takes them from the placed one
+# (VIEWS_FROM=3_place), which is enough for the top's synthesis and its
+# early checks.
+VIEWS_FROM ?= 6_final
+export VIEWS_FROM
+
+$(BUILD)/sfe_bank/stamps/views: $(BUILD)/sfe_bank/$(VIEWS_FROM).odb flow/stages/views.tcl \
+    flow/sfe_bank/setup.tcl flow/sfe_bank/clock.tcl constraints/sfe_bank.sdc $(FLOW_LIB) FORCE
+	@tools/stamp.sh $@ $(filter-out FORCE,$^) -v "$(VIEWS_FROM)"
 
 $(BUILD)/sfe_bank/views/sfe_bank_%.lib: $(BUILD)/sfe_bank/stamps/views
 	mkdir -p $(BUILD)/sfe_bank/views $(BUILD)/sfe_bank/logs

@@ -13,7 +13,7 @@ ci:
 	  "place_bank     | $(MAKE) sfe_bank-place" \
 	  "gates_bank     | $(MAKE) sfe_bank-check-placed" \
 	  "early_bank     | signoff run signoff/sfe_bank.toml -j $(CI_THREADS) --early build/sfe_bank/3_place.odb --out $(CI_OUT)/sfe_bank_early" \
-	  "synth_top      | $(MAKE) sfe-synth" \
+	  "synth_top      | $(MAKE) VIEWS_FROM=3_place sfe-synth" \
 	  "early_top      | signoff run signoff/sfe.toml -j $(CI_THREADS) --early build/sfe/1_synth.v --out $(CI_OUT)/sfe_early" \
 	  "floorplan_bank | $(MAKE) sfe_bank-check-floorplan"
 

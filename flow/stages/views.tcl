@@ -1,5 +1,5 @@
 # ============================================================================
-# views.tcl : abstract and timing model of a routed block
+# views.tcl : abstract and timing model of a block
 # ============================================================================
 
 source flow/lib/flow.tcl
@@ -8,22 +8,52 @@ source flow/$design/setup.tcl
 # One corner in each session: with several loaded, every model would get
 # the slow corner's clock to output.
 set corner $::env(CORNER)
-read_db $out/6_final.odb
+set stage  6_final
+if {[info exists ::env(VIEWS_FROM)]} {
+  set stage $::env(VIEWS_FROM)
+}
+read_db $out/$stage.odb
 read_libraries [list $corner]
 
 # No driving cell on the ports, since the model would count its delay
-# into every arc. The clock is propagated, so the model carries the tree's
-# own insertion delay.
+# into every arc. On the final database the clock is propagated, so the
+# model carries the tree's own insertion delay.
 set ideal_drivers 1
-set ::clock_tree_built 1
+if {$stage eq "6_final"} {
+  set ::clock_tree_built 1
+}
 read_sdc constraints/$design.sdc
 set_layer_parasitics
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+if {$stage eq "6_final"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  source flow/$design/clock.tcl
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer
+  estimate_parasitics -placement
+}
 
 file mkdir $out/views
-write_timing_model -library_name ${design}_$corner -cell_name $design $out/views/${design}_$corner.lib
+set model $out/views/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $model
+
+# A placed block has no clock tree yet, and write_timing_model takes the
+# delay of the unbuffered clock net (several ns) as its insertion delay.
+# The clock tree paths are zeroed, as for the ideal clock of the arcs.
+if {$stage ne "6_final"} {
+  set channel [open $model]
+  set text [read $channel]
+  close $channel
+  set pattern {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*}
+  if {[regsub -all $pattern $text {\10.00000\20.00000} text] != 2} {
+    error "views: clock tree paths not found in $model"
+  }
+  set channel [open $model w]
+  puts -nonewline $channel $text
+  close $channel
+}
+
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out/views/$design.lef
 }
