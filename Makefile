@@ -32,10 +32,11 @@ sfe_bank_RTL := $(RTL)/sfe_pkg.sv \
 sfe_RTL      := $(RTL)/sfe_pkg.sv \
                 $(filter-out $(sfe_bank_RTL),$(sort $(wildcard $(RTL)/sfe*.sv)))
 
-# The top's clock trunk procedures count only for the top's clock stages
-FLOW_LIB     := $(filter-out flow/lib/clock_trunk.tcl,$(sort $(wildcard flow/lib/*.tcl)))
+FLOW_LIB     := $(sort $(wildcard flow/lib/*.tcl))
+
+# Procedures of a level's own clock structure
 sfe_bank_CLOCK :=
-sfe_CLOCK      := $(wildcard flow/lib/clock_trunk.tcl)
+sfe_CLOCK      := flow/sfe/clock_trunk.tcl
 BANK_VIEWS   := $(BUILD)/sfe_bank/views/sfe_bank.lef \
                 $(BUILD)/sfe_bank/views/sfe_bank_SS.lib \
                 $(BUILD)/sfe_bank/views/sfe_bank_TT.lib \

@@ -12,8 +12,8 @@ estimates.
 -------
 
 The table lists every run that decided something, with the stage it reached.
-Overflow is that of a global routing estimate on the placed database. No run
-has reached detailed routing, so no run has a DRC count yet.
+Overflow is that of global routing, on the placed database up to run 7b. No
+run has finished detailed routing, so no run has a DRC count yet.
 
 ===  ========  =========  ========  ========  =========  ========  =======  ==========  ==========================
 Run  Level     Stage      WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC      Area (um2)  Record
@@ -36,6 +36,12 @@ Run  Level     Stage      WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC      Area
 5c   sfe       placement  -28.0     -0.07     +1.2       0         not run  81,317      ``05_top_floorplan.rst``
 7a   sfe_bank  placement  -0.1      -0.0001   +1.0       0         not run  5,029       ``07_final_rtl.rst``
 7b   sfe       placement  -21.0     -0.08     +1.2       0         not run  81,465      ``07_final_rtl.rst``
+8    sfe_bank  global     -51.9     -0.69     -63.7      0         stopped  5,626       ``08_bank_route.rst``
+9a   sfe_bank  global     -21.0     -0.14     -54.0      0         stopped  5,643       ``09_bank_budgets.rst``
+10a  sfe       placement  -12.1     -0.04     -0.6       302       not run  81,476      ``10_top_clock.rst``
+10b  sfe       clock                                               not run              ``10_top_clock.rst``
+10c  sfe       clock                                               not run              ``10_top_clock.rst``
+10d  sfe       clock                                               not run              ``10_top_clock.rst``
 ===  ========  =========  ========  ========  =========  ========  =======  ==========  ==========================
 
 Runs 3a and 5b stopped in detailed placement (DPL-0033, DPL-0036), run 5a
@@ -43,8 +49,13 @@ ran global placement without timing or repair as a check of the pin order,
 and run 2b kept no figures beyond its slack. Area is the standard-cell and
 macro area that ``report_design_area`` gives, with the eight banks in the
 top's figure, and the area of run 1 is the bank's synthesized cell area.
-Runs 7a and 7b are the latest, on the RTL after the timing restructuring, and
-7b reads the views of 7a.
+Runs 7a and 7b are the last placement runs on the first routed flow's
+predecessor, and 7b reads the views of 7a. From run 8 on, timing after the
+clock tree is with propagated clocks, and global routing figures use
+global-route parasitics. Runs 8 and 9a stopped in detailed routing, so their
+DRC count is missing. Runs 10b to 10d are clock tree experiments on the
+placed top of 10a, whose hold repair did not end, and keep no slack
+figures. Overflow of run 10a is that of the placement estimate.
 
 2. Commands
 -----------
@@ -58,8 +69,13 @@ Target                             Result
 ``make sfe_bank-synth``            ``build/sfe_bank/1_synth.v``
 ``make sfe_bank-floorplan``        ``build/sfe_bank/2_floorplan.odb``
 ``make sfe_bank-place``            ``build/sfe_bank/3_place.odb`` and its report
-``make views``                     the bank's LEF and its SS, TT and FF Liberty
+``make views``                     the bank's LEF and its SS, TT and FF Liberty,
+                                   from ``6_final.odb`` (``VIEWS_FROM=3_place``
+                                   takes the placed database, as CI does)
 ``make sfe-place``                 ``build/sfe/3_place.odb`` and its report
+``make sfe_bank-cts``              ``build/sfe_bank/4_cts.odb``, clock tree and repair
+``make sfe_bank-route``            ``5_1_global_route.odb`` and ``5_route.odb``
+``make sfe_bank-final``            ``6_final.odb`` with fillers, and ``6_final.gds``
 ``make images``                    a PNG of each placed level
 ``make sfe_bank-check-floorplan``  the placed bank against its floorplan and scan
                                    rules, ``CHECK PASS`` or ``CHECK FAIL``

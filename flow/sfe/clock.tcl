@@ -1,7 +1,161 @@
 # ============================================================================
-# clock.tcl : sfe clock tree settings
+# clock.tcl : sfe clock trunk, bank tree and register taps
 # ============================================================================
+
+source flow/sfe/clock_trunk.tcl
 
 # The platform's clock wire estimate is 51 ohm/um, while the trunk and the
 # tree are routed on M5 at 19, so estimate clock nets as M5.
 set_wire_rc -clock -layer M5
+
+# ============================================================================
+# Trunk and taps
+# ============================================================================
+
+# The delay cell is barred from repair by the flow's dont-use list, so only
+# this script places it. Repeaters stand at most 60 um apart, because the
+# tree builder's net repair buffers any longer trunk wire again.
+set clock_buffer         BUFx12f_ASAP7_75t_SL
+set clock_delay_cell     HB4xp67_ASAP7_75t_SL
+set clock_repeater_step  60.0
+
+# Delay cells of each group: ahead of its node, then for its clock gates,
+# its plain registers and its port registers. The top's registers must
+# arrive one bank insertion delay (270 ps at SS) after the bank clock pins,
+# and reg_clk with the west column. The counts were set from the arrivals
+# measured under the built tree, since the depth of the trees below the
+# taps is only known then. One cell is about 47 ps at SS.
+#
+# The registers that capture the wait and release inputs are clocked one
+# cell ahead of the rest. Their inputs have a minimum delay of zero from
+# the mean clock arrival and pass a single buffer, and with these registers
+# at the mean, hold repair ran out of buffers (RSZ-0060).
+#                        node gates registers ports
+set north_delay_cells    {4    1     2         0}
+set south_delay_cells    {3    1     2         0}
+set west_delay_cells     {3    0     0         0}
+set register_delay_cells {12   1     1         0}
+
+proc build_clock_trunk {} {
+  global clock_buffer clock_delay_cell clock_repeater_step
+  global north_delay_cells south_delay_cells west_delay_cells register_delay_cells
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # Sinks by place
+  set column [lindex [[$block findRegion west_column] getBoundaries] 0]
+  set clock [$block findNet clk]
+  set bank_pins {}
+  set west {}
+  set north {}
+  set south {}
+  set bank_top 0
+  set bank_bottom inf
+  set bank_spans {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      set bank_top [expr {max($bank_top, [$box yMax])}]
+      set bank_bottom [expr {min($bank_bottom, [$box yMin])}]
+      lappend bank_spans [list [$box xMin] [$box xMax]]
+    }
+  }
+  set bank_middle [expr {($bank_top + $bank_bottom) / 2}]
+  set bank_spans [lsort -integer -index 0 $bank_spans]
+  set bank_west [lindex $bank_spans 0 0]
+  foreach iterm [$clock getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    if {[[$inst getMaster] isBlock]} {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      lappend bank_pins [list $pin_x $iterm]
+    } elseif {$x < $bank_west} {
+      lappend west $iterm
+    } elseif {$y < $bank_middle} {
+      lappend south $iterm
+    } else {
+      lappend north $iterm
+    }
+  }
+  if {[llength $bank_pins] != 8} {
+    error "build_clock_trunk: [llength $bank_pins] bank clock pins found, 8 expected"
+  }
+  set bank_pins [lmap entry [lsort -real -index 0 $bank_pins] {lindex $entry 1}]
+
+  # Registers on the wait and release inputs
+  set channel_inputs {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [regexp {^(wait|release)[0-9]_} [$bterm getName]]} {
+      lappend channel_inputs [$bterm getName]
+    }
+  }
+  set port_pins [port_clock_pins $channel_inputs]
+  puts "build_clock_trunk: [llength $port_pins] clock pins on channel inputs"
+
+  foreach iterm [concat $bank_pins $west $north $south] {
+    $iterm disconnect
+  }
+  puts "build_clock_trunk: [llength $bank_pins] bank pins, [llength $west] west, [llength $north] north and [llength $south] south sinks"
+
+  # Trunk from the west pin to the centre of the bank pins
+  set centre_x [lindex [pin_centre $bank_pins] 0]
+  set trunk_y [expr {$bank_top / double($dbu) + 1.5}]
+  lassign [port_location clk] port_x port_y
+  set root_x [expr {$port_x + 1.5}]
+  set root [clock_cell clock_root $clock_buffer $root_x $port_y $clock]
+  set hub [clock_wire clock_trunk $clock_buffer \
+    [list [list $root_x $port_y] [list $root_x $trunk_y] [list $centre_x $trunk_y]] \
+    $clock_repeater_step $root]
+
+  # Bank clock pins
+  clock_row_tree clock_bank $bank_pins $hub $centre_x $trunk_y $clock_repeater_step $clock_buffer
+
+  # North band
+  set taps [clock_taps clock_north $clock_delay_cell $north_delay_cells $clock_buffer \
+    $hub $north $port_pins]
+
+  # South band, reached through the channel between banks 3 and 4
+  set channel_x 0.0
+  set widest 0
+  foreach west_bank [lrange $bank_spans 0 end-1] east_bank [lrange $bank_spans 1 end] {
+    set gap [expr {[lindex $east_bank 0] - [lindex $west_bank 1]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set channel_x [expr {([lindex $east_bank 0] + [lindex $west_bank 1]) / 2.0 / $dbu}]
+    }
+  }
+  set south_y [expr {$bank_bottom / double($dbu) / 2.0}]
+  set south_end [clock_wire clock_south $clock_buffer \
+    [list [list $centre_x $trunk_y] [list $channel_x $trunk_y] [list $channel_x $south_y]] $clock_repeater_step $hub]
+  lappend taps {*}[clock_taps clock_south $clock_delay_cell $south_delay_cells $clock_buffer \
+    $south_end $south $port_pins]
+
+  # West column, fed back from the centre so that it shares the trunk
+  set west_x [expr {([$column xMin] + [$column xMax]) / 2.0 / $dbu}]
+  set west_end [clock_wire clock_west $clock_buffer \
+    [list [list $centre_x $trunk_y] [list $west_x $trunk_y]] $clock_repeater_step $hub]
+  lappend taps {*}[clock_taps clock_west $clock_delay_cell $west_delay_cells $clock_buffer \
+    $west_end $west]
+
+  # reg_clk, delayed to line up with the west column's clk registers
+  set register [$block findNet reg_clk]
+  set register_sinks {}
+  foreach iterm [$register getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend register_sinks $iterm
+    }
+  }
+  foreach iterm $register_sinks {
+    $iterm disconnect
+  }
+  lappend taps {*}[clock_taps clock_register $clock_delay_cell $register_delay_cells $clock_buffer \
+    $register $register_sinks]
+
+  # The tree builder builds trees only on the nets listed, so the gated
+  # nets below the taps are listed too.
+  set nets [concat $taps [gated_clock_nets $taps]]
+  return [lmap net $nets {$net getName}]
+}

@@ -13,46 +13,53 @@ register block, in ASAP7 at 900 MHz.
 
 ## Status
 
-The design is at its trial netlist: full-size RTL of both levels, a
-self-checking testbench that passes on it, two Murphi models of the ordering
-rules, and both levels synthesized and placed at 1.111 ns. It is **not signed
-off**. No level has a clock tree, routing or GDS yet, and no full `signoff run`
-has been made, so every timing figure below is a placement estimate with ideal
-clocks, and the SRAM and bank models that it rests on make it an estimate too.
+The design is in its first full physical pass. It is **not signed off**: no
+level has a routed database, a GDS or a full `signoff run` yet, so every
+timing figure below is an estimate from placement or global routing, and
+the SRAM and bank models that it rests on make it an estimate too.
 
-Closed at this stage: the RTL and its testbench (eleven runs pass with their
-committed output signatures), the protocol models (`make model`), placed setup
-slack within 5% of the period at both levels, and CI (`bash .ci/run`).
+Closed: the RTL of both levels and its testbench (twelve runs pass with
+their committed output signatures, including the review run of design
+review R19 since the one-cycle lookup of a release to an empty bucket is
+built), coverage (99% of lines and 98% of branches) and the mutant check
+(30 of 30 and 20 of 20 at the top), the protocol models (`make model`),
+scan chains stitched by location with a shift simulation through every
+chain, and CI (`bash .ci/run`).
 
-Open, each with its figure in `signoff/pending`: the one-cycle lookup of a
-release to an empty bucket (design review R19, the bench's review run fails),
-the full-bank hang (R13), the walk step's 150 ps reserve for the late change,
-the band paths to the end banks against their 0.35 T share, six slew misses
-at the top, scan chain stitching, and everything from the clock tree to
-sign-off. Sign-off draws no mutant while the review run fails, and the last
-draw, at commit 7fe17cc, caught 22 of 30 against the 26 required. Rerun by
-hand against that draw's survivors, the review run's sweeps catch 13 of 14,
-which counts only once the review run passes.
+Open, each with its figure in `signoff/pending`: detailed routing and
+everything after it at both levels, the top's clock tree (hold repair does
+not end), the bank's internal clock spread of 142 ps against the 100 ps of
+skew across the hierarchy, the full-bank hang (design review R13), the walk
+step's 150 ps reserve for the late change, the band paths to the end banks
+against their 0.35 T share, six slew misses at the top, and flat timing.
+The top's own logic is 17,997 cells against the planned 12,000. Two mutants
+of the bank survive its own draw (a bucket-table tail update in a cycle
+that plan rule 8 excludes, and a reset term of one flop that the next reset
+cycle clears); both are argued unreachable in the run record, not proved.
+RTL freeze is not declared.
 
 ## Targets and measured results
 
-The figures come from commit 678f7c8: placement runs 7a (bank) and 7b
-(top) in `runs/07_final_rtl.rst`, and the testbench through
-`signoff run signoff/sfe.toml --only design,bench`.
+The figures come from the commits and runs that the Source column names:
+run 9a (bank, commit 25d22f1) in `runs/09_bank_budgets.rst`, run 10a (top,
+commit 5e46355) in `runs/10_top_clock.rst`, and the testbench through
+`signoff run signoff/sfe.toml --only design,bench,coverage,mutants` on
+commit dc7b817.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Setup at SS, 1.111 ns, 5% OCV, 30 ps uncertainty | no negative slack at sign-off; within 55 ps at placement | bank -0.1 ps, top -21.0 ps | runs 7a, 7b | placement goal met |
-| Hold at SS and FF, 8 ps uncertainty | no negative slack | bank +1.0 ps, top +1.2 ps at FF | runs 7a, 7b | ideal clocks only |
+| Setup at SS, 1.111 ns, 5% OCV, 30 ps uncertainty | no negative slack at sign-off | bank -21.0 ps at global routing; top -12.1 ps at placement (ideal clocks) | runs 9a, 10a | open |
+| Hold at SS and FF, 8 ps uncertainty | no negative slack | bank -54.0 ps at global routing (``wake_pop``, budget moved since); top not repaired | runs 9a, 10a | open |
 | Port budgets: wait 450, release 550, wake 500, register port 780 ps | as locked | in the SDC; `signoff --early` passes `sdc` | CI step early_top | constraints only |
-| Core clock skew across the hierarchy | 100 ps | not measured | | open |
-| SLVT share of cells | at most 28% | bank 1.2%, top 0.2% | runs 7a, 7b | met at placement |
-| Utilization per partition at RTL freeze | 52% | bank sized at 52% (core 110.81 x 84.24 um), 54% placed | run 7a | met |
-| Channels between partitions | at most 12 um | 7.99 um, 11.99 um between banks 3 and 4 | run 7b | met |
-| Static IR drop per rail, SRAMs at 2 mW | 3% (top 2%, bank 1%) | not measured | | open |
+| Core clock skew across the hierarchy | 100 ps | bank registers spread over 142 ps; bank pins within 7 ps under the top's trunk | runs 9a, 10c | open |
+| SLVT share of cells | at most 28% | bank 6.4% | run 9a | met so far |
+| Utilization per partition | 52% at RTL freeze | bank sized at 52% (core 111.24 x 84.24 um), 54% placed, 60% after the tree | run 9a | sized |
+| Channels between partitions | at most 12 um | 7.99 um, 11.99 um between banks 3 and 4 | run 10a | met |
+| Static IR drop per rail, SRAMs at 2 mW | 3% (top 2%, bank 1%) | not measured; bumps and SRAM power are set | | open |
 | Releases accepted per cycle, sustained | 2 | 2.000 | test=workload | met |
-| Release to wake, head of chain | at most 11 cycles | 9 (test=latency), 11 worst seen in test=review | testbench | met by the runs, R19 open |
-| Cells per bank and at the top | about 24,000 and 12,000 | 25,869 and 17,989 after synthesis | runs 7a, 7b | bank +8%, top +50% |
+| Release to wake, head of chain | at most 11 cycles | 9 (test=latency); same-bank pair 7 idle, 11 worst (test=review) | testbench | met |
+| Cells per bank and at the top | about 24,000 and 12,000 | 26,041 and 17,997 after synthesis | runs 9a, 10a | bank +9%, top +50% |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99% and 98%; 30 and 20 at the top, 29 and 19 at the bank | testbench | met |
 | Sign-off of both revisions at every level | SIGNOFF PASS | not run | | open |
 
 ## Layout of the repository
@@ -65,18 +72,19 @@ The figures come from commit 678f7c8: placement runs 7a (bank) and 7b
 | `models/` | Murphi models of the ordering rules (`make model`) |
 | `tb/`, `tests/cases/` | self-checking testbench and its committed signatures |
 | `constraints/` | SDC of both levels, both modes |
-| `flow/` | Tcl flow: synthesis, floorplan, power grid, placement |
+| `flow/` | Tcl flow: synthesis, floorplan, power grid, placement, clock tree, routing, GDS, views |
 | `signoff/` | sign-off configurations, locked limits, pending items |
 | `doc/` | specification, interface, design review record |
 | `runs/` | run table and run records |
-| `tools/` | project scripts used by the flow and CI |
+| `tools/` | project scripts used by the flow, CI and the own checks |
 
 ## Tools
 
 The flow needs the installed `yosys` (with `read_slang`), `openroad`, `sta`,
 `verilator`, `iverilog`, `klayout` and the ASAP7 platform of
-OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. Sign-off is the
-machine's `signoff` command. `make model` needs Debian's `rumur`.
+OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, whose `util/def2stream.py`
+streams the GDS. Sign-off is the machine's `signoff` command, and only its
+SIGNOFF PASS counts as signed off. `make model` needs Debian's `rumur`.
 
 ## Commands
 
@@ -84,5 +92,10 @@ machine's `signoff` command. `make model` needs Debian's `rumur`.
 |---|---|
 | `bash .ci/run` | the test command: CI's checks, ending in a pass and fail count |
 | `make sfe_bank-place`, `make sfe-place` | synthesis, floorplan and placement of one level |
+| `make sfe_bank-final`, `make sfe-final` | clock tree, routing, fill and GDS of one level |
+| `make views` | the bank's LEF and SS, TT and FF Liberty from its routed database |
+| `make signoff` | every level to GDS, `signoff run` on each, then the own checks (outside CI) |
+| `make own-checks` | flat timing, four-state simulation, SLVT share, utilization, channel widths |
+| `make scan-shift` | shift simulation through every scan chain of both levels |
 | `make model` | both Murphi models (outside CI) |
 | `signoff run signoff/sfe.toml --only lock,design,bench` | the testbench on the RTL |
