@@ -68,8 +68,32 @@ passes.
    [INFO DRT-0195] Start 1st optimization iteration.
        Completing 10% with 10793 violations.
 
-4. Not checked
+4. Second routing
+-----------------
+
+Run 9b's global routing moved about 40% of the M2 demand to M4 to M6 with no
+overflow. The table compares the layers' use of their adjusted tracks.
+
+=====  ======  ======
+Layer  9a      9b
+=====  ======  ======
+M2     58.8%   66.8%
+M3     45.8%   51.8%
+M4     36.7%   49.3%
+M5     8.3%    13.4%
+M6     2.6%    11.0%
+=====  ======  ======
+
+The M2 demand fell from 81,271 to 48,542 tracks. At the end of the stage
+setup stood at -19.8 ps (TNS -430.8 ps) and hold at -25.1 ps, with the
+wake_pop misses gone under the new hold budget. The worst setup paths end
+at the bank's clock gate, the release queue and the waiter SRAM addresses,
+and the worst hold paths run from ``rel_bucket`` into the link SRAM, whose
+inputs need 50 ps of hold.
+
+5. Not checked
 --------------
 
 No routed database of run 9a exists, so it has no DRC count, GDS, views or
-sign-off run.
+sign-off run. Run 9b's detailed routing was still running when this record
+was written.

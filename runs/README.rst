@@ -38,6 +38,7 @@ Run  Level     Stage      WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC      Area
 7b   sfe       placement  -21.0     -0.08     +1.2       0         not run  81,465      ``07_final_rtl.rst``
 8    sfe_bank  global     -51.9     -0.69     -63.7      0         stopped  5,626       ``08_bank_route.rst``
 9a   sfe_bank  global     -21.0     -0.14     -54.0      0         stopped  5,643       ``09_bank_budgets.rst``
+9b   sfe_bank  global     -19.8     -0.43     -25.1      0         running  5,638       ``09_bank_budgets.rst``
 10a  sfe       placement  -12.1     -0.04     -0.6       302       not run  81,476      ``10_top_clock.rst``
 10b  sfe       clock                                               not run              ``10_top_clock.rst``
 10c  sfe       clock                                               not run              ``10_top_clock.rst``
