@@ -43,6 +43,7 @@ Run  Level     Stage      WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC      Area
 10b  sfe       clock                                               not run              ``10_top_clock.rst``
 10c  sfe       clock                                               not run              ``10_top_clock.rst``
 10d  sfe       clock                                               not run              ``10_top_clock.rst``
+11   both      checks                                                                   ``11_own_checks.rst``
 ===  ========  =========  ========  ========  =========  ========  =======  ==========  ==========================
 
 Runs 3a and 5b stopped in detailed placement (DPL-0033, DPL-0036), run 5a
