@@ -21,7 +21,11 @@ set_thread_count $::env(THREADS)
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 # The router stops after a fixed number of passes, so that a level that does
-# not converge still ends with a database and a violation report.
+# not converge still ends with a database and a violation report. A trial
+# run may cap the passes lower (ROUTE_ITERATIONS).
+if {[info exists ::env(ROUTE_ITERATIONS)]} {
+  set route_iterations $::env(ROUTE_ITERATIONS)
+}
 detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1 \
   -droute_end_iter $route_iterations
 
