@@ -91,6 +91,21 @@ at the bank's clock gate, the release queue and the waiter SRAM addresses,
 and the worst hold paths run from ``rel_bucket`` into the link SRAM, whose
 inputs need 50 ps of hold.
 
+The first pass of detailed routing took 29.8 minutes and left 9,416
+violations against 10,793 in run 9a. The second pass was as slow as in 9a,
+so the run was stopped in it, and the bank was routed again with the
+router capped at its first pass (``ROUTE_ITERATIONS``), to reach its GDS
+and a sign-off run with the violations on record.
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   Metal Spacing       85    141      0    370      0    360      0     67      0     15
+   Recheck              9   1379      0   1051      0    364      0     47      0      1
+   Rect Only            0      0      0      0      0    460      0      0      0      0
+   Short                0    261      7     86     11    150    124    262     10     26
+   eolKeepOut           0   2556      0    159      0    328      0    396      0     27
+
 5. Not checked
 --------------
 

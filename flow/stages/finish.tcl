@@ -18,7 +18,9 @@ set_layer_parasitics
 # Every row is filled, as the layout rules need continuous wells and
 # implants. Only plain fillers go in after routing, because decap cells
 # carry first-metal shapes that can break spacing to the routed wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each threshold voltage has fillers of its own implant.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 
