@@ -12,8 +12,9 @@ estimates.
 -------
 
 The table lists every run that decided something, with the stage it reached.
-Overflow is that of global routing, on the placed database up to run 7b. No
-run has finished detailed routing, so no run has a DRC count yet.
+Overflow is that of global routing, on the placed database up to run 7b. The DRC
+column of run 12 gives the router's markers that sign-off found (6,171),
+beside 263 violations of the kit's deck in its GDS.
 
 ===  ========  =========  ========  ========  =========  ========  =======  ==========  ==========================
 Run  Level     Stage      WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC      Area (um2)  Record
@@ -38,12 +39,13 @@ Run  Level     Stage      WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC      Area
 7b   sfe       placement  -21.0     -0.08     +1.2       0         not run  81,465      ``07_final_rtl.rst``
 8    sfe_bank  global     -51.9     -0.69     -63.7      0         stopped  5,626       ``08_bank_route.rst``
 9a   sfe_bank  global     -21.0     -0.14     -54.0      0         stopped  5,643       ``09_bank_budgets.rst``
-9b   sfe_bank  global     -19.8     -0.43     -25.1      0         running  5,638       ``09_bank_budgets.rst``
+9b   sfe_bank  global     -19.8     -0.43     -25.1      0         stopped  5,638       ``09_bank_budgets.rst``
 10a  sfe       placement  -12.1     -0.04     -0.6       302       not run  81,476      ``10_top_clock.rst``
 10b  sfe       clock                                               not run              ``10_top_clock.rst``
 10c  sfe       clock                                               not run              ``10_top_clock.rst``
 10d  sfe       clock                                               not run              ``10_top_clock.rst``
 11   both      checks                                                                   ``11_own_checks.rst``
+12   sfe_bank  routed     -5.9      -0.05     -62.6      0         6,171    5,604       ``12_bank_first_signoff.rst``
 ===  ========  =========  ========  ========  =========  ========  =======  ==========  ==========================
 
 Runs 3a and 5b stopped in detailed placement (DPL-0033, DPL-0036), run 5a

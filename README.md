@@ -13,10 +13,12 @@ register block, in ASAP7 at 900 MHz.
 
 ## Status
 
-The design is in its first full physical pass. It is **not signed off**: no
-level has a routed database, a GDS or a full `signoff run` yet, so every
-timing figure below is an estimate from placement or global routing, and
-the SRAM and bank models that it rests on make it an estimate too.
+The design is in its first full physical pass. It is **not signed off**.
+The bank has a routed database, a GDS and views from a run whose detailed
+router was capped at its first pass (run 12), so its layout is dirty, and
+every sign-off check except bench, coverage and mutants has run on it (in
+four groups, see the run record). The top has no routed database yet.
+SRAM figures rest on their typical view, so timing and power are estimates.
 
 Closed: the RTL of both levels and its testbench (twelve runs pass with
 their committed output signatures, including the review run of design
@@ -24,43 +26,48 @@ review R19 since the one-cycle lookup of a release to an empty bucket is
 built), coverage (99% of lines and 98% of branches) and the mutant check
 (30 of 30 and 20 of 20 at the top), the protocol models (`make model`),
 scan chains stitched by location with a shift simulation through every
-chain, and CI (`bash .ci/run`).
+chain, CI (`bash .ci/run`), and on the routed bank: equivalence, RTL match,
+gate-level simulation, placement, grid, macros, power (14.84 mW) and IR drop
+(0.58% against 1%).
 
-Open, each with its figure in `signoff/pending`: detailed routing and
-everything after it at both levels, the top's clock tree (hold repair does
-not end), the bank's internal clock spread of 142 ps against the 100 ps of
-skew across the hierarchy, the full-bank hang (design review R13), the walk
-step's 150 ps reserve for the late change, the band paths to the end banks
-against their 0.35 T share, six slew misses at the top, and flat timing.
-The top's own logic is 17,997 cells against the planned 12,000. Two mutants
-of the bank survive its own draw (a bucket-table tail update in a cycle
-that plan rule 8 excludes, and a reset term of one flop that the next reset
-cycle clears); both are argued unreachable in the run record, not proved.
-RTL freeze is not declared.
+Open, each with its figure in `signoff/pending` or the run records: the
+bank's routing (6,171 router markers, 263 deck violations, 292 shorts in
+LVS), its slack (setup -5.9 ps, hold -26.0 ps at FF, shift-mode hold
+-62.6 ps) and clocks (the wake head 69 ps after the mean arrival), three
+unread bits of `park_data`, the top's clock tree (hold repair does not end)
+and everything after it, the bank's internal clock spread of 142 ps against
+the 100 ps of skew across the hierarchy, the full-bank hang (design review
+R13), the walk step's 150 ps reserve for the late change, the band paths to
+the end banks against their 0.35 T share, six slew misses at the top, flat
+timing, and `runs/signoff.csv` for the record check. The top's own logic is
+17,997 cells against the planned 12,000. Two mutants of the bank survive its
+own draw (a bucket-table tail update in a cycle that plan rule 8 excludes,
+and a reset term of one flop that the next reset cycle clears); both are
+argued unreachable, not proved. RTL freeze is not declared.
 
 ## Targets and measured results
 
 The figures come from the commits and runs that the Source column names:
-run 9a (bank, commit 25d22f1) in `runs/09_bank_budgets.rst`, run 10a (top,
-commit 5e46355) in `runs/10_top_clock.rst`, and the testbench through
-`signoff run signoff/sfe.toml --only design,bench,coverage,mutants` on
-commit dc7b817.
+run 12 (bank, flow of commit 7ab0482 on the RTL of commit 5e46355) in
+`runs/12_bank_first_signoff.rst`, run 10a (top, commit 5e46355) in
+`runs/10_top_clock.rst`, and the testbench through `signoff run
+signoff/sfe.toml --only design,bench,coverage,mutants` on commit dc7b817.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Setup at SS, 1.111 ns, 5% OCV, 30 ps uncertainty | no negative slack at sign-off | bank -21.0 ps at global routing; top -12.1 ps at placement (ideal clocks) | runs 9a, 10a | open |
-| Hold at SS and FF, 8 ps uncertainty | no negative slack | bank -54.0 ps at global routing (``wake_pop``, budget moved since); top not repaired | runs 9a, 10a | open |
+| Setup at SS, 1.111 ns, 5% OCV, 30 ps uncertainty | no negative slack at sign-off | bank -5.9 ps routed (sign-off); top -12.1 ps at placement (ideal clocks) | runs 12, 10a | open |
+| Hold at SS and FF, 8 ps uncertainty | no negative slack | bank -26.0 ps at FF in func, -62.6 ps in shift (sign-off); top not repaired | runs 12, 10a | open |
 | Port budgets: wait 450, release 550, wake 500, register port 780 ps | as locked | in the SDC; `signoff --early` passes `sdc` | CI step early_top | constraints only |
-| Core clock skew across the hierarchy | 100 ps | bank registers spread over 142 ps; bank pins within 7 ps under the top's trunk | runs 9a, 10c | open |
-| SLVT share of cells | at most 28% | bank 6.4% | run 9a | met so far |
+| Core clock skew across the hierarchy | 100 ps | bank alone 91 ps at 285 ps latency; bank pins within 7 ps under the top's trunk | runs 12, 10c | open |
+| SLVT share of cells | at most 28% | bank 6.4% | run 9b | met so far |
 | Utilization per partition | 52% at RTL freeze | bank sized at 52% (core 111.24 x 84.24 um), 54% placed, 60% after the tree | run 9a | sized |
 | Channels between partitions | at most 12 um | 7.99 um, 11.99 um between banks 3 and 4 | run 10a | met |
-| Static IR drop per rail, SRAMs at 2 mW | 3% (top 2%, bank 1%) | not measured; bumps and SRAM power are set | | open |
+| Static IR drop per rail, SRAMs at 2 mW | 3% (top 2%, bank 1%) | bank 0.58% at 14.84 mW; top not run | run 12 | bank met |
 | Releases accepted per cycle, sustained | 2 | 2.000 | test=workload | met |
 | Release to wake, head of chain | at most 11 cycles | 9 (test=latency); same-bank pair 7 idle, 11 worst (test=review) | testbench | met |
 | Cells per bank and at the top | about 24,000 and 12,000 | 26,041 and 17,997 after synthesis | runs 9a, 10a | bank +9%, top +50% |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99% and 98%; 30 and 20 at the top, 29 and 19 at the bank | testbench | met |
-| Sign-off of both revisions at every level | SIGNOFF PASS | not run | | open |
+| Sign-off of both revisions at every level | SIGNOFF PASS | bank: 18 checks pass, routing, drc, lvs, slack, clocks, structure and record fail; top not run | run 12 | open |
 
 ## Layout of the repository
 
