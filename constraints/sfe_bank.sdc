@@ -109,6 +109,9 @@ if {$mode eq "func"} {
   # Every port in shift
   set_input_delay {*}$outside -max [expr {0.30 * $period}] [all_inputs -no_clocks]
   set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+  # The wake head's data pins stay timed in shift, and the top holds
+  # wake_pop for the same 67 ps as in func, since the path is the same.
+  set_input_delay {*}$outside -min 66.7 [get_ports wake_pop]
   set_output_delay {*}$outside -max [expr {0.30 * $period}] [all_outputs]
   set_output_delay {*}$outside -min 0 [all_outputs]
 

@@ -241,6 +241,10 @@ The park beats are laid out as below.
    1     68:64   stamp
    ====  ======  ==============================
 
+Bits 71:69 carry nothing in either beat. The wait router drives them low and
+the bank reads none of them, which its sign-off configuration lists as
+allowed unread inputs.
+
 6. Ordering Rules
 =================
 
@@ -448,6 +452,14 @@ supply sources of the drop analysis (46 bumps on the current floorplan).
 
 Utilization is standard-cell area plus macro area over core area, and is 52%
 in each bank at RTL freeze.
+
+RTL freeze is declared on the RTL of commit 5e46355, the last commit that
+changed ``rtl/``. At freeze, 52% utilization gives each bank 3,867.6 um2 of
+cells after synthesis and 1,003.2 um2 of SRAMs over a core of 111.24 x
+84.24 um, inside a die of 113.40 x 86.40 um with a margin of 1.08 um (bank
+floorplan of run 12). The core height is set by the SRAM column, and the
+width follows from the area. Any later RTL change needs a reason from a
+report, a review or a failing test, which its commit names.
 
 9. Budgets
 ==========

@@ -7,16 +7,23 @@ SIGNOFF_THREADS ?= 8
 .PHONY: signoff signoff-bank signoff-top bumps
 
 # Every level to GDS, the sign-off command on each, then the own checks.
-# The bank's run must pass first, since the top's levels check reads it.
-signoff: signoff-bank signoff-top
-	$(MAKE) own-checks own-checks-selftest
-	$(MAKE) SCAN_BANK_DB=$(BUILD)/sfe_bank/6_final.odb SCAN_TOP_DB=$(BUILD)/sfe/6_final.odb \
-	  scan-shift scan-shift-self-test
+# Each step runs even when an earlier one fails, so that one pass reports
+# everything, and the target fails at the end if any step did. The bank's
+# run comes first, since the top's levels check reads its report from the
+# default folder.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-bank || { status=1; echo "make signoff: the bank's run failed"; }; \
+	$(MAKE) --no-print-directory signoff-top || { status=1; echo "make signoff: the top's run failed"; }; \
+	$(MAKE) --no-print-directory own-checks own-checks-selftest || { status=1; echo "make signoff: an own check failed"; }; \
+	$(MAKE) --no-print-directory SCAN_BANK_DB=$(BUILD)/sfe_bank/6_final.odb SCAN_TOP_DB=$(BUILD)/sfe/6_final.odb \
+	  scan-shift scan-shift-self-test || { status=1; echo "make signoff: the scan shift simulation failed"; }; \
+	exit $$status
 
 signoff-bank: sfe_bank-final
 	signoff run signoff/sfe_bank.toml -j $(SIGNOFF_THREADS)
 
-signoff-top: sfe-final signoff-bank
+signoff-top: sfe-final
 	signoff run signoff/sfe.toml -j $(SIGNOFF_THREADS)
 
 # Supply bump feed points of the top, from its floorplan

@@ -31,6 +31,15 @@ model = ["sim/fakeregfile_128x64.sv"]
 macro_mw.fakeram7_128x64    = 2.0
 macro_mw.fakeregfile_128x64 = 2.0
 
+# The park bus is 72 bits wide in both beats (plan section 5). Beat 0 ends
+# with the 2-bit channel at bit 65 and beat 1 with the 5-bit stamp at bit
+# 68, so bits 69 to 71 carry nothing in either beat and the bank reads none
+# of them.
+[[allow]]
+what   = "unread_input"
+names  = ["park_data[69]", "park_data[70]", "park_data[71]"]
+reason = "bits 69 to 71 of the 72-bit park bus are unused in both beats"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
@@ -72,6 +81,13 @@ name      = ["*"]
 modes     = ["func"]
 input_pct  = [0.0, 50.0]
 output_pct = [0.0, 50.0]
+
+# The top holds wake_pop for 67 ps in shift too, since its path is the one
+# of func, and the wake head's data pins stay timed in shift
+[[timing.port]]
+name     = ["wake_pop"]
+modes    = ["shift"]
+input_ns = [0.067, 3.0]
 
 # Every pin in scan shift
 [[timing.port]]

@@ -76,6 +76,21 @@ proc set_flow_dont_use {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASR* DHLx* DLLx*}
 }
 
+# Hold repair with the LVT delay cells freed. Each delay cell adds more
+# delay than a buffer, so a miss needs fewer cells and fewer crowd the
+# pins, which matters most in front of the SRAMs. The cells
+# are barred again for every later repair. A repair that reaches the buffer
+# limit (RSZ-0060) leaves the rest of the misses in the database, which the
+# stage report then shows, so the stage goes on and says so.
+proc repair_hold {margin percent} {
+  unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+  set failed [catch {repair_timing -hold -hold_margin $margin -max_buffer_percent $percent} message]
+  set_flow_dont_use
+  if {$failed} {
+    puts "repair_hold: hold repair stopped early, misses remain: $message"
+  }
+}
+
 # Cells that placement or repair left inside a region join its group. The
 # legalizer keeps every other cell out of a region, so port and repair
 # buffers placed there would otherwise stop detailed placement. A cell west
@@ -143,10 +158,21 @@ proc detach_clock_pins {masters} {
   return $detached
 }
 
-# Connect each detached pin to the leaf of its old net's tree whose driver
-# is nearest. A leaf is a net of that tree that clocks a register, reached
-# through clock buffers alone, so gated branches are never chosen.
-proc attach_clock_pins {detached} {
+# Give each detached pin a clock buffer of its own beside it, fed from the
+# nearest leaf net of its old net's tree. A leaf is a net of that tree that
+# clocks a register, reached through clock buffers alone, so gated branches
+# are never chosen. An SRAM clock pin loads 25 fF, many times a register's
+# clock pin: hung on a leaf directly, the link SRAM's two pins slowed their
+# leaf by 78 ps at SS, and with it the registers on that leaf, and the SRAM
+# was clocked 130 ps after the mean arrival.
+proc attach_clock_pins {detached buffer} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer_master [[ord::get_db] findMaster $buffer]
+  if {$buffer_master eq "NULL"} {
+    error "attach_clock_pins: no master $buffer"
+  }
+  set count 0
   foreach entry $detached {
     lassign $entry iterm root
     set leaves {}
@@ -187,8 +213,25 @@ proc attach_clock_pins {detached} {
         set best_distance $distance
       }
     }
-    $iterm connect $best
-    puts "attach_clock_pins: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+    # The buffer stands west of the pin, outside the SRAM's halo, and is fed
+    # from the leaf net, so the SRAM is clocked one buffer after the leaf's
+    # registers. Fed from the net above the leaf, the SRAMs came 20 to 30 ps
+    # earlier, and the release bucket's path into the waiter SRAMs' address
+    # missed setup by 22 ps after the tree.
+    set feed $best
+    set name clock_sram_$count
+    incr count
+    set inst [odb::dbInst_create $block $buffer_master $name]
+    set box [[$iterm getInst] getBBox]
+    set buffer_x [expr {[$box xMin] - round(2.5 * $dbu)}]
+    $inst setLocation $buffer_x [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $feed
+    [$inst findITerm Y] connect $net
+    $iterm connect $net
+    puts "attach_clock_pins: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] by $name on [$feed getName]"
   }
 }
 

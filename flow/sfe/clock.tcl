@@ -34,7 +34,7 @@ set clock_repeater_step  60.0
 set north_delay_cells    {4    1     2         0}
 set south_delay_cells    {3    1     2         0}
 set west_delay_cells     {3    0     0         0}
-set register_delay_cells {12   1     1         0}
+set register_delay_cells {3    0     0         0}
 
 proc build_clock_trunk {} {
   global clock_buffer clock_delay_cell clock_repeater_step
@@ -140,7 +140,11 @@ proc build_clock_trunk {} {
   lappend taps {*}[clock_taps clock_west $clock_delay_cell $west_delay_cells $clock_buffer \
     $west_end $west]
 
-  # reg_clk, delayed to line up with the west column's clk registers
+  # reg_clk follows a replica of the clk path to the west column: a root at
+  # its own pin, the same buffered legs to the centre and back, and the
+  # west column's delay cells. A chain of delay cells that matched the trunk
+  # at SS was 322 ps early at FF, since the trunk's delay is mostly wire and
+  # barely changes with the corner, while a delay cell's halves.
   set register [$block findNet reg_clk]
   set register_sinks {}
   foreach iterm [$register getITerms] {
@@ -151,8 +155,16 @@ proc build_clock_trunk {} {
   foreach iterm $register_sinks {
     $iterm disconnect
   }
+  lassign [port_location reg_clk] register_x register_y
+  set register_root_x [expr {$register_x + 1.5}]
+  set register_trunk_y [expr {$trunk_y + 1.0}]
+  set register_root [clock_cell clock_register_root $clock_buffer $register_root_x $register_y $register]
+  set register_end [clock_wire clock_register_trunk $clock_buffer \
+    [list [list $register_root_x $register_y] [list $register_root_x $register_trunk_y] \
+       [list $centre_x $register_trunk_y] [list $west_x $register_trunk_y]] \
+    $clock_repeater_step $register_root]
   lappend taps {*}[clock_taps clock_register $clock_delay_cell $register_delay_cells $clock_buffer \
-    $register $register_sinks]
+    $register_end $register_sinks]
 
   # The tree builder builds trees only on the nets listed, so the gated
   # nets below the taps are listed too.

@@ -65,10 +65,15 @@ foreach entry $banks {
     set router_west [expr {$x - $channel_width}]
     set x [expr {$router_west + $router_width}]
   }
+  # The bank's pins stand on its own M5 tracks, 12 nm east of a multiple of
+  # 48 nm, so a bank whose west edge sits on a multiple of 48 nm has them on
+  # the top's M5 tracks too. Off that grid, the router finds no track
+  # through a pin's centre.
+  set bank_x [expr {round($x / 0.048) * 0.048}]
   $inst setOrient R0
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($bank_south * $dbu)}]
+  $inst setLocation [expr {round($bank_x * $dbu)}] [expr {round($bank_south * $dbu)}]
   $inst setPlacementStatus FIRM
-  puts [format "floorplan: %s at %.3f %.3f" $name $x $bank_south]
+  puts [format "floorplan: %s at %.3f %.3f" $name $bank_x $bank_south]
   set x [expr {$x + $bank_width + $channel_width}]
 }
 set centre [expr {$router_west + $router_width / 2}]

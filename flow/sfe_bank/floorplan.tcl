@@ -62,13 +62,21 @@ foreach name {u_waiter_lo u_link u_waiter_hi} {
   set column_height [expr {$column_height + [[$inst getMaster] getHeight] / double($dbu) + $macro_spacing}]
 }
 
+# The SRAM pins are 24 nm wide M4 bars on the west edge, 60 nm above a
+# multiple of 48 nm in the SRAM's frame. The M4 tracks lie 12 nm above a
+# multiple of 48 nm and the M5 tracks 12 nm east of one, so an SRAM whose
+# corner sits on a multiple of 48 nm in x and y has every pin on an M4 track
+# and under an M5 track. Placed on the row grid instead, the link SRAM had
+# no pin on a track and the waiter SRAMs none through a pin's centre, and
+# the detailed router's first pass left its densest violations there.
+set track_grid 0.048
 set top [expr {$core_north - floor(($core_height - $column_height) / 2 / $row_height) * $row_height}]
 foreach inst $column {
   set master [$inst getMaster]
   set width  [expr {[$master getWidth] / double($dbu)}]
   set height [expr {[$master getHeight] / double($dbu)}]
-  set x [expr {floor(($core_east - $width) / $site_width) * $site_width}]
-  set y [expr {floor(($top - $height - $core_margin) / $row_height) * $row_height + $core_margin}]
+  set x [expr {floor(($core_east - $width) / $track_grid) * $track_grid}]
+  set y [expr {floor(($top - $height) / $track_grid) * $track_grid}]
   $inst setOrient R0
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM

@@ -21,7 +21,8 @@ repair_clock_inverters
 
 # The tree builder puts SRAM clock pins on a macro tree of their own, which
 # clocked them well ahead of the registers. They are taken off the tree here
-# and join the nearest register leaf once it is built.
+# and each gets its own buffer beside the nearest register leaf's once the
+# tree is built.
 set detached [detach_clock_pins $cts_detached_masters]
 
 # Dummy loads are left out, because with two corners loaded the tree builder
@@ -37,7 +38,7 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   {*}$trunk_args
 
-attach_clock_pins $detached
+attach_clock_pins $detached $cts_root_buffer
 
 # ============================================================================
 # Legalisation
@@ -64,7 +65,7 @@ repair_timing -setup -repair_tns 100
 # Hold is repaired with a margin because the top reads this level from its
 # views, and flat timing of both levels gave 4 to 6 ps less hold inside a
 # block than the block alone.
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+repair_hold $hold_margin 20
 
 adopt_region_cells
 detailed_placement

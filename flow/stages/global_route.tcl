@@ -38,7 +38,7 @@ global_route -end_incremental -congestion_report_file $reports/global_route_cong
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+repair_hold $hold_margin 20
 global_route -start_incremental
 adopt_region_cells
 detailed_placement
