@@ -123,6 +123,13 @@ if {$mode eq "func"} {
   set_output_delay {*}$outside -max [expr {0.50 * $period}] $other_out
   set_output_delay {*}$outside -min 0 $other_out
 
+  # In func scan_en is 0, so every scan flop loads its D pin, and the scan
+  # inputs, which reach only SI pins here and in the banks, change no
+  # state: the equivalence check proves it, since it compares the layout at
+  # scan_en = 0 with the RTL, which reads no scan input. Their setup belongs
+  # to shift, where they are timed; their hold stays timed here.
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+
 } else {
 
   # Every port in shift, each on its own clock

@@ -193,10 +193,13 @@ place_edge_pins [ports_matching {wake1_*}] north $centre [expr {$centre + 12}] $
 place_edge_pins $east_slices north [expr {$centre + 12}] [expr {$centre + $wait_span}] $edge_pin_layer
 place_edge_pins [ports_matching {release0_* release1_*}] south [expr {$centre - 75}] [expr {$centre + 75}] $edge_pin_layer
 
-# Scan at the south end of the west edge, clocks and resets in the middle,
-# the register port to the north
+# The register port at the south end of the west edge, clocks and resets in
+# the middle, scan to the north. The banks' scan pins lie on their north
+# edges, so scan ports at the south end sent 32 chain inputs around the bank
+# row, and the placer put two of their port buffers south of bank 0, whose
+# nets then crossed it in global routing (overflow 302, run 13 trial).
 set third [expr {$die_height / 3}]
-place_edge_pins [ports_matching {scan_en scan_in[*] scan_out[*]}] west 0 $third $west_pin_layer
-place_edge_pins [ports_matching {rst_n clk reg_clk reg_rst_n}] west $third [expr {$third + 6}] $west_pin_layer
-place_edge_pins [ports_matching {reg_aw* reg_w* reg_b* reg_ar* reg_rvalid reg_rready reg_rdata[*] reg_rresp[*]}] west [expr {$third + 6}] $die_height $west_pin_layer
+place_edge_pins [ports_matching {reg_aw* reg_w* reg_b* reg_ar* reg_rvalid reg_rready reg_rdata[*] reg_rresp[*]}] west 0 [expr {2 * $third - 6}] $west_pin_layer
+place_edge_pins [ports_matching {rst_n clk reg_clk reg_rst_n}] west [expr {2 * $third - 6}] [expr {2 * $third}] $west_pin_layer
+place_edge_pins [ports_matching {scan_en scan_in[*] scan_out[*]}] west [expr {2 * $third}] $die_height $west_pin_layer
 check_pins_placed
