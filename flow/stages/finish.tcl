@@ -5,7 +5,7 @@
 source flow/lib/flow.tcl
 source flow/$design/setup.tcl
 
-read_db $out/5_route.odb
+read_db $out/5_eco.odb
 read_libraries {SS FF}
 set ::clock_tree_built 1
 read_sdc constraints/$design.sdc
