@@ -57,7 +57,9 @@ for inst in top.each_inst():
         group = "tap"
     else:
         name = str(inst.property(1) or "")
-        group = name.split(".")[0] if "." in name else "top"
+        # A unit's cells carry its instance name; clock and repair buffers
+        # named after a unit's net count with the top's own cells.
+        group = name.split(".")[0] if "." in name and name.startswith("u_") else "top"
     canvas.shapes(layer_for(group)).insert(box)
     if group not in ("macro", "tap", "top"):
         centres.setdefault(group, []).append(box.center())
