@@ -185,3 +185,83 @@ The findings, their severity, the fix and the covering run are listed in the tab
      - medium
      - The channel between banks 3 and 4 is 12 um wide and carries these signals, while the other channels stay at 8 um.
      - floorplan check in CI, placed timing of the top (paths between the routers)
+
+2 Records
+---------
+
+The table below names, for each row, the run record that holds the covering
+run's result. Testbench runs are those of ``signoff run --only bench`` on
+the top, which CI repeats on every landing; run 13 lists their results on
+the RTL of commit 5e46355, with those of both models and of the fault
+variants that the rows name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 50 44
+
+   * - Row
+     - Covering run
+     - Record
+   * - R1
+     - test=full_bank, test=ordering; both models, ``sfe_messages`` with ``MODEL_FAULT=1``
+     - testbench and models in run 13
+   * - R2
+     - test=race; ``sfe_bank_pipeline`` with ``MODEL_FAULT=2``
+     - testbench and models in run 13
+   * - R3
+     - test=ordering; ``sfe_messages`` with ``MODEL_FAULT=2``
+     - testbench and models in run 13
+   * - R4
+     - test=backpressure
+     - testbench in run 13
+   * - R5
+     - test=ordering
+     - testbench in run 13
+   * - R6
+     - collector loop in placed timing of both levels; flat timing at SS
+     - runs 9 and 10 (placed); flat timing on the routed levels in run 13
+   * - R7
+     - flat timing at SS and FF
+     - run 13
+   * - R8
+     - test=latency (``FIGURE head_wake_cycles``), the signature of every run
+     - testbench in run 13 (9 cycles)
+   * - R9
+     - test=reset_core on RTL and in gate-level simulation
+     - testbench in run 13; gate-level simulation in the sign-off runs of run 13
+   * - R10
+     - cell counts at synthesis; utilization at RTL freeze
+     - runs 1, 9 and 10 (cell counts); utilization check in run 13
+   * - R11
+     - IR drop at each level
+     - run 13 (sign-off runs of both levels)
+   * - R12
+     - test=ordering; ``sfe_messages`` with ``MODEL_FAULT=3``
+     - testbench and models in run 13
+   * - R13
+     - test=full_bank
+     - testbench in run 13; open as a known limitation
+   * - R14
+     - test=ordering; both models
+     - testbench and models in run 13
+   * - R15
+     - test=ordering
+     - testbench in run 13
+   * - R16
+     - placed timing of the bank and the top; flat timing
+     - runs 9 and 10 (placed); flat timing in run 13
+   * - R17
+     - test=review
+     - testbench in run 13
+   * - R18
+     - test=review
+     - testbench in run 13
+   * - R19
+     - test=review
+     - testbench in run 13
+   * - R20
+     - floorplan check in CI; global route overflow of the top
+     - CI on every landing; global routing of the top in run 13
+   * - R21
+     - floorplan check in CI; placed timing of the top
+     - CI on every landing; run 13

@@ -46,6 +46,8 @@ Run  Level     Stage      WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC      Area
 10d  sfe       clock                                               not run              ``10_top_clock.rst``
 11   both      checks                                                                   ``11_own_checks.rst``
 12   sfe_bank  routed     -5.9      -0.05     -62.6      0         6,171    5,604       ``12_bank_first_signoff.rst``
+13a  sfe_bank  routed     -7.0      -0.01     -2.2       0         3        5,502       ``13_first_full_pass.rst``
+13b  sfe       routed     -236.0    -36.49    -9.2       0         open              ``13_first_full_pass.rst``
 ===  ========  =========  ========  ========  =========  ========  =======  ==========  ==========================
 
 Runs 3a and 5b stopped in detailed placement (DPL-0033, DPL-0036), run 5a
@@ -57,7 +59,8 @@ Runs 7a and 7b are the last placement runs on the first routed flow's
 predecessor, and 7b reads the views of 7a. From run 8 on, timing after the
 clock tree is with propagated clocks, and global routing figures use
 global-route parasitics. Runs 8 and 9a stopped in detailed routing, so their
-DRC count is missing. Runs 10b to 10d are clock tree experiments on the
+DRC count is missing. The slack of runs 12 and 13 is sign-off's, and run
+13's DRC column gives sign-off's router markers. Runs 10b to 10d are clock tree experiments on the
 placed top of 10a, whose hold repair did not end, and keep no slack
 figures. Overflow of run 10a is that of the placement estimate.
 
