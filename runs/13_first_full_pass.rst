@@ -174,7 +174,8 @@ electrical    FAIL    333 pins over the slew limit at SS (worst 652 ps), 1 to 2 
                       their capacitance limit (worst 96.7 fF against 92.2 fF)
 parasitics    PASS
 corners       PASS
-slack         FAIL    setup -236.0 ps at SS (wait ports, 500 of 9,473 endpoints), output setup
+slack         FAIL    setup -236.0 ps at SS (wait ports, 500 of 9,473 endpoints; three hold
+                      repair delay cells add 338 ps to the worst path), output setup
                       -248.9 ps (scan outputs of bank 7), hold -9.2 ps at FF (21 scan paths in
                       the wait router), in both modes
 power         PASS    each bank counted at the 14.71 mW of its own run

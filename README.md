@@ -18,9 +18,9 @@ The design has had its first full physical pass (run 13, flow of commits
 Both levels are routed and have a GDS, and the sign-off command has run on
 each: on the bank in one full run, on the top in three groups (the deck's
 DRC in a group of its own), of which the main group's last checks and the
-DRC group were still running when this was written. RTL freeze is declared on the RTL of commit
-5e46355 (plan section 8): at 52% utilization each bank's core is 111.24 x
-84.24 um inside a die of 113.40 x 86.40 um. SRAM figures rest on their
+DRC group were still running when this was written. RTL freeze is
+declared on the RTL of commit 5e46355 (plan section 8): at 52% utilization
+each bank's core is 111.24 x 84.24 um inside a die of 113.40 x 86.40 um. SRAM figures rest on their
 typical view, so timing and power across an SRAM pin are estimates.
 
 Closed on the bank (run 13): 25 of the command's checks pass, among them
@@ -33,17 +33,18 @@ equivalence, RTL match and, with the allowed ports listed, structure and
 crossings; the protocol models and their four fault variants (run 13); the
 scan shift simulation through every chain of both final netlists; and CI.
 
-Open, each in `signoff/pending` with its figure:
+Open (`signoff/pending` gives the sign-off items with their figures):
 - the bank's routing (3 end-of-line markers at one spot after the router's
   fourth pass, to which run 13 capped it) and slack (setup -7.0 ps and hold
   -2.2 ps, one endpoint each, from the release bucket inputs);
-- the top's slack (setup -236.0 ps at SS on the wait ports, where hold
-  repair put delay cells on a net of fanout 11, and -248.9 ps on the scan
+- the top's slack (setup -236.0 ps at SS on the wait ports, where three
+  delay cells of hold repair add 338 ps to the worst path, and -248.9 ps on the scan
   outputs of banks 6 and 7, which cross the die in func; hold -9.2 ps at
   FF on scan paths in the wait router), its electrical limits (333 pins over
   the slew limit at SS, up to 652 ps), its LVS (114 shorts after the
-  router's second pass, to which run 13 capped it); its clocks, constraint audits, IR drop, routing and DRC checks
-  were still running when this was written (see the run record);
+  router's second pass, to which run 13 capped it); its clocks,
+  constraint audits, IR drop, routing and DRC checks were still running
+  when this was written (see the run record);
 - flat timing across the hierarchy (setup -290.3 ps at SS, hold -25.0 ps
   at FF) and its clock skew (233.6 ps against 100 ps);
 - the eco stage, whose routing has not yet run to the end on routed data,
