@@ -148,8 +148,8 @@ failed in the main group on ports and crossings that the interface defines
 and the configuration did not yet list; with the entries of commit 0b4b504
 a rerun of both (``--only structure,crossings``, a folder of its own)
 passed, which the table gives. The main group had not finished its last
-checks, and the DRC group its deck, when this record was written; those
-rows say so.
+checks (IR drop, routing, levels and record), and the DRC group its deck
+(240 of 300 windows), when this record was written; those rows say so.
 
 ============  ======  ==========================================================================
 Check         Result  Figure or first failure
@@ -179,10 +179,11 @@ slack         FAIL    setup -236.0 ps at SS (wait ports, 500 of 9,473 endpoints;
                       -248.9 ps (scan outputs of bank 7), hold -9.2 ps at FF (21 scan paths in
                       the wait router), in both modes
 power         PASS    each bank counted at the 14.71 mW of its own run
-clocks        open    still running at landing
-sdc           open    still running at landing
-constrained   open    still running at landing
-exceptions    open    still running at landing
+clocks        FAIL    port skew 102.9 ps at SS against 55.6 ps (1,091 of 1,687 port registers
+                      over, the wake collector latest), clock slew 146.4 ps at TT on 8 pins
+sdc           PASS
+constrained   FAIL    the shift paths from clk to reg_clk registers' SI pins have no bound in func
+exceptions    PASS
 ir            open    still running at landing
 routing       open    still running at landing
 drc           open    its own group, still running at landing

@@ -42,9 +42,10 @@ Open (`signoff/pending` gives the sign-off items with their figures):
   outputs of banks 6 and 7, which cross the die in func; hold -9.2 ps at
   FF on scan paths in the wait router), its electrical limits (333 pins over
   the slew limit at SS, up to 652 ps), its LVS (114 shorts after the
-  router's second pass, to which run 13 capped it); its clocks,
-  constraint audits, IR drop, routing and DRC checks were still running
-  when this was written (see the run record);
+  router's second pass, to which run 13 capped it), its clocks (port skew
+  102.9 ps against 55.6 ps, clock slew 146.4 ps on 8 pins) and an unbounded
+  clk to reg_clk path into SI pins; its IR drop, routing and DRC checks
+  were still running when this was written (see the run record);
 - flat timing across the hierarchy (setup -290.3 ps at SS, hold -25.0 ps
   at FF) and its clock skew (233.6 ps against 100 ps);
 - the eco stage, whose routing has not yet run to the end on routed data,
@@ -73,7 +74,7 @@ Source column names another run.
 |---|---|---|---|---|
 | Setup at SS, 1.111 ns, 5% OCV, 30 ps uncertainty | no negative slack at sign-off | bank -7.0 ps (one endpoint); top -236.0 ps, scan outputs -248.9 ps; flat -290.3 ps | run 13 | open |
 | Hold at SS and FF, 8 ps uncertainty | no negative slack | bank -2.2 ps at FF (one endpoint); top -9.2 ps at FF; flat -25.0 ps at FF | run 13 | open |
-| Port budgets: wait 450, release 550, wake 500, register port 780 ps | as locked | in the SDC; the `sdc` check passes on the bank, and at the top was still running (run 13) | run 13 | bank met |
+| Port budgets: wait 450, release 550, wake 500, register port 780 ps | as locked | in the SDC; the `sdc` check passes at both levels | run 13 | met |
 | Core clock skew across the hierarchy | 100 ps | flat 233.6 ps at SS (wait router register to a bank's link SRAM); bank alone 50 ps at 282 ps latency | run 13 | open |
 | SLVT share of cells | at most 28% | bank 5.90%, top 4.23% | run 13 | met |
 | Utilization per partition | 52% at RTL freeze | bank sized at 52.0%, 59.1% routed with the SRAMs; top 7.1% | run 13 | sized at freeze |
@@ -83,7 +84,7 @@ Source column names another run.
 | Release to wake, head of chain | at most 11 cycles | 9 (test=latency); same-bank pair 7 idle, 11 worst (test=review) | testbench | met |
 | Cells per bank and at the top | about 24,000 and 12,000 | 26,038 and 17,997 after synthesis | run 13 | bank +8%, top +50% |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.2% and 98.4%; 30 and 20 at the top, 29 and 19 at the bank | run 13 | met |
-| Sign-off of both revisions at every level | SIGNOFF PASS | bank: SIGNOFF FAIL on routing (3 markers) and slack; top: lvs, electrical and slack fail, 17 checks pass, 9 were still running | run 13 | open |
+| Sign-off of both revisions at every level | SIGNOFF PASS | bank: SIGNOFF FAIL on routing (3 markers) and slack; top: lvs, electrical, slack, clocks and constrained fail, 19 checks pass, 5 were still running | run 13 | open |
 
 ## Layout of the repository
 
