@@ -115,7 +115,7 @@ $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/stamps/route
 	$(call run_openroad,$(1),route)
 
 $(BUILD)/$(1)/stamps/eco: $(BUILD)/$(1)/5_route.odb flow/stages/eco.tcl \
-    flow/$(1)/setup.tcl constraints/$(1).sdc $(FLOW_LIB) $$($(1)_BLOCKS) FORCE
+    flow/$(1)/setup.tcl flow/$(1)/eco.tcl constraints/$(1).sdc $(FLOW_LIB) $$($(1)_BLOCKS) FORCE
 	@tools/stamp.sh $$@ $$(filter-out FORCE,$$^)
 
 $(BUILD)/$(1)/5_eco.odb: $(BUILD)/$(1)/stamps/eco

@@ -126,9 +126,16 @@ if {$mode eq "func"} {
   # In func scan_en is 0, so every scan flop loads its D pin, and the scan
   # inputs, which reach only SI pins here and in the banks, change no
   # state: the equivalence check proves it, since it compares the layout at
-  # scan_en = 0 with the RTL, which reads no scan input. Their setup belongs
-  # to shift, where they are timed; their hold stays timed here.
-  set_false_path -setup -from [get_ports {scan_in[*]}]
+  # scan_en = 0 with the RTL, which reads no scan input. The scan outputs
+  # show the last flop of each chain, which the tester reads only in shift,
+  # with scan_en at 1 (interface section 3), and the RTL drives them low.
+  # Both are used only in shift, whose clocks have a 10 ns period, so in
+  # func their paths are bounded by that period rather than by the core
+  # clock's; their hold stays timed here. The bound also covers the register
+  # port's chain, whose flops are on reg_clk while its scan ports are timed
+  # on clk.
+  set_max_delay -ignore_clock_latency 10000 -from [get_ports {scan_in[*]}]
+  set_max_delay -ignore_clock_latency 10000 -to [get_ports {scan_out[*]}]
 
 } else {
 

@@ -78,7 +78,8 @@ grouped by edge.
    West   ``reg_rdata``, ``reg_rresp``              out    32, 2  reg_clk    ``reg_rresp`` always OKAY (0)
    West   ``scan_en``                               in     1                 0 in functional operation
    West   ``scan_in``                               in     36                ignored in functional operation
-   West   ``scan_out``                              out    36                low in the RTL, stitched later
+   West   ``scan_out``                              out    36                read only in shift; low in the RTL,
+                                                                             stitched later
    North  ``wait0_valid`` to ``wait3_valid``        in     1      clk        from the queue parsers
    North  ``wait0_ready`` to ``wait3_ready``        out    1      clk
    North  ``wait0_data`` to ``wait3_data``          in     128    clk        section 4.1

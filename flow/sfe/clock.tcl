@@ -21,18 +21,25 @@ set clock_repeater_step  60.0
 
 # Delay cells of each group: ahead of its node, then for its clock gates,
 # its plain registers and its port registers. The top's registers must
-# arrive one bank insertion delay (270 ps at SS) after the bank clock pins,
-# and reg_clk with the west column. The counts were set from the arrivals
-# measured under the built tree, since the depth of the trees below the
-# taps is only known then. One cell is about 47 ps at SS.
+# arrive with the banks' registers, one bank insertion delay (250 to 310 ps
+# at SS) after the bank clock pins, and every register on a port path
+# within 5% of the period (55.6 ps) of the mean arrival at each corner.
+# reg_clk follows the west column. One cell is about 52 ps at SS, 40 at TT
+# and 33 at FF.
 #
-# The registers that capture the wait and release inputs are clocked one
-# cell ahead of the rest. Their inputs have a minimum delay of zero from
-# the mean clock arrival and pass a single buffer, and with these registers
-# at the mean, hold repair ran out of buffers (RSZ-0060).
+# The counts were set from the arrivals that sign-off measured on run 13,
+# relative to the mean over the top's 3,904 clk sinks (SS / TT / FF, in ps):
+#   north gates +30 / +20 / +15, ports -91 / -75 / -67, registers +52 / +38 / +30
+#   south gates +19 / +16 / +15, ports -72 / -54 / -45, registers  -2 /  -2 /  -3
+#   west registers +35 / +38 / +41
+# with the bank registers 60 to 120 ps after that mean at SS. The port
+# registers, clocked one cell early on run 13 to spare hold buffers, broke
+# the port skew limit, so they now sit at the mean; each node gains one cell
+# so that the top's registers meet the banks'; north registers and the west
+# node lose one, the ports gain one or two.
 #                        node gates registers ports
-set north_delay_cells    {4    1     2         0}
-set south_delay_cells    {3    1     2         0}
+set north_delay_cells    {5    1     1         2}
+set south_delay_cells    {4    1     2         1}
 set west_delay_cells     {3    0     0         0}
 set register_delay_cells {3    0     0         0}
 

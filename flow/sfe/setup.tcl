@@ -64,10 +64,6 @@ set layer_adjustments    {M2 0.4 M3 0.3 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
 set clock_layers         M4-M7
 set route_iterations     20
 
-# Margins of the last repair on the routed level, in ps
-set eco_setup_margin     2
-set eco_hold_margin      3
-
 # ============================================================================
 # Reports
 # ============================================================================

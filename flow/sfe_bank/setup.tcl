@@ -59,12 +59,6 @@ set layer_adjustments    {M2 0.7 M3 0.5 M4 0.3 M5 0.15 M6 0.15}
 set route_iterations     20
 set clock_layers         M4-M6
 
-# Margins of the last repair on the routed level, in ps. Sign-off read
-# 9.2 ps less setup and 6.3 ps more hold than the flow on the routed bank
-# (run 13), so the setup margin covers that offset.
-set eco_setup_margin     12
-set eco_hold_margin      3
-
 # ============================================================================
 # Reports
 # ============================================================================

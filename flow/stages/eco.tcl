@@ -2,14 +2,15 @@
 # eco.tcl : last timing and routing repairs on the routed level
 # ============================================================================
 
-# The routed level is timed on its extracted wires, the cells on failing
-# paths are resized and hold misses get delay cells, and only the new and
-# resized cells move. The nets of every changed cell, and the nets that the
-# router's last report names, are routed again, while every other wire
-# stays as it is.
+# The routed level is timed on its extracted wires, failing setup paths are
+# repaired, hold misses get delay cells, and only new and resized cells move.
+# Every net whose pins changed, the nets of every moved or resized cell, and
+# the nets that the router's last report names are routed again, while every
+# other wire stays as it is.
 
 source flow/lib/flow.tcl
 source flow/$design/setup.tcl
+source flow/$design/eco.tcl
 
 read_db $out/5_route.odb
 read_libraries {SS FF}
@@ -30,16 +31,36 @@ report_worst_slack -min -digits 1
 # Repair
 # ============================================================================
 
-# Masters and places before repair, so that changed cells can be found
+# The pins of a net, as one sorted list, so that a net whose connections
+# repair changed can be found
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# Masters, places and net connections before repair
 array set before {}
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+array set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    set pins_before([$net getName]) [net_pins $net]
+  }
+}
 
 global_route -start_incremental
-# Resizing and threshold swaps only: pin swaps, clones and removed buffers
-# would change connections that the search below does not see.
-repair_timing -setup -skip_buffering -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+# Resizing, threshold and pin swaps: new buffers and clones stop repair on
+# a routed level, since it cannot build their trees from the global routes
+# there (RSZ-0074), and a removed buffer would merge two routed nets.
+repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal \
   -setup_margin $eco_setup_margin
 repair_hold $eco_hold_margin 1
 
@@ -67,9 +88,20 @@ puts "eco: [llength $changed] new or resized cells"
 # Routing
 # ============================================================================
 
-# Wires of every net on a changed cell, and of the nets in the router's
-# last markers, are taken up and routed again.
+# Wires of every net on a changed cell, of every net whose pins changed,
+# and of the nets in the router's last markers, are taken up and routed
+# again.
 set nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
+    lappend nets $net
+  }
+}
+set rewired [llength $nets]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -99,7 +131,7 @@ foreach net $nets {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [llength $nets] nets routed again"
+puts "eco: [llength $nets] nets routed again, $rewired of them with changed pins"
 global_route -end_incremental
 # As in the route stage, a trial run may cap the router's passes
 # (ROUTE_ITERATIONS).
