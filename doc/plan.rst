@@ -397,7 +397,11 @@ cycle, so that an idle, gated bank still resets. Every gate's test enable is
 
 Each bank has four scan chains and the top has four. Every chain stays on one
 clock and inside one partition. Top scan pins 4b to 4b+3 belong to bank b,
-and pins 32 to 35 to the top's own chains.
+and pins 32 to 35 to the top's own chains, one of which holds the register
+port's flops on reg_clk. Shift runs at 100 MHz on both clocks. In func the
+scan ports carry no function, and their paths are bounded by the shift
+period (10 ns) instead of the core clock's; their hold is timed in both
+modes.
 
 8. Floorplan
 ============

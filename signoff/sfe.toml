@@ -41,8 +41,9 @@ name  = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
 # In func the scan inputs reach only SI pins, which no flop loads at
-# scan_en = 0, and the SDC leaves their setup to shift, where they are
-# timed; equiv proves that they change no state in func.
+# scan_en = 0, and the SDC bounds their paths by the shift period, since
+# they are used only in shift; equiv proves that they change no state in
+# func.
 [[crossing]]
 scheme = "other"
 from   = ["scan_in"]

@@ -24,24 +24,32 @@ set clock_repeater_step  60.0
 # arrive with the banks' registers, one bank insertion delay (250 to 310 ps
 # at SS) after the bank clock pins, and every register on a port path
 # within 5% of the period (55.6 ps) of the mean arrival at each corner.
-# reg_clk follows the west column. One cell is about 52 ps at SS, 40 at TT
+# reg_clk follows the west column. One cell is about 57 ps at SS, 41 at TT
 # and 33 at FF.
 #
-# The counts were set from the arrivals that sign-off measured on run 13,
-# relative to the mean over the top's 3,904 clk sinks (SS / TT / FF, in ps):
-#   north gates +30 / +20 / +15, ports -91 / -75 / -67, registers +52 / +38 / +30
-#   south gates +19 / +16 / +15, ports -72 / -54 / -45, registers  -2 /  -2 /  -3
-#   west registers +35 / +38 / +41
-# with the bank registers 60 to 120 ps after that mean at SS. The port
-# registers, clocked one cell early on run 13 to spare hold buffers, broke
-# the port skew limit, so they now sit at the mean; each node gains one cell
-# so that the top's registers meet the banks'; north registers and the west
-# node lose one, the ports gain one or two.
+# The counts were set from clock tree trials on run 13's placed top, with
+# placement parasitics, which gave the same arrivals as sign-off on the
+# routed top to within 13 ps. On run 13 the port registers, clocked one
+# cell early to spare hold buffers, broke the port skew limit (-91 ps at SS
+# against 55.6 ps), and the north registers were up to 103 ps late. With
+# the port registers at the mean and one more cell in each node, the top's
+# groups came within 40 ps of each other, but the bank registers (bank
+# clock pin plus the bank model's 178 to 302 ps at SS) then sat 27 to 156 ps
+# ahead of the top's mean. These counts take the cells back out. In their
+# trial the groups' means lay within 32 ps of the top's mean at every corner
+# (SS / TT / FF, ps, mean and range):
+#   north gates -9 / -9 / -8 (-60 to +17 at SS), ports +12 / +2 / -3,
+#   registers +22 / +14 / +10 (-9 to +64 at SS)
+#   south gates -18 / -12 / -9, ports +31 / +22 / +17, registers -10 / -7 / -6
+#   west registers +9 / +19 / +25
+# and the bank registers ran from -53 to +76 ps of it at SS, so that all
+# sinks spread 136, 115 and 106 ps, against 183, 147 and 127 with run 13's
+# counts. The north band's two trees spread 77 and 72 ps in themselves.
 #                        node gates registers ports
-set north_delay_cells    {5    1     1         2}
-set south_delay_cells    {4    1     2         1}
-set west_delay_cells     {3    0     0         0}
-set register_delay_cells {3    0     0         0}
+set north_delay_cells    {4    0     1         1}
+set south_delay_cells    {3    0     1         1}
+set west_delay_cells     {2    0     0         0}
+set register_delay_cells {2    0     0         0}
 
 proc build_clock_trunk {} {
   global clock_buffer clock_delay_cell clock_repeater_step

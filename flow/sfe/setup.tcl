@@ -59,8 +59,12 @@ set hold_margin          5
 # ============================================================================
 
 # Placement left M2 and M4 at about a fifth of their tracks and M3, M5 and M7
-# almost empty, with the banks' obstructions already taken out.
-set layer_adjustments    {M2 0.4 M3 0.3 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
+# almost empty, with the banks' obstructions already taken out. With 0.4 on
+# M2, global routing put 168 mm of wire there (run 13), and the detailed
+# router's first pass ended with 11,438 markers, 6,217 of them on M2 and
+# most of those end-of-line keep-outs and shorts; the bank had the same
+# pattern until its lower layers kept more room for pin access.
+set layer_adjustments    {M2 0.7 M3 0.5 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
 set clock_layers         M4-M7
 set route_iterations     20
 

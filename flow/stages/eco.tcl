@@ -22,6 +22,15 @@ set_thread_count $::env(THREADS)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 
 set block [ord::get_db_block]
+
+# A level whose eco.tcl turns the stage off passes its routed database on
+# unchanged
+if {!$eco_enabled} {
+  puts "eco: off for $design (flow/$design/eco.tcl), the routed database is passed on"
+  write_db $out/5_eco.odb
+  exit
+}
+
 read_extracted_parasitics
 puts "eco: before repair"
 report_worst_slack -max -digits 1
