@@ -27,24 +27,25 @@ set clock_repeater_step  60.0
 # reg_clk follows the west column. One cell is about 57 ps at SS, 41 at TT
 # and 33 at FF.
 #
-# The counts were set from clock tree trials on run 13's placed top, with
-# placement parasitics, which gave the same arrivals as sign-off on the
-# routed top to within 13 ps. On run 13 the port registers, clocked one
-# cell early to spare hold buffers, broke the port skew limit (-91 ps at SS
-# against 55.6 ps), and the north registers were up to 103 ps late. With
-# the port registers at the mean and one more cell in each node, the top's
-# groups came within 40 ps of each other, but the bank registers (bank
-# clock pin plus the bank model's 178 to 302 ps at SS) then sat 27 to 156 ps
-# ahead of the top's mean. These counts take the cells back out. In their
-# trial the groups' means lay within 32 ps of the top's mean at every corner
-# (SS / TT / FF, ps, mean and range):
+# The counts were set from clock tree trials on run 13's placed top
+# (tools/clock_trial.sh, placement parasitics), whose arrivals came within
+# 13 ps of sign-off's on the routed top. On run 13 the port registers,
+# clocked one cell early to spare hold buffers, broke the port skew limit
+# (-91 ps at SS against 55.6 ps), and the north registers were up to
+# 103 ps late. With the port registers at the mean and one more cell in
+# each node, the top's groups came within 40 ps of each other, but the bank
+# registers (bank clock pin plus the bank model's 178 to 275 ps at SS) then
+# sat 54 to 156 ps ahead of the top's mean. These counts take the cells back
+# out. In their trial the groups' means lay within 32 ps of the top's mean
+# at every corner (SS / TT / FF, ps, mean and range):
 #   north gates -9 / -9 / -8 (-60 to +17 at SS), ports +12 / +2 / -3,
 #   registers +22 / +14 / +10 (-9 to +64 at SS)
 #   south gates -18 / -12 / -9, ports +31 / +22 / +17, registers -10 / -7 / -6
 #   west registers +9 / +19 / +25
-# and the bank registers ran from -53 to +76 ps of it at SS, so that all
-# sinks spread 136, 115 and 106 ps, against 183, 147 and 127 with run 13's
-# counts. The north band's two trees spread 77 and 72 ps in themselves.
+# and the bank registers ran from -53 to +49 ps of it at SS, so that all clk
+# sinks spread 124, 106 and 105 ps, against 183, 147 and 127 with run 13's
+# counts (same trial). The north band's two trees spread 77 and 72 ps in
+# themselves.
 #                        node gates registers ports
 set north_delay_cells    {4    0     1         1}
 set south_delay_cells    {3    0     1         1}
