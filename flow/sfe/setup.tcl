@@ -63,8 +63,11 @@ set hold_margin          5
 # M2, global routing put 168 mm of wire there (run 13), and the detailed
 # router's first pass ended with 11,438 markers, 6,217 of them on M2 and
 # most of those end-of-line keep-outs and shorts; the bank had the same
-# pattern until its lower layers kept more room for pin access.
-set layer_adjustments    {M2 0.7 M3 0.5 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
+# pattern until its lower layers kept more room for pin access. With M2 at
+# 0.7 and M4 at 0.25, global routing (run 14) ended with one gcell over on
+# M4, in the north band at the park bus (12 wires for 11 tracks), so M4,
+# the band's main horizontal layer at 35% of its tracks, keeps less spare.
+set layer_adjustments    {M2 0.7 M3 0.5 M4 0.15 M5 0.2 M6 0.2 M7 0.2}
 set clock_layers         M4-M7
 set route_iterations     20
 
