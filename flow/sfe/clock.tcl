@@ -27,30 +27,28 @@ set clock_repeater_step  60.0
 # reg_clk follows the west column. One cell is about 57 ps at SS, 41 at TT
 # and 33 at FF.
 #
-# The counts were set from clock tree trials on run 13's placed top
-# (tools/clock_trial.sh, placement parasitics), whose arrivals came within
-# 13 ps of sign-off's on the routed top. On run 13 the port registers,
-# clocked one cell early to spare hold buffers, broke the port skew limit
-# (-91 ps at SS against 55.6 ps), and the north registers were up to
-# 103 ps late. With the port registers at the mean and one more cell in
-# each node, the top's groups came within 40 ps of each other, but the bank
-# registers (bank clock pin plus the bank model's 178 to 275 ps at SS) then
-# sat 54 to 156 ps ahead of the top's mean. These counts take the cells back
-# out. In their trial the groups' means lay within 32 ps of the top's mean
-# at every corner (SS / TT / FF, ps, mean and range):
-#   north gates -9 / -9 / -8 (-60 to +17 at SS), ports +12 / +2 / -3,
-#   registers +22 / +14 / +10 (-9 to +64 at SS)
-#   south gates -18 / -12 / -9, ports +31 / +22 / +17, registers -10 / -7 / -6
-#   west registers +9 / +19 / +25
-# and the bank registers ran from -53 to +49 ps of it at SS, so that all clk
-# sinks spread 124, 106 and 105 ps, against 183, 147 and 127 with run 13's
-# counts (same trial). The north band's two trees spread 77 and 72 ps in
-# themselves.
+# The counts come from clock tree trials (tools/clock_trial.sh, placement
+# parasitics), whose arrivals came within 13 ps of sign-off's on run 13's
+# routed top. The trials of run 14 took the bank's clock tree paths from a
+# model that had no wire parasitics (178 to 275 ps at SS, see
+# flow/stages/views.tcl), and put one cell fewer in each node. Run 14's
+# placed top, with bank views from the bank's global routing (245 to 361 ps
+# at SS), gave with the run 14 counts bank registers +17 to +138 ps of the
+# top's mean at SS and all clk sinks spread 188 / 163 / 149 ps at SS / TT /
+# FF; with one more cell in each node, as below, the bank registers lie
+# from -37 to +85 ps at SS (-13 to +81 at TT, -4 to +78 at FF), all clk
+# sinks spread 135 / 124 / 118 ps, and the top's groups' means stay within
+# 26 ps of the mean at every corner (SS, ps, mean and range):
+#   north gates -16 (-50 to +6), ports +12 (+3 to +19),
+#   registers 0 (-20 to +34); south gates +2 (-47 to +10),
+#   ports +20 (+16 to +23), registers -10 (-16 to -3); west registers +9.
+# The bank's own registers spread 121 ps at SS in that model (the link
+# SRAM latest), which no count at the top changes.
 #                        node gates registers ports
-set north_delay_cells    {4    0     1         1}
-set south_delay_cells    {3    0     1         1}
-set west_delay_cells     {2    0     0         0}
-set register_delay_cells {2    0     0         0}
+set north_delay_cells    {5    0     1         1}
+set south_delay_cells    {4    0     1         1}
+set west_delay_cells     {3    0     0         0}
+set register_delay_cells {3    0     0         0}
 
 proc build_clock_trunk {} {
   global clock_buffer clock_delay_cell clock_repeater_step

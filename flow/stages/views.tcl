@@ -25,9 +25,18 @@ if {$stage eq "6_final"} {
 read_sdc constraints/$design.sdc
 set_layer_parasitics
 
+# extract_parasitics alone annotates nothing that the timer reads: the
+# views of run 13 were written so, without wire delay, and their clock tree
+# paths (178 to 275 ps at SS) equalled those of a model written with no
+# parasitics at all. The extracted wires are written as SPEF and read back
+# for the one corner of the session.
 if {$stage eq "6_final"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  file mkdir $out/views
+  write_spef $out/views/${design}_$corner.spef
+  read_spef -corner $corner $out/views/${design}_$corner.spef
+  report_parasitic_annotation
 } else {
   source flow/$design/clock.tcl
   set_routing_layers -signal $min_routing_layer-$max_routing_layer
