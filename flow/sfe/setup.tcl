@@ -69,6 +69,12 @@ set hold_margin          5
 # the band's main horizontal layer at 35% of its tracks, keeps less spare.
 set layer_adjustments    {M2 0.7 M3 0.5 M4 0.15 M5 0.2 M6 0.2 M7 0.2}
 set clock_layers         M4-M7
+
+# Global routing repair put a long-wire buffer over a bank (run 14), which
+# the legalizer's default reach of 27 um could not bring to a row: the
+# banks are 113.4 x 86.4 um, so a buffer at a bank's centre is 57 um from
+# the nearest channel row and 43 um from the bands. Reach in um, x and y.
+set detailed_placement_reach {60 60}
 set route_iterations     20
 
 # ============================================================================

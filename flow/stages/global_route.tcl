@@ -26,6 +26,13 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Repair may put a buffer on a wire over a hardened block, further from a
+# row than the legalizer's default reach (27 um); a level can widen it.
+if {![info exists detailed_placement_reach]} {
+  set detailed_placement_reach {}
+}
+set reach_args [expr {[llength $detailed_placement_reach] ? [list -max_displacement $detailed_placement_reach] : {}}]
+
 # ============================================================================
 # Repair on routed parasitics
 # ============================================================================
@@ -33,7 +40,7 @@ report_worst_slack -min -digits 1
 repair_design
 global_route -start_incremental
 adopt_region_cells
-detailed_placement
+detailed_placement {*}$reach_args
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion_design.rpt
 
 estimate_parasitics -global_routing
@@ -41,7 +48,7 @@ repair_timing -setup -repair_tns 100
 repair_hold $hold_margin 20
 global_route -start_incremental
 adopt_region_cells
-detailed_placement
+detailed_placement {*}$reach_args
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion_timing.rpt
 check_placement -verbose
 global_connect
