@@ -5,12 +5,11 @@
 # Read only by the eco stage, so that a change here redoes the eco stage
 # and those after it, and leaves the routed database as it is.
 
-# The stage is off. On run 13's routed bank, with the wires of 43 nets
-# removed after repair, the detailed router that follows the incremental
-# global route reported 329,028 markers at 30% of its first pass, after 8
-# minutes, where the full route had 1,600 at that point; it was stopped
-# (run 14). The routed database is passed on unchanged until the repaired
-# nets can be routed in place.
+# The stage is off. The detailed router in this stage routes every net of
+# the level again from the saved guides, not only the nets whose wires were
+# taken up: on the routed bank its track assignment and first pass equalled
+# the route stage's (run 14). At the top that costs as much as the route
+# stage, and its setup misses of some 200 ps lie beyond resizing.
 set eco_enabled          0
 
 # Margins of the last repair on the routed level, in ps

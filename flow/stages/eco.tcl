@@ -5,8 +5,11 @@
 # The routed level is timed on its extracted wires, failing setup paths are
 # repaired, hold misses get delay cells, and only new and resized cells move.
 # Every net whose pins changed, the nets of every moved or resized cell, and
-# the nets that the router's last report names are routed again, while every
-# other wire stays as it is.
+# the nets that the router's last report names lose their wires. The
+# detailed router then works through the guides of every net, as in the
+# route stage: on the routed bank its track assignment and the time of its
+# first pass equalled the route stage's, and that pass ended with 598
+# markers where the route stage's had 8,078 (run 14).
 
 source flow/lib/flow.tcl
 source flow/$design/setup.tcl
@@ -31,7 +34,14 @@ if {!$eco_enabled} {
   exit
 }
 
-read_extracted_parasitics
+# The routed wires' parasitics come from the SPEF that the route stage
+# wrote. Extracting them here instead breaks the detailed route below: on
+# the routed bank, with one net's wires taken up and nothing else changed,
+# the router's first pass ended with 598 markers, and with an extraction in
+# the same session it had 330,483 at 30% of that pass (run 14).
+foreach scene [sta::scenes] {
+  read_spef -corner $scene $out/$design.spef
+}
 puts "eco: before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
