@@ -8,18 +8,17 @@ Run 14 rebuilds both levels from an empty build folder, with the flow of
 commit 653f6f8 on the RTL of commit 5e46355 (RTL freeze). A first attempt
 with the flow of commit 849bd47 routed and signed off the bank, and was
 lost with its machine while the top was in its first routing pass; the
-bank's figures below are that attempt's, and its rebuild repeats them
-(section 5). The bank ran
-through ``make sfe_bank-final views`` with the committed flow, the router
-allowed its 21 passes. The top's stages ran through the stage scripts on a
-build folder of their own, 8 threads, while the bank was routing: its
-synthesis, floorplan, placement, clock tree and global routing read bank
-views written from the bank's globally routed database (estimated
-parasitics, one corner a session, by a scratch copy of the views stage),
-and its routing, fill and sign-off the bank's final views. Its router was
-capped at two passes (``ROUTE_ITERATIONS=1``) for time, as in run 13. Since
-the top's early stages read other views than its final ones, ``make`` would
-rebuild the top from synthesis.
+bank's figures below are that attempt's, and the rebuild repeats them
+(section 5). The bank ran through ``make sfe_bank-final views`` with the
+committed flow, the router allowed its 21 passes. The top's stages ran
+through the stage scripts on a build folder of their own, 8 threads,
+while the bank was routing: its synthesis, floorplan, placement, clock
+tree, global and detailed routing read bank views written from the bank's
+globally routed database (estimated parasitics, one corner a session, by
+a scratch copy of the views stage), and its fill and sign-off the bank's
+final views. Its router was capped at four passes (``ROUTE_ITERATIONS=3``)
+for time. Since the top's stages read other views than the final ones,
+``make`` would rebuild the top from synthesis.
 
 The changes after run 13 are these.
 
@@ -154,12 +153,25 @@ The eco stage was run on the routed bank of run 13 through
   332,844: it passed 10% and 20% of the first pass with no marker, then
   reported 329,030 markers at 30% (21 minutes) and was stopped.
 
-The router thus finds some 329,000 markers once it reads the routed bank
-back, whatever it is asked to route, while sign-off's routing check found
-3 on the same database. The cause was not found in this run. The stage is
-off on both levels (``eco_enabled 0`` in ``flow/LEVEL/eco.tcl``) and passes
-the routed database on, so the bank's two failing endpoints of run 13
-stay.
+The router thus found some 329,000 markers once it read the routed bank
+back, whatever it was asked to route, while sign-off's routing check found
+3 on the same database. Two probes on run 14's routed bank (6 threads,
+the router's first pass only, a scratch script) found the cause:
+
+* with the wires of one net taken up and nothing else changed, the router
+  ended its first pass with 598 markers (592 of them metal spacing, 138
+  naming VDD or VSS), after 16.8 minutes;
+* the same with the stage's extraction of the routed wires
+  (``read_extracted_parasitics``) ahead of it reported 330,483 markers at
+  30% of the pass, as the stage had.
+
+In both, the track assignment and the first pass covered every net of the
+bank, as in the route stage (148,226 vertical and 111,159 horizontal
+wires), so the router works through every net's guides and not only the
+nets whose wires were taken up. The stage now reads the SPEF that the
+route stage wrote for the same database, and no longer extracts. The
+result of the stage on the bank is in section 5; at the top it stays off,
+since its router would take as long as the route stage.
 
 5. Bank
 -------
@@ -187,7 +199,13 @@ views           170                             one session per corner
 ==============  ========  =========  =========  ====================================
 
 The router took seven passes (29.6, 42.8, 25.9, 11.3 minutes and then under
-three minutes each, peak 12.1 GB) and ended with no marker. The final
+three minutes each, peak 12.1 GB) and ended with no marker. The rebuild
+after the lost attempt, with the flow of commit 653f6f8 from an empty
+build folder, repeated every figure of the table (the router's markers by
+pass, the slack of each stage, the area) and the picture, on a host that
+ran it in 68 minutes: synthesis 28 s, placement 228 s, clock tree 180 s,
+global route 305 s, detailed route 3,131 s, fill and GDS 70 s, views 39 to
+46 s a corner. The final
 clock tree report gives 238.5 to 375.8 ps of latency at SS (the link SRAM
 latest).
 
@@ -208,7 +226,12 @@ The sign-off command ran on the bank twice, in full with ``--record``
 pending row, which had nothing left to name; with the row taken out
 (commit 653f6f8) the second run (33 minutes) ended SIGNOFF OPEN, all that
 fails being on the pending list. Its figures equal run 13's in
-``runs/signoff.csv``, which the record did not change.
+``runs/signoff.csv``, which the record did not change. On the rebuilt
+bank it ran once more in full with ``--record`` (6 cores, 18 minutes),
+again SIGNOFF OPEN with the same figures, and the scan shift simulation
+(``tools/scan_shift.sh`` on the final database) gave SCAN PASS: 4 chains
+of 1,321 to 1,322 flops, 1,834 shift cycles, at least 513 bits checked on
+each.
 
 ============  ======  ==========================================================================
 Check         Result  Figure or first failure
@@ -248,3 +271,133 @@ record        N/A     figures written to ``runs/signoff.csv``
 Frozen, rebuilt, antenna, levels, goals and faults had nothing to judge.
 The routed wires changed from run 13's fourth pass on, but sign-off's
 slack did not: both failing paths start at release bucket inputs.
+
+6. Top
+------
+
+.. image:: 14_top_final.png
+   :width: 900
+
+The top's stages ran in this run's second attempt, after the bank's
+global routing, on a build folder of their own (section 1), with 8
+threads. Its router was capped at four passes (``ROUTE_ITERATIONS=3``)
+for time. The table gives the flow's own slack as for the bank.
+
+==============  ========  =========  =========  ====================================
+Stage           Time (s)  WNS (ps)   Hold (ps)  Note
+==============  ========  =========  =========  ====================================
+synthesis       16                              17,997 cells
+placement       344       +0.1       -0.6       81,595 um2 with the banks
+clock tree      202       -83.9      +2.6       18 hold buffers
+global route    1,904     -211.8     -20.7      no overflow, 146 hold buffers
+detailed route  3,414     -217.8     -17.7      11,142, 1,323, 783 and 14 markers by pass
+fill and GDS    142       -217.8     -17.7      82,216 um2 with the banks, 60%
+==============  ========  =========  =========  ====================================
+
+The router's passes took 17.6, 22.7, 9.7 and 4.5 minutes (peak 17.1 GB).
+
+The worst setup paths from the clock tree on start at ``rst_n``. Its
+input delay is half a period (555.5 ps, the locked limit for the reset
+and scan pins in func), and ``port_enable`` (``rst_n`` and ``core_ready``,
+one AND gate in the reset entry in the west column) gates every port's
+ready and valid registers, so the reset crosses the die within the other
+half: on the worst path, 230 ps of buffered wire from the west column to
+the wake collector's gate and 264 ps more to its registers at global
+route. The next are the wait ports, where four hold delay cells add
+384 ps to the worst path (-190.4 ps at sign-off, ``wait1_data[30]``).
+
+The clock arrivals of the top's 3,904 clk registers after the clock tree,
+with placement parasitics (``tools/clock_arrivals.tcl``), put every trunk
+tap's mean within 28 ps of the mean of all (835.5 ps at SS), and the bank
+clock pins 278.6 ps ahead of it, where the banks' views give 230.4 to
+335.9 ps of insertion at SS. Global routing moved the north register tap
+late: its leaf buffers (BUFx8, 18 sinks) drive wires of some 170 um, whose
+sinks see 152 ps of slew and 42 ps of wire delay at SS. That tap holds the
+wake collector's registers, which hold the latest port register and the
+worst clock slew miss at sign-off.
+
+7. Top sign-off
+---------------
+
+The sign-off command ran on the routed top in three groups at once, each
+with ``--only`` and a folder of its own: every check but the function
+checks and the deck's DRC with ``--record`` in the default folder (8
+cores, 73 minutes), gate-level simulation (3 cores, 6 minutes) and the
+deck's DRC (4 cores). The bench, coverage and mutants ran on the same RTL
+in the CI run of commit 68a7c28 (``--only lock,design,bench,coverage,mutants``,
+PASS). The main group ended SIGNOFF FAIL: 14 checks pass, and beyond the
+pending items the routing, macros, IR drop, constrained and goals checks
+fail.
+
+============  ======  ==========================================================================
+Check         Result  Figure or first failure
+============  ======  ==========================================================================
+lock          PASS
+design        PASS
+bench         PASS    in CI (commit 68a7c28), through ``--only``
+coverage      PASS    in CI (commit 68a7c28)
+mutants       PASS    in CI (commit 68a7c28)
+gatesim       PASS    24 runs on the synthesized and the final netlist
+size          PASS    17,989 cells after synthesis, banks not counted; 206,191 at all levels
+equiv         PASS    at ``scan_en`` = 0
+rtl           PASS    at ``scan_en`` = 0
+structure     PASS
+crossings     PASS    32 crossings
+placement     PASS    24,538 placed cells, 59.8% with the banks
+grid          PASS
+macros        FAIL    the bank's final LEF differs from the one that the top was routed with, in
+                      the obstructions of 10 layers (see ``top_bank_views``); no pending row at
+                      the run
+routing       FAIL    14 markers after the router's fourth pass: 2 shorts on M4, 3 metal spacing
+                      misses on M3 to M5, 7 end-of-line misses on M2 at one wait router cell, 2
+                      cut spacing misses on V3; no pending row at the run
+lvs           OPEN    2 shorts, VDD to ``park_data[30]`` and VSS to ``net9683``, on M4
+power         PASS    125.06 mW, 117.71 mW of it in the eight banks
+ir            FAIL    8.92% on VSS (62.5 mV at the release router), 3.18% on VDD (at bank 7),
+                      against 2%; no pending row at the run
+corners       PASS
+parasitics    PASS
+slack         OPEN    setup -242.3 ps at SS (``rst_n`` to the wake collector's ``out_valid_reg``,
+                      456 of 9,509 endpoints, -22.4 ns in all), -138.6 ps at TT, -82.4 ps at FF;
+                      hold -14.2 ps at FF (register block, 63 endpoints), in func and shift;
+                      shift setup +5.14 ns
+clocks        OPEN    port skew 69.4 ps at SS (3 of 1,685 port registers over 55.6 ps, the wake
+                      collector's ``out_valid_reg`` latest), 60.6 ps at TT, 55.9 ps at FF; clock
+                      slew 143.9 ps at TT on 14 pins; latency 904.8 ps, skew 135.7 ps
+electrical    OPEN    318 pins over the 320 ps slew limit at SS (worst 528.5 ps), 19 at TT, 12
+                      at FF; one driver 0.02 fF over its capacitance limit at FF
+sdc           PASS
+constrained   FAIL    every path passes; the pending row of run 13 had nothing left to name
+exceptions    PASS    3 exceptions, 72 endpoints
+levels        OPEN    the bank's run is SIGNOFF OPEN (its slack)
+goals         ERROR   the goals read the bench's figures, and this group ran no bench
+record        N/A     13 figures written to ``runs/signoff.csv``
+============  ======  ==========================================================================
+
+Frozen, rebuilt, antenna and faults had nothing to judge. Against run 13
+the port skew fell from 102.9 ps (1,091 port registers over) to 69.4 ps
+(3 over), the scan outputs no longer miss setup, the register port's scan
+paths are bounded, and the router's second pass left 1,323 markers where
+run 13's left 2,214. Setup at SS is 6 ps worse than run 13's, and the
+worst path is now the reset's.
+
+The pending list was brought up to date after the run: the constrained
+row is gone, and routing, macros and IR drop have rows of their own.
+
+The static drop, read from the sign-off command's voltage files by tiles
+of 100 x 20 um, peaks on VSS at the release router (south band, x 400 to
+500 um) and at the wait router (north band, x 500 to 600 um), with 60 to
+62 mV, where VDD reads 11 to 12 mV. Across both bands VSS drops 2 to 5
+times as much as VDD. A count of the supply wires and vias in the final
+database found the same straps and vias on both nets (for example 17,932
+and 17,953 vias of each cut layer from M2 to M5, 2,297 and 2,313 from M6
+to M7). The bumps of each net stand 86.4 um apart in x, in one row a band,
+VDD and VSS alternating 43.2 um apart, and each feeds M9 at three points
+of 1.6 um on one strap (``signoff/sfe.bumps.toml``). The south hotspot
+(446.8, 28.1 um) lies 3 um from a VDD bump and 37 um from the nearest VSS
+bump; the north one (549.3, 116.6 um, at a clock buffer of the north gates
+tap) lies 22 um from the nearest VSS bump and 24 um from the nearest VDD
+bump. The bump distances thus explain the south hotspot but not the north
+one, nor VSS's higher drop across both bands; the cause is not yet found.
+A denser bump pattern, or the bump's whole pad as its source, was not
+tried in this run.

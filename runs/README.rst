@@ -48,6 +48,8 @@ Run  Level     Stage      WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC      Area
 12   sfe_bank  routed     -5.9      -0.05     -62.6      0         6,171    5,604       ``12_bank_first_signoff.rst``
 13a  sfe_bank  routed     -7.0      -0.01     -2.2       0         3        5,502       ``13_first_full_pass.rst``
 13b  sfe       routed     -236.0    -36.49    -9.2       0         open              ``13_first_full_pass.rst``
+14a  sfe_bank  routed     -7.0      -0.01     -2.2       0         0        5,536       ``14_top_clock_balance.rst``
+14b  sfe       routed     -242.3    -22.43    -14.2      0         14       82,216      ``14_top_clock_balance.rst``
 ===  ========  =========  ========  ========  =========  ========  =======  ==========  ==========================
 
 Runs 3a and 5b stopped in detailed placement (DPL-0033, DPL-0036), run 5a
@@ -59,8 +61,9 @@ Runs 7a and 7b are the last placement runs on the first routed flow's
 predecessor, and 7b reads the views of 7a. From run 8 on, timing after the
 clock tree is with propagated clocks, and global routing figures use
 global-route parasitics. Runs 8 and 9a stopped in detailed routing, so their
-DRC count is missing. The slack of runs 12 and 13 is sign-off's, and run
-13's DRC column gives sign-off's router markers. Runs 10b to 10d are clock tree experiments on the
+DRC count is missing. The slack of runs 12 to 14 is sign-off's, and run
+13's DRC column gives sign-off's router markers, as do those of run 14,
+whose top was routed against bank views from the bank's global routing. Runs 10b to 10d are clock tree experiments on the
 placed top of 10a, whose hold repair did not end, and keep no slack
 figures. Overflow of run 10a is that of the placement estimate.
 
