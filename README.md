@@ -9,82 +9,89 @@ is eight hardened bank partitions (`sfe_bank`, three SRAM macros each) under a
 top level (`sfe`) with the routers, the wake collector and an AXI4-Lite
 register block, in ASAP7 at 900 MHz.
 
-![Routed top level, run 13: eight banks in one row, the wait router and collector in the north band, the release router in the south band, the register block in the west column](runs/13_top_final.png)
+![Routed top level, run 14: eight banks in one row, the wait router and collector in the north band, the release router in the south band, the register block in the west column](runs/14_top_final.png)
 
 ## Status
 
-The design has had its first full physical pass (run 13, flow of commits
-03ddf64 to f555b70 on the RTL of commit 5e46355). It is **not signed off**.
-Both levels are routed and have a GDS, and the sign-off command has run on
-each: on the bank in one full run, on the top in three groups (the deck's
-DRC in a group of its own), of which the main group's last checks and the
-DRC group were still running when this was written. RTL freeze is
+The design has had its second full physical pass (run 14, flow of commit
+653f6f8 on the RTL of commit 5e46355, recorded in
+`runs/14_top_clock_balance.rst`). It is **not signed off**. Both levels are
+routed and have a GDS. The sign-off command ran on the bank in one full
+run (SIGNOFF OPEN: only its slack fails, and that is pending) and on the
+top in three groups (SIGNOFF FAIL in the main group and in the DRC
+group). RTL freeze is
 declared on the RTL of commit 5e46355 (plan section 8): at 52% utilization
-each bank's core is 111.24 x 84.24 um inside a die of 113.40 x 86.40 um. SRAM figures rest on their
-typical view, so timing and power across an SRAM pin are estimates.
+each bank's core is 111.24 x 84.24 um inside a die of 113.40 x 86.40 um.
+SRAM figures rest on their typical view, so timing and power across an
+SRAM pin are estimates.
 
-Closed on the bank (run 13): 25 of the command's checks pass, among them
-equivalence, RTL match, gate-level simulation, structure, crossings, the
-deck's DRC, LVS, clocks (skew 50 ps, port skew 28.6 ps, clock slew
-37.3 ps), power (14.71 mW) and IR drop (0.40% against 1%). Closed at the
-top: the testbench (12 runs), coverage (99.2% of lines, 98.4% of
-branches), mutants (30 of 30, 20 of 20), gate-level simulation,
-equivalence, RTL match and, with the allowed ports listed, structure and
-crossings; the protocol models and their four fault variants (run 13); the
-scan shift simulation through every chain of both final netlists; and CI.
+Closed on the bank (run 14): 26 of the command's checks pass, among them
+equivalence, RTL match, gate-level simulation, structure, crossings,
+routing (no marker), the deck's DRC, LVS, clocks (port skew 25.8 ps, clock
+slew 37.3 ps), power (14.71 mW) and IR drop (0.40% against 1%). Closed at
+the top (run 14): the testbench, coverage and mutants (in CI), gate-level
+simulation, equivalence, RTL match, structure, crossings, placement, the
+supply grid, power (125.06 mW), corners, parasitics, the SDC against the
+limits, constrained paths and exceptions; the scan shift simulation
+through every chain of both final netlists; the own checks of SLVT share,
+utilization, channel widths and the four-state simulation, each also seen
+to fail on its broken input; the protocol models and their four fault
+variants (run 13); and CI.
 
 Open (`signoff/pending` gives the sign-off items with their figures):
-- the bank's routing (3 end-of-line markers at one spot after the router's
-  fourth pass, to which run 13 capped it) and slack (setup -7.0 ps and hold
-  -2.2 ps, one endpoint each, from the release bucket inputs);
-- the top's slack (setup -236.0 ps at SS on the wait ports, where three
-  delay cells of hold repair add 338 ps to the worst path, and -248.9 ps on the scan
-  outputs of banks 6 and 7, which cross the die in func; hold -9.2 ps at
-  FF on scan paths in the wait router), its electrical limits (333 pins over
-  the slew limit at SS, up to 652 ps), its LVS (114 shorts after the
-  router's second pass, to which run 13 capped it), its clocks (port skew
-  102.9 ps against 55.6 ps, clock slew 146.4 ps on 8 pins) and an unbounded
-  clk to reg_clk path into SI pins; its IR drop, routing and DRC checks
-  were still running when this was written (see the run record);
-- flat timing across the hierarchy (setup -290.3 ps at SS, hold -25.0 ps
-  at FF) and its clock skew (233.6 ps against 100 ps);
-- the eco stage, whose routing has not yet run to the end on routed data,
-  and the gap between the flow's timing and sign-off's on the bank (+2.2
-  against -7.0 ps of setup);
+- the bank's slack: setup -7.0 ps and hold -2.2 ps, one endpoint each, from
+  the release bucket inputs; the eco stage now routes clean but its full
+  reroute moved that setup path by -3 ps in the flow's timing, so it is off;
+- the top's slack: setup -242.3 ps at SS, worst from `rst_n`, whose half
+  period of input delay leaves half a period to reach every port register
+  across the die through `port_enable`, then the wait ports, where hold
+  delay cells add up to 384 ps; hold -14.2 ps at FF in the register block;
+- the top's clocks (port skew 69.4 ps against 55.6 ps on 3 of 1,685 port
+  registers, clock slew 143.9 ps at TT on 14 pins of the wake collector),
+  its slew limits (318 pins over 320 ps at SS), its routing, DRC and LVS
+  (14 markers, 2 shorts, which the deck also finds, after the router's
+  fourth pass, to which run 14 capped it for time), its IR drop (8.92% on
+  VSS, 3.18% on VDD, against 2%), and the bank abstract that its placement and routing read, which
+  was written from the bank's global routing;
+- flat timing across the hierarchy (setup -317.3 ps at SS on the park bus
+  into bank 2, where the top's own timing against the bank's model reads
+  +66.5 ps; hold -20.5 ps at FF) and its clock skew (170.4 ps at SS
+  against 100 ps);
 - the full-bank hang (design review R13), the walk step's 150 ps reserve
   for the late change, the band paths to the end banks against their
   0.35 T share and the top's slew misses of run 7b;
-- the top's own logic, 17,997 cells against the planned 12,000, and the
-  placement stage's congestion estimate at the top (302 gcells on M3), which
-  global routing does not show.
+- the top's own logic, 17,989 cells after synthesis against the planned
+  12,000.
 
-The top's synthesis, placement, clock tree and global routing read the bank
-views of run 12, and its routing and sign-off those of run 13. Two mutants
-of the bank survive its own draw (a bucket-table tail update in a cycle
-that plan rule 8 excludes, and a reset term of one flop that the next reset
-cycle clears); both are argued unreachable, not proved.
+The top's goals check reported ERROR in its main group, which ran no
+bench, since the goals read the bench's figures; no run of the top has
+had every check in one group. Two mutants of the bank survive its own draw
+(a bucket-table tail update in a cycle that plan rule 8 excludes, and a
+reset term of one flop that the next reset cycle clears); both are argued
+unreachable, not proved.
 
 ## Targets and measured results
 
-The figures come from run 13 (`runs/13_first_full_pass.rst`), on the flow
-of commits 03ddf64 to f555b70 and the RTL of commit 5e46355, unless the
-Source column names another run.
+The figures come from run 14 (`runs/14_top_clock_balance.rst`), on the
+flow of commit 653f6f8 and the RTL of commit 5e46355, unless the Source
+column names another run.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Setup at SS, 1.111 ns, 5% OCV, 30 ps uncertainty | no negative slack at sign-off | bank -7.0 ps (one endpoint); top -236.0 ps, scan outputs -248.9 ps; flat -290.3 ps | run 13 | open |
-| Hold at SS and FF, 8 ps uncertainty | no negative slack | bank -2.2 ps at FF (one endpoint); top -9.2 ps at FF; flat -25.0 ps at FF | run 13 | open |
-| Port budgets: wait 450, release 550, wake 500, register port 780 ps | as locked | in the SDC; the `sdc` check passes at both levels | run 13 | met |
-| Core clock skew across the hierarchy | 100 ps | flat 233.6 ps at SS (wait router register to a bank's link SRAM); bank alone 50 ps at 282 ps latency | run 13 | open |
-| SLVT share of cells | at most 28% | bank 5.90%, top 4.23% | run 13 | met |
-| Utilization per partition | 52% at RTL freeze | bank sized at 52.0%, 59.1% routed with the SRAMs; top 7.1% | run 13 | sized at freeze |
-| Channels between partitions | at most 12 um | widest 11.976 um (banks 3 and 4) | run 13 | met |
-| Static IR drop per rail, SRAMs at 2 mW | 3% (top 2%, bank 1%) | bank 0.40%; top still running (run 13) | run 13 | bank met |
-| Releases accepted per cycle, sustained | 2 | 2.000 | test=workload, run 13 | met |
+| Setup at SS, 1.111 ns, 5% OCV, 30 ps uncertainty | no negative slack at sign-off | bank -7.0 ps (one endpoint); top -242.3 ps (456 endpoints); flat -317.3 ps | run 14 | open |
+| Hold at SS and FF, 8 ps uncertainty | no negative slack | bank -2.2 ps at FF (one endpoint); top -14.2 ps at FF (63 endpoints); flat -20.5 ps at FF | run 14 | open |
+| Port budgets: wait 450, release 550, wake 500, register port 780 ps | as locked | in the SDC; the `sdc` check passes at both levels | run 14 | met |
+| Port register skew | 5% of the period (55.6 ps) | bank 25.8 ps; top 69.4 ps at SS, 3 of 1,685 registers over | run 14 | top open |
+| Core clock skew across the hierarchy | 100 ps | flat 170.4 ps at SS, 141.3 ps at FF; top alone 135.7 ps at 904.8 ps latency | run 14 | open |
+| SLVT share of cells | at most 28% | bank 5.90%, top 4.57% | run 14 | met |
+| Utilization per partition | 52% at RTL freeze | bank sized at 52.0%, 59.1% routed with the SRAMs; top 6.9% (the check's own measure) | run 14 | sized at freeze |
+| Channels between partitions | at most 12 um | widest 11.976 um (banks 3 and 4) | run 14 | met |
+| Static IR drop per rail, SRAMs at 2 mW | 3% (top 2%, bank 1%) | bank 0.40%; top 8.92% on VSS, 3.18% on VDD | run 14 | top open |
+| Releases accepted per cycle, sustained | 2 | 2.000 | test=workload, bank sign-off run 14 | met |
 | Release to wake, head of chain | at most 11 cycles | 9 (test=latency); same-bank pair 7 idle, 11 worst (test=review) | testbench | met |
-| Cells per bank and at the top | about 24,000 and 12,000 | 26,038 and 17,997 after synthesis | run 13 | bank +8%, top +50% |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.2% and 98.4%; 30 and 20 at the top, 29 and 19 at the bank | run 13 | met |
-| Sign-off of both revisions at every level | SIGNOFF PASS | bank: SIGNOFF FAIL on routing (3 markers) and slack; top: lvs, electrical, slack, clocks and constrained fail, 19 checks pass, 5 were still running | run 13 | open |
+| Cells per bank and at the top | about 24,000 and 12,000 | 26,038 and 17,989 after synthesis; 206,191 at all levels | run 14 | bank +8%, top +50% |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | bank 98.7% and 97.9%, 29 and 19; top in CI, passing | run 14 | met |
+| Sign-off of both revisions at every level | SIGNOFF PASS | bank: SIGNOFF OPEN (slack); top: SIGNOFF FAIL (routing, macros, IR drop, constrained, goals, and DRC in its own group; slack, clocks, electrical, LVS and levels pending) | run 14 | open |
 
 ## Layout of the repository
 
