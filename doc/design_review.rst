@@ -219,22 +219,23 @@ variants that the rows name.
      - testbench in run 13
    * - R6
      - collector loop in placed timing of both levels; flat timing at SS
-     - runs 9 and 10 (placed); flat timing on the routed levels in run 13
+     - runs 9 and 10 (placed); flat timing on the routed levels in runs 13 and 14
    * - R7
      - flat timing at SS and FF
-     - run 13
+     - runs 13 and 14 (both fail; see ``signoff/pending``)
    * - R8
      - test=latency (``FIGURE head_wake_cycles``), the signature of every run
      - testbench in run 13 (9 cycles)
    * - R9
      - test=reset_core on RTL and in gate-level simulation
-     - testbench in run 13; gate-level simulation in the sign-off runs of run 13
+     - testbench in run 13; gate-level simulation in the sign-off runs of runs 13 and 14
    * - R10
      - cell counts at synthesis; utilization at RTL freeze
      - runs 1, 9 and 10 (cell counts); utilization check in run 13
    * - R11
      - IR drop at each level
-     - run 13 (sign-off runs of both levels)
+     - the bank's sign-off runs of runs 13 and 14; the top's of run 14, whose IR drop
+       fails (run 13's did not finish)
    * - R12
      - test=ordering; ``sfe_messages`` with ``MODEL_FAULT=3``
      - testbench and models in run 13
@@ -249,7 +250,7 @@ variants that the rows name.
      - testbench in run 13
    * - R16
      - placed timing of the bank and the top; flat timing
-     - runs 9 and 10 (placed); flat timing in run 13
+     - runs 9 and 10 (placed); flat timing in runs 13 and 14
    * - R17
      - test=review
      - testbench in run 13
