@@ -323,11 +323,11 @@ The sign-off command ran on the routed top in three groups at once, each
 with ``--only`` and a folder of its own: every check but the function
 checks and the deck's DRC with ``--record`` in the default folder (8
 cores, 73 minutes), gate-level simulation (3 cores, 6 minutes) and the
-deck's DRC (4 cores). The bench, coverage and mutants ran on the same RTL
-in the CI run of commit 68a7c28 (``--only lock,design,bench,coverage,mutants``,
-PASS). The main group ended SIGNOFF FAIL: 14 checks pass, and beyond the
-pending items the routing, macros, IR drop, constrained and goals checks
-fail.
+deck's DRC (4 cores, 77 minutes). The bench, coverage and mutants ran on
+the same RTL in the CI run of commit 68a7c28 (``--only
+lock,design,bench,coverage,mutants``, PASS). The main group ended SIGNOFF
+FAIL: 14 checks pass, and beyond the pending items the routing, macros,
+IR drop, constrained and goals checks fail. The DRC group failed too.
 
 ============  ======  ==========================================================================
 Check         Result  Figure or first failure
@@ -352,6 +352,8 @@ routing       FAIL    14 markers after the router's fourth pass: 2 shorts on M4,
                       misses on M3 to M5, 7 end-of-line misses on M2 at one wait router cell, 2
                       cut spacing misses on V3; no pending row at the run
 lvs           OPEN    2 shorts, VDD to ``park_data[30]`` and VSS to ``net9683``, on M4
+drc           FAIL    4 markers of M4.AUX.3 (M4 may not bend) at those two shorts, on 300 of
+                      the die's 1,500 windows (77 minutes); no pending row at the run
 power         PASS    125.06 mW, 117.71 mW of it in the eight banks
 ir            FAIL    8.92% on VSS (62.5 mV at the release router), 3.18% on VDD (at bank 7),
                       against 2%; no pending row at the run
@@ -382,7 +384,7 @@ run 13's left 2,214. Setup at SS is 6 ps worse than run 13's, and the
 worst path is now the reset's.
 
 The pending list was brought up to date after the run: the constrained
-row is gone, and routing, macros and IR drop have rows of their own.
+row is gone, and routing, DRC, macros and IR drop have rows of their own.
 
 The static drop, read from the sign-off command's voltage files by tiles
 of 100 x 20 um, peaks on VSS at the release router (south band, x 400 to
@@ -401,3 +403,63 @@ bump. The bump distances thus explain the south hotspot but not the north
 one, nor VSS's higher drop across both bands; the cause is not yet found.
 A denser bump pattern, or the bump's whole pad as its source, was not
 tried in this run.
+
+8. Own checks and scan
+----------------------
+
+``make own-checks own-checks-selftest`` ran on the final databases of
+both levels (2 threads a check). Every self-test failed on its broken
+input as it should.
+
+=================  ==========================================================
+Check              Figure
+=================  ==========================================================
+SLVT share         bank 5.90% of 28,617 cells, top 4.57% of 24,538, PASS
+Utilization        bank 55.4%, top 6.9%, PASS (the check's own measure)
+Channel widths     widest 11.976 um, PASS
+Four-state         no unknown control output in 461 cycles after reset, PASS
+Flat timing        FAIL at every corner (below)
+=================  ==========================================================
+
+Flat timing reads both final netlists with each level's extracted SPEF,
+one corner a session:
+
+======  ==========  ============  =========  ============  ==========
+Corner  Setup (ps)  Setup (ns)    Hold (ps)  Hold (ns)     Skew (ps)
+======  ==========  ============  =========  ============  ==========
+SS      -317.3      -56.785       +11.1      0             170.4
+TT      -169.7      -2.052        +4.4       0             150.7
+FF      -117.2      -0.347        -20.5      -3.432        141.3
+======  ==========  ============  =========  ============  ==========
+
+The second and fourth columns are the total negative slack. Clock skew
+runs from a wait router register (``entry_stamp[27]_reg``) to bank 2's
+link SRAM at every corner, against 100 ps (run 13: 233.6 ps at SS). The
+worst setup path at SS runs from ``u_wait_router.park_data[186]_reg``
+into bank 2's park queue: the park bus wire from the wait router's
+inverter to bank 2's pin has no repeater (603.9 ps at SS in the top's own
+report, 107 fF), and inside the bank the pin feeds a hold delay cell. The
+top's timing of the same path against the bank's model reads +66.5 ps,
+so the bank's model and the flat netlist disagree by some 380 ps on that
+input. At FF the worst setup paths are the reset's (``rst_n``), and the
+worst hold paths run from the wait router's ``park_data`` registers into
+bank 4's park queue.
+
+The scan shift simulation (``tools/scan_shift.sh``, final databases,
+the bank's netlist in all eight places) gave SCAN PASS at the top: 36
+chains of 46 to 1,322 flops, 1,834 shift cycles, at least 513 bits checked
+on each; on the bank, 4 chains (section 5).
+
+9. Route convergence trial
+--------------------------
+
+The route stage ran once more on the top's globally routed database, in
+a build folder of its own with the same bank abstract and 8 threads, with
+the router allowed the committed 21 passes. Its first four passes equalled
+the capped run's (11,142, 1,323, 783 and 14 markers), and the next three
+left 1, 1 and 0: the top routes clean in seven passes. The stage took
+2,924 s (46.5 minutes of detailed routing, peak 17.2 GB), less than the
+capped run, which shared the machine with the bank's route. The flow's
+slack after routing was the same (-217.8 ps of setup at SS, -17.7 ps of
+hold at FF). This database was not filled, streamed or signed off, so the
+figures of section 7 stand for run 14.
