@@ -49,7 +49,7 @@ Run  Level     Stage      WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC      Area
 13a  sfe_bank  routed     -7.0      -0.01     -2.2       0         3        5,502       ``13_first_full_pass.rst``
 13b  sfe       routed     -236.0    -36.49    -9.2       0         open              ``13_first_full_pass.rst``
 14a  sfe_bank  routed     -7.0      -0.01     -2.2       0         0        5,536       ``14_top_clock_balance.rst``
-14b  sfe       routed     -242.3    -22.43    -14.2      0         14       82,216      ``14_top_clock_balance.rst``
+14b  sfe       routed     -242.3    -22.43    -14.2      0         0        82,216      ``14_top_clock_balance.rst``
 ===  ========  =========  ========  ========  =========  ========  =======  ==========  ==========================
 
 Runs 3a and 5b stopped in detailed placement (DPL-0033, DPL-0036), run 5a

@@ -4,14 +4,14 @@ sfe,core_area_um2,137562
 sfe,die_area_um2,140008
 sfe,excepted_endpoints,72
 sfe,exceptions,3
-sfe,hold_slack_ns,-0.014224
+sfe,hold_slack_ns,-0.014218
 sfe,max_delays_ns,10
 sfe,period_ns,1.111
 sfe,power_mw,125.056
-sfe,setup_slack_ns,-0.242312
+sfe,setup_slack_ns,-0.24231
 sfe,synth_cells,17989
 sfe,timed_endpoints,19244
-sfe,wire_length_um,732819
+sfe,wire_length_um,732817
 sfe_bank,bench_head_wake_cycles,9
 sfe_bank,bench_releases_per_cycle,2
 sfe_bank,cell_area_um2,4498.98

@@ -18,8 +18,9 @@ The design has had its second full physical pass (run 14, flow of commit
 `runs/14_top_clock_balance.rst`). It is **not signed off**. Both levels are
 routed and have a GDS. The sign-off command ran on the bank in one full
 run (SIGNOFF OPEN: only its slack fails, and that is pending) and on the
-top in three groups (SIGNOFF FAIL in the main group and in the DRC
-group). RTL freeze is
+top in three groups (SIGNOFF FAIL: beyond the pending items, only the
+goals check, which reads the bench's figures in a group that ran no
+bench, and pending rows that the run found stale). RTL freeze is
 declared on the RTL of commit 5e46355 (plan section 8): at 52% utilization
 each bank's core is 111.24 x 84.24 um inside a die of 113.40 x 86.40 um.
 SRAM figures rest on their typical view, so timing and power across an
@@ -31,8 +32,9 @@ routing (no marker), the deck's DRC, LVS, clocks (port skew 25.8 ps, clock
 slew 37.3 ps), power (14.71 mW) and IR drop (0.40% against 1%). Closed at
 the top (run 14): the testbench, coverage and mutants (in CI), gate-level
 simulation, equivalence, RTL match, structure, crossings, placement, the
-supply grid, power (125.06 mW), corners, parasitics, the SDC against the
-limits, constrained paths and exceptions; the scan shift simulation
+supply grid, routing (no marker after the router's seventh pass), the
+deck's DRC, LVS, power (125.06 mW), corners, parasitics, the SDC against
+the limits, constrained paths and exceptions; the scan shift simulation
 through every chain of both final netlists; the own checks of SLVT share,
 utilization, channel widths and the four-state simulation, each also seen
 to fail on its broken input; the protocol models and their four fault
@@ -48,9 +50,7 @@ Open (`signoff/pending` gives the sign-off items with their figures):
   delay cells add up to 384 ps; hold -14.2 ps at FF in the register block;
 - the top's clocks (port skew 69.4 ps against 55.6 ps on 3 of 1,685 port
   registers, clock slew 143.9 ps at TT on 14 pins of the wake collector),
-  its slew limits (318 pins over 320 ps at SS), its routing, DRC and LVS
-  (14 markers, 2 shorts, which the deck also finds, after the router's
-  fourth pass, to which run 14 capped it for time), its IR drop (8.92% on
+  its slew limits (317 pins over 320 ps at SS), its IR drop (8.92% on
   VSS, 3.18% on VDD, against 2%), and the bank abstract that its placement and routing read, which
   was written from the bank's global routing;
 - flat timing across the hierarchy (setup -317.3 ps at SS on the park bus
@@ -74,7 +74,10 @@ unreachable, not proved.
 
 The figures come from run 14 (`runs/14_top_clock_balance.rst`), on the
 flow of commit 653f6f8 and the RTL of commit 5e46355, unless the Source
-column names another run.
+column names another run. Flat timing, the own checks and the scan shift
+simulation ran on the top before its router's last three passes (run
+record, section 8); the top's sign-off figures are those of its final,
+clean-routed database (section 10).
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
@@ -91,7 +94,7 @@ column names another run.
 | Release to wake, head of chain | at most 11 cycles | 9 (test=latency); same-bank pair 7 idle, 11 worst (test=review) | testbench | met |
 | Cells per bank and at the top | about 24,000 and 12,000 | 26,038 and 17,989 after synthesis; 206,191 at all levels | run 14 | bank +8%, top +50% |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | bank 98.7% and 97.9%, 29 and 19; top in CI, passing | run 14 | met |
-| Sign-off of both revisions at every level | SIGNOFF PASS | bank: SIGNOFF OPEN (slack); top: SIGNOFF FAIL (routing, macros, IR drop, constrained, goals, and DRC in its own group; slack, clocks, electrical, LVS and levels pending) | run 14 | open |
+| Sign-off of both revisions at every level | SIGNOFF PASS | bank: SIGNOFF OPEN (slack); top: SIGNOFF FAIL (goals, which read bench figures that its group did not make, and stale pending rows of routing, LVS and DRC, since removed; slack, clocks, electrical, macros, IR drop and levels pending) | run 14 | open |
 
 ## Layout of the repository
 
