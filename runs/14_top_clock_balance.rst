@@ -309,8 +309,8 @@ route. The next are the wait ports, where four hold delay cells add
 The clock arrivals of the top's 3,904 clk registers after the clock tree,
 with placement parasitics (``tools/clock_arrivals.tcl``), put every trunk
 tap's mean within 28 ps of the mean of all (835.5 ps at SS), and the bank
-clock pins 278.6 ps ahead of it, where the banks' views give 230.4 to
-335.9 ps of insertion at SS. Global routing moved the north register tap
+clock pins 278.6 ps ahead of it, where the bank views that the top read
+give 245.1 to 360.7 ps of insertion at SS (section 2). Global routing moved the north register tap
 late: its leaf buffers (BUFx8, 18 sinks) drive wires of some 170 um, whose
 sinks see 152 ps of slew and 42 ps of wire delay at SS. That tap holds the
 wake collector's registers, which hold the latest port register and the
