@@ -64,7 +64,7 @@ global-route parasitics. Runs 8 and 9a stopped in detailed routing, so their
 DRC count is missing. The slack of runs 12 to 14 is sign-off's, and run
 13's DRC column gives sign-off's router markers, as do those of run 14,
 whose top ran the flow's stage scripts outside ``make``, against bank views
-from the bank's global routing, and whose router was allowed seven passes. Runs 10b to 10d are clock tree experiments on the
+from the bank's global routing, and whose router took seven passes. Runs 10b to 10d are clock tree experiments on the
 placed top of 10a, whose hold repair did not end, and keep no slack
 figures. Overflow of run 10a is that of the placement estimate.
 
