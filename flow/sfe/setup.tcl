@@ -41,6 +41,13 @@ set place_density        0.55
 # overflow, so routability mode only slows the top down.
 set place_options        {}
 
+# Run 14's top had 317 pins over the 320 ps slew limit at SS after routing,
+# and a 604 ps park bus wire from an INVx4 to bank 2 that no stage
+# buffered, since the bank's timing model hid the miss at the top. Design
+# repair therefore keeps a slew and capacitance margin and breaks every
+# wire longer than 300 um.
+set design_repair_args   {-slew_margin 20 -cap_margin 10 -max_wire_length 300}
+
 # ============================================================================
 # Clock tree
 # ============================================================================
@@ -52,7 +59,9 @@ set cts_root_buffer      BUFx12f_ASAP7_75t_SL
 set cts_cluster_size     20
 set cts_cluster_diameter 25
 set cts_detached_masters {}
-set hold_margin          5
+# Routing left 63 hold misses of up to 14.2 ps at FF with a 5 ps margin
+# (run 14), mostly scan paths between leaves of one tap.
+set hold_margin          12
 
 # ============================================================================
 # Routing

@@ -37,7 +37,10 @@ set reach_args [expr {[llength $detailed_placement_reach] ? [list -max_displacem
 # Repair on routed parasitics
 # ============================================================================
 
-repair_design
+if {![info exists design_repair_args]} {
+  set design_repair_args {}
+}
+repair_design {*}$design_repair_args
 global_route -start_incremental
 adopt_region_cells
 detailed_placement {*}$reach_args

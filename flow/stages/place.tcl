@@ -31,7 +31,11 @@ estimate_parasitics -placement
 # Design repair
 # ============================================================================
 
-repair_design
+# A level may ask for margins or a longest wire
+if {![info exists design_repair_args]} {
+  set design_repair_args {}
+}
+repair_design {*}$design_repair_args
 report_floating_nets
 
 # ============================================================================
