@@ -147,9 +147,13 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# The banks' supply pins are their M6 straps
+# The banks' supply pins are their M6 straps. Their grid halo is half a row
+# short of the placement halo in y, because the VSS rail of the band rows
+# next to the banks lies on the full halo's edge and then meets M5 only in
+# the channels.
+set grid_halo_y [expr {$bank_halo - $row_height / 2}]
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells sfe_bank \
-  -halo [list $bank_halo $bank_halo $bank_halo $bank_halo]
+  -halo [list $bank_halo $grid_halo_y $bank_halo $grid_halo_y]
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
