@@ -86,17 +86,36 @@ puts [format "floorplan: channels %.3f um, router channel %.3f um centred at %.3
 
 # The register block and the reset and scan entry are held in a region west
 # of bank 0, next to their pins on the west edge. The last reset flop of each
-# bank stays free, so that placement moves it towards its bank.
+# bank stays free, so that placement moves it towards its bank, and so does
+# every cell that drives a bank pin. Run 15's first placement held the
+# inverter behind the reset flop's QN in the column, which kept bank 7's
+# reset flop there, 1 mm from its bank.
 set column_east [expr {$core_margin + $west_column - $channel_width / 2 - $site_width}]
 set column [odb::dbRegion_create $block west_column]
 odb::dbBox_create $column \
   [expr {round($core_margin * $dbu)}] [expr {round(($bank_south - $bank_halo) * $dbu)}] \
   [expr {round($column_east * $dbu)}] [expr {round(($bank_south + $bank_height + $bank_halo) * $dbu)}]
 set column_group [odb::dbGroup_create $column west_column]
+
+proc drives_bank {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 set members 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {^(u_register_block|u_reset_scan_entry)\.} $name] && ![string match *bank_reset_n* $name]} {
+  if {[regexp {^(u_register_block|u_reset_scan_entry)\.} $name] && ![string match *bank_reset_n* $name]
+      && ![drives_bank $inst]} {
     $column_group addInst $inst
     incr members
   }
