@@ -376,11 +376,10 @@ Software must keep the waits of one bank below 128 to avoid it.
 While ``rst_n`` is low, every bank is emptied and every transfer in flight
 is dropped, so no wait accepted before the reset is ever woken. The event
 counters, occupancy and stall counts clear. The outputs seen at the first
-two ``clk`` edges that sample ``rst_n`` low still come from before the
-reset, because ``rst_n`` is registered once before it reaches the port flops.
-A wait or release taken at either edge is dropped, and a wake taken there
-counts as delivered. From the third edge on, ``waitN_ready``,
-``releaseN_ready`` and ``wakeN_valid`` are low. They stay so until the reset pipelines have finished
+``clk`` edge that samples ``rst_n`` low still come from before the reset. A
+wait or release taken at that edge is dropped, and a wake taken there counts
+as delivered. From the next edge on, ``waitN_ready``, ``releaseN_ready`` and
+``wakeN_valid`` are low. They stay so until the reset pipelines have finished
 and the credits are loaded, at most 16 ``clk`` cycles after ``rst_n`` rises.
 A bank whose clock gate is closed resets like any other.
 

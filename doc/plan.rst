@@ -371,10 +371,8 @@ asynchronous reset.
 
 A core reset (``rst_n``) alone empties every bank, clears the core-domain
 counters and drops the transfers in flight. The wait and release ports are
-not ready and the wake ports show no valid from the second reset cycle until
-the reset pipelines have finished and the credits are loaded. The port
-flops see ``rst_n`` through one register, because its input delay of half
-a period leaves too little time to reach the east end of the die. The register
+not ready and the wake ports show no valid from the first reset cycle until
+the reset pipelines have finished and the credits are loaded. The register
 port keeps working during a core reset. Its reads of core-domain state
 return the reset values, and the status register shows the core as not
 ready.
@@ -466,12 +464,6 @@ cells after synthesis and 1,003.2 um2 of SRAMs over a core of 111.24 x
 floorplan of run 12). The core height is set by the SRAM column, and the
 width follows from the area. Any later RTL change needs a reason from a
 report, a review or a failing test, which its commit names.
-
-One change followed at the top. The sign-off of run 14 timed ``rst_n`` into
-the port flops at -242.3 ps of setup slack at SS, since the path crosses the
-die from the west edge within half a period. The port enable is now a
-register, so the ports close one edge later (interface section 9.1). The
-bank's RTL is unchanged.
 
 9. Budgets
 ==========

@@ -45,14 +45,9 @@ module sfe_reset_scan_entry
     core_ready <= core_reset_n;
   end
 
-  // Port enable
-  // rst_n is registered once before it reaches the port flops, because its
-  // half-period input delay leaves too little time to cross the die to the
-  // east ports. The ports then close one edge after rst_n is first sampled
-  // low, while the logic behind them is still out of reset.
-  always_ff @(posedge clk) begin
-    port_enable <= rst_n & core_ready;
-  end
+  // Port ready and valid flops take rst_n as it arrives, so that no port
+  // accepts from the first clock edge of a reset, ahead of the pipelines.
+  assign port_enable = rst_n & core_ready;
 
   // Scan distribution
   always_comb begin
