@@ -99,18 +99,15 @@ proc build_clock_trunk {} {
   }
   set bank_pins [lmap entry [lsort -real -index 0 $bank_pins] {lindex $entry 1}]
 
-  # Registers on the channel ports
-  # Run 14 left the skid ready flops and the wake valid flops, which drive
-  # output ports, on the plain register taps, up to 92 ps from the mean
-  # arrival. Port skew counts them, so they join the port taps.
-  set channel_ports {}
+  # Registers on the wait and release inputs
+  set channel_inputs {}
   foreach bterm [$block getBTerms] {
-    if {[regexp {^(wait|release|wake)[0-9]_} [$bterm getName]]} {
-      lappend channel_ports [$bterm getName]
+    if {[$bterm getIoType] eq "INPUT" && [regexp {^(wait|release)[0-9]_} [$bterm getName]]} {
+      lappend channel_inputs [$bterm getName]
     }
   }
-  set port_pins [port_clock_pins $channel_ports]
-  puts "build_clock_trunk: [llength $port_pins] clock pins on channel ports"
+  set port_pins [port_clock_pins $channel_inputs]
+  puts "build_clock_trunk: [llength $port_pins] clock pins on channel inputs"
 
   foreach iterm [concat $bank_pins $west $north $south] {
     $iterm disconnect

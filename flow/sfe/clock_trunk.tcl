@@ -67,43 +67,20 @@ proc pin_centre {pins} {
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
-# Clock pins of the registers on port paths, through at most three
-# buffers or inverters: those that capture from input ports, those that
-# drive output ports, and the clock gates above them. The scan flops have
-# only QN, so an output register reaches its port through an inverter.
+# Clock pins of the registers that capture straight from input ports,
+# through at most one buffer, and of the clock gates above them
 proc port_clock_pins {ports} {
   set block [ord::get_db_block]
   set pins {}
   foreach name $ports {
-    set bterm [$block findBTerm $name]
-    set port_net [$bterm getNet]
-    set ends {}
-    if {[$bterm getIoType] eq "OUTPUT"} {
-      set driver [$port_net getFirstOutput]
-      for {set depth 0} {$depth < 3 && $driver ne "NULL"} {incr depth} {
-        if {![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
-          break
-        }
-        set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
-      }
-      if {$driver ne "NULL"} {
-        lappend ends $driver
-      }
-    } else {
-      set front [$port_net getITerms]
-      for {set depth 0} {$depth <= 3 && [llength $front]} {incr depth} {
-        set next {}
-        foreach iterm $front {
-          if {[regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
-            lappend next {*}[[[[$iterm getInst] findITerm Y] getNet] getITerms]
-          } else {
-            lappend ends $iterm
-          }
-        }
-        set front $next
+    set port_net [[$block findBTerm $name] getNet]
+    set loads [$port_net getITerms]
+    foreach iterm [$port_net getITerms] {
+      if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        lappend loads {*}[[[[$iterm getInst] findITerm Y] getNet] getITerms]
       }
     }
-    foreach iterm $ends {
+    foreach iterm $loads {
       set inst [$iterm getInst]
       if {![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} {
         continue
