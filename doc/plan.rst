@@ -445,7 +445,11 @@ park logic toward the north edge and the release logic toward the south edge.
 Channels between banks carry power and the clock, and the centre channel
 also carries the signals between the two routers. The partitions route
 on M1 to M6 and have their supply pins on M6. The top routes on M1 to M7,
-carries M7 straps down to the banks and an M8 and M9 mesh.
+carries M7 straps down to the banks and an M8 and M9 mesh. Each bank draws
+about 21 mA on each rail, so the M7 straps stand at 5.4 um, the pitch of the
+banks' supply pins, and the M8 straps at 10.8 um. This keeps the top's drop
+under its 2% share, and still leaves about three quarters of the M7 tracks
+to signals.
 
 The top is fed from supply bumps in two rows, at a quarter and at three
 quarters of the die height, with one bump over every M9 strap pair (43.2 um

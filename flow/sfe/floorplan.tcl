@@ -151,14 +151,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the whole strip down to the banks' M6 pins, and an M8/M9 mesh that the
 # bumps feed. The upper vias take wider cut pitches, because the default
 # arrays break the V6 and V8 spacing rules.
+#
+# Every bank draws its current through the M7 straps above its M6 pins, so
+# M7 takes the pins' own pitch of 5.4 um and M8 twice that. M8 and M9 are
+# 2 um wide, the kit's maximum, and stand 1 um apart, which the kit asks
+# beside wires wider than 1 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.8   -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.8   -pitch 43.2 -offset 8.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4  -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.0   -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 1.0   -pitch 43.2 -offset 8.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
