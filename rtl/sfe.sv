@@ -71,6 +71,8 @@ module sfe
   logic [BANKS-1:0]      bank_reset_n;
   logic                  core_ready;
   logic                  port_enable;
+  logic                  port_open_north;
+  logic                  port_open_south;
   logic [BANKS-1:0][3:0] bank_scan_in;
   logic [BANKS-1:0][3:0] bank_scan_out;
 
@@ -117,16 +119,18 @@ module sfe
   // ==========================================================================
 
   sfe_reset_scan_entry u_reset_scan_entry (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .core_reset_n  (core_reset_n),
-    .bank_reset_n  (bank_reset_n),
-    .core_ready    (core_ready),
-    .port_enable   (port_enable),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out),
-    .bank_scan_in  (bank_scan_in),
-    .bank_scan_out (bank_scan_out)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .core_reset_n    (core_reset_n),
+    .bank_reset_n    (bank_reset_n),
+    .core_ready      (core_ready),
+    .port_enable     (port_enable),
+    .port_open_north (port_open_north),
+    .port_open_south (port_open_south),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .bank_scan_in    (bank_scan_in),
+    .bank_scan_out   (bank_scan_out)
   );
 
   sfe_register_block u_register_block (
@@ -167,6 +171,7 @@ module sfe
     .clk           (clk),
     .reset_n       (core_reset_n),
     .port_enable   (port_enable),
+    .port_open     (port_open_north),
     .wait_valid    ({wait3_valid, wait2_valid, wait1_valid, wait0_valid}),
     .wait_ready    (wait_ready),
     .wait_data     ({wait3_data, wait2_data, wait1_data, wait0_data}),
@@ -183,6 +188,7 @@ module sfe
     .clk             (clk),
     .reset_n         (core_reset_n),
     .port_enable     (port_enable),
+    .port_open       (port_open_north),
     .bank_wake_valid (bank_wake_valid),
     .bank_wake_queue (bank_wake_queue),
     .bank_wake_pop   (bank_wake_pop),
@@ -200,6 +206,7 @@ module sfe
     .clk              (clk),
     .reset_n          (core_reset_n),
     .port_enable      (port_enable),
+    .port_open        (port_open_south),
     .release_valid    ({release1_valid, release0_valid}),
     .release_ready    (release_ready),
     .release_data     ({release1_data, release0_data}),

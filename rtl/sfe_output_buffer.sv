@@ -8,6 +8,7 @@ module sfe_output_buffer #(
   input  logic             clk,
   input  logic             reset_n,
   input  logic             port_enable,
+  input  logic             port_open,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   output logic             space,
@@ -17,6 +18,9 @@ module sfe_output_buffer #(
 );
 
   logic             tail_valid;
+  logic             valid_held;
+  logic             tail_held;
+  logic             space_held;
   logic [WIDTH-1:0] tail_data;
   logic             head_keep;
   logic             head_valid_next;
@@ -31,15 +35,19 @@ module sfe_output_buffer #(
   // Control
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      out_valid  <= 1'b0;
-      tail_valid <= 1'b0;
-      space      <= 1'b0;
+      valid_held <= 1'b0;
+      tail_held  <= 1'b0;
+      space_held <= 1'b0;
     end else begin
-      out_valid  <= port_enable & head_valid_next;
-      tail_valid <= port_enable & tail_valid_next;
-      space      <= port_enable & ~(head_valid_next & tail_valid_next);
+      valid_held <= port_enable & head_valid_next;
+      tail_held  <= port_enable & tail_valid_next;
+      space_held <= port_enable & ~(head_valid_next & tail_valid_next);
     end
   end
+
+  assign out_valid  = valid_held & port_open;
+  assign tail_valid = tail_held & port_open;
+  assign space      = space_held & port_open;
 
   // Data
   always_ff @(posedge clk) begin

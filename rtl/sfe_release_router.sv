@@ -8,6 +8,7 @@ module sfe_release_router
   input  logic                                  clk,
   input  logic                                  reset_n,
   input  logic                                  port_enable,
+  input  logic                                  port_open,
 
   input  logic [RELEASE_PORTS-1:0]              release_valid,
   output logic [RELEASE_PORTS-1:0]              release_ready,
@@ -48,6 +49,7 @@ module sfe_release_router
       .clk          (clk),
       .reset_n      (reset_n),
       .port_enable  (port_enable),
+      .port_open    (port_open),
       .accept_allow (1'b1),
       .in_valid     (release_valid[channel]),
       .in_ready     (release_ready[channel]),

@@ -12,6 +12,8 @@ module sfe_reset_scan_entry
   output logic [BANKS-1:0]          bank_reset_n,
   output logic                      core_ready,
   output logic                      port_enable,
+  output logic                      port_open_north,
+  output logic                      port_open_south,
 
   // Bits 35:32 feed the top's own chains, which are stitched after synthesis.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -45,9 +47,19 @@ module sfe_reset_scan_entry
     core_ready <= core_reset_n;
   end
 
-  // Port ready and valid flops take rst_n as it arrives, so that no port
-  // accepts from the first clock edge of a reset, ahead of the pipelines.
-  assign port_enable = rst_n & core_ready;
+  // Port gating
+  // No port may accept from the first clock edge of a reset on. The port
+  // flops hold only the core_ready term, and their outputs are gated with
+  // rst_n registered once, which gives the same port behaviour. The two
+  // gating flops are placed halfway between the reset pin and each band's
+  // ports, since rst_n arrives half a period late and the ports lie some
+  // 600 um from the pin.
+  assign port_enable = core_ready;
+
+  always_ff @(posedge clk) begin
+    port_open_north <= rst_n;
+    port_open_south <= rst_n;
+  end
 
   // Scan distribution
   always_comb begin

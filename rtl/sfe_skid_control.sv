@@ -6,6 +6,7 @@ module sfe_skid_control (
   input  logic       clk,
   input  logic       reset_n,
   input  logic       port_enable,
+  input  logic       port_open,
   input  logic       accept_allow,
   input  logic       in_valid,
   output logic       in_ready,
@@ -16,6 +17,7 @@ module sfe_skid_control (
 );
 
   logic       push;
+  logic       ready_held;
   logic [1:0] slot_valid_next;
 
   // Slot choice
@@ -31,12 +33,14 @@ module sfe_skid_control (
     if (!reset_n) begin
       slot_valid <= 2'b00;
       slot_fresh <= 2'b00;
-      in_ready   <= 1'b0;
+      ready_held <= 1'b0;
     end else begin
       slot_valid <= slot_valid_next;
       slot_fresh <= slot_load;
-      in_ready   <= port_enable & accept_allow & ~(&slot_valid_next);
+      ready_held <= port_enable & accept_allow & ~(&slot_valid_next);
     end
   end
+
+  assign in_ready = ready_held & port_open;
 
 endmodule

@@ -8,6 +8,7 @@ module sfe_wait_router
   input  logic                                 clk,
   input  logic                                 reset_n,
   input  logic                                 port_enable,
+  input  logic                                 port_open,
 
   input  logic [WAIT_PORTS-1:0]                wait_valid,
   output logic [WAIT_PORTS-1:0]                wait_ready,
@@ -47,6 +48,7 @@ module sfe_wait_router
       .clk          (clk),
       .reset_n      (reset_n),
       .port_enable  (port_enable),
+      .port_open    (port_open),
       .accept_allow (credit_ok[channel]),
       .in_valid     (wait_valid[channel]),
       .in_ready     (wait_ready[channel]),

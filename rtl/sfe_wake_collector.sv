@@ -8,6 +8,7 @@ module sfe_wake_collector
   input  logic                                 clk,
   input  logic                                 reset_n,
   input  logic                                 port_enable,
+  input  logic                                 port_open,
 
   input  logic [BANKS-1:0]                     bank_wake_valid,
   input  logic [BANKS-1:0][QUEUE_BITS-1:0]     bank_wake_queue,
@@ -57,6 +58,7 @@ module sfe_wake_collector
       .clk         (clk),
       .reset_n     (reset_n),
       .port_enable (port_enable),
+      .port_open   (port_open),
       .push        (|grant),
       .push_data   (push_data),
       .space       (space),

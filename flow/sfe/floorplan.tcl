@@ -115,7 +115,7 @@ set members 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[regexp {^(u_register_block|u_reset_scan_entry)\.} $name] && ![string match *bank_reset_n* $name]
-      && ![drives_bank $inst]} {
+      && ![string match *port_open* $name] && ![drives_bank $inst]} {
     $column_group addInst $inst
     incr members
   }
@@ -231,3 +231,33 @@ place_edge_pins [ports_matching {reg_aw* reg_w* reg_b* reg_ar* reg_rvalid reg_rr
 place_edge_pins [ports_matching {rst_n clk reg_clk reg_rst_n}] west [expr {2 * $third - 6}] [expr {2 * $third}] $west_pin_layer
 place_edge_pins [ports_matching {scan_en scan_in[*] scan_out[*]}] west [expr {2 * $third}] $die_height $west_pin_layer
 check_pins_placed
+
+# ============================================================================
+# Port gating flops
+# ============================================================================
+
+# The two flops that register rst_n for the port outputs stand halfway
+# between the reset pin and the centre of the strip, in the middle of
+# their band. rst_n arrives half a period late, and the ports lie some
+# 600 um from its pin, so the wire is split between the input path and
+# the output path.
+set gate_x [expr {$centre / 2}]
+set north_y [expr {($bank_south + $bank_height + $bank_halo + $die_height - $core_margin) / 2}]
+set south_y [expr {($core_margin + $bank_south - $bank_halo) / 2}]
+foreach {side y} [list north $north_y south $south_y] {
+  set inst [$block findInst "u_reset_scan_entry.port_open_${side}_reg"]
+  if {$inst eq "NULL"} {
+    error "floorplan: no port gating flop for the $side band"
+  }
+  set row_y [expr {floor(($y - $core_margin) / $row_height) * $row_height + $core_margin}]
+  set cell_x [expr {round($gate_x / $site_width) * $site_width}]
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] origin_x origin_y
+    if {abs($origin_y - round($row_y * $dbu)) < 2} {
+      $inst setOrient [$row getOrient]
+    }
+  }
+  $inst setLocation [expr {round($cell_x * $dbu)}] [expr {round($row_y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  puts [format "floorplan: port gating flop %s at %.3f %.3f" $side $cell_x $row_y]
+}

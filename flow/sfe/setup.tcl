@@ -9,7 +9,7 @@
 set macros               {}
 set blocks               {sfe_bank}
 set units                {sfe_wait_router sfe_wake_collector sfe_release_router sfe_register_block sfe_reset_scan_entry}
-set kept_registers       {sfe_reset_scan_entry*/w:bank_reset_n sfe_reset_scan_entry*/w:core_reset_n}
+set kept_registers       {sfe_reset_scan_entry*/w:bank_reset_n sfe_reset_scan_entry*/w:core_reset_n sfe_reset_scan_entry*/w:port_open_north sfe_reset_scan_entry*/w:port_open_south}
 set abc_delay_ps         1111
 set clock_gate_min_flops 4
 
