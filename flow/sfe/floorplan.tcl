@@ -97,6 +97,21 @@ odb::dbBox_create $column \
   [expr {round($column_east * $dbu)}] [expr {round(($bank_south + $bank_height + $bank_halo) * $dbu)}]
 set column_group [odb::dbGroup_create $column west_column]
 
+# Cells on the output of a port gating flop, which the floorplan places in
+# the bands, stay free with it.
+proc follows_port_gate {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match *port_open* [[$driver getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc drives_bank {inst} {
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
@@ -115,7 +130,7 @@ set members 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[regexp {^(u_register_block|u_reset_scan_entry)\.} $name] && ![string match *bank_reset_n* $name]
-      && ![string match *port_open* $name] && ![drives_bank $inst]} {
+      && ![string match *port_open* $name] && ![follows_port_gate $inst] && ![drives_bank $inst]} {
     $column_group addInst $inst
     incr members
   }
