@@ -79,6 +79,12 @@ set hold_margin          12
 set layer_adjustments    {M2 0.7 M3 0.5 M4 0.15 M5 0.2 M6 0.2 M7 0.2}
 set clock_layers         M4-M7
 
+# The top's long band wires (the reset gating, the park and release buses)
+# went mostly to M4. Resistance-aware layer assignment took the run 15
+# clock tree database from -575.3 to -83.7 ps of setup at SS at global
+# routing, before repair, and its total from -18.9 to -1.6 ns.
+set global_route_args    {-resistance_aware}
+
 # Global routing repair put a long-wire buffer over a bank (run 14), which
 # the legalizer's default reach of 27 um could not bring to a row: the
 # banks are 113.4 x 86.4 um, so a buffer at a bank's centre is 57 um from

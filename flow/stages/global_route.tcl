@@ -21,7 +21,11 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
-global_route -congestion_iterations 30 -congestion_report_file $reports/global_route_congestion.rpt -verbose
+if {![info exists global_route_args]} {
+  set global_route_args {}
+}
+global_route -congestion_iterations 30 -congestion_report_file $reports/global_route_congestion.rpt -verbose \
+  {*}$global_route_args
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
