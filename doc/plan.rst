@@ -469,6 +469,17 @@ floorplan of run 12). The core height is set by the SRAM column, and the
 width follows from the area. Any later RTL change needs a reason from a
 report, a review or a failing test, which its commit names.
 
+One change followed, at the top. The sign-off of run 14 timed ``rst_n`` into
+the port ready and valid flops at -242.3 ps of setup at SS, because the
+reset pin is on the west edge, its input delay is half a period, and the
+ports lie some 600 um away at the centre of the strip. The port flops now
+hold only the ``core_ready`` term, and their outputs are gated with
+``rst_n`` registered once, by one flop for each band. The floorplan places
+these two flops halfway between the reset pin and the centre, so that the
+input path and the output path each take about half of the wire. Port
+behaviour is unchanged cycle for cycle, which the testbench shows with the
+signatures committed at freeze (commit 5046803).
+
 9. Budgets
 ==========
 
