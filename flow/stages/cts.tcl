@@ -44,9 +44,16 @@ attach_clock_pins $detached $cts_root_buffer
 # Legalisation
 # ============================================================================
 
+# A level whose repair buffers can land over a hardened block widens the
+# legalizer's reach, as at global routing.
+if {![info exists detailed_placement_reach]} {
+  set detailed_placement_reach {}
+}
+set reach_args [expr {[llength $detailed_placement_reach] ? [list -max_displacement $detailed_placement_reach] : {}}]
+
 estimate_parasitics -placement
 adopt_region_cells
-detailed_placement
+detailed_placement {*}$reach_args
 
 # ============================================================================
 # Timing repair with propagated clocks
@@ -68,7 +75,7 @@ repair_timing -setup -repair_tns 100
 repair_hold $hold_margin 20
 
 adopt_region_cells
-detailed_placement
+detailed_placement {*}$reach_args
 optimize_mirroring
 check_placement -verbose
 global_connect
