@@ -21,11 +21,7 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
-if {![info exists global_route_args]} {
-  set global_route_args {}
-}
-global_route -congestion_iterations 30 -congestion_report_file $reports/global_route_congestion.rpt -verbose \
-  {*}$global_route_args
+global_route -congestion_iterations 30 -congestion_report_file $reports/global_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -59,6 +55,26 @@ detailed_placement {*}$reach_args
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion_timing.rpt
 check_placement -verbose
 global_connect
+
+# ============================================================================
+# Final global routing
+# ============================================================================
+
+# A level may route once more after repair with options of its own. Repair
+# reroutes every net that it touches, and with resistance-aware layer
+# assignment each of those reroutes took seconds (run 16), so repair works
+# on the stock routes and only the guides for detailed routing take the
+# level's options.
+if {![info exists global_route_args]} {
+  set global_route_args {}
+}
+if {[llength $global_route_args]} {
+  global_route -congestion_iterations 30 -congestion_report_file $reports/global_route_congestion_final.rpt -verbose \
+    {*}$global_route_args
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
 
 # ============================================================================
 # Antennas
