@@ -50,6 +50,8 @@ Run  Level     Stage      WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC      Area
 13b  sfe       routed     -236.0    -36.49    -9.2       0         open              ``13_first_full_pass.rst``
 14a  sfe_bank  routed     -7.0      -0.01     -2.2       0         0        5,536       ``14_top_clock_balance.rst``
 14b  sfe       routed     -242.3    -22.43    -14.2      0         0        82,216      ``14_top_clock_balance.rst``
+15   sfe       global     -244.8    -35.41    -52.4      0         stopped  82,444      ``15_top_port_gating.rst``
+16   sfe       global     -73.9               -27.0      0         stopped  82,221      ``15_top_port_gating.rst``
 ===  ========  =========  ========  ========  =========  ========  =======  ==========  ==========================
 
 Runs 3a and 5b stopped in detailed placement (DPL-0033, DPL-0036), run 5a
@@ -66,7 +68,10 @@ DRC count is missing. The slack of runs 12 to 14 is sign-off's, and run
 whose top ran the flow's stage scripts outside ``make``, against bank views
 from the bank's global routing, and whose router took seven passes. Runs 10b to 10d are clock tree experiments on the
 placed top of 10a, whose hold repair did not end, and keep no slack
-figures. Overflow of run 10a is that of the placement estimate.
+figures. Overflow of run 10a is that of the placement estimate. Run 15 was
+stopped in its first detailed routing pass and run 16 in the repair of its
+global routing stage, so run 16's figures are those before repair, and its
+area that of the clock tree stage.
 
 2. Commands
 -----------

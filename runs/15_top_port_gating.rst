@@ -1,0 +1,126 @@
+Top port gating, supply grid and layer assignment
+=================================================
+
+1. Runs
+-------
+
+Runs 15 to 17 rebuild the top through ``make sfe-final`` on the bank of
+run 14, whose final views the top now reads from its placement on. The
+bank's database did not change: its stages reran where a shared stage
+script changed and wrote byte-identical databases, so the chain stopped
+there. Run 15 took the flow through several short attempts, each stopped
+at the clock tree or global routing once its reports showed the next
+cause, and was stopped in its first detailed routing pass. Run 16 added
+the port gating and resistance-aware global routing and was stopped after
+55 minutes of global routing (section 4). Run 17 is the full run, on
+commit ef331c7, with 8 threads; its global routing stage and everything
+after it ran in a checkout of its own, from run 16's clock tree database.
+
+The changes after run 14 are these.
+
+* Design repair at the top keeps 20% slew and 10% capacitance margin and
+  breaks every wire longer than 300 um (``design_repair_args``). Run 14
+  had 317 pins over the slew limit at sign-off and a 604 ps park bus wire
+  from one INVx4 to bank 2.
+* The top's hold margin is 12 ps (5 before), after 63 routed hold misses
+  of up to 14.2 ps at FF.
+* The banks' grid halo is half a row shorter in y (section 3).
+* Every cell that drives a bank pin leaves the west column's group
+  (section 2).
+* The port outputs are gated with ``rst_n`` registered halfway along the
+  strip (section 2).
+* The top's M7 straps stand at 5.4 um and its M8 straps at 10.8 um, and M8
+  and M9 are 2 um wide (section 3).
+* Global routing of the top uses resistance-aware layer assignment
+  (section 4).
+
+2. Reset to the ports
+---------------------
+
+Run 14's worst setup paths started at ``rst_n``, whose input delay is half
+a period (555.5 ps), and ended at the ready and valid flops of every port,
+through ``port_enable`` and some 600 um of wire from the west pin to the
+centre of the strip.
+
+A first attempt registered ``port_enable``. Its clock tree stage had +1.8
+ps of setup, but the ports then closed one edge later in every reset, the
+power-up reset included, and the testbench's port signatures moved in all
+twelve runs. Port behaviour must stay cycle-exact with the first verified
+RTL, so that change was reverted (commit b11529a).
+
+A second attempt moved the flops that drive channel output ports onto the
+port taps of the clock trunk. Those taps are counted for registers behind
+clock gates, whose gate and subtree add some 180 ps, so the ungated ready
+flops came 184 ps ahead of the mean arrival and ``rst_n`` reached the
+release ready flops at -141.3 ps. It was reverted too (commit cd4270f).
+
+The change that stands (commit 5046803) keeps the port behaviour and
+splits the wire. The port flops hold only the ``core_ready`` term, and
+their outputs are gated with ``rst_n`` registered once, by one flop for
+each band. The floorplan places these two flops at x = 254.3 um, halfway
+between the reset pin and the centre of the strip, in the middle of their
+band. With the committed signatures the testbench passes all twelve runs,
+coverage is 99.2% of lines and 98.4% of branches, and mutants are caught
+30 of 30 and 20 of 20 (``--only lock,design,bench,coverage,mutants``).
+
+Two placement causes showed on the way. The inverter behind bank 7's reset
+flop belonged to the west column's group, so the free flop stayed in the
+column, 1 mm from its bank (-73.2 ps at the clock tree stage). And the
+inverter behind each port gating flop (the scan flops have only QN) sat in
+the column too, so the gated ready went back west and east again
+(``release1_ready`` -44.7 ps with ideal clocks). Both kinds of cell now
+leave the group.
+
+3. Supply grid
+--------------
+
+The drop analysis of run 14 read VSS at 8.92% and VDD at 3.18%. Its
+voltage files put the VSS hotspots on two rails, the band rows next to the
+banks (y = 28.08 and 116.64 um). Those rails lay exactly on the banks' grid
+halo edge, where pdngen cut the band's M5 straps, and had 13 via stacks
+each, in the west column and the channels, against 184 on every other
+rail. With the halo half a row shorter in y, a rebuild of run 14's grid
+read VSS at 3.69% (25.9 mV at bank 7's supply pin) and VDD unchanged.
+
+Both nets were then set by the drop at the banks' supply pins. Making the
+layers ideal one at a time put most of it in M9 and M8 between the bumps
+and the bank (11.4 and 4.4 mV on VDD), 2.4 mV in the M7 straps and 3.8 mV in
+the bank's M6 pin between two M7 straps. With M7 at the banks' pin pitch
+(5.4 um), M8 at 10.8 um and both upper layers 2 um wide, the rebuild read
+1.47% on VDD and 1.57% on VSS with the same bumps. M7 straps now take
+about a quarter of M7's tracks, where run 14 routed 4 mm of signal on M7.
+These figures come from the sign-off command's own drop script run on
+scratch rebuilds of run 14's database; the sign-off of run 17 is in
+section 6.
+
+4. Layer assignment
+-------------------
+
+Run 15's global routing (commit cd4270f, before the port gating change)
+read -575.3 ps of setup at SS before repair and -244.8 ps after it, with
+-35.4 ns in all and -52.4 ps of hold. Its congestion report put 33% of M4
+in use, 21% of M6 and under 1% of M7: the long east-west wires of the
+bands ran mostly on M4. On the same clock tree database, global routing
+with ``-resistance_aware`` read -83.7 ps before repair and -1.6 ns in all,
+against -575.3 ps and -18.9 ns without it, and ``rst_n`` to the release
+ready flop went from a miss to +43.9 ps. The top's global routing now
+takes that option (``global_route_args``).
+
+Run 16 gave the option to the stage's first global routing. Before repair
+it read -73.9 ps of setup and -27.0 ps of hold. Design repair then ran for
+over 35 minutes on one core: a stack sample showed it inside FastRoute's
+maze router, called from ``updateDirtyRoutes`` for each repeater that
+``repair_design`` placed, since every net that repair touches is routed
+again with the same options. The run was stopped. From run 17 on, repair
+works on the stock routes, and a final global routing with the level's
+options gives the guides for detailed routing and the stage's parasitics
+(commit ef331c7).
+
+5. Run 17
+---------
+
+6. Sign-off of run 17
+---------------------
+
+7. Not run
+----------
