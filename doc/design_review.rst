@@ -235,7 +235,8 @@ variants that the rows name.
    * - R11
      - IR drop at each level
      - the bank's sign-off runs of runs 13 and 14; the top's of run 14, whose IR drop
-       fails (run 13's did not finish)
+       fails (run 13's did not finish); the sign-off drop script on a rebuild of the
+       current top grid (record of runs 15 to 17), not yet a sign-off run
    * - R12
      - test=ordering; ``sfe_messages`` with ``MODEL_FAULT=3``
      - testbench and models in run 13

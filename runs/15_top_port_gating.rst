@@ -119,8 +119,57 @@ options gives the guides for detailed routing and the stage's parasitics
 5. Run 17
 ---------
 
+Run 17 reran the bank's global routing stage (identical database) and the
+top's from run 16's clock tree database, with repair on the stock routes.
+The top's stages before global routing gave these figures (flow's own
+timing, SS setup and FF hold).
+
+==============  ========  =========  =========  ====================================
+Stage           Time (s)  WNS (ps)   Hold (ps)  Note
+==============  ========  =========  =========  ====================================
+synthesis       13                              17,951 cells
+placement       224       +4.5       -1.9       81,620 um2 with the banks
+clock tree      261       -0.2       -76.5      82,221 um2; hold repair stopped at
+                                                its setup limit (RSZ-0064)
+global route              -1,214.1   -748.3     stock routes, before repair
+==============  ========  =========  =========  ====================================
+
+The stock global routing of run 17 read -748.3 ps of hold at FF. The worst
+path ends at the wake collector's ``wake_delivered[0]_reg``, whose clock
+comes from leaf 0 of the north register tap:
+
+.. code-block:: text
+
+     14.2   51.3  368.1  970.9 ^ clkbuf_1_1_1_clock_north_registers_tap_clk/Y
+     96.2   32.0   65.3 1080.2 ^ clkbuf_leaf_0_clock_north_registers_tap_clk/Y
+          1280.5  426.1 1506.3 ^ u_wake_collector.wake_delivered[0]_reg/CLK
+
+Leaf 0's 20 sinks span 147 um in x (440.7 to 587.6 um), although the tree
+builder's cluster diameter is 25 um, and the branch above it runs from the
+router channel between banks 3 and 4 (509.5, 115.6 um) at 368 ps. With
+resistance-aware layer assignment (run 16) the same database read -27.0
+ps of hold, so the stock router gives these two clock nets a path of much
+higher resistance. Run 14's clock slew miss (143.9 ps at TT on 14 wake
+collector pins) and its late north register tap come from the same tap.
+The north register tap serves registers across the whole north band, and
+it is the next thing to split.
+
 6. Sign-off of run 17
 ---------------------
 
+Run 17 had not reached detailed routing when this record was written, so
+no routed database of the top with the port gating, the new grid or the
+resistance-aware routing has been signed off. The top's last sign-off
+figures are run 14's, on the RTL and grid before these changes. The bank's
+are run 14's and still stand, since its database did not change.
+
 7. Not run
 ----------
+
+* Detailed routing, fill, GDS and sign-off of the top with the changes of
+  this record, and with them the deck's DRC of the 2 um M8 and M9 straps
+  at 1 um spacing and of the denser M7 straps.
+* Flat timing, the own checks and the scan shift simulation on a routed
+  top with the port gating flops.
+* The drop figures of section 3 come from the sign-off command's drop
+  script on scratch rebuilds of run 14's grid, not from a sign-off run.

@@ -52,6 +52,7 @@ Run  Level     Stage      WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC      Area
 14b  sfe       routed     -242.3    -22.43    -14.2      0         0        82,216      ``14_top_clock_balance.rst``
 15   sfe       global     -244.8    -35.41    -52.4      0         stopped  82,444      ``15_top_port_gating.rst``
 16   sfe       global     -73.9               -27.0      0         stopped  82,221      ``15_top_port_gating.rst``
+17   sfe       global     -1,214.1            -748.3     0         not run  82,221      ``15_top_port_gating.rst``
 ===  ========  =========  ========  ========  =========  ========  =======  ==========  ==========================
 
 Runs 3a and 5b stopped in detailed placement (DPL-0033, DPL-0036), run 5a
@@ -71,7 +72,9 @@ placed top of 10a, whose hold repair did not end, and keep no slack
 figures. Overflow of run 10a is that of the placement estimate. Run 15 was
 stopped in its first detailed routing pass and run 16 in the repair of its
 global routing stage, so run 16's figures are those before repair, and its
-area that of the clock tree stage.
+area that of the clock tree stage. Run 17's figures are those of its stock
+global routing before repair; its repair was still running when its
+record was written.
 
 2. Commands
 -----------
