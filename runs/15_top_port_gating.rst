@@ -154,6 +154,21 @@ collector pins) and its late north register tap come from the same tap.
 The north register tap serves registers across the whole north band, and
 it is the next thing to split.
 
+The same clock tree database, routed globally with ``-resistance_aware`` in
+a session of its own (no repair), reads -73.9 ps of setup at SS and -1.58
+ns in all, and -27.0 ps of hold at FF. No path from ``rst_n`` is among the
+worst any more. The worst setup endpoints are the wait skids'
+``ready_held`` flops (-73.9 and -49.6 ps), the wait router's park slots
+(-46.5 ps) and entry valid flops, from the wait inputs through the credit
+and slot logic; the worst hold endpoints are the age matrix and park slot
+flops behind ``waitN_valid`` (-27.0 ps). The register port's paths keep at
+least 350 ps.
+
+Run 17's own repair on the stock routes ended setup repair at -524.8 ps
+(-150.4 ns in all) and then found 557 hold endpoints, many of them behind
+the two slow clock nets above, so its hold buffers answer a clock that
+the final routes do not have.
+
 6. Sign-off of run 17
 ---------------------
 
