@@ -63,8 +63,10 @@ Open (`signoff/pending` gives the sign-off items with their figures):
 - a routed and signed-off top with the changes above. Run 17's stock
   global routing read -748.3 ps of hold before repair, from a leaf of the
   north register tap whose 20 sinks span 147 um and whose branch runs at
-  368 ps; that tap, which serves the whole north band, is the next thing
-  to split;
+  368 ps. The global routing stage repairs on the stock routes and then
+  routes again with resistance-aware layer assignment, so those two clock
+  nets also mislead its repair. That tap, which serves the whole north
+  band, is the next thing to split;
 - the bank's slack: setup -7.0 ps and hold -2.2 ps, one endpoint each, from
   the release bucket inputs; the eco stage routes clean but its full
   reroute moved that setup path by -3 ps in the flow's timing, so it is off;
