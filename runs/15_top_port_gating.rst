@@ -12,9 +12,12 @@ there. Run 15 took the flow through several short attempts, each stopped
 at the clock tree or global routing once its reports showed the next
 cause, and was stopped in its first detailed routing pass. Run 16 added
 the port gating and resistance-aware global routing and was stopped after
-55 minutes of global routing (section 4). Run 17 is the full run, on
-commit ef331c7, with 8 threads; its global routing stage and everything
-after it ran in a checkout of its own, from run 16's clock tree database.
+55 minutes of global routing (section 4); its first clock tree stage had
+stopped with DPL-0036 on one hold buffer, after which the clock tree
+stage's legalizer takes the level's reach (commit 1335f37). Run 17 runs on
+commit ef331c7 with 8 threads, in a checkout of its own, from run 16's
+clock tree database; it was still repairing in its global routing stage
+when this record was written.
 
 The changes after run 14 are these.
 
@@ -90,8 +93,8 @@ the bank's M6 pin between two M7 straps. With M7 at the banks' pin pitch
 1.47% on VDD and 1.57% on VSS with the same bumps. M7 straps now take
 about a quarter of M7's tracks, where run 14 routed 4 mm of signal on M7.
 These figures come from the sign-off command's own drop script run on
-scratch rebuilds of run 14's database; the sign-off of run 17 is in
-section 6.
+scratch rebuilds of run 14's database; no sign-off run has read the new
+grid yet (section 6).
 
 4. Layer assignment
 -------------------
@@ -148,8 +151,8 @@ Leaf 0's 20 sinks span 147 um in x (440.7 to 587.6 um), although the tree
 builder's cluster diameter is 25 um, and the branch above it runs from the
 router channel between banks 3 and 4 (509.5, 115.6 um) at 368 ps. With
 resistance-aware layer assignment (run 16) the same database read -27.0
-ps of hold, so the stock router gives these two clock nets a path of much
-higher resistance. Run 14's clock slew miss (143.9 ps at TT on 14 wake
+ps of hold, which points at the stock router's layers for these two clock
+nets; their routes were not read. Run 14's clock slew miss (143.9 ps at TT on 14 wake
 collector pins) and its late north register tap come from the same tap.
 The north register tap serves registers across the whole north band, and
 it is the next thing to split.
@@ -165,9 +168,9 @@ flops behind ``waitN_valid`` (-27.0 ps). The register port's paths keep at
 least 350 ps.
 
 Run 17's own repair on the stock routes ended setup repair at -524.8 ps
-(-150.4 ns in all) and then found 557 hold endpoints, many of them behind
-the two slow clock nets above, so its hold buffers answer a clock that
-the final routes do not have.
+(-150.4 ns in all) and then found 557 hold endpoints, the worst of them
+behind the two slow clock nets above, whose delay the final routes do not
+show.
 
 6. Sign-off of run 17
 ---------------------
