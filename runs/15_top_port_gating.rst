@@ -99,7 +99,7 @@ grid yet (section 6).
 4. Layer assignment
 -------------------
 
-Run 15's global routing (commit cd4270f, before the port gating change)
+Run 15's global routing (commit 62ca531, before the port gating change)
 read -575.3 ps of setup at SS before repair and -244.8 ps after it, with
 -35.4 ns in all and -52.4 ps of hold. Its congestion report put 33% of M4
 in use, 21% of M6 and under 1% of M7: the long east-west wires of the
