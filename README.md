@@ -57,7 +57,7 @@ the scan shift simulation through every chain of both final netlists; the
 own checks of SLVT share, utilization, channel widths and the four-state
 simulation, each also seen to fail on its broken input; and the protocol
 models with their four fault variants (run 13). On the current RTL: the
-testbench, coverage and mutants, and CI's checks (`make ci`, 8 of 8, on commit 9b1039f).
+testbench, coverage and mutants, and CI (`bash .ci/run`, 8 passed, 0 failed, on commit 9ac52f8).
 
 Open (`signoff/pending` gives the sign-off items with their figures):
 - a routed and signed-off top with the changes above. Run 17's stock
@@ -112,7 +112,7 @@ clean-routed database (section 10).
 | Releases accepted per cycle, sustained | 2 | 2.000 | test=workload, bank sign-off run 14 | met |
 | Release to wake, head of chain | at most 11 cycles | 9 (test=latency); same-bank pair 7 idle, 11 worst (test=review) | testbench | met |
 | Cells per bank and at the top | about 24,000 and 12,000 | 26,038 and 17,951 after synthesis; 206,191 at all levels in run 14 | runs 14 and 17 | bank +8%, top +50% |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | bank 98.7% and 97.9%, 29 and 19; top 99.2% and 98.4%, 30 and 20 on the current RTL | run 14; `make ci` on commit 9b1039f | met |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | bank 98.7% and 97.9%, 29 and 19; top 99.2% and 98.4%, 30 and 20 on the current RTL | run 14; CI on commit 9ac52f8 | met |
 | Sign-off of both revisions at every level | SIGNOFF PASS | bank: SIGNOFF OPEN (slack); top: SIGNOFF FAIL (goals, which read bench figures that its group did not make, and stale pending rows of routing, LVS and DRC, since removed; slack, clocks, electrical, macros, IR drop and levels pending) | run 14 | open |
 
 ## Layout of the repository
