@@ -157,6 +157,18 @@ collector pins) and its late north register tap come from the same tap.
 The north register tap serves registers across the whole north band, and
 it is the next thing to split.
 
+A clock tree trial (``tools/clock_trial.sh``, placement parasitics) on run
+17's placement shows why the tap changed since run 14, whose trials put it
+at the mean (-0.3 ps, -20 to +34 at SS). It now sits +101.2 ps after the
+mean of the top's 3,905 clk registers at SS (+57.2 to +191.5), and all clk
+sinks spread 264.4 ps. Its latest sinks are the eight bank reset flops,
+which the floorplan now leaves free so that each stands by its bank
+(+85.3 to +191.4 ps), and the north port gating flop (+134.6 ps): the tap's
+tree now spans the band from x = 25 to 990 um. A second trial with sink
+clusters of 12 and 15 um instead of 20 and 25 um moved the tap to +111.2
+ps, so the cluster size is not the cause. These ten flops need a clock of
+their own, near their places.
+
 The same clock tree database, routed globally with ``-resistance_aware`` in
 a session of its own (no repair), reads -73.9 ps of setup at SS and -1.58
 ns in all, and -27.0 ps of hold at FF. No path from ``rst_n`` is among the

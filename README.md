@@ -65,8 +65,11 @@ Open (`signoff/pending` gives the sign-off items with their figures):
   north register tap whose 20 sinks span 147 um and whose branch runs at
   368 ps. The global routing stage repairs on the stock routes and then
   routes again with resistance-aware layer assignment, so those two clock
-  nets also mislead its repair. That tap, which serves the whole north
-  band, is the next thing to split;
+  nets also mislead its repair. A clock tree trial on run 17's placement
+  puts that tap +101.2 ps after the mean at SS, stretched across the band
+  by the bank reset flops and the north port gating flop, which now stand
+  by their banks and halfway along the strip; they need a clock of their
+  own;
 - the bank's slack: setup -7.0 ps and hold -2.2 ps, one endpoint each, from
   the release bucket inputs; the eco stage routes clean but its full
   reroute moved that setup path by -3 ps in the flow's timing, so it is off;
