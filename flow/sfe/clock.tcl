@@ -50,9 +50,12 @@ set south_delay_cells    {4    0     1         1}
 set west_delay_cells     {3    0     0         0}
 set register_delay_cells {3    0     0         0}
 
+# Delay cells from a bank clock net to a bank reset or port gating flop
+set spread_delay_cells   5
+
 proc build_clock_trunk {} {
   global clock_buffer clock_delay_cell clock_repeater_step
-  global north_delay_cells south_delay_cells west_delay_cells register_delay_cells
+  global north_delay_cells south_delay_cells west_delay_cells register_delay_cells spread_delay_cells
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
@@ -62,6 +65,7 @@ proc build_clock_trunk {} {
   set bank_pins {}
   set west {}
   set north {}
+  set spread {}
   set south {}
   set bank_top 0
   set bank_bottom inf
@@ -86,6 +90,8 @@ proc build_clock_trunk {} {
     if {[[$inst getMaster] isBlock]} {
       lassign [$iterm getAvgXY] found pin_x pin_y
       lappend bank_pins [list $pin_x $iterm]
+    } elseif {[regexp {bank_reset_n|port_open} [$inst getName]]} {
+      lappend spread $iterm
     } elseif {$x < $bank_west} {
       lappend west $iterm
     } elseif {$y < $bank_middle} {
@@ -126,6 +132,33 @@ proc build_clock_trunk {} {
 
   # Bank clock pins
   clock_row_tree clock_bank $bank_pins $hub $centre_x $trunk_y $clock_repeater_step $clock_buffer
+
+  # Bank reset and port gating flops
+  # These stand by their banks and halfway along the strip, so each takes
+  # the clock net of the nearest bank pin and, beside that pin, delay cells
+  # for the bank's insertion delay. On the register taps they stretched the
+  # trees across the band (run 17 trial: north register tap +101 ps, up to
+  # +191 ps).
+  set index 0
+  foreach iterm $spread {
+    lassign [[$iterm getInst] getLocation] flop_x flop_y
+    set nearest [lindex $bank_pins 0]
+    foreach pin $bank_pins {
+      if {abs([lindex [$pin getAvgXY] 1] - $flop_x) < abs([lindex [$nearest getAvgXY] 1] - $flop_x)} {
+        set nearest $pin
+      }
+    }
+    lassign [$nearest getAvgXY] found pin_x pin_y
+    # A flop in the south band is reached around the bank row, whose wire
+    # took about one delay cell in the clock trials of run 17.
+    set count [expr {$flop_y < $bank_bottom ? $spread_delay_cells - 1 : $spread_delay_cells}]
+    set flop_net [clock_delay clock_spread_$index $clock_delay_cell $count $clock_buffer \
+      [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu) + 1.5}] [$nearest getNet]]
+    $iterm disconnect
+    $iterm connect $flop_net
+    incr index
+  }
+  puts "build_clock_trunk: [llength $spread] bank reset and port gating flops on the bank clock nets"
 
   # North band
   set taps [clock_taps clock_north $clock_delay_cell $north_delay_cells $clock_buffer \
