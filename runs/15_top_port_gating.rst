@@ -166,8 +166,28 @@ which the floorplan now leaves free so that each stands by its bank
 (+85.3 to +191.4 ps), and the north port gating flop (+134.6 ps): the tap's
 tree now spans the band from x = 25 to 990 um. A second trial with sink
 clusters of 12 and 15 um instead of 20 and 25 um moved the tap to +111.2
-ps, so the cluster size is not the cause. These ten flops need a clock of
-their own, near their places.
+ps, so the cluster size is not the cause.
+
+Since commit c215fd0 each of these ten flops takes the clock net of the
+nearest bank pin and, beside that pin, five delay cells for the bank's
+insertion delay (four for the south port gating flop, whose wire runs
+around the bank row). Three more trials on run 17's placement led there:
+delay cells at the flop itself left the port gating flops at +72.1 and
++96.3 ps, and cells at the bank pin left the south one at +82.7 ps. The
+last trial gave, against the mean at SS, TT and FF:
+
+==========================  ==========================  ==========================
+Sinks                       Run 17's clock script       Commit c215fd0
+==========================  ==========================  ==========================
+north register tap, SS      +101.2 (+57.2 to +191.5)    +20.7 (+3.9 to +44.4)
+south register tap, SS      +21.5 (+16.1 to +99.4)      -11.6 (-18.9 to +1.9)
+bank reset flops            +85.3 to +191.4 (SS)        +14.2 to +22.8
+north port gating flop      +134.6 (SS)                 +36.0 / +35.1 / +34.6
+south port gating flop      +99.3 (SS)                  +24.8 / +30.9 / +33.8
+==========================  ==========================  ==========================
+
+These are trial figures with placement parasitics, on a placement made
+before the change; no flow run has used the new script yet.
 
 The same clock tree database, routed globally with ``-resistance_aware`` in
 a session of its own (no repair), reads -73.9 ps of setup at SS and -1.58
@@ -201,5 +221,7 @@ are run 14's and still stand, since its database did not change.
   at 1 um spacing and of the denser M7 straps.
 * Flat timing, the own checks and the scan shift simulation on a routed
   top with the port gating flops.
+* A flow run with the clock script of commit c215fd0, which only clock
+  tree trials have read.
 * The drop figures of section 3 come from the sign-off command's drop
   script on scratch rebuilds of run 14's grid, not from a sign-off run.

@@ -66,10 +66,12 @@ Open (`signoff/pending` gives the sign-off items with their figures):
   368 ps. The global routing stage repairs on the stock routes and then
   routes again with resistance-aware layer assignment, so those two clock
   nets also mislead its repair. A clock tree trial on run 17's placement
-  puts that tap +101.2 ps after the mean at SS, stretched across the band
+  put that tap +101.2 ps after the mean at SS, stretched across the band
   by the bank reset flops and the north port gating flop, which now stand
-  by their banks and halfway along the strip; they need a clock of their
-  own;
+  by their banks and halfway along the strip. Those flops now take the
+  nearest bank's clock net through delay cells, which brought the tap to
+  +20.7 ps in a trial (commit c215fd0); no flow run has used that script
+  yet;
 - the bank's slack: setup -7.0 ps and hold -2.2 ps, one endpoint each, from
   the release bucket inputs; the eco stage routes clean but its full
   reroute moved that setup path by -3 ps in the flow's timing, so it is off;
