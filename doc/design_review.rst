@@ -219,10 +219,10 @@ variants that the rows name.
      - testbench in run 13
    * - R6
      - collector loop in placed timing of both levels; flat timing at SS
-     - runs 9 and 10 (placed); flat timing on the routed levels in runs 13 and 14
+     - runs 9 and 10 (placed); flat timing on the routed levels in runs 13, 14 and 18
    * - R7
      - flat timing at SS and FF
-     - runs 13 and 14 (both fail; see ``signoff/pending``)
+     - runs 13, 14 and 18 (all fail; see ``signoff/pending``)
    * - R8
      - test=latency (``FIGURE head_wake_cycles``), the signature of every run
      - testbench in run 13 (9 cycles)
@@ -234,9 +234,9 @@ variants that the rows name.
      - runs 1, 9 and 10 (cell counts); utilization check in run 13
    * - R11
      - IR drop at each level
-     - the bank's sign-off runs of runs 13 and 14; the top's of run 14, whose IR drop
-       fails (run 13's did not finish); the sign-off drop script on a rebuild of the
-       current top grid (record of runs 15 to 17), not yet a sign-off run
+     - the bank's sign-off runs of runs 13, 14 and 18; the top's of run 14, whose IR
+       drop failed (8.92% on VSS), and of run 18, on the current grid, which passes
+       (1.46% on VDD, 1.54% on VSS against 2%)
    * - R12
      - test=ordering; ``sfe_messages`` with ``MODEL_FAULT=3``
      - testbench and models in run 13

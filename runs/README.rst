@@ -53,6 +53,7 @@ Run  Level     Stage      WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC      Area
 15   sfe       global     -244.8    -35.41    -52.4      0         stopped  82,444      ``15_top_port_gating.rst``
 16   sfe       global     -73.9               -27.0      0         stopped  82,221      ``15_top_port_gating.rst``
 17   sfe       global     -1,214.1            -748.3     0         not run  82,221      ``15_top_port_gating.rst``
+18   sfe       routed     -70.3     -0.26     -4.4       0         0        82,337      ``18_top_signoff.rst``
 ===  ========  =========  ========  ========  =========  ========  =======  ==========  ==========================
 
 Runs 3a and 5b stopped in detailed placement (DPL-0033, DPL-0036), run 5a
@@ -74,7 +75,10 @@ stopped in its first detailed routing pass and run 16 in the repair of its
 global routing stage, so run 16's figures are those before repair, and its
 area that of the clock tree stage. Run 17's figures are those of its stock
 global routing before repair; its repair was still running when its
-record was written.
+record was written. Run 18 is the first top built end to end through
+``make sfe-final`` and signed off with the port gating, the new grid and
+the clock script of commit c215fd0; its slack is sign-off's, equal to the
+flow's own, and its DRC column gives sign-off's router markers.
 
 2. Commands
 -----------

@@ -1,17 +1,19 @@
 name,figure,value
-sfe,cell_area_um2,3676.52
+sfe,bench_head_wake_cycles,9
+sfe,bench_releases_per_cycle,2
+sfe,cell_area_um2,3797.9
 sfe,core_area_um2,137562
 sfe,die_area_um2,140008
 sfe,excepted_endpoints,72
 sfe,exceptions,3
-sfe,hold_slack_ns,-0.014218
+sfe,hold_slack_ns,-0.004402
 sfe,max_delays_ns,10
 sfe,period_ns,1.111
-sfe,power_mw,125.056
-sfe,setup_slack_ns,-0.24231
-sfe,synth_cells,17989
-sfe,timed_endpoints,19244
-sfe,wire_length_um,732817
+sfe,power_mw,125.145
+sfe,setup_slack_ns,-0.070327
+sfe,synth_cells,17943
+sfe,timed_endpoints,19248
+sfe,wire_length_um,718678
 sfe_bank,bench_head_wake_cycles,9
 sfe_bank,bench_releases_per_cycle,2
 sfe_bank,cell_area_um2,4498.98

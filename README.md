@@ -9,35 +9,23 @@ is eight hardened bank partitions (`sfe_bank`, three SRAM macros each) under a
 top level (`sfe`) with the routers, the wake collector and an AXI4-Lite
 register block, in ASAP7 at 900 MHz.
 
-![Routed top level, run 14: eight banks in one row, the wait router and collector in the north band, the release router in the south band, the register block in the west column](runs/14_top_final.png)
+![Routed top level, run 18: eight banks in one row, the wait router and collector in the north band, the release router in the south band, the register block in the west column](runs/18_top_final.png)
 
 ## Status
 
-The design is **not signed off**. Its last full physical pass is run 14
-(flow of commit 653f6f8 on the RTL of commit 5e46355, recorded in
-`runs/14_top_clock_balance.rst`): both levels routed, with a GDS, and the
-sign-off command run on each. The bank has not changed since, and its
-figures stand. The top has changed since run 14 (runs 15 to 17, recorded
-in `runs/15_top_port_gating.rst`), and no routed database of the current
-top has been signed off yet:
-
-- the port ready and valid outputs are gated with `rst_n` registered by
-  one flop for each band, placed halfway between the reset pin and the
-  centre of the strip, in place of `rst_n` reaching every port flop within
-  half a period (run 14: -242.3 ps at SS). Port behaviour is the same cycle
-  for cycle: the testbench passes with the signatures committed at freeze,
-  and coverage (99.2% of lines, 98.4% of branches) and mutants (30 of 30,
-  20 of 20) pass;
-- the top's supply grid: the banks' grid halo is half a row shorter in y,
-  which connects the VSS rails next to the banks (the cause of run 14's
-  8.92% on VSS), M7 straps stand at 5.4 um and M8 at 10.8 um, and M8 and
-  M9 are 2 um wide. A rebuild of run 14's grid through the sign-off drop
-  script read 1.47% on VDD and 1.57% on VSS against the top's 2%;
-- design repair keeps slew and capacitance margins and breaks wires over
-  300 um, the hold margin is 12 ps, cells that drive a bank pin leave the
-  west column, and the final global routing uses resistance-aware layer
-  assignment (-83.7 ps before repair where the stock router read -575.3 ps
-  on the same database).
+The design is **not signed off**. Its last full physical pass is run 18
+(`make sfe-final` on commit f9dbc44, recorded in
+`runs/18_top_signoff.rst`): the top routed with no marker, its GDS, and
+the sign-off command run on it; the bank is run 14's (its database did not
+change since, byte for byte) and its sign-off was run again on commit
+a57344e (SIGNOFF OPEN, slack only); the top's second sign-off run was
+cut off when its machine was shut down, so run 19 rebuilds both levels
+from the same commits and signs the top off again. Run 18 is the first signed-off top with the port outputs gated by
+`rst_n` registered once for each band (same port behaviour cycle for
+cycle), the supply grid with M7 straps at 5.4 um and 2 um M8 and M9,
+repair margins, a 12 ps hold margin, repair on the stock routes followed
+by resistance-aware global routing, and the bank reset and port gating
+flops clocked from the nearest bank clock net.
 
 RTL freeze is declared on the RTL of commit 5e46355 (plan section 8): at
 52% utilization each bank's core is 111.24 x 84.24 um inside a die of
@@ -45,80 +33,86 @@ RTL freeze is declared on the RTL of commit 5e46355 (plan section 8): at
 in plan section 8. SRAM figures rest on their typical view, so timing and
 power across an SRAM pin are estimates.
 
-Closed on the bank (run 14): 26 of the command's checks pass, among them
-equivalence, RTL match, gate-level simulation, structure, crossings,
-routing (no marker), the deck's DRC, LVS, clocks (port skew 25.8 ps, clock
-slew 37.3 ps), power (14.71 mW) and IR drop (0.40% against 1%). Closed at
-the top in run 14, on its previous RTL and grid: gate-level simulation,
-equivalence, RTL match, structure, crossings, placement, the supply grid,
-routing (no marker), the deck's DRC, LVS, power (125.06 mW), corners,
-parasitics, the SDC against the limits, constrained paths and exceptions;
-the scan shift simulation through every chain of both final netlists; the
-own checks of SLVT share, utilization, channel widths and the four-state
-simulation, each also seen to fail on its broken input; and the protocol
-models with their four fault variants (run 13). On the current RTL: the
-testbench, coverage and mutants, and CI (`bash .ci/run`, 8 passed, 0 failed, on commit 9ac52f8).
+Closed on the bank (run 14's database, sign-off run again in run 18): every
+check of the command but slack, among them equivalence, RTL match,
+gate-level simulation, structure, crossings, routing (no marker), the
+deck's DRC, LVS, clocks (port skew 25.8 ps, clock slew 37.3 ps), power
+(14.71 mW) and IR drop (0.40% against 1%). Closed at the top in run 18:
+gate-level simulation, equivalence, RTL match, structure, crossings,
+placement, macros, the supply grid, routing (no marker), the deck's DRC
+(with the new M7, M8 and M9 straps), LVS, power (125.15 mW), IR drop
+(1.46% on VDD and 1.54% on VSS against 2%, from the bumps of
+power.sources), corners, parasitics, the SDC against the limits,
+constrained paths, exceptions, the testbench, coverage and mutants; the
+scan shift simulation through every chain of both final netlists (36
+chains at the top); the own checks of SLVT share (5.90% and 3.70%),
+utilization, channel widths (11.976 um) and the four-state simulation,
+each also seen to fail on its broken input (run 18); and the protocol
+models with their four fault variants (run 13). CI (`bash .ci/run`):
+8 passed, 0 failed on commit a57344e, in a clean clone with
+the sign-off command at 4 jobs.
 
 Open (`signoff/pending` gives the sign-off items with their figures):
-- a routed and signed-off top with the changes above. Run 17's stock
-  global routing read -748.3 ps of hold before repair, from a leaf of the
-  north register tap whose 20 sinks span 147 um and whose branch runs at
-  368 ps. The global routing stage repairs on the stock routes and then
-  routes again with resistance-aware layer assignment, so those two clock
-  nets also mislead its repair. A clock tree trial on run 17's placement
-  put that tap +101.2 ps after the mean at SS, stretched across the band
-  by the bank reset flops and the north port gating flop, which now stand
-  by their banks and halfway along the strip. Those flops now take the
-  nearest bank's clock net through delay cells, which brought the tap to
-  +20.7 ps in a trial (commit c215fd0); no flow run has used that script
-  yet;
+- the top's slack: setup -70.3 ps at SS on 9 of 9,511 endpoints (-0.26 ns
+  in all; run 14: -242.3 ps, 456 endpoints, -22.4 ns) and hold -4.4 ps at
+  FF on one scan input (run 14: -14.2 ps, 63 endpoints). The setup misses
+  end at the wait router's `park_data` flops, on nets that global routing
+  takes out of the crowded north band, where the park bus leaves the wait
+  router (y = 118 to 120 um, x = 476 to 502 um), over a bank and through
+  the channels; repair buffered them along the detour. A trial without
+  long-wire repair at global routing read worse (-70.3 ps at global
+  routing against -35.4 ps), so the cause to remove is the band's
+  horizontal track shortage there;
+- the top's slew: 85 pins over 320 ps at SS (run 14: 317), the worst 1.2 ns
+  on one such detour, and 5 at TT and FF;
+- the top's clocks: port skew 67.0 ps at SS against 55.6 ps (19 of 1,686
+  port registers, the wake collector's earliest) and 56.3 ps at TT, clock
+  slew 69.2 ps at TT on 3 wake collector pins against 60 ps;
 - the bank's slack: setup -7.0 ps and hold -2.2 ps, one endpoint each, from
   the release bucket inputs; the eco stage routes clean but its full
   reroute moved that setup path by -3 ps in the flow's timing, so it is off;
-- from run 14's top: slack (setup -242.3 ps, hold -14.2 ps), clocks (port
-  skew 69.4 ps against 55.6 ps, clock slew 143.9 ps at TT), slew limits
-  (317 pins over 320 ps at SS), IR drop (8.92% on VSS, 3.18% on VDD), and
-  the bank abstract that its placement and routing read;
-- flat timing across the hierarchy (run 14: setup -317.3 ps at SS, hold
-  -20.5 ps at FF) and its clock skew (170.4 ps at SS against 100 ps);
+- flat timing across the hierarchy (run 18: setup -222.7 ps at SS on the
+  park bus into bank 2, hold -22.6 ps at FF) and its clock skew (177.1 ps
+  at SS against 100 ps). The bank alone spans 108.6 ps at SS, since its
+  SRAM clock pins hang one buffer after a register leaf and the link
+  SRAM's read clock two; a trial on the bank's clock tree stage took its
+  spread from 146.0 to 120.1 ps, at a cost to the link read address's
+  narrow setup and hold window, and no full bank run has used it;
 - the full-bank hang (design review R13), the walk step's 150 ps reserve
-  for the late change, the band paths to the end banks against their
-  0.35 T share and the top's slew misses of run 7b;
-- the top's own logic, 17,951 cells after synthesis against the planned
+  for the late change, and the band paths to the end banks against their
+  0.35 T share (run 7b);
+- the top's own logic, 17,943 cells after synthesis against the planned
   12,000.
 
-The top's goals check reported ERROR in run 14's main group, which ran no
-bench, since the goals read the bench's figures. Two mutants of the bank
-survive its own draw (a bucket-table tail update in a cycle that plan
-rule 8 excludes, and a reset term of one flop that the next reset cycle
-clears); both are argued unreachable, not proved.
+Two mutants of the bank survive its own draw (a bucket-table tail update
+in a cycle that plan rule 8 excludes, and a reset term of one flop that
+the next reset cycle clears); both are argued unreachable, not proved.
 
 ## Targets and measured results
 
-The figures come from run 14 (`runs/14_top_clock_balance.rst`), on the
-flow of commit 653f6f8 and the RTL of commit 5e46355, unless the Source
-column names another run. The top's figures from run 14 are those of the
-top before the port gating and the new supply grid (Status). Flat timing, the own checks and the scan shift
-simulation ran on the top before its router's last three passes (run
-record, section 8); the top's sign-off figures are those of its final,
-clean-routed database (section 10).
+The top's figures come from run 18 (`runs/18_top_signoff.rst`), made by
+`make sfe-final` on commit f9dbc44, and the bank's from run 14
+(`runs/14_top_clock_balance.rst`, flow of commit 653f6f8, RTL of commit
+5e46355), whose database run 18 reused unchanged, unless the Source column
+names another run. Flat timing, the own checks and the scan shift
+simulation ran on run 18's final databases of both levels.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Setup at SS, 1.111 ns, 5% OCV, 30 ps uncertainty | no negative slack at sign-off | bank -7.0 ps (one endpoint); top -242.3 ps (456 endpoints); flat -317.3 ps | run 14 | open |
-| Hold at SS and FF, 8 ps uncertainty | no negative slack | bank -2.2 ps at FF (one endpoint); top -14.2 ps at FF (63 endpoints); flat -20.5 ps at FF | run 14 | open |
-| Port budgets: wait 450, release 550, wake 500, register port 780 ps | as locked | in the SDC; the `sdc` check passes at both levels | run 14 | met |
-| Port register skew | 5% of the period (55.6 ps) | bank 25.8 ps; top 69.4 ps at SS, 3 of 1,685 registers over | run 14 | top open |
-| Core clock skew across the hierarchy | 100 ps | flat 170.4 ps at SS, 141.3 ps at FF; top alone 135.7 ps at 904.8 ps latency | run 14 | open |
-| SLVT share of cells | at most 28% | bank 5.90%, top 4.57% | run 14 | met |
-| Utilization per partition | 52% at RTL freeze | bank sized at 52.0%, 59.1% routed with the SRAMs; top 6.9% (the check's own measure) | run 14 | sized at freeze |
-| Channels between partitions | at most 12 um | widest 11.976 um (banks 3 and 4) | run 14 | met |
-| Static IR drop per rail, SRAMs at 2 mW | 3% (top 2%, bank 1%) | bank 0.40%; top 8.92% on VSS, 3.18% on VDD; current grid 1.57% and 1.47% (estimate: sign-off drop script on a rebuild of run 14's grid) | run 14; record of runs 15 to 17, section 3 | top open |
-| Releases accepted per cycle, sustained | 2 | 2.000 | test=workload, bank sign-off run 14 | met |
+| Setup at SS, 1.111 ns, 5% OCV, 30 ps uncertainty | no negative slack at sign-off | bank -7.0 ps (one endpoint); top -70.3 ps (9 of 9,511 endpoints); flat -222.7 ps | bank run 14; top and flat run 18 | open |
+| Hold at SS and FF, 8 ps uncertainty | no negative slack | bank -2.2 ps at FF (one endpoint); top -4.4 ps at FF (one endpoint); flat -22.6 ps at FF | bank run 14; top and flat run 18 | open |
+| Port budgets: wait 450, release 550, wake 500, register port 780 ps | as locked | in the SDC; the `sdc` check passes at both levels | run 18 | met |
+| Port register skew | 5% of the period (55.6 ps) | bank 25.8 ps; top 67.0 ps at SS (19 of 1,686 registers over), 56.3 ps at TT | bank run 14; top run 18 | top open |
+| Core clock skew across the hierarchy | 100 ps | flat 177.1 ps at SS, 156.2 ps at TT, 146.2 ps at FF; the bank alone 108.6 ps at SS in its views | run 18 | open |
+| SLVT share of cells | at most 28% | bank 5.90%, top 3.70% | run 18 | met |
+| Utilization per partition | 52% at RTL freeze | bank sized at 52.0%, 55.4% by the check after placement with the SRAMs; top 7.1% (the check's own measure) | run 14 (sizing); run 18 | sized at freeze |
+| Channels between partitions | at most 12 um | widest 11.976 um (banks 3 and 4) | run 18 | met |
+| Static IR drop per rail, SRAMs at 2 mW | 3% (top 2%, bank 1%) | bank 0.40%; top 1.46% on VDD, 1.54% on VSS | bank run 14; top run 18 | met |
+| Releases accepted per cycle, sustained | 2 | 2.000 | test=workload, sign-off run 18 | met |
 | Release to wake, head of chain | at most 11 cycles | 9 (test=latency); same-bank pair 7 idle, 11 worst (test=review) | testbench | met |
-| Cells per bank and at the top | about 24,000 and 12,000 | 26,038 and 17,951 after synthesis; 206,191 at all levels in run 14 | runs 14 and 17 | bank +8%, top +50% |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | bank 98.7% and 97.9%, 29 and 19; top 99.2% and 98.4%, 30 and 20 on the current RTL | run 14; CI on commit 9ac52f8 | met |
-| Sign-off of both revisions at every level | SIGNOFF PASS | bank: SIGNOFF OPEN (slack); top: SIGNOFF FAIL (goals, which read bench figures that its group did not make, and stale pending rows of routing, LVS and DRC, since removed; slack, clocks, electrical, macros, IR drop and levels pending) | run 14 | open |
+| Cells per bank and at the top | about 24,000 and 12,000 | 26,038 and 17,943 after synthesis; 206,191 at all levels in run 14 | runs 14 and 18 | bank +8%, top +50% |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | coverage and mutants pass at both levels in run 18's sign-off (the figures went with the machine; run 13: 99.2% of lines, 98.4% of branches, 30 of 30 and 20 of 20) | run 18 | met |
+| Sign-off of both revisions at every level | SIGNOFF PASS | bank SIGNOFF OPEN (slack), commit a57344e; top SIGNOFF FAIL in run 18's first run (two stale pending rows, and levels from the bank's older report), second run cut off | run 18 | open |
 
 ## Layout of the repository
 
