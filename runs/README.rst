@@ -54,6 +54,7 @@ Run  Level     Stage      WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC      Area
 16   sfe       global     -73.9               -27.0      0         stopped  82,221      ``15_top_port_gating.rst``
 17   sfe       global     -1,214.1            -748.3     0         not run  82,221      ``15_top_port_gating.rst``
 18   sfe       routed     -70.3     -0.26     -4.4       0         0        82,337      ``18_top_signoff.rst``
+19   sfe       routed     -106.0    -1.71     -7.4       0         0        82,347      ``19_rebuild.rst``
 ===  ========  =========  ========  ========  =========  ========  =======  ==========  ==========================
 
 Runs 3a and 5b stopped in detailed placement (DPL-0033, DPL-0036), run 5a

@@ -27,6 +27,15 @@ repair margins, a 12 ps hold margin, repair on the stock routes followed
 by resistance-aware global routing, and the bank reset and port gating
 flops clocked from the nearest bank clock net.
 
+Run 19 (`runs/19_rebuild.rst`) rebuilt both levels from the same flow and
+RTL on a new machine, after run 18's build folder was lost: the bank
+repeated run 14 (sign-off SIGNOFF OPEN, slack only, -7.0 and -2.2 ps), but
+the top did not repeat run 18 and routed to -106.0 ps of setup (50
+endpoints, -1.71 ns), -7.4 ps of hold and 91 slew pins, its worst path a
+wait port input with three hold buffers. The top's figures below stay run
+18's; run 19's top sign-off had not ended when this was written (open so
+far: slack, electrical, clocks).
+
 RTL freeze is declared on the RTL of commit 5e46355 (plan section 8): at
 52% utilization each bank's core is 111.24 x 84.24 um inside a die of
 113.40 x 86.40 um. The port gating change followed freeze, with its reason
