@@ -10,8 +10,7 @@ new machine, 8 threads, from the flow and RTL of run 18 (commit f9dbc44;
 commits since then changed records and pending rows only). The bank's
 sign-off ran in full (4 jobs); the top's ran as two groups, every check
 but the deck's DRC and levels with ``--record`` (7 jobs), and the DRC alone
-(4 jobs). The top's groups had not ended when this record was written;
-the checks below are those that had.
+(4 jobs). The top's DRC group had not ended when this record was written.
 
 Bank
 ----
@@ -50,15 +49,28 @@ register (``at_mean_arrival``) is a release router register at 835.5 ps
 of clock arrival, while the north registers of the worst path's capture
 arrive at 785.4 ps.
 
-Sign-off of the top (partial)
------------------------------
+Sign-off of the top
+-------------------
 
-Passed: lock, size, structure, design, equivalence, RTL match, bench,
+The main group (7 jobs, ``--record``) ended SIGNOFF FAIL sfe: 22 checks
+passed (lock, size, structure, design, equivalence, RTL match, bench,
 coverage, gatesim, mutants, parasitics, corners, grid, placement, macros,
-LVS, crossings, exceptions, constrained, SDC, routing, goals. Open:
-slack, electrical, clocks. Power, IR drop and record, and the deck's DRC,
-were still running when this record was written, so they have no result
-here.
+LVS, crossings, exceptions, constrained, SDC, routing, goals); open:
+slack, clocks, electrical; failed: power and ir, both with the error that
+the bank's report (``build/signoff/sfe_bank/report.json``) did not exist.
+The bank's sign-off ran beside the top's and had not yet written it, so
+power and IR drop were not judged in this run; the order of the runs was
+wrong, not the design, and both stay without a run 19 result.
+
+* slack: setup -133.2 ps at SS, ``wait3_data[1]`` to
+  ``u_wait_router.park_slots[6]_reg/D``, 133 of 9,511 endpoints, -3.769 ns
+  in all; hold +1.5 ps (passes).
+* electrical: 91 slew pins at SS, 3 at TT and FF, worst
+  ``u_register_block._2851_/B`` 512 ps at SS.
+* clocks: port skew 66.3 ps at SS (17 of 1,686 port registers, the wake
+  collector's ``wake_data[3]_reg`` earliest) and 56.7 ps at TT.
+
+The DRC group and the levels check had not ended when the session closed.
 
 Stock global routing detours
 ----------------------------

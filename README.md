@@ -33,8 +33,10 @@ repeated run 14 (sign-off SIGNOFF OPEN, slack only, -7.0 and -2.2 ps), but
 the top did not repeat run 18 and routed to -106.0 ps of setup (50
 endpoints, -1.71 ns), -7.4 ps of hold and 91 slew pins, its worst path a
 wait port input with three hold buffers. The top's figures below stay run
-18's; run 19's top sign-off had not ended when this was written (open so
-far: slack, electrical, clocks).
+18's; run 19's top sign-off ended SIGNOFF FAIL: slack (-133.2 ps, 133
+endpoints), clocks (port skew 66.3 ps) and electrical (91 slew pins) open,
+and power and IR drop not judged, since the bank's report was not yet
+written when they ran; its DRC did not end in the session.
 
 RTL freeze is declared on the RTL of commit 5e46355 (plan section 8): at
 52% utilization each bank's core is 111.24 x 84.24 um inside a die of
