@@ -411,12 +411,12 @@ L2 atomic unit (south). The bank order follows the data flow: banks 0 to 7 sit
 west to east in one row, with the routers and the collector at the centre of
 two bands.
 
-.. table:: Floorplan regions (first estimate)
+.. table:: Floorplan regions
 
    ============  =========================  ===================================================
    Region        Size (um)                  Contents
    ============  =========================  ===================================================
-   North band    884 x 23                   wait router and collector at the centre, park and
+   North band    884 x 31                   wait router and collector at the centre, park and
                                             wake buses with their pipeline flops
    Bank row      8 banks of 96 x 84,        one bank partition each, all in R0
                  channels of 8, and 12
@@ -431,7 +431,16 @@ centre, wake and credit returns), and the south band about 490 (release buses
 of 119 wires to four banks on each side, plus credits). They are set so that
 these wires use at most half of the M4 and M6 tracks. At the M4 and M6 pitches
 (48 nm and 64 nm) a 22 um band holds 801 tracks and a 24 um band 875, so the
-bands are 23 um (north) and 27 um (south), and the die is about 884 x 134 um.
+bands were first 23 um (north) and 27 um (south).
+
+The north band was later sized for 560 wires. At 23 um its M2, M4 and M6
+were full where the park buses leave the wait router: a trial global route
+of run 20 had 653 nets across the band at x = 470 um, the router's own
+wires among them, and 232 nets took guides more than twice their half
+perimeter plus 60 um, some of them around the bank row through the south
+band. At 30.8 um the same trial had no such detour in the north band, and
+its setup before repair improved from -777.6 ps to -145.0 ps. The die is
+993.4 x 148.5 um (aspect 6.7).
 
 The wait router needs the release router's sequence numbers for the stamps,
 and the release router needs the wait handshakes for the transit hold. These

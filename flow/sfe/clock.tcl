@@ -44,11 +44,22 @@ set clock_repeater_step  60.0
 #   ports +20 (+16 to +23), registers -10 (-16 to -3); west registers +9.
 # The bank's own registers spread 121 ps at SS in that model (the link
 # SRAM latest), which no count at the top changes.
+#
+# The counts below move one cell of each node into its parts, so that every
+# part holds a cell that balance_clock_taps can take out again.
 #                        node gates registers ports
-set north_delay_cells    {5    0     1         1}
-set south_delay_cells    {4    0     1         1}
-set west_delay_cells     {3    0     0         0}
-set register_delay_cells {3    0     0         0}
+set north_delay_cells    {4    1     2         2}
+set south_delay_cells    {3    1     2         2}
+set west_delay_cells     {2    1     1         1}
+set register_delay_cells {2    1     1         1}
+
+# Delay of the delay cell and of the finer trim cell at the corners that
+# the tree stage loads, in ps, and the largest offset of a tap's mean that
+# balancing leaves alone
+set clock_trim_cell      HB2xp67_ASAP7_75t_SL
+set delay_cell_ps        {SS 57.0 FF 33.0}
+set trim_cell_ps         {SS 28.0 FF 16.0}
+set balance_tolerance_ps 12.0
 
 # Delay cells from a bank clock net to a bank reset or port gating flop
 set spread_delay_cells   5
@@ -217,4 +228,196 @@ proc build_clock_trunk {} {
   # nets below the taps are listed too.
   set nets [concat $taps [gated_clock_nets $taps]]
   return [lmap net $nets {$net getName}]
+}
+
+# ============================================================================
+# Tap balancing
+# ============================================================================
+
+# Trunk tap above a register's clock net, through buffers and clock gates
+proc clock_tap_of {net} {
+  for {set depth 0} {$depth < 100} {incr depth} {
+    if {[regexp {^clock_.*_tap_clk$} [$net getName]]} {
+      return [$net getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      set net [[$inst findITerm A] getNet]
+    }
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Delay cells of a tap's own chain, from the tap up to its node
+proc tap_chain_cells {tap_net} {
+  global clock_delay_cell clock_trim_cell
+  set block [ord::get_db_block]
+  regexp {^(.*)_tap_clk$} $tap_net -> prefix
+  set cells {}
+  set inst [$block findInst ${prefix}_tap]
+  while {$inst ne "NULL"} {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![string match ${prefix}_* [$inst getName]]} {
+      break
+    }
+    if {[[$inst getMaster] getName] in [list $clock_delay_cell $clock_trim_cell]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+# Mean offset of each tap's registers from their clock's mean arrival, in
+# ps, as {tap {corner offset}}. The mean is the one that the port budgets
+# count from (at_mean_arrival), over every register of the clock.
+proc tap_offsets {} {
+  set block [ord::get_db_block]
+  set offsets {}
+  foreach clock {clk reg_clk} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set sums {}
+    set counts {}
+    dict for {pin corners} $pins {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set iterm [$inst findITerm CLK]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set tap [clock_tap_of [$iterm getNet]]
+      if {$tap eq ""} {
+        continue
+      }
+      dict incr counts $tap
+      dict for {corner time} $corners {
+        dict set sums $tap $corner [expr {([dict exists $sums $tap $corner] ? [dict get $sums $tap $corner] : 0.0) + $time}]
+      }
+    }
+    dict for {tap corners} $sums {
+      dict for {corner sum} $corners {
+        set offset [expr {($sum / [dict get $counts $tap] - [dict get $means $corner]) * 1e12}]
+        dict set offsets $tap $corner $offset
+      }
+    }
+  }
+  return $offsets
+}
+
+# Each tap's chain gains or loses delay cells until the mean arrival of its
+# registers lies within the tolerance of its clock's mean at every loaded
+# corner, or no count does better. The hand counts above came from trials
+# with one set of bank views and left the north port registers 50 ps early
+# against the mean on another machine's run (run 19), which cost the wait
+# ports that much of their budget.
+proc balance_clock_taps {} {
+  global delay_cell_ps trim_cell_ps balance_tolerance_ps clock_delay_cell clock_trim_cell
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set offsets [tap_offsets]
+    set changed 0
+    dict for {tap corners} $offsets {
+      set line "balance_clock_taps: round $round $tap"
+      set worst 0.0
+      dict for {corner offset} $corners {
+        append line [format " %s %+.1f" $corner $offset]
+        set worst [expr {max($worst, abs($offset))}]
+      }
+      set chain [tap_chain_cells $tap]
+      set delays {}
+      set trims {}
+      foreach inst $chain {
+        if {[[$inst getMaster] getName] eq $clock_delay_cell} {
+          lappend delays $inst
+        } else {
+          lappend trims $inst
+        }
+      }
+
+      # Cheapest change in delay and trim cells that brings the worst
+      # corner nearest the mean
+      set best {0 0}
+      set best_cost $worst
+      for {set delay_step [expr {-[llength $delays]}]} {$delay_step <= 3} {incr delay_step} {
+        for {set trim_step [expr {-[llength $trims]}]} {$trim_step <= 2} {incr trim_step} {
+          set cost 0.0
+          dict for {corner offset} $corners {
+            set shifted [expr {$offset + $delay_step * [dict get $delay_cell_ps $corner] \
+              + $trim_step * [dict get $trim_cell_ps $corner]}]
+            set cost [expr {max($cost, abs($shifted))}]
+          }
+          if {$cost < $best_cost - 2.0} {
+            set best [list $delay_step $trim_step]
+            set best_cost $cost
+          }
+        }
+      }
+      lassign $best delay_step trim_step
+      if {$worst <= $balance_tolerance_ps || ($delay_step == 0 && $trim_step == 0)} {
+        puts $line
+        continue
+      }
+      puts "$line: [format %+d $delay_step] delay and [format %+d $trim_step] trim cells"
+
+      # Cells nearest the tap go first
+      set removed [concat [lrange $delays 0 [expr {-$delay_step - 1}]] [lrange $trims 0 [expr {-$trim_step - 1}]]]
+      foreach inst $removed {
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+          if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+          }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+      }
+
+      # New cells go in ahead of the chain's last buffer
+      regexp {^(.*)_tap_clk$} $tap -> prefix
+      set tap_inst [$block findInst ${prefix}_tap]
+      set end [[[[$tap_inst findITerm A] getNet] getFirstOutput] getInst]
+      lassign [$end getLocation] x y
+      set added {}
+      for {set i 0} {$i < $delay_step} {incr i} {
+        lappend added $clock_delay_cell
+      }
+      for {set i 0} {$i < $trim_step} {incr i} {
+        lappend added $clock_trim_cell
+      }
+      set index 0
+      foreach master_name $added {
+        set name ${prefix}_balance_${round}_$index
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+        $inst setLocation [expr {$x - round(0.5 * ($index + 1) * $dbu)}] $y
+        $inst setPlacementStatus PLACED
+        set net [odb::dbNet_create $block ${name}_clk]
+        $net setSigType CLOCK
+        set input [[$end findITerm A] getNet]
+        [$end findITerm A] disconnect
+        [$inst findITerm A] connect $input
+        [$inst findITerm Y] connect $net
+        [$end findITerm A] connect $net
+        incr index
+      }
+      incr changed
+    }
+    if {!$changed} {
+      break
+    }
+  }
 }

@@ -17,12 +17,17 @@ set clock_gate_min_flops 4
 # Floorplan
 # ============================================================================
 
+# The plan's 420 north band wires gave a 23 um band, whose M2, M4 and M6
+# were full at the wait router: a global route of a run 20 trial (the bank
+# from its placed views) had 653 nets across x = 470 um, and 232 nets took
+# guides longer than twice their half perimeter plus 60 um, some around the
+# bank row through the south band. The band is sized for 560 wires instead.
 set core_margin          1.08
 set west_column          24.0
 set channel              8.0
 set router_channel       12.0
 set bank_halo            1.08
-set north_band_wires     420
+set north_band_wires     560
 set south_band_wires     490
 set band_track_share     0.5
 set edge_pin_layer       M5

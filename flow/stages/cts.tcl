@@ -59,9 +59,18 @@ detailed_placement {*}$reach_args
 # Timing repair with propagated clocks
 # ============================================================================
 
+# A level with a trunk of its own balances its taps against the mean
+# arrival before the port delays are set from that mean.
+set ::clock_tree_built 1
+if {[llength [info procs balance_clock_taps]]} {
+  balance_clock_taps
+  estimate_parasitics -placement
+  adopt_region_cells
+  detailed_placement {*}$reach_args
+}
+
 # The port delays follow the tree's mean arrival once the constraints are
 # read again with the tree built.
-set ::clock_tree_built 1
 read_sdc constraints/$design.sdc
 estimate_parasitics -placement
 report_clock_skew -setup -scenes SS -digits 1
