@@ -110,3 +110,83 @@ set report_paths {
   "Wait, wake and release ports"                   {-from [get_ports {wait* wake* release*}]}
   "Register to register"                           {-from [all_registers -clock_pins] -to [all_registers -data_pins]}
 }
+
+# ============================================================================
+# Hold repair
+# ============================================================================
+
+# Hold repair buffers a miss at the first driver of its path, so a wait or
+# release input whose port register needs hold delay got the delay cells on
+# the port's own net, ahead of the bank hash logic, and those took 142 ps
+# of the 661 ps that the port budget leaves the skid's ready at SS (run 20
+# trial, 316 ps with three cells in run 19). The port registers' own pins
+# take their delay cells first, where setup allows it.
+set input_hold_cells {HB4xp67_ASAP7_75t_L 33 58 HB3xp67_ASAP7_75t_L 24 44 HB2xp67_ASAP7_75t_L 17 32 HB1xp67_ASAP7_75t_L 11 21}
+set input_hold_ports {wait*_valid wait*_data[*] release*_valid release*_data[*] wake*_ready}
+
+proc repair_input_hold {margin} {
+  global input_hold_cells input_hold_ports
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # Path ends go stale at the next timing query, so their endpoints and
+  # slacks are taken first
+  set misses {}
+  foreach path [find_timing_paths -path_delay min -from [get_ports $input_hold_ports] -scenes FF \
+      -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
+    lappend misses [list [get_property $path endpoint] [get_property $path slack]]
+  }
+
+  set repaired 0
+  set skipped 0
+  set index 0
+  set inserted 0
+  foreach miss $misses {
+    lassign $miss pin slack
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || ![$master isSequential]} {
+      continue
+    }
+
+    # Delay cells for the miss at FF, largest first
+    set need [expr {$margin - $slack}]
+    set cells {}
+    set setup_cost 0.0
+    while {$need > 3.0} {
+      set chosen [lrange $input_hold_cells end-2 end]
+      foreach {cell fast slow} $input_hold_cells {
+        if {$fast <= $need + 5.0} {
+          set chosen [list $cell $fast $slow]
+          break
+        }
+      }
+      lassign $chosen cell fast slow
+      lappend cells $cell
+      set need [expr {$need - $fast}]
+      set setup_cost [expr {$setup_cost + $slow}]
+    }
+    set setup [get_property $pin slack_max]
+    if {![string is double -strict $setup] || $setup - $setup_cost < 20.0} {
+      incr skipped
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    foreach cell $cells {
+      while {[$block findInst input_hold_$index] ne "NULL"} {
+        incr index
+      }
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+        -net [get_nets -of_objects $pin] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name input_hold_$index -net_name input_hold_net_$index
+      incr index
+      incr inserted
+    }
+    incr repaired
+  }
+  puts "repair_input_hold: $repaired port registers took $inserted delay cells, $skipped left to hold repair for their setup slack"
+}

@@ -81,6 +81,9 @@ repair_timing -setup -repair_tns 100
 # Hold is repaired with a margin because the top reads this level from its
 # views, and flat timing of both levels gave 4 to 6 ps less hold inside a
 # block than the block alone.
+if {[llength [info procs repair_input_hold]]} {
+  repair_input_hold $hold_margin
+}
 repair_hold $hold_margin 20
 
 adopt_region_cells

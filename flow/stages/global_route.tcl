@@ -48,6 +48,9 @@ global_route -end_incremental -congestion_report_file $reports/global_route_cong
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
+if {[llength [info procs repair_input_hold]]} {
+  repair_input_hold $hold_margin
+}
 repair_hold $hold_margin 20
 global_route -start_incremental
 adopt_region_cells
