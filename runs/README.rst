@@ -55,6 +55,7 @@ Run  Level     Stage      WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC      Area
 17   sfe       global     -1,214.1            -748.3     0         not run  82,221      ``15_top_port_gating.rst``
 18   sfe       routed     -70.3     -0.26     -4.4       0         0        82,337      ``18_top_signoff.rst``
 19   sfe       routed     -106.0    -1.71     -7.4       0         0        82,347      ``19_rebuild.rst``
+20   sfe       routed     -47.9     -0.64     -8.1       0         0        82,496      ``20_north_band.rst``
 ===  ========  =========  ========  ========  =========  ========  =======  ==========  ==========================
 
 Runs 3a and 5b stopped in detailed placement (DPL-0033, DPL-0036), run 5a
@@ -79,7 +80,10 @@ global routing before repair; its repair was still running when its
 record was written. Run 18 is the first top built end to end through
 ``make sfe-final`` and signed off with the port gating, the new grid and
 the clock script of commit c215fd0; its slack is sign-off's, equal to the
-flow's own, and its DRC column gives sign-off's router markers.
+flow's own, and its DRC column gives sign-off's router markers. Run 19
+rebuilt run 18's commits on a new machine and did not repeat its top. The
+figures of run 20 (north band of 30.8 um, balanced clock taps, hold cells
+at the port registers) are the flow's own.
 
 2. Commands
 -----------

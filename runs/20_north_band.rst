@@ -1,0 +1,109 @@
+Run 20: taller north band, balanced clock taps, hold cells at port registers
+============================================================================
+
+1. Run
+------
+
+Run 20 is ``make sfe_bank-final views`` on commit 85704df and ``make
+sfe-final`` on commit 31f47d7, 8 threads, on a new machine whose build
+folder started empty. The bank was built again from the same flow and RTL
+as run 19. The clock tree and global routing stages of the bank reran
+after the shared stage scripts changed and wrote the same databases, byte
+for byte, so its routing, GDS and views stand. The top has three changes,
+each from a trial on a placed top whose bank views came from the bank's
+placed database (6 threads).
+
+* North band sized for 560 crossing wires instead of 420, so the band is
+  30.78 um high and the die 993.4 x 148.5 um (aspect 6.7). At 23.22 um, a
+  global route of the trial had M2, M4 and M6 full at the wait router
+  (653 nets across x = 470 um), and 232 nets with guides longer than
+  twice their half perimeter plus 60 um, 50,094 um in excess, the worst
+  taken west through the channel between banks 2 and 3, along the south
+  band and back up the router channel. With the taller band that route
+  had 121 such nets (14,251 um), none at the wait router, and read -145.0
+  ps of setup before repair against -777.6 ps.
+* The clock tree stage balances the trunk taps (``balance_clock_taps`` in
+  ``flow/sfe/clock.tcl``). After the tree, each tap's chain gains or loses
+  HB4 delay cells and HB2 trim cells until the mean arrival of its
+  registers lies within 12 ps of the clock's mean (the mean that
+  ``at_mean_arrival`` uses) at SS and FF, or no change does better. The
+  hand counts had left run 19's north port registers 50 ps before the
+  port reference.
+* Hold cells at the port registers (``repair_input_hold`` in
+  ``flow/sfe/setup.tcl``). The stock hold repair buffers a miss at the
+  first driver of its path, so a wait input whose port register needed
+  hold delay got its HB4 cells on the port's own net, ahead of the bank
+  hash logic that sets the skid's ready: 142 ps in the trial, three cells
+  and 316 ps on run 19's worst path. The top's register pins now take
+  their delay cells first, where their setup slack allows, and the stock
+  repair follows.
+
+2. Results by stage
+-------------------
+
+The figures are the flow's own (SS setup, FF hold; placement parasitics
+up to the clock tree, global routes, then the extracted routes).
+
+=================  ========  ========  ========  =========  ==========  ===========================
+Stage (top)        Time (s)  WNS (ps)  TNS (ns)  Hold (ps)  Area (um2)  Note
+=================  ========  ========  ========  =========  ==========  ===========================
+synthesis          10
+placement          210       +21.6     0         -3.1       81,644
+clock tree         241       -30.5     -1.72     +10.4      82,373      3,230 hold cells at 1,179
+                                                                        port registers; 18 slew
+global route       1,125     -22.5     -0.23     +7.3       82,496      before repair -135.9 ps
+                                                                        and -43.7 ps; 4 slew
+detailed route     2,993     -47.9     -0.64     -8.1       82,496      0 markers after 5 passes
+                                                                        (10,601 after the first);
+                                                                        83 slew misses
+fill, GDS          133
+=================  ========  ========  ========  =========  ==========  ===========================
+
+Run 19 had +17.3, +0.6, -108.6 and -106.0 ps at the same stages, 50
+failing endpoints at the end and -1.71 ns in all; run 20 ends with 27
+endpoints. The wait ports' own paths now meet: the worst, ``wait2_data[37]``
+to the channel 2 skid's ``ready_held`` flop, has +5.4 ps and no hold cell.
+The worst endpoint, ``entry_fresh[4]``, is reached from the core reset
+flop in the west column through an inverter and seven buffers to the
+wait router at the centre (734 ps at SS), then an AND3 and two HB4 cells for hold (159 ps at SS), one from
+each repair. The other misses are the wait router's ``entry_fresh``,
+``entry_valid`` and ``park_slots`` flops and the wake collector's port 0
+buffer, all under 48 ps. Hold misses by 8.1 ps at FF, from the release
+router's ``rel_addr[39]`` flop to the south port gating flop. Of the 83
+slew misses most are outputs of the release router, which placement
+packed into a strip a few microns high along the banks' south edges (the
+layout picture).
+
+.. image:: 20_top_final.png
+
+The taps after balancing, as offsets of their registers' mean from the
+clock's mean, SS and FF (the clock tree stage's log):
+
+=================================  =========  =========
+Tap                                SS (ps)    FF (ps)
+=================================  =========  =========
+north, clock gates                 +0.7       -6.0
+north, registers                   -5.4       -6.1
+north, port registers              +11.6      -0.3
+south, clock gates                 -3.1       +1.9
+south, registers                   +1.2       +2.2
+south, port registers              -7.9       -4.6
+west column                        +1.3       +20.3
+reg_clk, clock gates               +3.3       +1.8
+reg_clk, registers                 -7.5       -4.2
+=================================  =========  =========
+
+The west column stays at +20.3 ps at FF, since one delay cell less would
+put it 26 ps early at SS. Inside a tap the registers still spread: the
+wait router's ``entry_beat`` flops behind a clock gate arrive about 30 ps
+before the port reference at SS and 26 ps after it at FF (midway between
+early and late), because their paths hold more wire and fewer cells than
+the reference's, so each needs some 77 ps of hold delay at FF, which
+costs about 190 ps at SS.
+
+A stock global route of run 20's clock tree database (the probe of run
+19, 3 threads) read -155.7 ps before repair and listed 141 detoured nets
+(17,517 um of excess). None runs along the north band any more: the worst
+now cross the bank row between the bands near x = 445 to 458 um, over
+bank 3, and reach the router channel some 100 um away (``net11733``, 93.7
+um of half perimeter, 335.7 um of guides).
