@@ -107,3 +107,86 @@ A stock global route of run 20's clock tree database (the probe of run
 now cross the bank row between the bands near x = 445 to 458 um, over
 bank 3, and reach the router channel some 100 um away (``net11733``, 93.7
 um of half perimeter, 335.7 um of guides).
+
+3. Sign-off
+-----------
+
+The bank's sign-off ran first (4 jobs): SIGNOFF OPEN sfe_bank, 27 checks
+passed, open slack (setup -7.0 ps at SS, hold -2.2 ps at FF, one endpoint
+each), power 14.714 mW, the figures of runs 14 and 19. The top's ran in
+full (12 jobs, ``--record``) and ended SIGNOFF FAIL sfe: 25 checks passed,
+among them DRC, LVS, routing, placement, the grid, crossings,
+equivalence, gate-level simulation, coverage and mutants; open: slack,
+clocks and electrical; failed: levels.
+
+* slack: setup -47.9 ps at SS, ``core_reset_n_reg`` to
+  ``entry_fresh[4]_reg``, 31 of 9,511 endpoints, -0.661 ns in all; hold
+  -8.1 ps at FF on 5 endpoints, ``rel_addr[39]_reg`` to the south port
+  gating flop's scan input, in func and shift.
+* clocks: port skew passes at every corner (run 19: 66.3 ps at SS). Clock
+  slew is 120.8 ps at TT against 60 ps on 18 pins of one leaf of the
+  north register tap, whose sinks span x = 507 to 706 um, with the wake
+  collector's port 1 arbiter flops at its far end.
+* electrical: 83 slew pins at SS, 1 at TT and FF. The worst, 716 ps at
+  ``place11799/A``, ends a 331 um net in the north band from a BUFx6f; most
+  others are outputs of the release router (up to 441 ps).
+* levels: the bank's GDS had been written again at 18:57, when ``make
+  sfe-final`` wrote it again from a final database of unchanged content
+  (the views' stamp, which hashes that database, did not change), after the bank's sign-off of
+  17:18 had judged the earlier file. The top's power (7.34 mW) and IR drop
+  then counted no bank power, since the bank's run did not match its GDS,
+  and so are not results. The bank's sign-off was run again on the
+  current GDS (12 jobs): SIGNOFF OPEN sfe_bank, slack only, the same
+  figures. Power, IR drop and levels of the top then ran again on their
+  own (``--only``, ``--record``, 12 jobs): power passes at 125.05 mW, each
+  bank counted with the 14.71 mW of its own run, IR drop passes at 1.43%
+  on VDD and 1.56% on VSS against 2% (worst at bank 7, from the bumps of
+  ``signoff/sfe.bumps.toml``, written again by ``make bumps`` for the new
+  outline), and levels reads OPEN, since the bank's run is OPEN.
+
+4. Own checks and scan
+----------------------
+
+``make own-checks`` and the scan shift simulation on both final
+databases:
+
+======================  ==========================================================
+Check                   Result
+======================  ==========================================================
+SLVT share              PASS: bank 5.90% of 28,617 cells, top 3.22% of 27,442
+Utilization             PASS: bank 55.4%, top 6.5%
+Channel widths          PASS: widest 11.976 um
+Four-state simulation   PASS: no unknown control output in 461 cycles after reset
+Flat timing             FAIL: SS setup -47.9 ps (-1.56 ns), skew 129.3 ps; TT skew
+                        122.7 ps; FF hold -12.3 ps (-1.07 ns), skew 120.7 ps
+Scan shift              PASS: bank 4 chains, top 36 chains of 46 to 1,322 flops,
+                        1,834 shift cycles
+======================  ==========================================================
+
+``make own-checks-selftest`` and the scan shift self-test then ran on the
+same databases: each check failed on its broken input as expected (SLVT
+share, utilization, channel widths, four-state simulation, flat timing
+at a 600 ps clock, and a cut scan chain).
+
+Flat timing improved from run 18's -222.7 ps of setup and 177.1 ps of
+skew at SS. Its worst setup path is the top's own; its hold misses at FF
+are scan inputs into the banks' park queue ``address`` flops, and its
+skew runs from the wait router's ``entry_stamp[19]_reg`` to bank 2's link
+SRAM read clock.
+
+5. Not done
+-----------
+
+* The GDS rule of ``make`` still follows dates, so a level's GDS can be
+  written again from an unchanged database after its sign-off, as the
+  bank's was here; it was not changed in this run.
+
+* No eco stage ran (``eco_stage``), and no second top run tried a fix of
+  the release router's packing, the long north band net or the wide
+  clock leaf.
+* The hold cells that ``repair_input_hold`` puts on a register's data pin
+  also delay the register's other inputs: on the worst path the reset
+  input pays for the hold of a wait input. A cell on the wait input's own
+  branch, ahead of the last gate, would spare it; this was not tried.
+* The balancing trims taps to their mean, not each register: in the
+  trial, the registers of the north clock gate tap spread over 59 ps.

@@ -9,7 +9,7 @@ sfe,exceptions,3
 sfe,hold_slack_ns,-0.008117
 sfe,max_delays_ns,10
 sfe,period_ns,1.111
-sfe,power_mw,7.33988
+sfe,power_mw,125.051
 sfe,setup_slack_ns,-0.047939
 sfe,synth_cells,17943
 sfe,timed_endpoints,19248

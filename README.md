@@ -9,34 +9,31 @@ is eight hardened bank partitions (`sfe_bank`, three SRAM macros each) under a
 top level (`sfe`) with the routers, the wake collector and an AXI4-Lite
 register block, in ASAP7 at 900 MHz.
 
-![Routed top level, run 18: eight banks in one row, the wait router and collector in the north band, the release router in the south band, the register block in the west column](runs/18_top_final.png)
+![Routed top level, run 20: eight banks in one row, the wait router and collector in the north band, the release router in the south band, the register block in the west column](runs/20_top_final.png)
 
 ## Status
 
-The design is **not signed off**. Its last full physical pass is run 18
-(`make sfe-final` on commit f9dbc44, recorded in
-`runs/18_top_signoff.rst`): the top routed with no marker, its GDS, and
-the sign-off command run on it; the bank is run 14's (its database did not
-change since, byte for byte) and its sign-off was run again on commit
-a57344e (SIGNOFF OPEN, slack only); the top's second sign-off run was
-cut off when its machine was shut down, so run 19 rebuilds both levels
-from the same commits and signs the top off again. Run 18 is the first signed-off top with the port outputs gated by
-`rst_n` registered once for each band (same port behaviour cycle for
-cycle), the supply grid with M7 straps at 5.4 um and 2 um M8 and M9,
-repair margins, a 12 ps hold margin, repair on the stock routes followed
-by resistance-aware global routing, and the bank reset and port gating
-flops clocked from the nearest bank clock net.
-
-Run 19 (`runs/19_rebuild.rst`) rebuilt both levels from the same flow and
-RTL on a new machine, after run 18's build folder was lost: the bank
-repeated run 14 (sign-off SIGNOFF OPEN, slack only, -7.0 and -2.2 ps), but
-the top did not repeat run 18 and routed to -106.0 ps of setup (50
-endpoints, -1.71 ns), -7.4 ps of hold and 91 slew pins, its worst path a
-wait port input with three hold buffers. The top's figures below stay run
-18's; run 19's top sign-off ended SIGNOFF FAIL: slack (-133.2 ps, 133
-endpoints), clocks (port skew 66.3 ps) and electrical (91 slew pins) open,
-and power and IR drop not judged, since the bank's report was not yet
-written when they ran; its DRC did not end in the session.
+The design is **not signed off**. Its last full physical pass is run 20
+(`runs/20_north_band.rst`): `make sfe_bank-final views` and `make
+sfe-final` on commit 31f47d7, from an empty build folder, with a north
+band sized for 560 crossing wires (30.8 um, die 993.4 x 148.5 um), clock
+taps balanced against the mean arrival after the tree, and hold cells put
+at the port registers' own pins before the stock hold repair. The top
+routed with no marker and its GDS was written. Its sign-off ended SIGNOFF
+FAIL sfe with 25 checks passed, DRC, LVS and routing among them: slack
+(-47.9 ps at SS on 31 endpoints, -0.66 ns; hold -8.1 ps at FF on 5),
+clocks (clock slew 120.8 ps at TT on one leaf; port skew now passes) and
+electrical (83 slew pins at SS) are open, and levels failed because the
+bank's GDS had been written again after the bank's own sign-off, so that
+power and IR drop in that run left out the banks. The bank's sign-off was
+run again on its current GDS (SIGNOFF OPEN, slack only, -7.0 and -2.2 ps),
+and power, IR drop and levels of the top after it.
+That run (`--only power,ir,levels`) passed power (125.05 mW, the banks
+at 14.71 mW each) and IR drop (1.43% on VDD and 1.56% on VSS against 2%,
+from the bumps of power.sources, which `make bumps` wrote again for the
+new outline), and levels reads OPEN, since the bank's run is OPEN.
+Run 19 (`runs/19_rebuild.rst`) rebuilt run 18's commits on another
+machine; its top routed to -106.0 ps and did not repeat run 18's -70.3 ps.
 
 RTL freeze is declared on the RTL of commit 5e46355 (plan section 8): at
 52% utilization each bank's core is 111.24 x 84.24 um inside a die of
@@ -44,51 +41,53 @@ RTL freeze is declared on the RTL of commit 5e46355 (plan section 8): at
 in plan section 8. SRAM figures rest on their typical view, so timing and
 power across an SRAM pin are estimates.
 
-Closed on the bank (run 14's database, sign-off run again in run 18): every
-check of the command but slack, among them equivalence, RTL match,
-gate-level simulation, structure, crossings, routing (no marker), the
-deck's DRC, LVS, clocks (port skew 25.8 ps, clock slew 37.3 ps), power
-(14.71 mW) and IR drop (0.40% against 1%). Closed at the top in run 18:
-gate-level simulation, equivalence, RTL match, structure, crossings,
-placement, macros, the supply grid, routing (no marker), the deck's DRC
-(with the new M7, M8 and M9 straps), LVS, power (125.15 mW), IR drop
-(1.46% on VDD and 1.54% on VSS against 2%, from the bumps of
-power.sources), corners, parasitics, the SDC against the limits,
-constrained paths, exceptions, the testbench, coverage and mutants; the
-scan shift simulation through every chain of both final netlists (36
-chains at the top); the own checks of SLVT share (5.90% and 3.70%),
-utilization, channel widths (11.976 um) and the four-state simulation,
-each also seen to fail on its broken input (run 18); and the protocol
-models with their four fault variants (run 13). CI (`bash .ci/run`):
-8 passed, 0 failed on commit a57344e, in a clean clone with
-the sign-off command at 4 jobs.
+Closed on the bank (run 20, rebuilt from the flow and RTL of run 14 with
+the same figures): every check of the command but slack, among them
+equivalence, RTL match, gate-level simulation, structure, crossings,
+routing (no marker), the deck's DRC, LVS, clocks, power (14.71 mW) and IR
+drop. Closed at the top in run 20: gate-level simulation, equivalence, RTL
+match, structure, crossings, placement, macros, the supply grid, routing
+(no marker), the deck's DRC, LVS, corners, parasitics, the SDC against
+the limits, constrained paths, exceptions, the testbench, coverage,
+mutants and port skew; the scan shift simulation through every chain of
+both final netlists (36 chains at the top); the own checks of SLVT share
+(5.90% and 3.22%), utilization, channel widths (11.976 um) and the
+four-state simulation, each also seen to fail on its broken input, as
+was the scan shift simulation on a cut chain (run 20); the protocol models with their four fault variants ran
+in run 13. CI (`bash .ci/run`): 8 passed, 0 failed on commit 0a7aa93, the
+flow of run 20, in a clean clone with the sign-off command at 4 jobs.
+CI passed again, 8 of 8, on commit 2c6817b, which changed records and
+pending rows only.
 
 Open (`signoff/pending` gives the sign-off items with their figures):
-- the top's slack: setup -70.3 ps at SS on 9 of 9,511 endpoints (-0.26 ns
-  in all; run 14: -242.3 ps, 456 endpoints, -22.4 ns) and hold -4.4 ps at
-  FF on one scan input (run 14: -14.2 ps, 63 endpoints). The setup misses
-  end at the wait router's `park_data` flops, on nets that global routing
-  takes out of the crowded north band, where the park bus leaves the wait
-  router (y = 118 to 120 um, x = 476 to 502 um), over a bank and through
-  the channels; repair buffered them along the detour. A trial without
-  long-wire repair at global routing read worse (-70.3 ps at global
-  routing against -35.4 ps), so the cause to remove is the band's
-  horizontal track shortage there;
-- the top's slew: 85 pins over 320 ps at SS (run 14: 317), the worst 1.2 ns
-  on one such detour, and 5 at TT and FF;
-- the top's clocks: port skew 67.0 ps at SS against 55.6 ps (19 of 1,686
-  port registers, the wake collector's earliest) and 56.3 ps at TT, clock
-  slew 69.2 ps at TT on 3 wake collector pins against 60 ps;
+- the top's slack: setup -47.9 ps at SS on 31 of 9,511 endpoints (-0.66 ns
+  in all; run 19: -133.2 ps at sign-off), at the wait router's
+  `entry_fresh`, `entry_valid` and `park_slots` flops and the wake
+  collector's port 0 buffer. The worst path comes from the core reset flop
+  in the west column (734 ps of buffered wire) and then two HB4 hold cells
+  at the register's data pin, which the input port path needs but the
+  reset path pays for. Hold is -8.1 ps at FF on 5 endpoints;
+- the top's slew: 83 pins over 320 ps at SS and 1 at TT and FF, the worst
+  716 ps at the end of one 331 um net in the north band, most others at the
+  release router, which placement packed into a strip a few microns high
+  along the banks' south edges;
+- the top's clocks: clock slew 120.8 ps at TT against 60 ps on the 18 pins
+  of one leaf of the north register tap, which spans 200 um;
 - the bank's slack: setup -7.0 ps and hold -2.2 ps, one endpoint each, from
   the release bucket inputs; the eco stage routes clean but its full
   reroute moved that setup path by -3 ps in the flow's timing, so it is off;
-- flat timing across the hierarchy (run 18: setup -222.7 ps at SS on the
-  park bus into bank 2, hold -22.6 ps at FF) and its clock skew (177.1 ps
-  at SS against 100 ps). The bank alone spans 108.6 ps at SS, since its
+- flat timing across the hierarchy (run 20: setup -47.9 ps at SS, the top's
+  own path, hold -12.3 ps at FF on scan inputs into the banks) and its
+  clock skew (129.3 ps at SS, 122.7 ps at TT, 120.7 ps at FF, against
+  100 ps; run 18: 177.1 ps at SS). The bank alone spans 108.6 ps at SS, since its
   SRAM clock pins hang one buffer after a register leaf and the link
   SRAM's read clock two; a trial on the bank's clock tree stage took its
   spread from 146.0 to 120.1 ps, at a cost to the link read address's
   narrow setup and hold window, and no full bank run has used it;
+- the bank's GDS is remade by date, not by content: in run 20 `make
+  sfe-final` wrote it again after the bank's sign-off, from a database of
+  unchanged content, and the top's levels check then found no bank run for
+  it until the bank's sign-off ran again;
 - the full-bank hang (design review R13), the walk step's 150 ps reserve
   for the late change, and the band paths to the end banks against their
   0.35 T share (run 7b);
@@ -101,29 +100,29 @@ the next reset cycle clears); both are argued unreachable, not proved.
 
 ## Targets and measured results
 
-The top's figures come from run 18 (`runs/18_top_signoff.rst`), made by
-`make sfe-final` on commit f9dbc44, and the bank's from run 14
-(`runs/14_top_clock_balance.rst`, flow of commit 653f6f8, RTL of commit
-5e46355), whose database run 18 reused unchanged, unless the Source column
-names another run. Flat timing, the own checks and the scan shift
-simulation ran on run 18's final databases of both levels.
+The figures come from run 20 (`runs/20_north_band.rst`), made by `make
+sfe_bank-final views` and `make sfe-final` on commit 31f47d7, and its
+sign-off runs, unless the Source column names another run. The bank's
+database in run 20 was rebuilt from the flow and RTL of run 14 (RTL of
+commit 5e46355) and repeats its figures. Flat timing, the own checks and
+the scan shift simulation ran on run 20's final databases of both levels.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Setup at SS, 1.111 ns, 5% OCV, 30 ps uncertainty | no negative slack at sign-off | bank -7.0 ps (one endpoint); top -70.3 ps (9 of 9,511 endpoints); flat -222.7 ps | bank run 14; top and flat run 18 | open |
-| Hold at SS and FF, 8 ps uncertainty | no negative slack | bank -2.2 ps at FF (one endpoint); top -4.4 ps at FF (one endpoint); flat -22.6 ps at FF | bank run 14; top and flat run 18 | open |
-| Port budgets: wait 450, release 550, wake 500, register port 780 ps | as locked | in the SDC; the `sdc` check passes at both levels | run 18 | met |
-| Port register skew | 5% of the period (55.6 ps) | bank 25.8 ps; top 67.0 ps at SS (19 of 1,686 registers over), 56.3 ps at TT | bank run 14; top run 18 | top open |
-| Core clock skew across the hierarchy | 100 ps | flat 177.1 ps at SS, 156.2 ps at TT, 146.2 ps at FF; the bank alone 108.6 ps at SS in its views | run 18 | open |
-| SLVT share of cells | at most 28% | bank 5.90%, top 3.70% | run 18 | met |
-| Utilization per partition | 52% at RTL freeze | bank sized at 52.0%, 55.4% by the check after placement with the SRAMs; top 7.1% (the check's own measure) | run 14 (sizing); run 18 | sized at freeze |
-| Channels between partitions | at most 12 um | widest 11.976 um (banks 3 and 4) | run 18 | met |
-| Static IR drop per rail, SRAMs at 2 mW | 3% (top 2%, bank 1%) | bank 0.40%; top 1.46% on VDD, 1.54% on VSS | bank run 14; top run 18 | met |
-| Releases accepted per cycle, sustained | 2 | 2.000 | test=workload, sign-off run 18 | met |
+| Setup at SS, 1.111 ns, 5% OCV, 30 ps uncertainty | no negative slack at sign-off | bank -7.0 ps (one endpoint); top -47.9 ps (31 of 9,511 endpoints); flat -47.9 ps | run 20 | open |
+| Hold at SS and FF, 8 ps uncertainty | no negative slack | bank -2.2 ps at FF (one endpoint); top -8.1 ps at FF (5 endpoints); flat -12.3 ps at FF | run 20 | open |
+| Port budgets: wait 450, release 550, wake 500, register port 780 ps | as locked | in the SDC; the `sdc` check passes at both levels | run 20 | met |
+| Port register skew | 5% of the period (55.6 ps) | passes at both levels at every corner | run 20 | met |
+| Core clock skew across the hierarchy | 100 ps | flat 129.3 ps at SS, 122.7 ps at TT, 120.7 ps at FF; the bank alone 108.6 ps at SS in its views | run 20 | open |
+| SLVT share of cells | at most 28% | bank 5.90%, top 3.22% | run 20 | met |
+| Utilization per partition | 52% at RTL freeze | bank sized at 52.0%, 55.4% by the check after placement with the SRAMs; top 6.5% (the check's own measure) | run 14 (sizing); run 20 | sized at freeze |
+| Channels between partitions | at most 12 um | widest 11.976 um (banks 3 and 4) | run 20 | met |
+| Static IR drop per rail, SRAMs at 2 mW | 3% (top 2%, bank 1%) | bank 0.40%; top 1.43% on VDD, 1.56% on VSS | run 20 | met |
+| Releases accepted per cycle, sustained | 2 | 2 | test=workload, sign-off run 20 | met |
 | Release to wake, head of chain | at most 11 cycles | 9 (test=latency); same-bank pair 7 idle, 11 worst (test=review) | testbench | met |
-| Cells per bank and at the top | about 24,000 and 12,000 | 26,038 and 17,943 after synthesis; 206,191 at all levels in run 14 | runs 14 and 18 | bank +8%, top +50% |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | coverage and mutants pass at both levels in run 18's sign-off (the figures went with the machine; run 13: 99.2% of lines, 98.4% of branches, 30 of 30 and 20 of 20) | run 18 | met |
-| Sign-off of both revisions at every level | SIGNOFF PASS | bank SIGNOFF OPEN (slack), commit a57344e; top SIGNOFF FAIL in run 18's first run (two stale pending rows, and levels from the bank's older report), second run cut off | run 18 | open |
+| Cells per bank and at the top | about 24,000 and 12,000 | 26,038 and 17,943 after synthesis; 28,617 and 27,442 after routing (the SLVT check's count) | run 20 | bank +8%, top +50% |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | coverage and mutants pass at both levels in run 20's sign-off (run 13: 99.2% of lines, 98.4% of branches, 30 of 30 and 20 of 20) | run 20 | met |
+| Sign-off of both revisions at every level | SIGNOFF PASS | bank SIGNOFF OPEN (slack); top SIGNOFF FAIL (slack, clocks, electrical open; levels failed on a rewritten bank GDS, see Status) | run 20 | open |
 
 ## Layout of the repository
 
