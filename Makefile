@@ -135,8 +135,14 @@ $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.sdc: $(B
 # hardened blocks. KLayout finds the LEFs of its technology file from the
 # DEF's folder, so the file is made there. The SRAM macros have no layout in
 # the platform, and their cells stay empty, as the platform's own flow
-# allows for every fake.* cell.
-$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.def $$($(1)_GDS)
+# allows for every fake.* cell. The GDS carries the date it was written, so
+# it is remade only when the content of the DEF or of a block's GDS
+# changes; remade by date, the bank's GDS was written again after its
+# sign-off (run 20).
+$(BUILD)/$(1)/stamps/gds: $(BUILD)/$(1)/6_final.def $$($(1)_GDS) FORCE
+	@tools/stamp.sh $$@ $$(filter-out FORCE,$$^)
+
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/stamps/gds
 	mkdir -p $(BUILD)/$(1)/logs
 	$$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(BUILD)/$(1)/klayout.lyt \

@@ -177,9 +177,13 @@ SRAM read clock.
 5. Not done
 -----------
 
-* The GDS rule of ``make`` still follows dates, so a level's GDS can be
-  written again from an unchanged database after its sign-off, as the
-  bank's was here; it was not changed in this run.
+* The GDS rule of ``make`` followed dates, and the GDS carries the date
+  it was written in its header (the bank's reads 2026-12-22 18:57:00), so
+  the bank's GDS was written again from an unchanged database after its
+  sign-off. After the run the rule was changed to a stamp of the DEF's and
+  the blocks' GDS content, as the stages have; no build has used it yet,
+  and the first ``make`` on an existing build folder writes each GDS once
+  more, since the stamps are new.
 
 * No eco stage ran (``eco_stage``), and no second top run tried a fix of
   the release router's packing, the long north band net or the wide

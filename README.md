@@ -84,10 +84,11 @@ Open (`signoff/pending` gives the sign-off items with their figures):
   SRAM's read clock two; a trial on the bank's clock tree stage took its
   spread from 146.0 to 120.1 ps, at a cost to the link read address's
   narrow setup and hold window, and no full bank run has used it;
-- the bank's GDS is remade by date, not by content: in run 20 `make
-  sfe-final` wrote it again after the bank's sign-off, from a database of
-  unchanged content, and the top's levels check then found no bank run for
-  it until the bank's sign-off ran again;
+- the GDS rule: in run 20 `make sfe-final` wrote the bank's GDS again by
+  date after the bank's sign-off, from a database of unchanged content,
+  and the top's levels check then found no bank run for it until the
+  bank's sign-off ran again. The rule now follows a stamp of content, like
+  the stages, but no build has used it yet;
 - the full-bank hang (design review R13), the walk step's 150 ps reserve
   for the late change, and the band paths to the end banks against their
   0.35 T share (run 7b);
