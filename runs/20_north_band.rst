@@ -192,5 +192,11 @@ SRAM read clock.
   also delay the register's other inputs: on the worst path the reset
   input pays for the hold of a wait input. A cell on the wait input's own
   branch, ahead of the last gate, would spare it; this was not tried.
+* The clock slew miss is in the tree builder's own leaf: the north
+  register tap has 288 sinks along the whole band, and its leaf 14 (a
+  BUFx8) drives 15 of them from x = 507 to 706 um, already so at the
+  clock tree stage, although placement had left them there and the
+  clustering diameter is 25 um. Splitting that tap by region, or another
+  topology for it, was not tried.
 * The balancing trims taps to their mean, not each register: in the
   trial, the registers of the north clock gate tap spread over 59 ps.
