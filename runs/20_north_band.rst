@@ -61,12 +61,12 @@ fill, GDS          133
 
 Run 19 had +17.3, +0.6, -108.6 and -106.0 ps at the same stages, 50
 failing endpoints at the end and -1.71 ns in all; run 20 ends with 27
-endpoints. The wait ports' own paths now meet: the worst, ``wait2_data[37]``
+in the flow's report and 31 at sign-off. The wait ports' own paths now meet: the worst, ``wait2_data[37]``
 to the channel 2 skid's ``ready_held`` flop, has +5.4 ps and no hold cell.
 The worst endpoint, ``entry_fresh[4]``, is reached from the core reset
 flop in the west column through an inverter and seven buffers to the
-wait router at the centre (734 ps at SS), then an AND3 and two HB4 cells for hold (159 ps at SS), one from
-each repair. The other misses are the wait router's ``entry_fresh``,
+wait router at the centre (734 ps at SS), then an AND3 and two HB4 cells
+for hold (159 ps at SS), one from each repair. The other misses are the wait router's ``entry_fresh``,
 ``entry_valid`` and ``park_slots`` flops and the wake collector's port 0
 buffer, all under 48 ps. Hold misses by 8.1 ps at FF, from the release
 router's ``rel_addr[39]`` flop to the south port gating flop. Of the 83
@@ -95,11 +95,11 @@ reg_clk, registers                 -7.5       -4.2
 
 The west column stays at +20.3 ps at FF, since one delay cell less would
 put it 26 ps early at SS. Inside a tap the registers still spread: the
-wait router's ``entry_beat`` flops behind a clock gate arrive about 30 ps
-before the port reference at SS and 26 ps after it at FF (midway between
-early and late), because their paths hold more wire and fewer cells than
-the reference's, so each needs some 77 ps of hold delay at FF, which
-costs about 190 ps at SS.
+wait router's ``entry_beat[150]`` flop, behind a clock gate, arrives
+about 30 ps before the port reference at SS and 26 ps after it at FF
+(midway between early and late), because its path holds more wire and
+fewer cells than the reference's. It needed 77 ps of hold delay at FF,
+which cost 188 ps at SS at the clock tree stage.
 
 A stock global route of run 20's clock tree database (the probe of run
 19, 3 threads) read -155.7 ps before repair and listed 141 detoured nets
@@ -130,10 +130,10 @@ clocks and electrical; failed: levels.
 * electrical: 83 slew pins at SS, 1 at TT and FF. The worst, 716 ps at
   ``place11799/A``, ends a 331 um net in the north band from a BUFx6f; most
   others are outputs of the release router (up to 441 ps).
-* levels: the bank's GDS had been written again at 18:57, when ``make
-  sfe-final`` wrote it again from a final database of unchanged content
-  (the views' stamp, which hashes that database, did not change), after the bank's sign-off of
-  17:18 had judged the earlier file. The top's power (7.34 mW) and IR drop
+* levels: ``make sfe-final`` wrote the bank's GDS again at 18:57, from a
+  final database of unchanged content (the views' stamp, which hashes
+  that database, did not change), after the bank's sign-off of 17:18 had
+  judged the earlier file. The top's power (7.34 mW) and IR drop
   then counted no bank power, since the bank's run did not match its GDS,
   and so are not results. The bank's sign-off was run again on the
   current GDS (12 jobs): SIGNOFF OPEN sfe_bank, slack only, the same
@@ -184,7 +184,6 @@ SRAM read clock.
   the blocks' GDS content, as the stages have; no build has used it yet,
   and the first ``make`` on an existing build folder writes each GDS once
   more, since the stamps are new.
-
 * No eco stage ran (``eco_stage``), and no second top run tried a fix of
   the release router's packing, the long north band net or the wide
   clock leaf.
@@ -194,9 +193,9 @@ SRAM read clock.
   branch, ahead of the last gate, would spare it; this was not tried.
 * The clock slew miss is in the tree builder's own leaf: the north
   register tap has 288 sinks along the whole band, and its leaf 14 (a
-  BUFx8) drives 15 of them from x = 507 to 706 um, already so at the
-  clock tree stage, although placement had left them there and the
-  clustering diameter is 25 um. Splitting that tap by region, or another
+  BUFx8) drives 15 of them from x = 507 to 706 um. The registers stood
+  so at placement, and the leaf was built so at the clock tree stage,
+  although the clustering diameter is 25 um. Splitting that tap by region, or another
   topology for it, was not tried.
 * The balancing trims taps to their mean, not each register: in the
   trial, the registers of the north clock gate tap spread over 59 ps.
