@@ -56,8 +56,8 @@ four-state simulation, each also seen to fail on its broken input, as
 was the scan shift simulation on a cut chain (run 20); the protocol models with their four fault variants ran
 in run 13. CI (`bash .ci/run`): 8 passed, 0 failed on commit 0a7aa93, the
 flow of run 20, in a clean clone with the sign-off command at 4 jobs.
-CI passed again, 8 of 8, on commit 2c6817b, which changed records and
-pending rows only.
+CI passed again, 8 of 8, on commit 2c6817b (records and pending rows)
+and on commit d4a5bdf (the GDS rule by content).
 
 Open (`signoff/pending` gives the sign-off items with their figures):
 - the top's slack: setup -47.9 ps at SS on 31 of 9,511 endpoints (-0.66 ns
