@@ -189,8 +189,16 @@ SRAM read clock.
   clock leaf.
 * The hold cells that ``repair_input_hold`` puts on a register's data pin
   also delay the register's other inputs: on the worst path the reset
-  input pays for the hold of a wait input. A cell on the wait input's own
-  branch, ahead of the last gate, would spare it; this was not tried.
+  input pays for the hold of a wait input. A trial after the run put them
+  on the last gate's input from the port where that gate has several
+  inputs (the clock tree and global routing stages on run 20's placement,
+  8 threads). At the clock tree stage it read -0.2 ps of setup against
+  -30.5 ps and -4.9 ps of hold against +10.4 ps, with 4,159 cells at 1,532
+  registers (568 ahead of a gate); after global routing -42.2 ps (-0.32
+  ns) against -22.5 ps (-0.23 ns) and +7.4 ps of hold. No ``entry_fresh``
+  flop missed any more, and the wait ports' worst endpoint read -0.6 ps,
+  but the register block's ``wait_count`` and ``release_count`` flops now
+  led with up to -42.2 ps, so the change was not taken.
 * The clock slew miss is in the tree builder's own leaf: the north
   register tap has 288 sinks along the whole band, and its leaf 14 (a
   BUFx8) drives 15 of them from x = 507 to 706 um. The registers stood
