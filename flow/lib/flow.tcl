@@ -91,6 +91,18 @@ proc repair_hold {margin percent} {
   }
 }
 
+# Hold delay cells lengthen setup paths too: at the top's global routing
+# stage of run 20 the setup slack went from +0.0 ps after setup repair to
+# -22.5 ps after hold repair, and routing took it to -47.9 ps. Setup is
+# repaired again once the hold cells stand, by sizing and buffering only,
+# since removing a buffer could take out a hold cell, and hold is then
+# repaired again for what the sizing took.
+proc repair_setup_after_hold {} {
+  global setup_margin hold_margin
+  repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -skip_buffer_removal
+  repair_hold $hold_margin 20
+}
+
 # Cells that placement or repair left inside a region join its group. The
 # legalizer keeps every other cell out of a region, so port and repair
 # buffers placed there would otherwise stop detailed placement. A cell west
@@ -182,6 +194,12 @@ proc attach_clock_pins {detached buffer} {
       set nets [lrange $nets 1 end]
       foreach sink [$net getITerms] {
         if {![$sink isInputSignal]} {
+          continue
+        }
+        # The buffers that this procedure adds are no leaves: hung on the
+        # write clock pin's new buffer, the link SRAM's read clock came two
+        # buffers after its leaf, 28 ps after the write clock at SS.
+        if {[string match clock_sram_* [[$sink getInst] getName]]} {
           continue
         }
         set master [[$sink getInst] getMaster]

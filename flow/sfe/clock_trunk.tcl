@@ -183,3 +183,134 @@ proc port_location {name} {
   set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
+
+# ============================================================================
+# Wide leaves
+# ============================================================================
+
+# The tree builder clusters a tap's registers by place, but at the top a
+# few registers can stand far from the rest of their leaf: in run 20 one
+# leaf of the north register tap drove 18 registers from x = 507 to 706 um
+# (the wake collector's port 1 arbiter at its east end), and sign-off read
+# 120.8 ps of clock slew there at TT against 60 ps. Each leaf whose
+# registers spread wider than clock_leaf_span (x and y together) is split
+# where its registers, in order of x, leave a gap of more than
+# clock_leaf_gap: each group but the one nearest the leaf buffer gets a
+# copy of that buffer at its centre, fed from the same net, so that its
+# registers stay at the same depth of the tree.
+proc split_wide_clock_leaves {} {
+  global clock_leaf_span clock_leaf_gap
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set split 0
+  set copies 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {![$master isSequential] || [string match ICG* [$master getName]]} {
+        set leaf 0
+        break
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+    if {!$leaf || [llength $sinks] < 2} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+      lappend xs [lindex $sink 1]
+      lappend ys [lindex $sink 2]
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$spread <= $clock_leaf_span} {
+      continue
+    }
+
+    # Groups in order of x, split at each gap wider than clock_leaf_gap
+    set groups {}
+    set group {}
+    set last_x ""
+    foreach sink [lsort -real -index 1 $sinks] {
+      set x [lindex $sink 1]
+      if {$last_x ne "" && $x - $last_x > $clock_leaf_gap} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $sink
+      set last_x $x
+    }
+    lappend groups $group
+    if {[llength $groups] < 2} {
+      continue
+    }
+
+    # The group nearest the leaf buffer keeps it
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set driver_x [expr {$driver_x / double($dbu)}]
+    set driver_y [expr {$driver_y / double($dbu)}]
+    set centres {}
+    set nearest 0
+    set nearest_distance inf
+    set index 0
+    foreach group $groups {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach sink $group {
+        set sum_x [expr {$sum_x + [lindex $sink 1]}]
+        set sum_y [expr {$sum_y + [lindex $sink 2]}]
+      }
+      set centre_x [expr {$sum_x / [llength $group]}]
+      set centre_y [expr {$sum_y / [llength $group]}]
+      lappend centres [list $centre_x $centre_y]
+      set distance [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
+      if {$distance < $nearest_distance} {
+        set nearest $index
+        set nearest_distance $distance
+      }
+      incr index
+    }
+    set input_net [[$buffer findITerm A] getNet]
+    set index 0
+    foreach group $groups centre $centres {
+      if {$index != $nearest} {
+        set name [$buffer getName]_split_$index
+        set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+        lassign $centre centre_x centre_y
+        $copy setLocation [expr {round($centre_x * $dbu)}] [expr {round($centre_y * $dbu)}]
+        $copy setPlacementStatus PLACED
+        set copy_net [odb::dbNet_create $block ${name}_clk]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $input_net
+        [$copy findITerm Y] connect $copy_net
+        foreach sink $group {
+          set iterm [lindex $sink 0]
+          $iterm disconnect
+          $iterm connect $copy_net
+        }
+        incr copies
+        puts [format "split_wide_clock_leaves: %s, %d registers at x %.1f to %.1f, by %s" [$net getName] [llength $group] [lindex [lindex $group 0] 1] [lindex [lindex $group end] 1] $name]
+      }
+      incr index
+    }
+    incr split
+  }
+  puts "split_wide_clock_leaves: $split leaves wider than $clock_leaf_span um split, $copies buffer copies"
+}

@@ -51,7 +51,12 @@ set place_options        {}
 # buffered, since the bank's timing model hid the miss at the top. Design
 # repair therefore keeps a slew and capacitance margin and breaks every
 # wire longer than 300 um.
-set design_repair_args   {-slew_margin 20 -cap_margin 10 -max_wire_length 300}
+# Sign-off's extraction gave the long band nets 1.3 to 1.5 times the wire
+# capacitance that the flow's estimate at global routing gave them (run 20:
+# 61.3 fF against 44.1 fF on a 214 um net to bank 6), and 83 pins missed the
+# 320 ps slew limit at SS after a repair to 20% under it. Design repair
+# keeps 40% under the slew limit.
+set design_repair_args   {-slew_margin 40 -cap_margin 20 -max_wire_length 300}
 
 # ============================================================================
 # Clock tree
@@ -64,9 +69,16 @@ set cts_root_buffer      BUFx12f_ASAP7_75t_SL
 set cts_cluster_size     20
 set cts_cluster_diameter 25
 set cts_detached_masters {}
+# A leaf whose registers spread wider than this (x and y, um) is split at
+# gaps in x wider than clock_leaf_gap (split_wide_clock_leaves)
+set clock_leaf_span      100.0
+set clock_leaf_gap       30.0
 # Routing left 63 hold misses of up to 14.2 ps at FF with a 5 ps margin
 # (run 14), mostly scan paths between leaves of one tap.
 set hold_margin          12
+# Setup is repaired with a margin for what detailed routing takes: the worst
+# path of run 20 went from -22.5 ps at global routing to -47.9 ps routed.
+set setup_margin         25
 
 # ============================================================================
 # Routing
@@ -119,31 +131,59 @@ set report_paths {
 # release input whose port register needs hold delay got the delay cells on
 # the port's own net, ahead of the bank hash logic, and those took 142 ps
 # of the 661 ps that the port budget leaves the skid's ready at SS (run 20
-# trial, 316 ps with three cells in run 19). The port registers' own pins
-# take their delay cells first, where setup allows it.
-set input_hold_cells {HB4xp67_ASAP7_75t_L 33 58 HB3xp67_ASAP7_75t_L 24 44 HB2xp67_ASAP7_75t_L 17 32 HB1xp67_ASAP7_75t_L 11 21}
+# trial, 316 ps with three cells in run 19). Put on the port register's own
+# data pin instead (run 20), they also delayed every other path into that
+# register: the core reset reached the wait router's entry_fresh flops
+# through two such cells (159 ps at SS) and missed setup by 47.9 ps.
+#
+# Each port register's hold miss at FF therefore takes its delay cells at
+# the one cell input along its shortest path from the port that has the
+# most setup slack at SS. A delay there lengthens only the paths through
+# that input, and the setup slack of the input bounds each of them; the
+# register's data pin is one of the candidates, and never has more slack
+# than the inputs ahead of it.
+#
+# Each delay cell is listed with its delay at FF and at SS, in ps. The SS
+# figures are those read on routed paths: a trial at the clock tree and
+# global routing stages with the former figures (58, 44, 32 and 21 ps) put
+# three cells on the wake port 1 ready path for an estimated 160 ps, which
+# took 231 ps at SS (82.5, 81.5 and 67.2 ps), and the path missed setup by
+# 55.9 ps at global routing.
+set input_hold_cells {HB4xp67_ASAP7_75t_L 33 82 HB3xp67_ASAP7_75t_L 24 67 HB2xp67_ASAP7_75t_L 17 46 HB1xp67_ASAP7_75t_L 11 30}
 set input_hold_ports {wait*_valid wait*_data[*] release*_valid release*_data[*] wake*_ready}
+set input_hold_setup_reserve 30.0
 
 proc repair_input_hold {margin} {
-  global input_hold_cells input_hold_ports
+  global input_hold_cells input_hold_ports input_hold_setup_reserve
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
-  # Path ends go stale at the next timing query, so their endpoints and
-  # slacks are taken first
+  # Path ends go stale at the next timing query, so each miss's endpoint,
+  # slack and cell inputs along its path are taken first
   set misses {}
   foreach path [find_timing_paths -path_delay min -from [get_ports $input_hold_ports] -scenes FF \
       -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
-    lappend misses [list [get_property $path endpoint] [get_property $path slack]]
+    set inputs {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      lappend inputs [get_full_name $pin]
+    }
+    lappend misses [list [get_full_name [get_property $path endpoint]] [get_property $path slack] $inputs]
   }
 
+  # Delay at FF already added ahead of each input by this procedure
+  array set added {}
   set repaired 0
   set skipped 0
   set index 0
   set inserted 0
+  set at_data_pin 0
   foreach miss $misses {
-    lassign $miss pin slack
-    set iterm [sta::sta_to_db_pin $pin]
+    lassign $miss endpoint slack inputs
+    set iterm [sta::sta_to_db_pin [get_pins $endpoint]]
     if {$iterm eq "NULL" || $iterm eq ""} {
       continue
     }
@@ -152,9 +192,16 @@ proc repair_input_hold {margin} {
       continue
     }
 
-    # Delay cells for the miss at FF, largest first
+    # Delay cells for the miss at FF, largest first, less what an earlier
+    # miss put on this path
     set need [expr {$margin - $slack}]
+    foreach input $inputs {
+      if {[info exists added($input)]} {
+        set need [expr {$need - $added($input)}]
+      }
+    }
     set cells {}
+    set hold_gain 0.0
     set setup_cost 0.0
     while {$need > 3.0} {
       set chosen [lrange $input_hold_cells end-2 end]
@@ -167,14 +214,41 @@ proc repair_input_hold {margin} {
       lassign $chosen cell fast slow
       lappend cells $cell
       set need [expr {$need - $fast}]
+      set hold_gain [expr {$hold_gain + $fast}]
       set setup_cost [expr {$setup_cost + $slow}]
     }
-    set setup [get_property $pin slack_max]
-    if {![string is double -strict $setup] || $setup - $setup_cost < 20.0} {
+    if {[llength $cells] == 0} {
+      continue
+    }
+
+    # The input with the most setup slack; on a tie the later one, whose
+    # fan-out is smaller
+    set best ""
+    set best_setup -1e9
+    foreach input $inputs {
+      set pin [get_pins $input]
+      set db_pin [sta::sta_to_db_pin $pin]
+      if {$db_pin eq "NULL" || $db_pin eq "" || [[[$db_pin getInst] getMaster] isBlock]} {
+        continue
+      }
+      if {[$db_pin getNet] eq "NULL" || [[$db_pin getNet] getSigType] eq "CLOCK"} {
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      if {[string is double -strict $setup] && $setup >= $best_setup} {
+        set best $input
+        set best_setup $setup
+      }
+    }
+    if {$best eq "" || $best_setup - $setup_cost < $input_hold_setup_reserve} {
       incr skipped
       continue
     }
-    lassign [$iterm getAvgXY] found x y
+    if {$best eq $endpoint} {
+      incr at_data_pin
+    }
+    set pin [get_pins $best]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     foreach cell $cells {
       while {[$block findInst input_hold_$index] ne "NULL"} {
         incr index
@@ -186,7 +260,12 @@ proc repair_input_hold {margin} {
       incr index
       incr inserted
     }
+    if {[info exists added($best)]} {
+      set added($best) [expr {$added($best) + $hold_gain}]
+    } else {
+      set added($best) $hold_gain
+    }
     incr repaired
   }
-  puts "repair_input_hold: $repaired port registers took $inserted delay cells, $skipped left to hold repair for their setup slack"
+  puts "repair_input_hold: $repaired port registers took $inserted delay cells, $at_data_pin of them at the register's data pin, $skipped left to hold repair for their setup slack"
 }

@@ -46,6 +46,10 @@ set cts_cluster_size     20
 set cts_cluster_diameter 25
 set cts_detached_masters $macros
 set hold_margin          10
+# Setup is repaired with a margin, since sign-off read the routed bank 9.2
+# ps worse than the flow's own timing (run 13) and missed by 7.0 ps on one
+# endpoint (run 20).
+set setup_margin         12
 
 # ============================================================================
 # Routing

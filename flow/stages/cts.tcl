@@ -39,6 +39,9 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_
   {*}$trunk_args
 
 attach_clock_pins $detached $cts_root_buffer
+if {[llength [info procs split_wide_clock_leaves]]} {
+  split_wide_clock_leaves
+}
 
 # ============================================================================
 # Legalisation
@@ -76,7 +79,7 @@ estimate_parasitics -placement
 report_clock_skew -setup -scenes SS -digits 1
 report_clock_skew -hold -scenes FF -digits 1
 
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 
 # Hold is repaired with a margin because the top reads this level from its
 # views, and flat timing of both levels gave 4 to 6 ps less hold inside a
@@ -85,6 +88,7 @@ if {[llength [info procs repair_input_hold]]} {
   repair_input_hold $hold_margin
 }
 repair_hold $hold_margin 20
+repair_setup_after_hold
 
 adopt_region_cells
 detailed_placement {*}$reach_args

@@ -47,11 +47,12 @@ detailed_placement {*}$reach_args
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 if {[llength [info procs repair_input_hold]]} {
   repair_input_hold $hold_margin
 }
 repair_hold $hold_margin 20
+repair_setup_after_hold
 global_route -start_incremental
 adopt_region_cells
 detailed_placement {*}$reach_args
