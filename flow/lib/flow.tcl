@@ -253,6 +253,41 @@ proc attach_clock_pins {detached buffer} {
   }
 }
 
+# Useful skew: the clock pins of the registers that match patterns get one
+# more buffer after their leaf, one for each leaf net, at the centre of
+# their pins. The tree builder ignores set_clock_latency on pins, so the
+# skew is built into the tree once it stands.
+proc delay_clock_pins {patterns buffer} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  array set by_net {}
+  foreach pin [get_pins -of_objects [get_cells $patterns] -filter "is_clock==1"] {
+    set net [get_full_name [get_nets -of_objects $pin]]
+    lappend by_net($net) $pin
+  }
+  set count 0
+  foreach net [lsort [array names by_net]] {
+    set pins $by_net($net)
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $pins] / double($dbu)}]
+    set y [expr {$sum_y / [llength $pins] / double($dbu)}]
+    insert_buffer -buffer_cell $buffer -load_pins $pins -net [get_nets $net] \
+      -location [list $x $y] -buffer_name clock_skew_$count -net_name clock_skew_${count}_clk
+    [$block findNet clock_skew_${count}_clk] setSigType CLOCK
+    puts "delay_clock_pins: [llength $pins] clock pins on $net by clock_skew_$count"
+    incr count
+  }
+  if {$count == 0} {
+    error "delay_clock_pins: no clock pin matches $patterns"
+  }
+}
+
 # ============================================================================
 # Reports
 # ============================================================================

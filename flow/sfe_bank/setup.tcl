@@ -50,6 +50,12 @@ set hold_margin          10
 # ps worse than the flow's own timing (run 13) and missed by 7.0 ps on one
 # endpoint (run 20).
 set setup_margin         12
+# Useful skew: the free entry registers, which the release bucket inputs
+# reach through 13 gates, are clocked one buffer later (delay_clock_pins).
+# Their setup missed by 9.2 ps at sign-off (run 21) while every path that
+# they launch kept over 690 ps.
+set delayed_clock_registers {free_entry*_reg}
+set delayed_clock_buffer    BUFx4_ASAP7_75t_SL
 
 # ============================================================================
 # Routing

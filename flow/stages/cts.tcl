@@ -42,6 +42,9 @@ attach_clock_pins $detached $cts_root_buffer
 if {[llength [info procs split_wide_clock_leaves]]} {
   split_wide_clock_leaves
 }
+if {[info exists delayed_clock_registers]} {
+  delay_clock_pins $delayed_clock_registers $delayed_clock_buffer
+}
 
 # ============================================================================
 # Legalisation
