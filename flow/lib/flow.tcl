@@ -279,7 +279,8 @@ proc delay_clock_pins {patterns buffer} {
     set y [expr {$sum_y / [llength $pins] / double($dbu)}]
     insert_buffer -buffer_cell $buffer -load_pins $pins -net [get_nets $net] \
       -location [list $x $y] -buffer_name clock_skew_$count -net_name clock_skew_${count}_clk
-    [$block findNet clock_skew_${count}_clk] setSigType CLOCK
+    # insert_buffer may append a number to the net's name
+    [[[$block findInst clock_skew_$count] findITerm Y] getNet] setSigType CLOCK
     puts "delay_clock_pins: [llength $pins] clock pins on $net by clock_skew_$count"
     incr count
   }
