@@ -277,11 +277,12 @@ proc delay_clock_pins {patterns buffer} {
     }
     set x [expr {$sum_x / [llength $pins] / double($dbu)}]
     set y [expr {$sum_y / [llength $pins] / double($dbu)}]
-    insert_buffer -buffer_cell $buffer -load_pins $pins -net [get_nets $net] \
-      -location [list $x $y] -buffer_name clock_skew_$count -net_name clock_skew_${count}_clk
-    # insert_buffer may append a number to the net's name
-    [[[$block findInst clock_skew_$count] findITerm Y] getNet] setSigType CLOCK
-    puts "delay_clock_pins: [llength $pins] clock pins on $net by clock_skew_$count"
+    # insert_buffer appends a number to the names that it is given
+    set inserted [insert_buffer -buffer_cell $buffer -load_pins $pins -net [get_nets $net] \
+      -location [list $x $y] -buffer_name clock_skew_$count -net_name clock_skew_${count}_clk]
+    set name [get_full_name $inserted]
+    [[[$block findInst $name] findITerm Y] getNet] setSigType CLOCK
+    puts "delay_clock_pins: [llength $pins] clock pins on $net by $name"
     incr count
   }
   if {$count == 0} {
