@@ -56,6 +56,10 @@ Run  Level     Stage      WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC      Area
 18   sfe       routed     -70.3     -0.26     -4.4       0         0        82,337      ``18_top_signoff.rst``
 19   sfe       routed     -106.0    -1.71     -7.4       0         0        82,347      ``19_rebuild.rst``
 20   sfe       routed     -47.9     -0.64     -8.1       0         0        82,496      ``20_north_band.rst``
+21a  sfe_bank  routed     -9.3      -0.02     +3.7       0         0        5,509       ``21_port_hold.rst``
+21b  sfe       global     -17.2     -0.04     +3.7       0         stopped  82,853      ``21_port_hold.rst``
+22a  sfe_bank  routed     +6.1      0         +4.6       0         0        5,509       ``22_useful_skew.rst``
+22b  sfe       routed     +6.0      0         -16.9      0         0        82,610      ``22_useful_skew.rst``
 ===  ========  =========  ========  ========  =========  ========  =======  ==========  ==========================
 
 Runs 3a and 5b stopped in detailed placement (DPL-0033, DPL-0036), run 5a
@@ -83,7 +87,10 @@ the clock script of commit c215fd0; its slack is sign-off's, equal to the
 flow's own, and its DRC column gives sign-off's router markers. Run 19
 rebuilt run 18's commits on a new machine and did not repeat its top. The
 figures of run 20 (north band of 30.8 um, balanced clock taps, hold cells
-at the port registers) are the flow's own.
+at the port registers) are the flow's own. The slack of runs 21a, 22a and 22b is
+sign-off's, their area the cell and macro area of its report for the bank;
+run 21b stopped in detailed routing and keeps the figures of global
+routing. Run 22a is the first level signed off (SIGNOFF PASS sfe_bank).
 
 2. Commands
 -----------
