@@ -96,7 +96,9 @@ GDS), power (125.24 mW) and IR drop (1.43% on VDD and 1.56% on VSS at bank
   against 320 ps; run 20: 83 pins, up to 716 ps), and the check failed
   only because the pending row ``sfe:electrical`` still stood with
   nothing under it. That row and the ``top_slew`` row were removed after
-  the run; no run has judged the check since.
+  the run, and ``signoff run signoff/sfe.toml --only electrical -j 12``
+  in a folder of its own then passed the check, 13 of 13 items (a partial
+  run, no sign-off).
 * slack: setup passes at every corner (+6.0 ps at SS; run 20: -47.9 ps on
   31 endpoints). Hold misses on 16 of 9,511 endpoints at FF (-16.9 ps,
   -74.0 ps in all), 2 at TT (-12.5 ps) and 1 at SS (-4.9 ps), from the
@@ -137,8 +139,7 @@ which the leaf split left alone on its leaf, to bank 2's SRAM clock pins.
 6. Not done
 -----------
 
-* No run judged the top's electrical check with the stale row removed, and
-  the top's hold misses and its 0.27 ps of clock slew were not repaired:
+* The top's hold misses and its 0.27 ps of clock slew were not repaired:
   the eco stage, which would take them, routes every net again (about 50
   minutes at the top) and stays off.
 * The flat skew target needs the bank's SRAM clock pins nearer its

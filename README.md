@@ -33,8 +33,9 @@ entry flops one buffer later.
   on 16 endpoints in the register block) and clocks (clock slew 60.27 ps
   at TT against 60 ps on 2 pins). Electrical failed only on its stale
   pending row: every slew and capacitance item passed (worst 318.4 ps
-  against 320 ps), and the row was removed after the run, which no run
-  has judged since.
+  against 320 ps), and the row was removed after the run. A run of that
+  check alone afterwards (`--only electrical`, 12 jobs, no sign-off)
+  passed it, 13 of 13 items.
 
 RTL freeze is declared on the RTL of commit 5e46355 (plan section 8): at
 52% utilization each bank's core is 111.24 x 84.24 um inside a die of
@@ -95,7 +96,7 @@ databases of both levels.
 | Release to wake, head of chain | at most 11 cycles | 9 (test=latency); same-bank pair 7 idle, 11 worst (test=review) | testbench | met |
 | Cells per bank and at the top | about 24,000 and 12,000 | 26,038 and 17,943 after synthesis; 28,665 and 27,844 after routing (the SLVT check's count) | run 22 | bank +8%, top +50% |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | coverage and mutants pass at both levels in run 22's sign-off | run 22 | met |
-| Sign-off of both revisions at every level | SIGNOFF PASS | bank SIGNOFF PASS; top SIGNOFF FAIL (slack: hold; clocks: 0.27 ps of clock slew; electrical failed on a stale pending row only) | run 22 | bank met; top open |
+| Sign-off of both revisions at every level | SIGNOFF PASS | bank SIGNOFF PASS; top SIGNOFF FAIL (slack: hold; clocks: 0.27 ps of clock slew; electrical failed on a stale pending row only, and passed alone after its removal) | run 22 | bank met; top open |
 
 ## Layout of the repository
 
