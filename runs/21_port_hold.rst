@@ -111,5 +111,5 @@ buffer later.
 * The degradation from the last repair to the end of global routing (42
   ps on the worst path here, 80 ps in the trial) comes from routes that
   the last incremental route gives to new and resized cells' nets; no
-  repair on those routes was tried, since it would change the shared
+  repair on those routes was tried, since it would change the common
   global routing stage and so rebuild the bank.
