@@ -76,11 +76,20 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
+# A level may mend its clock leaves first, on the routed wires' slews
+if {[llength [info procs eco_clock_repair]]} {
+  eco_clock_repair
+}
 # Resizing, threshold and pin swaps: new buffers and clones stop repair on
 # a routed level, since it cannot build their trees from the global routes
 # there (RSZ-0074), and a removed buffer would merge two routed nets.
 repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal \
   -setup_margin $eco_setup_margin
+# A level that places its port registers' hold cells itself does so here
+# too, ahead of the general hold repair, as at global routing
+if {[llength [info procs repair_input_hold]]} {
+  repair_input_hold $eco_hold_margin
+}
 repair_hold $eco_hold_margin 1
 
 # Only new and resized cells move in legalisation
@@ -97,7 +106,15 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+# New cells inside a level's region join its group, and a cell placed over
+# a hardened block may move as far as the level lets the legalizer reach,
+# as at global routing
+if {![info exists detailed_placement_reach]} {
+  set detailed_placement_reach {}
+}
+set reach_args [expr {[llength $detailed_placement_reach] ? [list -max_displacement $detailed_placement_reach] : {}}]
+adopt_region_cells
+detailed_placement {*}$reach_args
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
