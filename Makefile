@@ -114,7 +114,7 @@ $(BUILD)/$(1)/stamps/route: $(BUILD)/$(1)/5_1_global_route.odb flow/stages/route
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/stamps/route
 	$(call run_openroad,$(1),route)
 
-$(BUILD)/$(1)/stamps/eco: $(BUILD)/$(1)/5_route.odb flow/stages/eco.tcl \
+$(BUILD)/$(1)/stamps/eco: $(BUILD)/$(1)/5_route.odb flow/stages/eco.tcl flow/stages/eco_extract.tcl \
     flow/$(1)/setup.tcl flow/$(1)/eco.tcl constraints/$(1).sdc $(FLOW_LIB) $$($(1)_BLOCKS) FORCE
 	@tools/stamp.sh $$@ $$(filter-out FORCE,$$^)
 

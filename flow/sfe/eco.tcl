@@ -125,3 +125,34 @@ proc eco_clock_repair {} {
   }
   puts "eco_clock_repair: [llength $candidates] leaves over $eco_clock_slew_limit ps at SS, $copies buffer copies"
 }
+
+# Hold misses from reg_clk to clk take their delay cells as the port
+# registers' misses do (repair_input_hold in setup.tcl): at the one cell
+# input along the path that has the most setup slack at SS, within the
+# same setup reserve. Left to the general hold repair, run 22's miss from
+# count_enable_reg got an HB4 on that flop's own net, ahead of the buffer
+# that feeds every event counter; with its routed wire it took 149 ps at
+# SS, and the counters' carry chain to stall_count[159] missed setup by
+# 6.0 ps in the eco stage's own report. The procedure is repair_input_hold
+# itself, with the crossing's paths in place of the ports' paths.
+set eco_crossing_paths {-from [get_clocks reg_clk] -to [get_clocks clk]}
+
+proc eco_hold_repair {margin} {
+  global eco_crossing_paths
+  set body [info body repair_input_hold]
+  set ports_paths {-from [get_ports $input_hold_ports]}
+  if {[string first $ports_paths $body] < 0} {
+    error "eco_hold_repair: repair_input_hold no longer reads '$ports_paths'"
+  }
+  set body [string map [list $ports_paths $eco_crossing_paths \
+    "repair_input_hold: \$repaired port registers" "eco_hold_repair: \$repaired registers on reg_clk to clk paths"] $body]
+  proc crossing_hold {margin} $body
+  # Each round moves a miss onto another path to the same flop, which the
+  # next round takes: on run 22's routed top the worst crossing hold at FF
+  # was -16.9 ps before, -6.3 ps after one round and -1.5 ps after two.
+  # The procedure stops up to 3 ps short of its margin, so it is given 3 ps
+  # more, and the general hold repair finds nothing left on these paths.
+  for {set round 0} {$round < 3} {incr round} {
+    crossing_hold [expr {$margin + 3.0}]
+  }
+}

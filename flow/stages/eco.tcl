@@ -34,13 +34,16 @@ if {!$eco_enabled} {
   exit
 }
 
-# The routed wires' parasitics come from the SPEF that the route stage
-# wrote. Extracting them here instead breaks the detailed route below: on
-# the routed bank, with one net's wires taken up and nothing else changed,
-# the router's first pass ended with 598 markers, and with an extraction in
-# the same session it had 330,483 at 30% of that pass (run 14).
+# The routed wires' parasitics come from an extraction of the routed
+# database in a session of its own (eco_extract.tcl). Extracting them in
+# this session instead breaks the detailed route below: on the routed bank,
+# with one net's wires taken up and nothing else changed, the router's
+# first pass ended with 598 markers, and with an extraction in the same
+# session it had 330,483 at 30% of that pass (run 14).
+exec openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+  -log $out/logs/eco_extract.log flow/stages/eco_extract.tcl >@ stdout 2>@ stderr
 foreach scene [sta::scenes] {
-  read_spef -corner $scene $out/$design.spef
+  read_spef -corner $scene $out/5_route.spef
 }
 puts "eco: before repair"
 report_worst_slack -max -digits 1
@@ -85,12 +88,36 @@ if {[llength [info procs eco_clock_repair]]} {
 # there (RSZ-0074), and a removed buffer would merge two routed nets.
 repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal \
   -setup_margin $eco_setup_margin
+# A level may place some hold cells itself first
+if {[llength [info procs eco_hold_repair]]} {
+  eco_hold_repair $eco_hold_margin
+}
 # A level that places its port registers' hold cells itself does so here
-# too, ahead of the general hold repair, as at global routing
+# too, ahead of the general hold repair, as at global routing. A second
+# round takes what the first round's delay estimates left.
 if {[llength [info procs repair_input_hold]]} {
   repair_input_hold $eco_hold_margin
+  repair_input_hold $eco_hold_margin
+}
+# The general hold repair keeps off that level's port nets, since a delay
+# cell there lengthens every path from the port: in the top's first eco
+# run an HB4 on wait0_data[38] took 86 ps at SS from the wait channel's
+# ready path, which then missed setup by 21.3 ps at sign-off.
+set held_port_nets {}
+if {[info exists input_hold_ports]} {
+  # At the top of a level a port's net bears the port's name
+  set held_port_nets [get_nets $input_hold_ports]
+  set_dont_touch $held_port_nets
 }
 repair_hold $eco_hold_margin 1
+# Setup again for what the hold cells took, by sizing only, so that every
+# hold cell stays, and hold again for what the sizing took
+repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+  -setup_margin $eco_setup_margin
+repair_hold $eco_hold_margin 1
+if {[llength $held_port_nets]} {
+  unset_dont_touch $held_port_nets
+}
 
 # Only new and resized cells move in legalisation
 set changed {}
