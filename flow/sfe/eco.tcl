@@ -78,8 +78,73 @@ proc eco_clock_repair {} {
     }
   }
 
+  # A register that the tree builder hung on a branch net, beside the leaf
+  # buffers that it feeds, gets that net's longest stub: run 23's release
+  # router flop bank_sequence[35] sat 99 um from its branch buffer and read
+  # 102.72 ps of clock slew at TT. Such a register over the limit moves to
+  # the output of the nearest leaf buffer on the same branch net, one buffer
+  # later, which is where the branch's other registers are clocked.
+  set strays {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set buffers {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        lappend buffers [$iterm getInst]
+      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        lappend registers $iterm
+      }
+    }
+    if {![llength $buffers]} {
+      continue
+    }
+    foreach iterm $registers {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set slew [get_property $pin slew_max]
+      if {![string is double -strict $slew] || $slew <= $eco_clock_slew_limit} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set nearest {}
+      set best -1
+      foreach buffer $buffers {
+        set output [[$buffer findITerm Y] getNet]
+        if {$output eq "NULL"} {
+          continue
+        }
+        lassign [$buffer getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$best < 0 || $distance < $best} {
+          set best $distance
+          set nearest $buffer
+        }
+      }
+      if {$nearest ne ""} {
+        lappend strays [list $iterm $nearest $slew [expr {$best / double($dbu)}]]
+      }
+    }
+  }
+
   # The nets are changed only once all are found, since a change makes the
   # timer's slews stale
+  foreach stray $strays {
+    lassign $stray iterm buffer slew distance
+    set from [[$iterm getNet] getName]
+    set to [[$buffer findITerm Y] getNet]
+    $iterm disconnect
+    $iterm connect $to
+    puts [format "eco_clock_repair: %s/%s, %.2f ps at SS on branch net %s, to leaf %s (%.1f um away)" \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] $slew $from [$to getName] $distance]
+  }
+  puts "eco_clock_repair: [llength $strays] registers on branch nets over $eco_clock_slew_limit ps at SS moved to a leaf"
+
   set copies 0
   foreach candidate $candidates {
     lassign $candidate net buffer worst sinks

@@ -18,7 +18,6 @@ source flow/$design/eco.tcl
 read_db $out/5_route.odb
 read_libraries {SS FF}
 set ::clock_tree_built 1
-read_sdc constraints/$design.sdc
 set_layer_parasitics
 set_flow_dont_use
 set_thread_count $::env(THREADS)
@@ -45,6 +44,13 @@ exec openroad -no_init -no_splash -exit -threads $::env(THREADS) \
 foreach scene [sta::scenes] {
   read_spef -corner $scene $out/5_route.spef
 }
+# The constraints are read once the routed wires' parasitics stand, since
+# the port budgets count from the register nearest the clock's mean arrival
+# (at_mean_arrival), which the SDC finds when it is read. Read before the
+# parasitics, the top's wait ports counted from a register 56 ps earlier at
+# SS than the one that sign-off chose on the same wires, and the stage's
+# +9.9 ps of setup was -18.7 ps at sign-off (run 23).
+read_sdc constraints/$design.sdc
 puts "eco: before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
