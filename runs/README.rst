@@ -60,6 +60,8 @@ Run  Level     Stage      WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC      Area
 21b  sfe       global     -17.2     -0.04     +3.7       0         stopped  82,853      ``21_port_hold.rst``
 22a  sfe_bank  routed     +6.1      0         +4.6       0         0        5,509       ``22_useful_skew.rst``
 22b  sfe       routed     +6.0      0         -16.9      0         0        82,610      ``22_useful_skew.rst``
+23a  sfe_bank  routed     +6.1      0         +4.6       0         0        5,509       ``23_eco.rst``
+23b  sfe       eco        -18.7     -0.30     +7.6       0         0        82,903      ``23_eco.rst``
 ===  ========  =========  ========  ========  =========  ========  =======  ==========  ==========================
 
 Runs 3a and 5b stopped in detailed placement (DPL-0033, DPL-0036), run 5a
@@ -91,6 +93,11 @@ at the port registers) are the flow's own. The slack of runs 21a, 22a and 22b is
 sign-off's, their area the cell and macro area of its report for the bank;
 run 21b stopped in detailed routing and keeps the figures of global
 routing. Run 22a is the first level signed off (SIGNOFF PASS sfe_bank).
+Run 23 rebuilt commit a86e553 on a new machine with the top's eco stage
+on: its bank repeated run 22a to the figure and passed sign-off again,
+and its top did not repeat run 22b. The stage column of 23b names the
+eco stage, whose database the finish stage takes to GDS; its slack is
+sign-off's and its area the flow's.
 
 2. Commands
 -----------
