@@ -62,6 +62,7 @@ Run  Level     Stage      WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC      Area
 22b  sfe       routed     +6.0      0         -16.9      0         0        82,610      ``22_useful_skew.rst``
 23a  sfe_bank  routed     +6.1      0         +4.6       0         0        5,509       ``23_eco.rst``
 23b  sfe       eco        -18.7     -0.30     +7.6       0         0        82,903      ``23_eco.rst``
+24   sfe       eco        -1.4      -0.001    +8.5       0         0        82,903      ``24_eco_reference.rst``
 ===  ========  =========  ========  ========  =========  ========  =======  ==========  ==========================
 
 Runs 3a and 5b stopped in detailed placement (DPL-0033, DPL-0036), run 5a
@@ -97,7 +98,9 @@ Run 23 rebuilt commit a86e553 on a new machine with the top's eco stage
 on: its bank repeated run 22a to the figure and passed sign-off again,
 and its top did not repeat run 22b. The stage column of 23b names the
 eco stage, whose database the finish stage takes to GDS; its slack is
-sign-off's and its area the flow's.
+sign-off's and its area the flow's. Run 24 repeats the top's eco, finish
+and GDS stages on run 23's routed database with the flow of commit
+6c682d6; its slack is sign-off's (hold +8.52 ps) and its area the flow's.
 
 2. Commands
 -----------

@@ -9,7 +9,7 @@ is eight hardened bank partitions (`sfe_bank`, three SRAM macros each) under a
 top level (`sfe`) with the routers, the wake collector and an AXI4-Lite
 register block, in ASAP7 at 900 MHz.
 
-![Routed top level, run 23: eight banks in one row, the wait router and collector in the north band, the release router in the south band, the register block in the west column](runs/23_top_final.png)
+![Routed top level, run 24: eight banks in one row, the wait router and collector in the north band, the release router in the south band, the register block in the west column](runs/24_top_final.png)
 
 ## Status
 
@@ -35,14 +35,16 @@ was not found.
   ps on one release router flop that the tree builder hung on a branch
   net).
 
-Commit 6c682d6 mends both causes in the eco stage: it reads the
-constraints after the routed wires' parasitics, so that the port budgets
-count from the register that sign-off chooses (the stage had counted the
-wait ports from a register 56 ps earlier at SS, and read +9.9 ps where
-sign-off read -18.7 ps), and it moves a register on a clock branch net
-over the slew limit to the nearest leaf buffer. Run 24 repeats the eco
-stage with it on run 23's routed top; its sign-off was running when this
-was written, and its result is not in this README.
+Run 24 (`runs/24_eco_reference.rst`) repeats the top's eco stage on run
+23's routed database with commit 6c682d6, which mends both causes: the
+stage reads the constraints after the routed wires' parasitics, so that
+the port budgets count from the register that sign-off chooses (in run 23
+it had counted the wait ports from a register 56 ps earlier at SS, and
+read +9.9 ps where sign-off read -18.7 ps), and it moves a register on a
+clock branch net over the slew limit to the nearest leaf buffer. Its
+sign-off ended SIGNOFF FAIL sfe with 28 checks passed, clocks among them
+(clock slew 42.18 ps at TT), and hold met (+8.5 ps); only slack fails, on
+setup: -1.4 ps at SS on one endpoint.
 
 RTL freeze is declared on the RTL of commit 5e46355 (plan section 8): at
 52% utilization each bank's core is 111.24 x 84.24 um inside a die of
@@ -50,28 +52,36 @@ RTL freeze is declared on the RTL of commit 5e46355 (plan section 8): at
 in plan section 8. SRAM figures rest on their typical view, so timing and
 power across an SRAM pin are estimates.
 
-Own checks on run 23's final databases: SLVT share (6.86% and 4.02%),
+Own checks on run 24's final databases: SLVT share (6.86% and 4.31%),
 utilization (55.5% and 7.1%), channel widths (11.976 um), the four-state
 simulation and the scan shift simulation through every chain (36 at the
-top) pass, and each was seen to fail on its broken input; flat timing
-fails (see below). CI (`bash .ci/run`): 8 passed, 0 failed on commit
-a86e553, the flow of run 23, in a clean clone with the sign-off command at
-4 jobs.
+top) pass; flat timing fails (see below). Each own check was seen to fail
+on its broken input in run 23. CI (`bash .ci/run`): 8 passed, 0 failed on
+commit a86e553 in a clean clone with the sign-off command at 4 jobs;
+commit 6c682d6 changed only the eco stage, which CI does not run, and CI
+was not run on it.
 
 Open (`signoff/pending` gives the items with their figures):
-- the top's setup (-18.7 ps at SS) and clock slew (102.72 ps at TT), run
-  23, for which run 24 was made;
-- flat timing across the hierarchy (setup -37.5 ps at SS on the same wait
-  port paths, whose budgets flat timing counts from the mean of both
-  levels' registers; hold passes at every corner) and its clock skew
-  (112.0 ps at SS, 102.4 ps at TT, 103.8 ps at FF, against 100 ps). The
+- the top's setup: -1.4 ps at SS on one endpoint (run 24), the wait
+  router's `entry_fresh[7]` to the register block's `wait_count[25]`; the
+  eco stage sized it to its 10 ps margin, and its reroute of every net
+  took the rest. One more eco round, from the eco stage's own database,
+  was not run;
+- flat timing across the hierarchy (setup -24.7 ps at SS in run 24; the
+  port budgets count there from the mean of both levels' registers; hold
+  passes at every corner) and its clock skew
+  (103.9 ps at SS, 102.4 ps at TT, 103.8 ps at FF, against 100 ps; run
+  24). The
   routed bank alone spreads 113.9 ps at SS, from its earliest register to
   the waiter SRAM's clock pin, since each SRAM clock pin hangs one buffer
   after a register leaf;
 - the eco stage's detailed router works through every net again from the
-  saved guides (2,199 s at the top in run 23), and with SS and FF loaded
+  saved guides (2,161 s at the top in run 24), and with SS and FF loaded
   together it picks the port budgets' reference register at both corners
   at once, where sign-off picks one per corner;
+- the route and finish stages read their constraints before the
+  parasitics, so their reports' port figures are not sign-off's (run
+  24's finish report: -14.9 ps of hold at FF on `wait2_valid`);
 - the full-bank hang (design review R13), the walk step's 150 ps reserve
   for the late change, and the band paths to the end banks against their
   0.35 T share (run 7b);
@@ -84,27 +94,29 @@ the next reset cycle clears); both are argued unreachable, not proved.
 
 ## Targets and measured results
 
-The figures come from run 23 (`runs/23_eco.rst`), made by `make final` on
-commit a86e553, and its sign-off runs, unless the Source column names
-another run. Flat timing, the own checks and the scan shift simulation ran
-on run 23's final databases of both levels.
+The figures come from run 24 (`runs/24_eco_reference.rst`): the bank of
+run 23 (`runs/23_eco.rst`, `make final` on commit a86e553) and the top of
+run 23 after run 24's eco stage (commit 6c682d6), with their sign-off runs,
+unless the Source column names another run. Flat timing, the own checks
+and the scan shift simulation ran on run 24's final databases of both
+levels.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Setup at SS, 1.111 ns, 5% OCV, 30 ps uncertainty | no negative slack at sign-off | bank +6.1 ps; top -18.7 ps (43 wait port endpoints); flat -37.5 ps | run 23 | bank met; top and flat open |
-| Hold at SS and FF, 8 ps uncertainty | no negative slack | bank +4.6 ps; top +7.6 ps; flat +2.3 ps at FF | run 23 | met |
-| Port budgets: wait 450, release 550, wake 500, register port 780 ps | as locked | in the SDC; the `sdc` check passes at both levels | run 23 | met |
-| Port register skew | 5% of the period (55.6 ps) | passes at both levels at every corner (top 47.5 ps at SS) | run 23 | met |
-| Core clock skew across the hierarchy | 100 ps | flat 112.0 ps at SS, 102.4 ps at TT, 103.8 ps at FF; the bank alone 113.9 ps at SS in its routed clock report | run 23 | open |
-| SLVT share of cells | at most 28% | bank 6.86%, top 4.02% | run 23 | met |
-| Utilization per partition | 52% at RTL freeze | bank sized at 52.0%, 55.5% by the check after placement with the SRAMs; top 7.1% (the check's own measure) | run 14 (sizing); run 23 | sized at freeze |
-| Channels between partitions | at most 12 um | widest 11.976 um (banks 3 and 4) | run 23 | met |
-| Static IR drop per rail, SRAMs at 2 mW | 3% (top 2%, bank 1%) | bank 0.40%; top 1.43% on VDD, 1.56% on VSS | run 23 | met |
-| Releases accepted per cycle, sustained | 2 | 2 | test=workload, sign-off run 23 | met |
+| Setup at SS, 1.111 ns, 5% OCV, 30 ps uncertainty | no negative slack at sign-off | bank +6.1 ps; top -1.4 ps (1 endpoint); flat -24.7 ps | run 24 | bank met; top and flat open |
+| Hold at SS and FF, 8 ps uncertainty | no negative slack | bank +4.6 ps; top +8.5 ps; flat +1.8 ps at FF | run 24 | met |
+| Port budgets: wait 450, release 550, wake 500, register port 780 ps | as locked | in the SDC; the `sdc` check passes at both levels | run 24 | met |
+| Port register skew | 5% of the period (55.6 ps) | passes at both levels at every corner (top 47.1 ps at SS) | run 24 | met |
+| Core clock skew across the hierarchy | 100 ps | flat 103.9 ps at SS, 102.4 ps at TT, 103.8 ps at FF; the bank alone 113.9 ps at SS in its routed clock report | run 24 | open |
+| SLVT share of cells | at most 28% | bank 6.86%, top 4.31% | run 24 | met |
+| Utilization per partition | 52% at RTL freeze | bank sized at 52.0%, 55.5% by the check after placement with the SRAMs; top 7.1% (the check's own measure) | run 14 (sizing); run 24 | sized at freeze |
+| Channels between partitions | at most 12 um | widest 11.976 um (banks 3 and 4) | run 24 | met |
+| Static IR drop per rail, SRAMs at 2 mW | 3% (top 2%, bank 1%) | bank 0.40% (run 23); top 1.43% on VDD, 1.56% on VSS | run 24 | met |
+| Releases accepted per cycle, sustained | 2 | 2 | test=workload, sign-off run 24 | met |
 | Release to wake, head of chain | at most 11 cycles | 9 (test=latency); same-bank pair 7 idle, 11 worst (test=review) | testbench | met |
-| Cells per bank and at the top | about 24,000 and 12,000 | 26,038 and 17,943 after synthesis; 28,665 and 30,966 after the eco stage (the SLVT check's count) | run 23 | bank +8%, top +50% |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | coverage and mutants pass at both levels in run 23's sign-off | run 23 | met |
-| Sign-off of both revisions at every level | SIGNOFF PASS | bank SIGNOFF PASS; top SIGNOFF FAIL (slack: setup -18.7 ps at SS; clocks: 102.72 ps of clock slew on one pin) | run 23 | bank met; top open |
+| Cells per bank and at the top | about 24,000 and 12,000 | 26,038 and 17,943 after synthesis; 28,665 and 30,965 after the eco stage (the SLVT check's count) | run 24 | bank +8%, top +50% |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | coverage and mutants pass at both levels in the sign-off runs of runs 23 and 24 | run 24 | met |
+| Sign-off of both revisions at every level | SIGNOFF PASS | bank SIGNOFF PASS (run 23); top SIGNOFF FAIL on slack alone (setup -1.4 ps at SS on one endpoint) | run 24 | bank met; top open |
 
 ## Layout of the repository
 
