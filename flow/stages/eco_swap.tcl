@@ -69,22 +69,30 @@ if {[llength $delay_cells]} {
 }
 
 # The resizer's cell swaps report each routed net as changed to the global
-# router, which must hold the level's routes for that
+# router, which must hold the level's routes for that. Both take up the
+# wires of the changed nets (in run 25a the 16 nets of 8 swapped cells
+# reached the GDS unrouted, and sign-off's LVS found them open), so this
+# session's database only finds the swaps, and a copy of the eco database
+# takes them below.
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin
 
 # Hold of every swapped cell: a swap that takes a hold path below the
 # stage's margin, and lower than the cell's own threshold left it, is
-# taken back
+# taken back. The worst hold path through the cell is read, since a pin's
+# slack_min property read 5.5 ps more than that path on a bank buffer.
 proc hold_slack {inst} {
   set worst 1e9
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
       continue
     }
-    set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_min]
-    if {[string is double -strict $slack] && $slack < $worst} {
-      set worst $slack
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    foreach path_end [find_timing_paths -through $pin -path_delay min] {
+      set slack [get_property $path_end slack]
+      if {$slack < $worst} {
+        set worst $slack
+      }
     }
   }
   return $worst
@@ -118,7 +126,6 @@ foreach inst [$block getInsts] {
   }
   lappend swapped "$name $old $new"
 }
-global_route -end_incremental
 if {[llength $delay_cells]} {
   unset_dont_touch [get_cells $delay_cells]
 }
@@ -129,11 +136,48 @@ foreach line $swapped {
 }
 
 # ============================================================================
+# Swaps on a copy of the eco database
+# ============================================================================
+
+# A database read by odb alone has no router attached, so a master swap
+# there keeps every wire
+proc unrouted_nets {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set copy [odb::dbDatabase_create]
+odb::read_db $copy $out/5_eco.odb
+set copy_block [[$copy getChip] getBlock]
+set unrouted [unrouted_nets $copy_block]
+foreach line $swapped {
+  lassign $line name old new
+  set inst [$copy_block findInst $name]
+  if {![$inst swapMaster [$copy findMaster $new]]} {
+    error "eco_swap: $name could not take $new"
+  }
+}
+if {[unrouted_nets $copy_block] != $unrouted} {
+  error "eco_swap: [expr {[unrouted_nets $copy_block] - $unrouted}] nets lost their wires in the swaps"
+}
+odb::write_db $copy $out/5_eco.odb
+puts "eco_swap: wrote $out/5_eco.odb, $unrouted signal nets without wires before and after"
+
+# ============================================================================
 # Results
 # ============================================================================
 
+# Slack after the swaps, on the extracted wires but for the nets of the
+# swapped cells, which the resizer estimates from their global routes
 puts "eco_swap: after"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-write_db $out/5_eco.odb
 report_stage eco_swap
