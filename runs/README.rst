@@ -63,6 +63,8 @@ Run  Level     Stage      WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC      Area
 23a  sfe_bank  routed     +6.1      0         +4.6       0         0        5,509       ``23_eco.rst``
 23b  sfe       eco        -18.7     -0.30     +7.6       0         0        82,903      ``23_eco.rst``
 24   sfe       eco        -1.4      -0.001    +8.5       0         0        82,903      ``24_eco_reference.rst``
+25a  sfe       eco        +10.1               +8.5       0         16 open  82,903      ``25_threshold_swaps.rst``
+25b  sfe       eco        +10.9     0         +8.5       0         0        82,903      ``25_threshold_swaps.rst``
 ===  ========  =========  ========  ========  =========  ========  =======  ==========  ==========================
 
 Runs 3a and 5b stopped in detailed placement (DPL-0033, DPL-0036), run 5a
@@ -101,6 +103,11 @@ eco stage, whose database the finish stage takes to GDS; its slack is
 sign-off's and its area the flow's. Run 24 repeats the top's eco, finish
 and GDS stages on run 23's routed database with the flow of commit
 6c682d6; its slack is sign-off's (hold +8.52 ps) and its area the flow's.
+Runs 25a and 25b repeat them again with threshold swaps after the eco
+routing. The slack of 25a is the swap session's own, since its sign-off
+stopped at LVS, whose 16 open nets stand in the DRC column; the slack of
+25b is sign-off's. Run 25c is run 25b's sign-off again, without the
+pending row of run 24's setup miss, and is the first SIGNOFF PASS sfe.
 
 2. Commands
 -----------

@@ -10,7 +10,7 @@ sfe,hold_slack_ns,0.008517
 sfe,max_delays_ns,10
 sfe,period_ns,1.111
 sfe,power_mw,125.373
-sfe,setup_slack_ns,-0.001405
+sfe,setup_slack_ns,0.010886
 sfe,synth_cells,17943
 sfe,timed_endpoints,19248
 sfe,wire_length_um,713891
