@@ -43,8 +43,8 @@ cell moves and no net needs new wires.
 Run 25a is ``make sfe-final`` on commit 247d47c, 8 threads, in the build
 folder of runs 23 and 24, from run 23's routed top. The eco stage
 repeated run 24's to the figure (before repair -40.0 ps and -0.6 ps,
-149 resized, 8 hold buffers, 141 new or resized cells, 292 nets routed again, 2,277 s). The swap session
-changed 8 cells from LVT to SLVT in 88 s: six port input buffers
+149 resized, 8 hold buffers, 141 new or resized cells, 292 nets routed
+again, 2,277 s). The swap session changed 8 cells from LVT to SLVT in 88 s: six port input buffers
 (BUFx2) and two placement buffers (BUFx3, ``place10132`` and
 ``place11220``). It read setup from -1.4 to +10.1 ps, with hold unchanged
 at +8.5 ps.
@@ -80,7 +80,8 @@ passed.
 -------------------
 
 Run 25b is ``make sfe-final`` on commit 77dd2f8, from run 23's routed top
-again, as runs 24 and 25a were. The eco stage again repeated run 24's (2,454 s). The swap session
+again, as runs 24 and 25a were. The eco stage again repeated run 24's
+(2,454 s). The swap session
 (96 s) made the same 8 swaps, none taken back for hold, and wrote the copy
 with no signal net left without wires, before and after. The final DEF
 routes ``net11221`` as run 24's did.
@@ -91,9 +92,11 @@ Stage              Time (s)  WNS (ps)  Hold (ps)  Area (um2)  Note
 eco, before        -         -40.0     -0.6                   as in run 24
 repair
 eco                2,454     -4.1      +8.5       82,903      as in run 24
-eco_swap, before   -         -1.4      +8.5                   sign-off's figures of
+eco_swap, before   -         -1.4      +8.5                   sign-off's
+figures of
                                                               run 24
-eco_swap           96        +10.1     +8.5       82,903      8 cells LVT to SLVT
+eco_swap           96        +10.1     +8.5       82,903      8 cells LVT
+to SLVT
 fill, GDS          124
 =================  ========  ========  =========  ==========  ===========================
 
@@ -157,12 +160,15 @@ its sign-off.
 ======================  ==========================================================
 Check                   Result
 ======================  ==========================================================
-Self-tests              5 passed, 0 failed: each check failed on its broken input
+Self-tests              5 passed, 0 failed: each check failed on its
+broken input
 SLVT share              PASS: bank 6.86% of 28,665 cells, top 4.34% of 30,965
 Utilization             PASS: bank 55.5%, top 7.1%
 Channel widths          PASS: widest 11.976 um
-Four-state simulation   PASS: no unknown control output in 461 cycles after reset
-Flat timing             FAIL, as in run 24: SS setup -24.7 ps, hold +13.0 ps, skew
+Four-state simulation   PASS: no unknown control output in 461 cycles
+after reset
+Flat timing             FAIL, as in run 24: SS setup -24.7 ps, hold +13.0
+ps, skew
                         103.9 ps; TT hold +12.7 ps, skew 102.4 ps; FF hold +1.8
                         ps, skew 103.8 ps
 Scan shift              PASS: bank 4 chains, top 36 chains of 46 to 1,322 flops,
