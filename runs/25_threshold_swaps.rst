@@ -188,5 +188,5 @@ Scan shift              PASS: bank 4 chains, top 36 chains of 46 to 1,322 flops,
   (2,454 s). The swap session's own slack after the swaps rests on global
   route estimates for the swapped cells' nets. Sign-off's +10.9 ps agrees
   with its +10.1 ps.
-* CI ran on commit 247d47c (8 passed, 0 failed, 874 s in a clean clone).
-  Commit 77dd2f8 changed only the swap session, which CI does not run.
+* CI ran on commits 247d47c and 0230f6c (8 passed, 0 failed each, in a
+  clean clone). CI does not run the eco stages.

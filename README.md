@@ -49,9 +49,8 @@ utilization (55.5% and 7.1%), channel widths (11.976 um), the four-state
 simulation and the scan shift simulation through every chain (36 at the
 top) pass, and flat timing fails. Each own check failed on its broken
 input in the self-tests of run 25. CI (`bash .ci/run`): 8 passed, 0
-failed on commit 247d47c in a clean clone with the sign-off command at 4
-jobs (874 s). Later commits changed only the eco swap session, which CI
-does not run, and the records.
+failed on commit 0230f6c in a clean clone with the sign-off command at 4
+jobs (920 s), as on commit 247d47c.
 
 Open (`signoff/pending` gives the items with their figures):
 - flat timing across the hierarchy (setup -24.7 ps at SS, from the wait
@@ -73,6 +72,9 @@ Open (`signoff/pending` gives the items with their figures):
   0.35 T share (run 7b);
 - the top's own logic, 17,943 cells after synthesis against the planned
   12,000;
+- the top did not repeat run 22 on another machine in run 23 (its
+  placement differs by 2 um2 of area), and the cause was not found, so a
+  rebuild of the top from its synthesis may not give run 25's top;
 - the late change (wrapped sequence compare in the walk step) as an ECO
   revision with its own sign-off configuration is not built.
 
