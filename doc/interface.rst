@@ -137,6 +137,34 @@ A wait with a reserved code is accepted and parked like any other, but no
 release satisfies it. It holds its queue and its waiter entry until a core
 reset.
 
+The ECO revision (section 4.1.1) changes how 32-bit waits order their
+values. Everything else in this document holds for both revisions.
+
+4.1.1 Wrapped compare (ECO revision)
+------------------------------------
+
+In the ECO revision a 32-bit wait orders its word by the wrapped difference
+d = (memory - compare) mod 2^32, so that a fence counter keeps its order
+across rollover. The memory word is ahead of the compare value when d is not
+zero and below 2^31, and behind it when d is 2^31 or more. A difference of
+exactly 2^31 therefore counts as behind in both directions. The codes then
+read as listed below. A 64-bit wait keeps the unsigned compare of the whole
+word, and equal and not equal are unchanged for every size.
+
+.. table:: Predicate codes of a 32-bit wait in the ECO revision
+
+   ====  ======================  ==================================
+   Code  Predicate               Satisfied when
+   ====  ======================  ==================================
+   2     greater                 d != 0 and d < 2^31
+   3     greater or equal        d < 2^31
+   4     less                    d >= 2^31
+   5     less or equal           d == 0 or d >= 2^31
+   ====  ======================  ==================================
+
+For example, a wait for greater than 0xFFFF_FFF0 is satisfied by a release of
+0x0000_0005 in the ECO revision and not in the base revision.
+
 4.2 Release
 -----------
 
