@@ -115,7 +115,7 @@ $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/stamps/route
 	$(call run_openroad,$(1),route)
 
 $(BUILD)/$(1)/stamps/eco: $(BUILD)/$(1)/5_route.odb flow/stages/eco.tcl flow/stages/eco_extract.tcl \
-    flow/stages/eco_swap.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl constraints/$(1).sdc $(FLOW_LIB) $$($(1)_BLOCKS) FORCE
+    flow/stages/eco_swap.tcl flow/eco/pin_access.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl constraints/$(1).sdc $(FLOW_LIB) $$($(1)_BLOCKS) FORCE
 	@tools/stamp.sh $$@ $$(filter-out FORCE,$$^)
 
 # Repair and routing, then threshold swaps on the rerouted level's own

@@ -551,10 +551,39 @@ the loop has slack for the delay. Flat timing of the loop judges the result.
 
 A functional change after netlist freeze replaces the 32-bit greater and less
 predicates with a compare of the wrapped difference, so that fence counters
-survive rollover. It lands in the walk step and in the RRB and park checks,
-which use one shared compare module. Both revisions are delivered. Each bank
-carries spare cells from its first layout, placed in the walk controller's
-area, and the change reuses the existing clock leaves and scan chains.
+survive rollover (interface section 4.1.1). It lands in the walk step and in
+the RRB and park checks, which use one shared compare module. Both revisions
+are delivered. The base revision's RTL, scripts and databases stay as they
+are, and the ECO revision is built from them as listed below.
+
+.. table:: ECO revision
+
+   ===================  ========================================================
+   Item                 Implementation
+   ===================  ========================================================
+   RTL and testbench    ``eco/*.patch``, applied by ``make eco-src`` to a copy
+                        in ``build/eco/src``
+   Reference netlists   base and changed RTL, synthesized by the level's script
+                        with each compare instance's results kept as nets
+                        (``flow/eco/reference_setup.tcl``)
+   Patch                ``tools/eco_patch.py``: nets matched to the routed
+                        netlist by random simulation and SAT proof, new logic
+                        at the routed nets that carry a compare result, and
+                        copied cones for pins that still differ
+   Layout               ``flow/stages/eco_revision.tcl`` on the base
+                        revision's final database: new cells in free sites,
+                        every unchanged base cell locked, unread logic removed,
+                        touched nets routed again
+   Sign-off             ``signoff/sfe_bank_eco.toml`` with the base limits and
+                        a ``[frozen]`` table against the base final database
+   ===================  ========================================================
+
+The change adds no register, so no new flop needs a clock leaf or a scan
+chain position, and the clock tree, the macros and the top stay as they are.
+No spare cells were placed in the base layout, so every new gate is a new
+instance. Section 3.3 asks the base revision to keep 150 ps of the walk
+step for the change, which it did not fully keep (the ``walk_step_reserve``
+item of the pending list).
 
 11. Verification
 ================

@@ -92,7 +92,7 @@ $(ECO_BANK)/eco_patch.tcl: $(ECO_BUILD)/stamps/patch
 	@grep -v 'eco_patch: rewired' $(ECO_BANK)/logs/eco_patch.log
 
 $(ECO_BUILD)/stamps/eco_revision: $(BUILD)/sfe_bank/6_final.odb $(ECO_BANK)/eco_patch.tcl \
-    flow/stages/eco_revision.tcl flow/sfe_bank/setup.tcl constraints/sfe_bank.sdc $(FLOW_LIB) FORCE
+    flow/stages/eco_revision.tcl flow/eco/pin_access.tcl flow/sfe_bank/setup.tcl constraints/sfe_bank.sdc $(FLOW_LIB) FORCE
 	@tools/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(ECO_BANK)/5_eco.odb: $(ECO_BUILD)/stamps/eco_revision
