@@ -130,7 +130,9 @@ The flow needs the installed `yosys` (with `read_slang`), `openroad`, `sta`,
 `verilator`, `iverilog`, `klayout` and the ASAP7 platform of
 OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, whose `util/def2stream.py`
 streams the GDS. Sign-off is the machine's `signoff` command, and only its
-SIGNOFF PASS counts as signed off. `make model` needs Debian's `rumur`.
+SIGNOFF PASS counts as signed off. `make model` needs Debian's `rumur`, and
+the ECO patch (`tools/eco_patch.py`) needs NumPy and `python-sat` in
+`$PYTHON_EXE`.
 
 ## Commands
 
@@ -144,4 +146,7 @@ SIGNOFF PASS counts as signed off. `make model` needs Debian's `rumur`.
 | `make own-checks` | flat timing, four-state simulation, SLVT share, utilization, channel widths |
 | `make scan-shift` | shift simulation through every scan chain of both levels |
 | `make model` | both Murphi models (outside CI) |
+| `make eco-src`, `make eco-synth` | the ECO revision's patched sources in `build/eco/src`, and its reference netlists |
+| `make eco-bank`, `make eco-views`, `make eco-top` | the ECO revision's bank from the base final bank, its views, and the top's GDS with it |
+| `signoff run signoff/sfe_bank_eco.toml`, `signoff run signoff/sfe_eco.toml` | sign-off of the ECO revision's bank and top |
 | `signoff run signoff/sfe.toml --only lock,design,bench` | the testbench on the RTL |
