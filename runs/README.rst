@@ -65,6 +65,9 @@ Run  Level     Stage      WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC      Area
 24   sfe       eco        -1.4      -0.001    +8.5       0         0        82,903      ``24_eco_reference.rst``
 25a  sfe       eco        +10.1               +8.5       0         16 open  82,903      ``25_threshold_swaps.rst``
 25b  sfe       eco        +10.9     0         +8.5       0         0        82,903      ``25_threshold_swaps.rst``
+26a  sfe_bank  routed     +6.1      0         +4.6       0         0        5,509       ``26_rebuild.rst``
+26b  sfe       routed     -24.2               -8.2       0         stopped             ``26_rebuild.rst``
+27   sfe_bank  eco        -8.8                -7.4                 not run             ``27_eco_revision.rst``
 ===  ========  =========  ========  ========  =========  ========  =======  ==========  ==========================
 
 Runs 3a and 5b stopped in detailed placement (DPL-0033, DPL-0036), run 5a
@@ -107,7 +110,12 @@ Runs 25a and 25b repeat them again with threshold swaps after the eco
 routing. The slack of 25a is the swap session's own, since its sign-off
 stopped at LVS, whose 16 open nets stand in the DRC column; the slack of
 25b is sign-off's. Run 25c is run 25b's sign-off again, without the
-pending row of run 24's setup miss, and is the first SIGNOFF PASS sfe.
+pending row of run 24's setup miss, and is the first SIGNOFF PASS sfe. Run 26 rebuilt commit 86f1ee0 on a new machine: its bank repeated run
+23 and passed sign-off again, and its top stopped in the eco stage's
+detailed routing (DRT-1231); 26b gives the flow's figures of the route
+stage. Run 27 is the ECO revision's bank, made from run 26's final bank;
+its figures are those of the ECO stage after repair, with placement
+parasitics, before routing.
 
 2. Commands
 -----------

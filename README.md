@@ -13,17 +13,20 @@ register block, in ASAP7 at 900 MHz.
 
 ## Status
 
-Each level has a **SIGNOFF PASS** from the `signoff` command: the bank
-in run 23 and the top in run 25c. The design as a whole is **not signed
-off**: the project's own flat timing across the hierarchy fails (see
-below), the two passes come from separate runs rather than one `make
-signoff`, and the late functional change and its revision have not been
-built.
+Each level of the base revision has a **SIGNOFF PASS** from the
+`signoff` command: the bank in runs 23 and 26 and the top in run 25c. The
+design as a whole is **not signed off**: the project's own flat timing
+across the hierarchy fails (see below), the passes come from separate
+runs rather than one `make signoff`, run 26 did not rebuild the top to
+GDS on this machine, and the ECO revision (the wrapped compare of the
+late change) is not routed.
 
 - Bank: run 23 (`runs/23_eco.rst`), `make final` on commit a86e553, 8
   threads, from an empty build folder. `signoff run
   signoff/sfe_bank.toml` ended **SIGNOFF PASS sfe_bank** (setup +6.1 ps
-  at SS, hold +4.6 ps, power 14.73 mW), as in run 22.
+  at SS, hold +4.6 ps, power 14.73 mW), as in run 22. Run 26
+  (`runs/26_rebuild.rst`, commit 86f1ee0, a new machine) repeated it to
+  the figure and passed again.
 - Top: run 25 (`runs/25_threshold_swaps.rst`), `make sfe-final` on commit
   77dd2f8 from run 23's routed top. The eco stage repeats run 24's
   repair and routing, and a second session then repairs setup on the
@@ -37,6 +40,26 @@ built.
 Run 25a, on commit 247d47c, took up the wires of the swapped cells' 16
 nets and failed LVS. Commit 77dd2f8 applies the swaps to a copy of the
 database that has no router attached.
+
+Run 26's top followed run 22's figures rather than run 23's, and its eco
+stage stopped twice in detailed routing with DRT-1231 on the scan input of
+`u_register_block.stall_count[10]_reg`, a pin whose net the stage had not
+touched, also after taking up every net within 3 um of the changed cells.
+Its top has no GDS, so run 25's top stays the one signed off.
+
+The ECO revision (`runs/27_eco_revision.rst`, plan section 10) has its RTL
+and bench change as patches in `eco/`, passes the bench on the changed RTL
+(the base RTL fails the new rollover cases), and has a patch made by
+`tools/eco_patch.py`: 6,194 new cells, which the tool's own SAT proof
+finds equal to the changed RTL's reference netlist at every register,
+clock gate, macro and output pin, with the scan enable held at 0 (sign-off's
+equivalence check has not run on it).
+On run 26's final bank the ECO stage placed it, removed 533 base cells
+that nothing read any more, and repaired setup from -603 to -8.8 ps and
+hold to -7.4 ps with placement parasitics, with 112 base cells moved. Its
+detailed routing stopped with DRT-1231 in the first try and was still
+running in the second when this was written, so neither ECO level has a
+sign-off run on record.
 
 RTL freeze is declared on the RTL of commit 5e46355 (plan section 8): at
 52% utilization each bank's core is 111.24 x 84.24 um inside a die of
@@ -75,8 +98,11 @@ Open (`signoff/pending` gives the items with their figures):
 - the top did not repeat run 22 on another machine in run 23 (its
   placement differs by 2 um2 of area), and the cause was not found, so a
   rebuild of the top from its synthesis may not give run 25's top;
-- the late change (wrapped sequence compare in the walk step) as an ECO
-  revision with its own sign-off configuration is not built.
+- the ECO revision is not routed, and neither of its levels is signed off
+  (`runs/27_eco_revision.rst`); its patch adds 6,194 cells where synthesis
+  of the change adds 2,119;
+- the eco stages stop on DRT-1231 at a pin that they did not touch (run
+  26's top, run 27's bank), so run 26's top has no GDS.
 
 Two mutants of the bank survive its own draw (a bucket-table tail update
 in a cycle that plan rule 8 excludes, and a reset term of one flop that
@@ -106,7 +132,8 @@ both levels.
 | Release to wake, head of chain | at most 11 cycles | 9 (test=latency); same-bank pair 7 idle, 11 worst (test=review) | testbench | met |
 | Cells per bank and at the top | about 24,000 and 12,000 | 26,038 and 17,943 after synthesis; 28,665 and 30,965 after the eco stage (the SLVT check's count) | run 25 | bank +8%, top +50% |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | coverage and mutants pass at both levels in the sign-off runs of runs 23 and 25 | run 25 | met |
-| Sign-off of both revisions at every level | SIGNOFF PASS | base revision: bank SIGNOFF PASS (run 23), top SIGNOFF PASS (run 25c); ECO revision not built | run 25 | base met; ECO revision open |
+| Sign-off of both revisions at every level | SIGNOFF PASS | base revision: bank SIGNOFF PASS (runs 23 and 26), top SIGNOFF PASS (run 25c); ECO revision placed and repaired, not routed | runs 25 to 27 | base met; ECO revision open |
+| ECO moves at most 2% of the bank's instances | 573 of 28,668 | 112 base cells moved, 448 resized, 533 removed, 6,194 added (stage log, before routing) | run 27 | open until routed and signed off |
 
 ## Layout of the repository
 
