@@ -44,12 +44,11 @@ into the stage, with DRT-1231 on a pin whose net it had not touched:
     Error: eco.tcl, 210 DRT-1231
 
 Runs 23 to 25 never met this, since they all started from run 23's routed
-top. The stage now catches the error, takes up the wires of every net on a
-pin that the router's log names, and routes again, at most four times
-(``flow/stages/eco.tcl``, commit 95e6cb8). Before routing, the stage now
-also takes up the wires of every signal net on a cell within 3 um of a new
-or resized cell (``flow/eco/pin_access.tcl``), 5,201 nets here. The second
-try stopped in the same way on the same pin, in the router's third pass:
+top. Commit 95e6cb8 made the stage take up, before routing, the wires of
+every signal net on a cell within 3 um of a new or resized cell
+(``flow/eco/pin_access.tcl``), 5,201 nets here, and route again for any pin
+that the router's log named. The second try stopped in the same way on the
+same pin, in the router's third pass:
 
 ::
 
@@ -58,8 +57,9 @@ try stopped in the same way on the same pin, in the router's third pass:
     [ERROR DRT-1231] Pin u_register_block.stall_count\[10\]_reg/SI does not have access point
     Error: eco.tcl, 237 eco: detailed routing failed: DRT-1231
 
-and the retry found no net to take up, since the session reads its log
-before the log holds the router's error line. The cause on that pin was not
+and the retry found no pin, since the session read its log before the log
+held the router's error line. The retry was taken out again in the commit that
+follows this record; the wider take-up stays. The cause on that pin was not
 found. The top of run 26 therefore ends at its route stage, with no eco
 stage, GDS or sign-off, and run 25's top (from run 23's routed database)
 stays the last one signed off. The bank's eco stage, which is off, ran again

@@ -209,32 +209,7 @@ global_route -end_incremental
 if {[info exists ::env(ROUTE_ITERATIONS)]} {
   set route_iterations $::env(ROUTE_ITERATIONS)
 }
-# The router can stop in its pin access step with DRT-1231 on a pin whose
-# net was not touched, as on the top's register block in run 26. The wires
-# of that pin's net are then taken up too and the router runs again.
-set attempts 0
-while {[catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter $route_iterations} message]} {
-  incr attempts
-  set channel [open $out/logs/eco.log]
-  set log [read $channel]
-  close $channel
-  set pins {}
-  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
-    lappend pins $pin
-  }
-  set freed 0
-  foreach pin [lsort -unique $pins] {
-    set iterm [$block findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-      odb::dbWire_destroy [[$iterm getNet] getWire]
-      incr freed
-    }
-  }
-  if {$attempts > 3 || $freed == 0} {
-    error "eco: detailed routing failed: $message"
-  }
-  puts "eco: detailed routing stopped ($message), $freed nets without pin access taken up, routing again"
-}
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter $route_iterations
 global_connect
 
 # ============================================================================

@@ -396,33 +396,7 @@ foreach inst [$block getInsts] {
 source flow/eco/pin_access.tcl
 puts "eco_revision: [free_neighbour_nets $changed 3.0] nets on cells within 3 um of [llength $changed] changed cells routed again"
 global_route -end_incremental
-
-# The router can stop with DRT-1231 on a pin whose neighbours changed (a
-# flop's scan enable in the first trial). The wires of each such pin's net
-# are taken up and the router runs again.
-set attempts 0
-while {[catch {detailed_route -output_drc $reports/eco_revision_drc.rpt -verbose 1 -droute_end_iter $route_iterations} message]} {
-  incr attempts
-  set channel [open $out/logs/eco_revision.log]
-  set log [read $channel]
-  close $channel
-  set pins {}
-  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
-    lappend pins $pin
-  }
-  set freed 0
-  foreach pin [lsort -unique $pins] {
-    set iterm [$block findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-      odb::dbWire_destroy [[$iterm getNet] getWire]
-      incr freed
-    }
-  }
-  if {$attempts > 3 || $freed == 0} {
-    error "eco_revision: detailed routing failed: $message"
-  }
-  puts "eco_revision: detailed routing stopped ($message), $freed nets without pin access taken up, routing again"
-}
+detailed_route -output_drc $reports/eco_revision_drc.rpt -verbose 1 -droute_end_iter $route_iterations
 global_connect
 
 write_db $out/5_eco.odb
