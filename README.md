@@ -72,8 +72,9 @@ utilization (55.5% and 7.1%), channel widths (11.976 um), the four-state
 simulation and the scan shift simulation through every chain (36 at the
 top) pass, and flat timing fails. Each own check failed on its broken
 input in the self-tests of run 25. CI (`bash .ci/run`): 8 passed, 0
-failed on commit 0230f6c in a clean clone with the sign-off command at 4
-jobs (920 s), as on commit 247d47c.
+failed on commit 6aca5f7 in a clean clone with an empty HOME and the
+sign-off command at 4 jobs (933 s); the later commits change records and
+the eco stages, which CI does not run.
 
 Open (`signoff/pending` gives the items with their figures):
 - flat timing across the hierarchy (setup -24.7 ps at SS, from the wait
