@@ -119,9 +119,11 @@ revision has no routed database, GDS, views or sign-off run on record.
   shrink it and the repair after it.
 * The rule that new flops join existing clock leaves and scan chains was
   not exercised, since the change adds no register.
-* The patch tool's proof covers the routed netlist with the patch applied
-  as the tool models it, not the database after the stage's repair, and
-  holds the scan enable at 0. Sign-off's equivalence check is the proof
+* The patch tool proves each reused net and, after the load moves, each
+  register, clock gate, macro and output pin; the 9 pins that still
+  differed got copied cones, and the netlist with those cones was not
+  proved again. Its proofs cover the routed netlist as the tool models it,
+  not the database after the stage's repair, and hold the scan enable at 0. Sign-off's equivalence check is the proof
   that counts, and it has not run.
 * The base reference netlist and the routed base bank differ
   combinationally at one pin, ``u_rrb.after_hit_held_reg/D``, although

@@ -50,10 +50,11 @@ Its top has no GDS, so run 25's top stays the one signed off.
 The ECO revision (`runs/27_eco_revision.rst`, plan section 10) has its RTL
 and bench change as patches in `eco/`, passes the bench on the changed RTL
 (the base RTL fails the new rollover cases), and has a patch made by
-`tools/eco_patch.py`: 6,194 new cells, which the tool's own SAT proof
-finds equal to the changed RTL's reference netlist at every register,
-clock gate, macro and output pin, with the scan enable held at 0 (sign-off's
-equivalence check has not run on it).
+`tools/eco_patch.py`: 6,194 new cells. Every routed net that the patch
+reuses was proved equal to its reference net by SAT, with the scan enable
+held at 0, and the pins that still differed after the load moves got
+copied cones; the patched netlist as a whole was not proved again, and
+sign-off's equivalence check has not run on it.
 On run 26's final bank the ECO stage placed it, removed 533 base cells
 that nothing read any more, and repaired setup from -603 to -8.8 ps and
 hold to -7.4 ps with placement parasitics, with 112 base cells moved. Its
