@@ -58,8 +58,8 @@ sign-off's equivalence check has not run on it.
 On run 26's final bank the ECO stage placed it, removed 533 base cells
 that nothing read any more, and repaired setup from -603 to -8.8 ps and
 hold to -7.4 ps with placement parasitics, with 112 base cells moved. Its
-detailed routing stopped with DRT-1231 in the first try and was still
-running in the second when this was written, so neither ECO level has a
+detailed routing stopped with DRT-1231 in the first try, and the second
+try was stopped unfinished at landing, so neither ECO level has a
 sign-off run on record.
 
 RTL freeze is declared on the RTL of commit 5e46355 (plan section 8): at
