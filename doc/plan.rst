@@ -416,13 +416,13 @@ two bands.
    ============  =========================  ===================================================
    Region        Size (um)                  Contents
    ============  =========================  ===================================================
-   North band    884 x 31                   wait router and collector at the centre, park and
+   North band    967.2 x 30.8               wait router and collector at the centre, park and
                                             wake buses with their pipeline flops
-   Bank row      8 banks of 96 x 84,        one bank partition each, all in R0
+   Bank row      8 banks of 113.4 x 86.4,   one bank partition each, all in R0
                  channels of 8, and 12
                  between banks 3 and 4
-   South band    884 x 27                   release router at the centre, release buses
-   West column   24 x bank height           register block, reset and scan entry
+   South band    967.2 x 27.0               release router at the centre, release buses
+   West column   24 x 146.3                 register block, reset and scan entry
    ============  =========================  ===================================================
 
 The band heights come from the wires that cross the centre on each side. The
@@ -475,8 +475,15 @@ changed ``rtl/``. At freeze, 52% utilization gives each bank 3,867.6 um2 of
 cells after synthesis and 1,003.2 um2 of SRAMs over a core of 111.24 x
 84.24 um, inside a die of 113.40 x 86.40 um with a margin of 1.08 um (bank
 floorplan of run 12). The core height is set by the SRAM column, and the
-width follows from the area. Any later RTL change needs a reason from a
-report, a review or a failing test, which its commit names.
+width follows from the area. The top's die of 993.38 x 148.50 um (core
+991.22 x 146.34 um) follows from the eight banks, their channels, the west
+column and the two bands. Both outlines are fixed in the floorplan scripts
+as these numbers, so that a later netlist change cannot move them. The bank's
+script reports the width that its netlist would need at 52%, and the top's
+script stops if the banks and bands no longer fit. The specification's
+limits hold the same outlines as die areas of 9,798 um2 and 147,520 um2.
+Any later RTL change needs a reason from a report, a review or a failing
+test, which its commit names.
 
 One change followed, at the top. The sign-off of run 14 timed ``rst_n`` into
 the port ready and valid flops at -242.3 ps of setup at SS, because the

@@ -88,3 +88,9 @@ min    = 2.0
 [[goal]]
 figure = "bench_max_head_wake_cycles"
 max    = 11
+
+# Outline at RTL freeze: eight banks at 52% utilization, their channels, the two bands and the west column
+# give a die of 993.4 x 148.5 um
+[[goal]]
+figure = "die_area_um2"
+max    = 147520

@@ -29,3 +29,8 @@ name  = ["*"]
 modes = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 52% utilization gives a die of 113.40 x 86.40 um
+[[goal]]
+figure = "die_area_um2"
+max    = 9798

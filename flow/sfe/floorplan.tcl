@@ -34,15 +34,25 @@ if {[llength $banks] != 8} {
 # wider, because the signals between the two routers cross the bank row there.
 set channel_width [expr {round($channel / $site_width) * $site_width}]
 set router_width  [expr {round($router_channel / $site_width) * $site_width}]
-set core_width    [expr {$west_column + 8 * $bank_width + 6 * $channel_width + $router_width}]
-set core_width    [expr {ceil($core_width / $site_width / 4) * 4 * $site_width}]
+set needed_width  [expr {$west_column + 8 * $bank_width + 6 * $channel_width + $router_width}]
+set needed_width  [expr {ceil($needed_width / $site_width / 4) * 4 * $site_width}]
 set bank_row      [expr {ceil(($bank_height + 2 * $bank_halo) / $row_height) * $row_height}]
-set core_height   [expr {$south_band + $bank_row + $north_band}]
+set needed_height [expr {$south_band + $bank_row + $north_band}]
+puts [format "outline: bands %.2f north, %.2f south, banks %.2f x %.2f, core %.2f x %.2f um needed" \
+  $north_band $south_band $bank_width $bank_height $needed_width $needed_height]
+
+# The outline is the one of RTL freeze (plan section 8), which must hold
+# what the banks and bands need.
+set core_width  991.224
+set core_height 146.34
+if {$needed_width > $core_width + 1e-6 || $needed_height > $core_height + 1e-6} {
+  error [format "floorplan: core %.2f x %.2f um needed, %.2f x %.2f um frozen" \
+    $needed_width $needed_height $core_width $core_height]
+}
 set die_width     [expr {$core_width + 2 * $core_margin}]
 set die_height    [expr {$core_height + 2 * $core_margin}]
-puts [format "outline: bands %.2f north, %.2f south, banks %.2f x %.2f, core %.2f x %.2f um, aspect %.1f" \
-  $north_band $south_band $bank_width $bank_height $core_width $core_height \
-  [expr {$die_width / $die_height}]]
+puts [format "outline: core %.2f x %.2f um, die %.2f x %.2f um, aspect %.1f" \
+  $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \

@@ -6,8 +6,9 @@
 # Outline
 # ============================================================================
 
-# The height is set by the SRAM column, the width by the area at the
-# target utilization (standard cells and SRAMs over the core).
+# The outline is the one of RTL freeze (plan section 8). The width that the
+# current netlist would need at the target utilization is only reported.
+set core_width 111.24
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -22,13 +23,14 @@ foreach inst [$block getInsts] {
   }
 }
 set site_width 0.054
-set core_width [expr {($cell_area + $macro_area) / $utilization / $core_height}]
-set core_width [expr {ceil($core_width / $site_width / 4) * 4 * $site_width}]
+set derived_width [expr {($cell_area + $macro_area) / $utilization / $core_height}]
+set derived_width [expr {ceil($derived_width / $site_width / 4) * 4 * $site_width}]
 set die_width  [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "outline: cells %.1f um2, SRAMs %.1f um2, core %.2f x %.2f um at %.1f%%" \
+puts [format "outline: cells %.1f um2, SRAMs %.1f um2, core %.2f x %.2f um at %.1f%%, %.2f um wide at %.0f%%" \
   $cell_area $macro_area $core_width $core_height \
-  [expr {100.0 * ($cell_area + $macro_area) / $core_width / $core_height}]]
+  [expr {100.0 * ($cell_area + $macro_area) / $core_width / $core_height}] \
+  $derived_width [expr {100.0 * $utilization}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \
