@@ -14,7 +14,7 @@ OPENROAD     ?= openroad
 export TMPDIR := /tmp
 export FLOW_HOME PLATFORM_DIR BUILD THREADS
 
-.PHONY: all synth floorplan place cts route final views images check-floorplan early clean FORCE
+.PHONY: all synth floorplan place cts route final views images check-floorplan digests early clean FORCE
 .DELETE_ON_ERROR:
 
 # Every tool session takes THREADS threads, so sessions run one at a time
@@ -229,6 +229,10 @@ views: $(BANK_VIEWS)
 images: sfe_bank-image sfe-image
 
 check-floorplan: sfe_bank-check-floorplan sfe-check-floorplan
+
+# Tool identity and stage output hashes, to compare builds across machines
+digests:
+	@tools/stage_digests.sh $(BUILD) | tee $(BUILD)/digests.txt
 
 # Constraints and taps of the placed levels
 early: $(BUILD)/sfe_bank/3_place.odb $(BUILD)/sfe/3_place.odb

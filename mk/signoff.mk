@@ -21,6 +21,7 @@ signoff:
 	$(MAKE) --no-print-directory own-checks own-checks-selftest || { status=1; echo "make signoff: an own check failed"; }; \
 	$(MAKE) --no-print-directory SCAN_BANK_DB=$(BUILD)/sfe_bank/6_final.odb SCAN_TOP_DB=$(BUILD)/sfe/6_final.odb \
 	  scan-shift scan-shift-self-test || { status=1; echo "make signoff: the scan shift simulation failed"; }; \
+	$(MAKE) --no-print-directory digests || { status=1; echo "make signoff: the stage digests failed"; }; \
 	exit $$status
 
 signoff-bank: sfe_bank-final
