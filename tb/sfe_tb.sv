@@ -277,6 +277,8 @@ module sfe_tb;
   longint        last_release_cycle [2];
   longint        release_handshakes;
   longint        release_stalls [2];
+  longint        releases_taken [2] = '{0, 0};
+  bit            wait_retry_on = 1'b0;
   int            bank_releases [8];
 
   initial begin
@@ -400,8 +402,12 @@ module sfe_tb;
     // Wakes first, then waits by channel, then releases by channel
     for (int channel = 0; channel < 2; channel++) begin
       if (wake_valid[channel] && wake_ready[channel]) begin
-        model.wake_handshake(cycle, channel, wake_data[channel]);
-        busy_queue.delete(int'(wake_data[channel]));
+        if (wait_retry_on && wake_is_retry(wake_data[channel])) begin
+          retry_wait(channel, retry_queue_of(wake_data[channel]));
+        end else begin
+          model.wake_handshake(cycle, channel, wake_data[channel]);
+          busy_queue.delete(int'(wake_data[channel]));
+        end
         if (count_enable) begin
           wakes_counted++;
         end
@@ -438,6 +444,7 @@ module sfe_tb;
         last_release_cycle[channel] = cycle;
         model.release_handshake(cycle, channel, release_data[channel]);
         release_handshakes++;
+        releases_taken[channel]++;
         bank_releases[bank_of(release_data[channel][43:0])]++;
         if (count_enable && rst_n) begin
           releases_counted++;
@@ -1732,6 +1739,388 @@ module sfe_tb;
   endtask
 
   // ==========================================================================
+  // Run full_bank_hang
+  // ==========================================================================
+
+  // Every queue runs its own command stream on one wait channel, as its
+  // parser would. A wait holds the stream until its wake, and a release of
+  // the stream goes out on release channel (wait channel mod 2).
+  localparam int STREAM_IDLE      = 0;
+  localparam int STREAM_WAITING   = 1;
+  localparam int STREAM_PARKED    = 2;
+  localparam int STREAM_RELEASING = 3;
+  localparam int STREAM_DONE      = 4;
+
+  // A stream that stands still this long has hung. The limit is twice the
+  // 2,000-cycle wake bound, which already covers four walks of a full bank.
+  localparam longint HANG_CYCLES        = 4000;
+  localparam longint RETRY_DELAY_CYCLES = 64;
+
+  // Queues of the case
+  localparam int HANG_FILLERS  = 137;
+  localparam int HANG_RELEASER = 'h100;
+  localparam int HANG_PRODUCER = 'h101;
+
+  typedef struct {
+    bit          is_wait;
+    logic [43:0] address;
+    logic [2:0]  predicate;
+    logic [63:0] value;
+  } stream_command_t;
+
+  stream_command_t stream_commands [int][$];
+  int              stream_channel [int];
+  int              stream_step [int];
+  int              stream_state [int];
+  longint          stream_at [int];
+  longint          stream_issued [int];
+  longint          stream_presented [int];
+  longint          stream_first_presented [int];
+  longint          stream_ticket [int];
+  longint          stream_progress;
+  longint          port_ready_cycle [4];
+
+  // ==========================================================================
+  // Wait retry encoding
+  // ==========================================================================
+
+  // A retry wake answers a wait that the engine will not park, and its
+  // parser sends the wait again after RETRY_DELAY_CYCLES. The specification
+  // does not yet say how a retry is marked in wakeN_data. These two
+  // functions are the only place that decodes it, and until the encoding is
+  // defined no wake is a retry. Retries are honoured only with
+  // +wait_retry=1.
+  function automatic bit wake_is_retry(logic [15:0] data);
+    return 1'b0;
+  endfunction
+
+  function automatic int retry_queue_of(logic [15:0] data);
+    return int'(data);
+  endfunction
+
+  // The wait leaves the engine without a wake, and its stream sends it again
+  function automatic void retry_wait(int channel, int queue_id);
+    if (!model.is_parked(queue_id) || !stream_state.exists(queue_id)) begin
+      fail($sformatf("retry on wake%0d for queue 0x%04h, which has no wait in the engine", channel, queue_id));
+      return;
+    end
+    if (model.records[queue_id].bank / 4 != channel) begin
+      fail($sformatf("retry of queue 0x%04h (bank %0d) on wake%0d", queue_id, model.records[queue_id].bank, channel));
+    end
+    if (model.records[queue_id].required_cause >= 0) begin
+      model.required_open--;
+    end
+    model.records[queue_id].parked = 1'b0;
+    busy_queue.delete(queue_id);
+    stream_state[queue_id] = STREAM_IDLE;
+    stream_at[queue_id]    = cycle + RETRY_DELAY_CYCLES;
+    stream_progress        = cycle;
+    $display("NOTE cycle %0d: retry of queue 0x%04h on wake%0d", cycle, queue_id, channel);
+  endfunction
+
+  // ==========================================================================
+  // Queue streams
+  // ==========================================================================
+
+  // at is the first cycle of the stream, or -1 to hold it
+  function automatic void add_stream(int queue_id, int channel, longint at);
+    stream_commands[queue_id].delete();
+    stream_channel[queue_id]         = channel;
+    stream_step[queue_id]            = 0;
+    stream_state[queue_id]           = STREAM_IDLE;
+    stream_at[queue_id]              = at;
+    stream_presented[queue_id]       = -1;
+    stream_first_presented[queue_id] = -1;
+  endfunction
+
+  function automatic void add_stream_wait(int queue_id, logic [43:0] address, logic [2:0] predicate,
+                                          logic [63:0] value);
+    stream_command_t command;
+    command.is_wait   = 1'b1;
+    command.address   = address;
+    command.predicate = predicate;
+    command.value     = value;
+    stream_commands[queue_id].push_back(command);
+  endfunction
+
+  function automatic void add_stream_release(int queue_id, logic [43:0] address, logic [63:0] value);
+    stream_command_t command;
+    command.is_wait   = 1'b0;
+    command.address   = address;
+    command.predicate = EQUAL;
+    command.value     = value;
+    stream_commands[queue_id].push_back(command);
+  endfunction
+
+  function automatic void finish_step(int queue_id);
+    stream_step[queue_id]++;
+    stream_state[queue_id] = stream_step[queue_id] < stream_commands[queue_id].size() ? STREAM_IDLE : STREAM_DONE;
+    stream_at[queue_id]    = cycle;
+    stream_progress        = cycle;
+  endfunction
+
+  function automatic void issue_step(int queue_id);
+    stream_command_t command;
+    int              channel;
+    command = stream_commands[queue_id][stream_step[queue_id]];
+    channel = stream_channel[queue_id];
+    stream_issued[queue_id] = cycle;
+    if (command.is_wait) begin
+      void'(send_wait(channel, command.address, command.predicate, 1'b1, command.value, 0, queue_id));
+      stream_presented[queue_id] = -1;
+      stream_state[queue_id]     = STREAM_WAITING;
+    end else begin
+      stream_ticket[queue_id] = releases_taken[channel % 2] + release_queue[channel % 2].size() + 1;
+      send_release(channel % 2, STORE, command.address, 1'b1, command.value);
+      stream_state[queue_id] = STREAM_RELEASING;
+    end
+  endfunction
+
+  // Called once a cycle, after the port engine
+  function automatic void advance_streams();
+    for (int channel = 0; channel < 4; channel++) begin
+      if (wait_ready[channel]) begin
+        port_ready_cycle[channel] = cycle;
+      end
+      if (wait_valid[channel] && wait_queue[channel].size() > 0) begin
+        int head;
+        head = int'(wait_queue[channel][0].command.queue_id);
+        if (stream_presented.exists(head) && stream_presented[head] < 0) begin
+          stream_presented[head] = cycle;
+          if (stream_first_presented[head] < 0) begin
+            stream_first_presented[head] = cycle;
+          end
+        end
+      end
+    end
+
+    foreach (stream_state[queue_id]) begin
+      case (stream_state[queue_id])
+        STREAM_IDLE: begin
+          if (stream_at[queue_id] >= 0 && stream_at[queue_id] <= cycle) begin
+            issue_step(queue_id);
+          end
+        end
+        STREAM_WAITING: begin
+          if (model.records.exists(queue_id) && model.records[queue_id].handshake_cycle > stream_issued[queue_id]) begin
+            stream_state[queue_id] = STREAM_PARKED;
+            stream_progress        = cycle;
+          end
+        end
+        STREAM_PARKED: begin
+          if (model.was_woken(queue_id)) begin
+            finish_step(queue_id);
+          end
+        end
+        STREAM_RELEASING: begin
+          if (releases_taken[stream_channel[queue_id] % 2] >= stream_ticket[queue_id]) begin
+            finish_step(queue_id);
+          end
+        end
+        default: ;
+      endcase
+    end
+  endfunction
+
+  function automatic int streams_unfinished();
+    int count;
+    count = 0;
+    foreach (stream_state[queue_id]) begin
+      if (stream_state[queue_id] != STREAM_DONE) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Steps the streams until all are done or none has moved for HANG_CYCLES
+  task automatic run_streams();
+    stream_progress = cycle;
+    while (streams_unfinished() > 0 && cycle - stream_progress < HANG_CYCLES) begin
+      step(1);
+      advance_streams();
+    end
+  endtask
+
+  // The stuck streams, the ports that hold them, and who would write the
+  // words that the parked ones wait for
+  task automatic report_hang(input int bank);
+    logic [31:0] occupancy;
+    logic [31:0] stalls;
+    longint      parked_words [$];
+    string       ready_text;
+
+    fail($sformatf("full_bank_hang: no queue stream advanced for %0d cycles, %0d of %0d streams unfinished",
+                   HANG_CYCLES, streams_unfinished(), stream_state.size()));
+
+    // Waits held at a closed port
+    foreach (stream_state[queue_id]) begin
+      if (stream_state[queue_id] == STREAM_WAITING) begin
+        stream_command_t command;
+        int              channel;
+        command = stream_commands[queue_id][stream_step[queue_id]];
+        channel = stream_channel[queue_id];
+        if (stream_presented[queue_id] >= 0) begin
+          fail($sformatf("queue 0x%04h stuck at wait%0d: its wait on word 0x%0h (bank %0d) is presented since cycle %0d, wait%0d_ready last high at cycle %0d",
+                         queue_id, channel, word_of(command.address), bank_of(command.address),
+                         stream_presented[queue_id], channel, port_ready_cycle[channel]));
+        end else begin
+          fail($sformatf("queue 0x%04h stuck on wait%0d behind another wait, its wait on word 0x%0h (bank %0d)",
+                         queue_id, channel, word_of(command.address), bank_of(command.address)));
+        end
+      end
+    end
+
+    // Writes held at a release port, and streams never started
+    foreach (stream_state[queue_id]) begin
+      int channel;
+      channel = stream_channel[queue_id];
+      if (stream_state[queue_id] == STREAM_RELEASING) begin
+        fail($sformatf("queue 0x%04h stuck at release%0d: its write of word 0x%0h is queued since cycle %0d",
+                       queue_id, channel % 2, word_of(stream_commands[queue_id][stream_step[queue_id]].address),
+                       stream_issued[queue_id]));
+      end else if (stream_state[queue_id] == STREAM_IDLE && stream_at[queue_id] < 0) begin
+        fail($sformatf("queue 0x%04h never started, since the bank did not fill", queue_id));
+      end
+    end
+
+    // Parked waits, one line for each word
+    foreach (stream_state[queue_id]) begin
+      if (stream_state[queue_id] == STREAM_PARKED) begin
+        longint word;
+        bit     known;
+        word  = word_of(stream_commands[queue_id][stream_step[queue_id]].address);
+        known = 1'b0;
+        foreach (parked_words[i]) begin
+          known |= parked_words[i] == word;
+        end
+        if (!known) begin
+          parked_words.push_back(word);
+        end
+      end
+    end
+    foreach (parked_words[i]) begin
+      int    count;
+      int    first;
+      int    last;
+      string writers;
+      count   = 0;
+      first   = -1;
+      last    = -1;
+      writers = "";
+      foreach (stream_state[queue_id]) begin
+        if (stream_state[queue_id] == STREAM_PARKED &&
+            word_of(stream_commands[queue_id][stream_step[queue_id]].address) == parked_words[i]) begin
+          count++;
+          first = first < 0 ? queue_id : first;
+          last  = queue_id;
+        end
+        if (stream_state[queue_id] != STREAM_DONE) begin
+          for (int later = stream_step[queue_id]; later < stream_commands[queue_id].size(); later++) begin
+            if (!stream_commands[queue_id][later].is_wait &&
+                word_of(stream_commands[queue_id][later].address) == parked_words[i]) begin
+              writers = {writers, $sformatf(" 0x%04h", queue_id)};
+              break;
+            end
+          end
+        end
+      end
+      fail($sformatf("%0d queues (0x%04h to 0x%04h) parked on word 0x%0h, written next by %s", count, first, last,
+                     parked_words[i], writers == "" ? "no unfinished stream" : {"queue", writers}));
+    end
+
+    // Ports and the full bank
+    ready_text = "";
+    for (int channel = 0; channel < 4; channel++) begin
+      ready_text = {ready_text, $sformatf(" wait%0d_ready=%0d (last high at cycle %0d)", channel, wait_ready[channel],
+                                          port_ready_cycle[channel])};
+    end
+    read_register(12'h020 + 12'(4 * bank), occupancy);
+    read_register(12'h040 + 12'(4 * bank), stalls);
+    fail($sformatf("ports:%s; OCCUPANCY %0d reads %0d, STALLS %0d reads %0d", ready_text, bank, occupancy, bank,
+                   stalls));
+  endtask
+
+  // 137 queues wait for word A in bank 1. They take its 128 entries and both
+  // park slots of every channel, and the last waits at wait0. Queue 0x0100
+  // then waits for word B in bank 4 and writes A once woken, and queue
+  // 0x0101 writes B. With every wait port closed, the wait of queue 0x0100
+  // cannot be taken and A is never written.
+  task automatic run_full_bank_hang();
+    logic [43:0] word_a;
+    logic [43:0] word_b;
+    longint      last_presented;
+    bit          started;
+    int          retry_setting;
+
+    if ($value$plusargs("wait_retry=%d", retry_setting)) begin
+      wait_retry_on = retry_setting != 0;
+    end
+    stalls_expected_zero = 1'b0;
+    port_ready_cycle     = '{-1, -1, -1, -1};
+    word_a = make_address(1, 9, 5000, 1'b0);
+    word_b = make_address(4, 10, 5001, 1'b0);
+
+    // Streams
+    for (int queue_id = 0; queue_id < HANG_FILLERS; queue_id++) begin
+      add_stream(queue_id, queue_id % 4, 0);
+      add_stream_wait(queue_id, word_a, EQUAL, 64'd1);
+    end
+    add_stream(HANG_RELEASER, 1, -1);
+    add_stream_wait(HANG_RELEASER, word_b, EQUAL, 64'd1);
+    add_stream_release(HANG_RELEASER, word_a, 64'd1);
+    add_stream(HANG_PRODUCER, 2, -1);
+    add_stream_release(HANG_PRODUCER, word_b, 64'd1);
+
+    // Fill bank 1, then start both writers 64 cycles after the last filler
+    // wait reached its port
+    $display("CASE %0d queues wait on word 0x%0h in bank 1", HANG_FILLERS, word_of(word_a));
+    stream_progress = cycle;
+    started         = 1'b0;
+    while (streams_unfinished() > 0 && cycle - stream_progress < HANG_CYCLES && !started) begin
+      step(1);
+      advance_streams();
+      last_presented = 0;
+      for (int queue_id = 0; queue_id < HANG_FILLERS; queue_id++) begin
+        if (stream_first_presented[queue_id] < 0) begin
+          last_presented = -1;
+          break;
+        end
+        last_presented = stream_first_presented[queue_id] > last_presented ? stream_first_presented[queue_id] : last_presented;
+      end
+      if (last_presented >= 0 && cycle >= last_presented + 64) begin
+        started = 1'b1;
+        stream_at[HANG_RELEASER] = cycle;
+        stream_at[HANG_PRODUCER] = cycle;
+        $display("CASE queue 0x%04h waits on word 0x%0h in bank 4, then writes word 0x%0h; wait ports ready %b, %0d waiters in bank 1",
+                 HANG_RELEASER, word_of(word_b), word_of(word_a), wait_ready, model.parked_in_bank(1));
+      end
+    end
+    run_streams();
+
+    // A hang is reported, then the bench writes A itself, as test=full_bank
+    // does, so that the end-of-run checks see a drained engine
+    if (streams_unfinished() > 0) begin
+      report_hang(1);
+      send_release(0, STORE, word_a, 1'b1, 64'd1);
+      run_streams();
+      if (streams_unfinished() > 0) begin
+        fail($sformatf("full_bank_hang: %0d streams still unfinished after the bench wrote word 0x%0h",
+                       streams_unfinished(), word_of(word_a)));
+      end
+    end else begin
+      $display("NOTE every queue stream completed at cycle %0d", cycle);
+    end
+
+    settle(4000);
+
+    // Clear resets every stall count
+    write_register(12'h00C, 32'h1);
+    stalls_expected_zero = 1'b1;
+    wait_retry_on        = 1'b0;
+  endtask
+
+  // ==========================================================================
   // Run backpressure
   // ==========================================================================
 
@@ -2818,18 +3207,19 @@ module sfe_tb;
 
   function automatic int run_index(string name);
     case (name)
-      "ordering":     return 0;
-      "race":         return 1;
-      "reset_core":   return 2;
-      "reset_reg":    return 3;
-      "full_bank":    return 4;
-      "backpressure": return 5;
-      "latency":      return 6;
-      "workload":     return 7;
-      "registers":    return 8;
-      "random":       return 9;
-      "review":       return 10;
-      default:        return -1;
+      "ordering":       return 0;
+      "race":           return 1;
+      "reset_core":     return 2;
+      "reset_reg":      return 3;
+      "full_bank":      return 4;
+      "backpressure":   return 5;
+      "latency":        return 6;
+      "workload":       return 7;
+      "registers":      return 8;
+      "random":         return 9;
+      "review":         return 10;
+      "full_bank_hang": return 11;
+      default:          return -1;
     endcase
   endfunction
 
@@ -2891,17 +3281,18 @@ module sfe_tb;
     end else begin
       $display("RUN test=%s seed=%0d", test_name, seed);
       case (test_name)
-        "ordering":     run_ordering();
-        "race":         run_race();
-        "reset_core":   run_reset_core();
-        "reset_reg":    run_reset_reg();
-        "full_bank":    run_full_bank();
-        "backpressure": run_backpressure();
-        "latency":      run_latency();
-        "workload":     run_workload();
-        "registers":    run_registers();
-        "review":       run_review();
-        default:        run_random();
+        "ordering":       run_ordering();
+        "race":           run_race();
+        "reset_core":     run_reset_core();
+        "reset_reg":      run_reset_reg();
+        "full_bank":      run_full_bank();
+        "backpressure":   run_backpressure();
+        "latency":        run_latency();
+        "workload":       run_workload();
+        "registers":      run_registers();
+        "review":         run_review();
+        "full_bank_hang": run_full_bank_hang();
+        default:          run_random();
       endcase
       settle(4000);
       check_counters("end of run");
