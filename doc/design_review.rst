@@ -121,9 +121,16 @@ The findings, their severity, the fix and the covering run are listed in the tab
        stop accepting for every bank until a wake frees an entry. A system in which that wake needs a blocked wait
        hangs.
      - high
-     - Open and listed as a known limitation. Releases are never held for a park, so the bank drains whenever
-       releases arrive. Occupancy and stall counts are visible in the register block.
-     - test=full_bank
+     - Fixed after RTL freeze by the full-bank retry. A checked park in a bank with no free entry is answered with
+       a retry (bit 15 of the wake data) once the bank has processed a release to its word from after its
+       handshake, normally its add of zero, so a wait whose value is in memory is still woken. The retry is
+       decided in the cycle in which that release is compared with the park, is final, and returns the park
+       slot. The parser keeps the command, resends it after at least 256 cycles, doubling up to 4,096, and
+       serves its queues in round-robin order. A retried wait counts as not accepted from its retry on. Its
+       cost is stated: a value written and overwritten between the first release after the wait and the add of
+       zero after the resend is missed, and a retried queue can be overtaken by a younger wait on the same
+       word. Predicates that stay true once true are not affected.
+     - test=full_bank, test=full_bank_hang, ``sfe_messages`` with ``MODEL_FAULT=5``
    * - R14
      - A wait whose value was written more than 16 bank releases earlier finds no RRB entry and parks until the
        next write, because the engine cannot read memory.
@@ -241,8 +248,8 @@ variants that the rows name.
      - test=ordering; ``sfe_messages`` with ``MODEL_FAULT=3``
      - testbench and models in run 13
    * - R13
-     - test=full_bank
-     - testbench in run 13; open as a known limitation
+     - test=full_bank, test=full_bank_hang; ``sfe_messages`` with ``MODEL_FAULT=5``
+     - message model with the retry and with ``MODEL_FAULT=5``; no run record yet
    * - R14
      - test=ordering; both models
      - testbench and models in run 13

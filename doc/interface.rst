@@ -85,7 +85,7 @@ grouped by edge.
    North  ``wait0_data`` to ``wait3_data``          in     128    clk        section 4.1
    North  ``wake0_valid``, ``wake1_valid``          out    1      clk        to the queue parsers
    North  ``wake0_ready``, ``wake1_ready``          in     1      clk
-   North  ``wake0_data``, ``wake1_data``            out    16     clk        queue ID of the woken wait
+   North  ``wake0_data``, ``wake1_data``            out    16     clk        section 4.3
    South  ``release0_valid``, ``release1_valid``    in     1      clk        from the L2 atomic unit
    South  ``release0_ready``, ``release1_ready``    out    1      clk
    South  ``release0_data``, ``release1_data``      in     128    clk        section 4.2
@@ -113,7 +113,7 @@ A wait command has the layout below.
    107:44     compare value    a 32-bit wait uses bits 75:44 and ignores bits 107:76
    110:108    predicate        table below
    111        size             0 for 32 bits, 1 for 64 bits
-   127:112    queue ID         returned on the wake
+   127:112    queue ID         bits 126:112 returned on the wake, bit 127 must be 0
    =========  ===============  ==============================================================
 
 The predicate reads "memory value OP compare value", with both sides
@@ -135,7 +135,8 @@ unsigned. Its codes are listed below.
 
 A wait with a reserved code is accepted and parked like any other, but no
 release satisfies it. It holds its queue and its waiter entry until a core
-reset.
+reset. In a full bank it takes no entry and is answered with a retry like any
+other wait that a release does not satisfy (section 8), every time it is sent.
 
 The ECO revision (section 4.1.1) changes how 32-bit waits order their
 values. Everything else in this document holds for both revisions.
@@ -189,9 +190,27 @@ and bits 127:96 the upper half.
 4.3 Wake
 --------
 
-A wake carries the 16-bit queue ID of the woken wait on ``wakeN_data``.
-A wait in bank b wakes on ``wake0`` when b is 0 to 3 and on ``wake1`` when b
-is 4 to 7.
+A transfer on ``wakeN_data`` answers one wait. It is either a wake, when a
+release satisfied the wait, or a retry, when a full bank sends the wait back
+to its parser (section 8). The fields are listed below.
+
+.. table:: ``wakeN_data``
+
+   =========  ===============  ==============================================================
+   Bits       Field            Notes
+   =========  ===============  ==============================================================
+   14:0       queue ID         bits 126:112 of the wait
+   15         retry            0 for a wake, 1 for a retry
+   =========  ===============  ==============================================================
+
+Bit 127 of a wait (bit 15 of its queue ID) must be 0, because the parser
+could not tell its wake from a retry (section 8.2). The engine ORs that bit
+into the retry bit, so a wait sent with it set is still parked and woken, but
+each of its wakes reads as a retry at the port and in ``RETRIES``. The 1,024
+queues of the GPU use queue IDs 0 to 1023.
+
+A wait in bank b is answered on ``wake0`` when b is 0 to 3 and on ``wake1``
+when b is 4 to 7.
 
 4.4 Matching
 ------------
@@ -241,11 +260,14 @@ release to that word before the wait in this order.
 ---------
 
 A queue may have at most one wait in the engine, from its handshake until
-its wake is delivered. The queue parsers keep this rule and the engine does
+its wake or retry is delivered. The queue parsers keep this rule and the engine does
 not check it. A wait port is ready only while every bank holds a free park
 slot for that channel (two for each channel in each bank). Each bank takes one
 park every two cycles, so waits that crowd into one bank slow their channels
-down. An accepted wait reaches its bank within 18 cycles.
+down. An accepted wait reaches its bank within 18 cycles. A bank with no free
+entry returns a park's slot when it answers the park with a retry (section
+8), so a full bank holds a slot only until a release to the park's word has
+been processed, and at most one walk longer.
 
 After every wait handshake, the queue parser must issue an atomic add of
 zero to the wait's address, so that the L2 atomic unit sends a release with
@@ -259,7 +281,8 @@ bank earlier stays parked until the next write to its word.
 The wakes follow the rules below.
 
 1. A wait must be woken by the first release after it in handshake order
-   whose word value satisfies it.
+   whose word value satisfies it. A wait answered with a retry is bound by
+   this rule only as section 8.1 states.
 2. A wait may also be woken before that release, but only if the word's
    value at its handshake satisfies it. The engine can do so when that value
    is among the last 16 releases that the wait's bank processed.
@@ -278,6 +301,10 @@ The wakes follow the rules below.
 With ``wakeN_ready`` held high, every required wake is delivered within
 2,000 cycles of its release handshake. This covers four full walks of a
 bank's release queue over 128 waiters.
+
+A wait answered with a retry (section 8) is not woken. Its resend is a new
+wait in every rule of this section. The order of a retry against any wake is
+free.
 
 6.4 Latency and throughput
 --------------------------
@@ -369,6 +396,11 @@ resource. An order not named here is free.
                                                  wait ports can stop accepting. No wake is lost or
                                                  reordered, and the flow resumes when ready rises.
    A full bank (128 parked waiters)              Section 8.
+   A retried wait and a younger wait on the      The younger wait can take an entry that a wake frees
+   same word in a full bank                      before the resend arrives, and a release that
+                                                 satisfies both then wakes it first. A queue that is
+                                                 retried again and again can be overtaken in this way
+                                                 without bound.
    A register access to core-domain state        Section 9.1.
    during a core reset
    A wait or release presented in the first      Section 9.3.
@@ -378,22 +410,146 @@ resource. An order not named here is free.
 8. Full Bank
 ============
 
-A bank holds at most 128 parked waiters. A further wait hashed to a full bank
-is still accepted while its channel has a free park slot there. Its park
-then waits in the bank's park queue and holds that slot. It is compared with
-every release that the bank processes, however many pass while it waits, and
-it is woken without taking an entry if a release satisfies it. While both
-slots of a channel in a full bank are held, that channel's ``waitN_ready``
-stays low for every bank. Channels that did not send to the full bank keep
-working. A wake that frees an entry lets the oldest waiting park in, and the
-channel accepts again. Releases are never held for a park, so a full bank
-drains as long as releases arrive. The bank's ``OCCUPANCY`` register reads
-128, and its ``STALLS`` register counts the cycles in which a park waits for
-an entry.
+8.1 Retry
+---------
 
-This is an open limitation. If the release that would free an entry can only
-come from a queue whose wait is blocked at a closed port, the system hangs.
-Software must keep the waits of one bank below 128 to avoid it.
+A bank holds at most 128 parked waiters. A wait hashed to a full bank is
+accepted like any other while its channel has a free park slot there. Its
+park is checked against the recent releases of the bank and compared with
+every release that the bank processes, and it is woken without taking an
+entry if a release satisfies it. A park that finds no free entry is answered
+with a retry, which returns its slot, so that no wait port stays closed for
+want of an entry. This rule was added after RTL freeze, following design
+review finding R13, in which 137 waits on one word closed every wait port.
+
+A park is answered with a retry in the first cycle in which all of the
+conditions below hold.
+
+1. Its check against the recent releases has been made and did not wake it.
+2. The bank has processed a release to the wait's 8-byte word whose handshake
+   came after the wait's (section 6.1).
+3. The bank had no free entry at the start of the cycle.
+
+In a bank that is already full, this is the cycle in which the release of
+condition 2 is compared with the park, so no later release is compared with
+it. A park whose release of condition 2 came while the bank still had a free
+entry appends as before, or is retried in the first cycle in which the bank
+has none. A release that satisfies the park in that cycle wakes it instead.
+The decision is final. The park is not compared with any later release, and
+its retry is sent even if an entry is freed before it leaves.
+
+Condition 2 is normally met by the parser's add of zero (section 6.2), or by
+a write to the word from another agent that comes before it. That release
+carries the word's value as it is processed, so a wait whose value is in
+memory then is woken and not retried. A park that finds a free entry before
+the conditions hold takes it as before, so nothing changes while a bank has a
+free entry.
+
+The retry is placed in the bank's wake queue like the wake of a park matched
+by the recent releases, and the park slot is returned when it is placed
+there. Matched parks and retries enter the wake queue one per cycle, oldest
+park first, only in cycles in which no walk is in progress, and the bank
+takes no further release while one of them waits. The wakes of a walk in
+progress therefore go first. The retry leaves on the wait's wake channel with
+the retry bit set (section 4.3). With ``wakeN_ready`` held high it leaves
+within 2,000 cycles of the handshake of the release of condition 2, or of the
+handshake of the wait that took the bank's last free entry if that came
+later.
+
+A retried wait counts as not accepted from its retry on. At the ports this
+means that a retry is allowed only when both of the following hold, and that
+rule 1 of section 6.3 then applies to the wait only as the second item states.
+
+* At some time between the wait's handshake and its retry, at least 128 other
+  waits of its bank had been accepted and not yet answered.
+* A release to its word followed its handshake before the retry, and the
+  first such release did not satisfy it.
+
+No later release is required to wake a retried wait, although one that
+satisfies it may do so before the retry is decided. The first item counts
+wakes that are still queued, so it is also checked directly. With
+``wakeN_ready`` held high and a bank holding 127 waiters, a wait to that bank
+must take the free entry and must not be retried.
+
+This is the cost of the rule. A value that is written and overwritten between
+the first release after a retried wait and the add of zero after its resend
+is not seen by that wait or by its resend. A wait whose predicate stays true
+once it is true, such as greater or equal on a fence counter that only grows,
+is not affected, because the resend's add of zero carries a value that still
+satisfies it.
+
+The registers of a full bank show the values listed below.
+
+.. table:: Registers of a full bank
+
+   ==============  =============================================================
+   Register        Contents
+   ==============  =============================================================
+   ``OCCUPANCY``   128
+   ``STALLS``      counts the cycles in which a checked park waits for its
+                   retry or its wake
+   ``RETRIES``     counts each retry delivered at a wake port
+   ``WAKES``       counts retries as well as wakes, since both are wake port
+                   transfers, so the wakes alone are ``WAKES`` less ``RETRIES``
+   ==============  =============================================================
+
+8.2 Queue parser
+----------------
+
+From the handshake of a retry on, its queue has no wait in the engine. The
+parser must keep the rules below.
+
+1. It keeps the whole wait command until the wait's wake or retry is
+   delivered, so that it can send the same command again.
+2. ``wakeN_ready`` never depends on ``waitN_ready`` or on a wait handshake.
+   A park slot is returned only when its retry enters the bank's wake queue,
+   which needs space there, so a wake port that waits for a wait port can
+   deadlock.
+3. It sends the same wait again, on any channel, but not earlier than 256
+   cycles after the retry's handshake, which is one walk of 128 waiters. The
+   delay doubles with each further retry of the same wait in a row, up to
+   4,096 cycles. The resend is a new wait with a new handshake, and its order
+   against other waits is that of the resend.
+4. It issues the atomic add of zero after the resend's handshake, as after
+   every wait (section 6.2). An add of zero of the earlier handshake that was
+   not yet issued when the retry arrived may be issued or dropped.
+5. It serves its queues in round-robin order, with each resend counted as a
+   command of its own queue, so that resends never hold back a queue whose
+   command would free an entry.
+6. It never sends a wait with bit 127 set (section 4.3).
+
+Nothing more is needed before the resend. Every release that the bank
+processed before the retry was decided has been compared with the wait, and
+the add of zero after the resend carries the current word.
+
+8.3 Progress and load
+---------------------
+
+Retries cannot stop the engine. Each one needs a release to the wait's word,
+a park holds its slot in a full bank only until that release has been
+processed, releases are never held for a park, and a bank processes its
+releases in handshake order. A wait port can therefore stay closed while the
+bank walks the releases queued ahead of the parks' adds of zero, but the
+write that frees an entry or satisfies the waits is processed after at most
+the releases accepted before it.
+
+A queue whose wait stays unsatisfied in a full bank is retried once for each
+resend, and its add of zero walks the chain of the word's bucket, which takes
+two cycles for each waiter. In the case of finding R13, every such walk
+covers 128 waiters and takes 256 cycles. Under the delays of section 8.2 rule
+3, one retrying queue adds one such walk for every 512 cycles or more at
+first, and one for every 4,352 cycles or more once its delay has reached
+4,096 cycles. Nine queues at that delay keep the bank busy for 53% of its
+cycles. While the walks of a bank exceed its time, its release queue fills
+and the release ports stop as section 6.4 describes, for every bank while a
+port's input buffer holds a release to it. A release queued behind such walks
+can then wait for more than the four walks that the 2,000 cycles of section
+6.3 cover. In the testbench's full_bank_hang run, the write that satisfies
+128 waiters waited behind seven walks of 128 waiters, made by the adds of
+zero of the waits sent to the full bank, and its last 26 wakes left within
+73 cycles after that limit. A wait that no release ever
+satisfies, such as one with a reserved predicate, is retried in this way for
+as long as its queue resends it and the bank stays full.
 
 9. Resets
 =========
@@ -402,7 +558,7 @@ Software must keep the waits of one bank below 128 to avoid it.
 --------------------
 
 While ``rst_n`` is low, every bank is emptied and every transfer in flight
-is dropped, so no wait accepted before the reset is ever woken. The event
+is dropped, so no wait accepted before the reset is ever woken or retried. The event
 counters, occupancy and stall counts clear. The outputs seen at the first
 ``clk`` edge that samples ``rst_n`` low still come from before the reset. A
 wait or release taken at that edge is dropped, and a wake taken there counts
@@ -455,21 +611,24 @@ only when ``reg_wstrb`` bit 0 is set. The registers are listed below.
    0x000          ID          RO      0x5FE00100    identification
    0x004          CTRL        RW      0x00000001    bit 0 count_enable, other bits reserved and read 0
    0x008          STATUS      RO      0             bit 0 core_ready
-   0x00C          CLEAR       WO      (reads 0)     writing 1 to bit 0 clears WAITS, RELEASES, WAKES and
-                                                    every STALLS register
+   0x00C          CLEAR       WO      (reads 0)     writing 1 to bit 0 clears WAITS, RELEASES, WAKES,
+                                                    RETRIES and every STALLS register
    0x010          WAITS       RO      0             waits accepted at the four wait ports
    0x014          RELEASES    RO      0             releases accepted at the two release ports
-   0x018          WAKES       RO      0             wakes delivered at the two wake ports
+   0x018          WAKES       RO      0             transfers at the two wake ports, retries included
+   0x01C          RETRIES     RO      0             transfers at the two wake ports with bit 15 set (section 8)
    0x020 + 4 b    OCCUPANCY   RO      0             parked waiters in bank b (0 to 128), b = 0 to 7
-   0x040 + 4 b    STALLS      RO      0             cycles in which bank b had a park waiting for an entry
+   0x040 + 4 b    STALLS      RO      0             cycles in which bank b had no free entry and held a checked
+                                                    park that was neither matched nor retried
    =============  ==========  ======  ============  =========================================================
 
 The counters are 32 bits wide and wrap. They are kept in the ``clk`` domain
-and count only while ``count_enable`` is 1. ``WAITS``, ``RELEASES`` and
-``WAKES`` settle within 32 ``clk`` cycles of the last port transfer.
-``OCCUPANCY`` and ``STALLS`` follow the work of the bank, which can go on for
-up to 2,000 cycles after the last transfer when long chains are walked,
-because a park joins its chain only when the walk of its bucket has ended.
+and count only while ``count_enable`` is 1. ``WAITS``, ``RELEASES``,
+``WAKES`` and ``RETRIES`` settle within 32 ``clk`` cycles of the last port
+transfer. ``OCCUPANCY`` and ``STALLS`` follow the work of the bank, which can
+go on for up to 2,000 cycles after the last transfer when long chains are
+walked, because a park joins its chain only when the walk of its bucket has
+ended.
 
 11. Verification
 ================
@@ -536,7 +695,15 @@ The runs are selected by ``+test=NAME`` and ``+seed=N``, as listed below.
                      a long chain, and ``CTRL`` and ``CLEAR`` written during a core reset
    reset_reg         ``reg_rst_n`` alone in traffic and in a half-done register write, then a
                      register access in the first cycle after the reset
-   full_bank         128 waiters in one bank, the stopped wait ports and their release
+   full_bank         a bank filled to 127 waiters that takes one more wait without a retry,
+                     waits to the full bank retried while the wait ports stay open, their
+                     resends woken once the values are written, a value written and
+                     overwritten between a retry and its resend that the resend misses,
+                     and ten waits for eight free entries, of which two are retried
+   full_bank_hang    137 queues waiting on one word of one bank and a queue whose wait comes
+                     before the word's only release, each a command stream that resends
+                     after a retry, failing when no stream advances for 4,000 cycles (the
+                     case of message model fault 5), run by ``make bench-full-bank-hang``
    backpressure      wake ready held low and toggled under traffic, and the round-robin order
                      of four banks with queued wakes on each wake channel
    latency           head-of-chain latency over both SRAM slot phases with the other banks of

@@ -214,8 +214,8 @@ loop.
                ``park_data[71:0]``              consecutive cycles
    North       ``park_credit[3:0]``  out        one pulse for each freed park slot, one bit for
                                                 each wait channel
-   North       ``wake_valid``,       out        the wake head register
-               ``wake_queue[15:0]``
+   North       ``wake_valid``,       out        the wake head register, with the retry bit
+               ``wake_queue[15:0]``             ORed into bit 15
    North       ``wake_pop``          in         the collector takes the head in this cycle
    North       ``stat_*``            out        occupancy count and stall level
    South       ``rel_*``             in         address bits 43 to 1 of the field, bucket,
@@ -340,17 +340,67 @@ park until the next write to that word.
 6.5 Full bank
 -------------
 
-A bank with no free entry keeps the park slots of the channels that sent to
-it, so those channels stop accepting at their ports until a wake frees an
-entry. Releases are never held for a park, so a full bank drains as long as
-releases keep arriving. The occupancy and the stall count of every bank are
-visible in the register block.
+A bank with no free entry answers a park with a retry once the park has
+been checked and the bank has processed a release to its word whose
+handshake came after the wait's. If the bank is already full, the retry is
+decided in the cycle in which that release is compared with the park, so it
+needs no walk to end and no later release can postpone it. The retry leaves
+through the bank's wake queue with bit 15 of the wake data set, and it
+returns the park slot, so the wait ports stay open. The parser resends the
+wait after a delay and issues the add of zero after it, as after every wait.
+The rule, its conditions and the parser's part are specified in section 8 of
+the interface specification. It was added after RTL freeze because of design
+review finding R13. In the earlier rule a full bank kept the slots of the
+channels that sent to it, and 137 waits on one word were enough to close
+every wait port. A release that could free an entry then had to come from a
+queue whose next command was a blocked wait, and the system hung.
 
-This is a known limitation. If the release that would free an entry can only
-be issued by a queue whose wait is blocked at a closed port, the system
-hangs. The engine's 1,024 entries cover the 1,024 queues only when the waits
-spread over the banks. The limitation is listed as open in the design review
-record (``doc/design_review.rst``).
+Parking the wait in a free entry of another bank was rejected. Each bank
+partition is hardened and sees only its own releases, so the foreign entry
+would need every release of its home bank forwarded across the strip, and
+the recent-release check, the stamps and the wake order of section 6.2 and
+6.3 would have to hold across two banks, which the models do not cover. The
+retry keeps every bank's ordering rules as they are, because a retried wait
+counts as not accepted from its retry on and its resend is a new wait in
+handshake order.
+
+The retry waits for a release to the wait's word, and not only for the
+missed check, for two reasons. The add of zero that follows every wait
+handshake can reach the bank after the park's check, so a retry decided at
+the check could send back a wait whose value is already in memory, and its
+resend could meet the same race again without bound. The first release to
+the word after the wait carries the word's value, so a wait that memory
+satisfies at that point is woken and never retried, as in the case of design
+review finding R14, and the engine stays live. A walk that the release
+starts may free an entry after the retry is decided. The park is retried all
+the same, because waiting for the walk to end would let a stream of releases
+to the bucket hold every park slot of the bank.
+
+A decided retry is final. The park is no longer compared with releases, and
+it drains to the wake queue like a park matched by the recent releases, one
+per cycle, oldest first, in cycles with no walk in progress. A retry is not
+ordered against the wakes of its bank, and none of the promises depends on
+that order. The rule weakens the third promise for a retried wait. A release
+accepted before the retry but processed after its decision is not compared
+with the wait, so a value that is written and overwritten between the first
+release after the wait and the add of zero after its resend is missed.
+Predicates that stay true once true are not affected. A retried queue can
+also be overtaken by a younger wait on the same word that takes an entry
+freed before the resend arrives.
+
+Retries cannot stop the engine, since each one needs a release to the full
+bank. A queue whose wait stays unsatisfied keeps resending while the bank is
+full, and the add of zero of each resend can walk a chain of 128 waiters in
+that bank. The parser therefore waits at least one such walk (256 cycles)
+before a resend and doubles the delay on every repeat, up to 4,096 cycles,
+which bounds the load that section 8.3 of the interface specification
+states.
+
+The change is local to the park queue. The slot state takes its spare eighth
+code for a decided retry, each slot gains a flag that records a release to
+its word, and the recent-release check reports whether it found one. Bit 15
+of the wake data carries the retry, and the register block counts the wake
+port transfers that have it set, so the bank partition keeps its pins.
 
 7. Clocks, Reset, Scan and Gating
 =================================
@@ -496,6 +546,38 @@ input path and the output path each take about half of the wire. Port
 behaviour is unchanged cycle for cycle, which the testbench shows with the
 signatures committed at freeze (commit 5046803).
 
+The top's own logic was first estimated at 12,000 cells. With its function
+complete, the top's synthesized netlist of run 26 (``build/sfe/1_synth.v``,
+17,943 cells besides the eight banks, the same count as runs 22 and 23)
+sets the corrected estimate at 18,000 cells. Every cell in that netlist
+carries the name of its unit. The band registers are the park and release
+bus flops toward the banks, counted with the clock gates and multiplexers
+that serve only them. The counts per unit are listed below. The buffers
+are those that synthesis inserts and the floorplan stage removes.
+
+.. table:: Top cells by unit (run 26 synthesis)
+
+   =====================================  ======  =====  ===========  =======
+   Unit                                   Cells   Flops  Clock gates  Buffers
+   =====================================  ======  =====  ===========  =======
+   Wait router                             5,090  1,320           24      428
+   North band registers (park buses)       3,993    560            8      653
+   Release router                          2,509    556            4      129
+   South band registers (release buses)    3,559    952            8      616
+   Wake collector                            365     80            4       30
+   Register block                          2,333    471            1      140
+   Reset and scan entry                       94     12            0       69
+   Total                                  17,943  3,951           49    2,065
+   =====================================  ======  =====  ===========  =======
+
+Most of the excess lies in the two bands (7,552 cells), which carry a
+72-bit park bus and a 119-bit release bus to each of the eight banks, and in
+the wait router's eight skid entries, whose park beats and compare values
+take 1,064 flops. The clock tree, repair buffers and hold cells come later
+and are not in these counts. After the eco stage of run 25 the top held
+30,965 cells. The top's area follows from its crossing wires, not from its
+cells (7.1% utilization in run 25), so the outline does not change.
+
 9. Budgets
 ==========
 
@@ -604,14 +686,23 @@ the same properties. Every entry is free or in exactly one chain, and a queue
 holds at most one wait in the engine. A wake is allowed only when its
 predicate holds for a value that memory held at or after the wait's
 handshake. Waiters on one address that one release wakes leave in handshake
-order. A release wakes every wait accepted before it that it satisfies, and
-the engine does not deadlock. A message that its receiver does not expect (a
+order. A release wakes every wait accepted before it that it satisfies,
+unless the wait has been retried (section 6.5), and the engine does not
+deadlock. A message that its receiver does not expect (a
 park with no free slot, a release into a full release queue, a wake for a
 queue with no wait, a credit above its limit) is an error.
 
 The message model (``models/sfe_messages.m``) has the queue parsers, both
 routers, one bank and the wake port, exchanging waits, parks, releases,
-credits and wakes as atomic steps in any interleaving. The bank model
+credits and wakes as atomic steps in any interleaving. Its parsers issue the
+add of zero after every wait, and its bank answers parks with the full-bank
+retry of section 6.5. Releases other than the adds of zero are limited in
+number, so a queue that could still wait while every wait port stays closed
+is a deadlock. A retry must follow a processed release to the wait's word,
+no processed release may satisfy the retried wait, and the first release to
+its word after its handshake, in handshake order, must not satisfy it. A
+release accepted before a retry but processed after it is not checked
+against the retried wait, since the rule allows that miss. The bank model
 (``models/sfe_bank_pipeline.m``) runs cycle by cycle with the bucket table,
 chains in the link SRAM, the free map, the RRB with sequence numbers, the park
 queue, the walk with its read and evaluate cycles, the two-step append, the
@@ -624,27 +715,48 @@ section 6. Their sizes and results are listed below.
    Item                             Message model                Bank model
    ===============================  ===========================  ===========================
    Addresses (8-byte words)         2                            2, in one bucket or in two
-   Values, predicates               0 to 2, equal and greater    0 to 2, equal and greater
+   Values, predicates               0 to 1, equal and greater    0 to 2, equal and greater
                                     or equal                     or equal
-   Waits, releases per run          3, 3                         2, 3
-   Wait channels, park slots each   2, 1                         2, 1
-   Entries, buckets                 2, one per address           3, 2
+   Queues                           3                            2
+   Waits, releases per run          3 with resends, 1 and an     2, 3
+                                    add of zero per wait
+   Wait channels, park slots each   1, 1                         2, 1
+   Entries, buckets                 1, one per address           3, 2
    RRB, release queue, wake queue   2, 2, unbounded              2, 1, 1
-   States, run time                 12.4 million, 104 s          30.6 million, 191 s
-   Result                           no error, both covers hit    no error, both covers hit
+   States, run time                 4.6 million, 77 s            30.6 million, 295 s
+   Result                           no error, three covers hit   no error, both covers hit
    ===============================  ===========================  ===========================
 
-The models leave out the following.
+The run times were measured while other jobs loaded the machine. The models
+leave out the following.
 
 * The message model has one bank, so the hash, the bucket table and the
-  collector are not in it, and a full bank is reached with two entries.
-* The bank model runs at most two waits, so a full bank is not reached in it.
-  Its queues hold one entry, and compare values are cut to 1.
+  collector are not in it. It has one entry, so a full bank is reached with
+  one waiter and the order within a chain is left to the bank model. Its
+  sizes were cut to two words, two values, three queues and one write from
+  another agent to keep it under five minutes once the add of zero and the
+  retry were added. Three queues are the fewest in which a wait can be held
+  at a closed port while the other two hold the entry and the slot. With
+  two writes from other agents it ran past 15 minutes (74 million states,
+  no error found), and with two wait channels and one word past 10 minutes
+  (30 million states, no error found), so neither size is checked in full.
+  A case that needs three writes from other agents, such as a write to
+  another word and two writes to the wait's own word after its add of zero,
+  is not reached. The adds of zero of the other queues stand in for the
+  write to another word.
+* The bank model runs at most two waits, so a full bank is not reached in it
+  and it has no retry. The cycle of the retry decision, the word flag, the
+  recent-release check's report of a release to the word, and the drain of
+  retries beside matched parks are checked by the testbench alone. Its
+  queues hold one entry, and compare values are cut to 1.
 * Every wait is 64-bit and every release carries the whole word, so the
   choice of the compared half for a 32-bit waiter is not checked. Reserved
   predicates, resets, scan and clock gating are not modelled.
-* A release that depends on a wait blocked by a full bank is not modelled
-  (section 6.5).
+* A retried queue may send any wait, not only the one it was sent back, at
+  any time after the retry. The resend delay, the parser's round-robin
+  order and the load of repeated adds of zero are not modelled, and livelock
+  is not checked. A queue that keeps resending into a full bank is cut off by
+  the wait limit of the run.
 * Liveness is not proven, because rumur's liveness pass did not finish within
   five minutes. Deadlock is checked as the absence of a stuck state (message
   model) and of a state that only steps back to itself (bank model).
@@ -661,11 +773,14 @@ below.
    =======  ===========  =====================================================  =========================================
    message  1            no release hold                                        missed wake
    message  2            no stamps, every RRB entry matches                     wake on a value not held at the handshake
-   message  3            park checked before earlier releases are processed     wake on a value not held at the handshake
+   message  3            park checked before earlier releases are processed     retry before a release to its word
+                                                                                was processed
    message  4            park checked one step late                             missed wake
+   message  5            no retry, ports close on a full bank                   deadlock after 15 steps
    bank     1            no same-cycle RRB bypass                               wake on a value not held at the handshake
    bank     2            walk starts on a bucket while a park appends           waiters of one release out of order
    bank     3            RRB match woken during its bucket's walk               waiters of one release out of order
    =======  ===========  =====================================================  =========================================
 
-Each counterexample is a directed case of the testbench's ordering run.
+Each counterexample is a directed case of the testbench's ordering run,
+except that of message fault 5, which is the full_bank_hang run.

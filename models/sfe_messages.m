@@ -2,54 +2,70 @@
 -- sfe_messages.m : wait, release and wake messages of one bank
 -- ============================================================================
 
--- Waits are numbered in handshake order, so a wait's number is also its age.
+-- Waits are numbered in handshake order, so a wait's number is also its age. A resend
+-- after a retry is a new wait with a new number.
 
 const
   -- Known-bad rule sets, selected by make model MODEL_FAULT=N: 1 no release
   -- hold, 2 no stamps, 3 park checked before earlier releases are processed,
-  -- 4 park checked in a later step than the one that makes it checkable
+  -- 4 park checked in a later step than the one that makes it checkable, 5 no
+  -- retry, so wait ports close while a full bank holds their park slots
   FAULT       : 0;
   WAITS       : 3;
-  RELEASES    : 3;
-  QUEUES      : 2;
+  RELEASES    : 1;
+  LOG         : 4;
+  QUEUES      : 3;
+  CHANNELS    : 1;
   WORDS       : 2;
-  TOP         : 2;
+  TOP         : 1;
   RRB_DEPTH   : 2;
   SLOTS       : 1;
-  ENTRIES     : 2;
+  ENTRIES     : 1;
   RELQ_DEPTH  : 2;
 
 type
   wait_id     : 0..WAITS-1;
   wait_count  : 0..WAITS;
-  release_id  : 0..RELEASES-1;
-  release_count : 0..RELEASES;
+  release_id  : 0..LOG-1;
+  release_count : 0..LOG;
+  free_count  : 0..RELEASES;
   queue_id    : scalarset(QUEUES);
+  channel_id  : scalarset(CHANNELS);
   word_id     : scalarset(WORDS);
   value_t     : 0..TOP;
   slot_count  : 0..SLOTS;
-  park_index  : 0..QUEUES*SLOTS-1;
-  park_count_t : 0..QUEUES*SLOTS;
+  park_index  : 0..CHANNELS*SLOTS-1;
+  park_count_t : 0..CHANNELS*SLOTS;
   entry_index : 0..ENTRIES-1;
   entry_count : 0..ENTRIES;
   rrb_index   : 0..RRB_DEPTH-1;
   rrb_count_t : 0..RRB_DEPTH;
   relq_count  : 0..RELQ_DEPTH;
   predicate_t : enum { EQUAL, GREATER_EQUAL };
-  phase_t     : enum { IDLE, TRANSIT, PARKED, CHAINED, WOKEN, DONE };
+  phase_t     : enum { IDLE, TRANSIT, PARKED, CHAINED, WOKEN, RETRIED, DONE };
+  first_t     : enum { NOT_YET, MET, MISSED };
 
+  -- word_seen is the bank's flag, set by the RRB check or the live compare. Written and
+  -- owed are kept for the checks, set when the bank processes a release to the word at or
+  -- after the stamp, and one that satisfies the wait. First records, in handshake order,
+  -- whether the first release to the word after the wait satisfied it.
   wait_r : record
-    phase   : phase_t;
-    queue   : queue_id;
-    word    : word_id;
-    pred    : predicate_t;
-    compare : value_t;
-    stamp   : release_count;
-    checked : boolean;
-    cause   : release_id;
-    value   : value_t;
-    seen    : array [value_t] of boolean;
-    due     : boolean;
+    phase     : phase_t;
+    queue     : queue_id;
+    channel   : channel_id;
+    word      : word_id;
+    pred      : predicate_t;
+    compare   : value_t;
+    stamp     : release_count;
+    checked   : boolean;
+    word_seen : boolean;
+    written   : boolean;
+    cause     : release_id;
+    value     : value_t;
+    seen      : array [value_t] of boolean;
+    due       : boolean;
+    owed      : boolean;
+    first     : first_t;
   end;
 
   release_r : record
@@ -62,12 +78,16 @@ var
   waits       : array [wait_id] of wait_r;
   issued      : wait_count;
   busy        : array [queue_id] of boolean;
+  zero_due    : array [queue_id] of boolean;
+  zero_word   : array [queue_id] of word_id;
+  retried     : array [queue_id] of boolean;
   memory      : array [word_id] of value_t;
   log         : array [release_id] of release_r;
   accepted    : release_count;
+  written_by_others : free_count;
 
   -- routers
-  park_credit : array [queue_id] of slot_count;
+  park_credit : array [channel_id] of slot_count;
   rel_credit  : relq_count;
   sent        : release_count;
 
@@ -100,25 +120,25 @@ begin
   return log[r].word = waits[id].word & holds(waits[id].pred, waits[id].compare, log[r].value);
 end;
 
-function in_transit(channel : queue_id) : slot_count;
+function in_transit(channel : channel_id) : slot_count;
 var n : slot_count;
 begin
   n := 0;
   for i : wait_id do
-    if waits[i].phase = TRANSIT & waits[i].queue = channel then
+    if waits[i].phase = TRANSIT & waits[i].channel = channel then
       n := n + 1;
     end;
   end;
   return n;
 end;
 
-function in_park_queue(channel : queue_id) : slot_count;
+function in_park_queue(channel : channel_id) : slot_count;
 var n : slot_count;
 begin
   n := 0;
   for p : park_index do
     if p < park_count then
-      if waits[park_queue[p]].queue = channel then
+      if waits[park_queue[p]].channel = channel then
         n := n + 1;
       end;
     end;
@@ -153,14 +173,14 @@ var found : release_count;
 var older : release_count;
 var r : release_id;
 begin
-  found := RELEASES;
-  older := RELEASES;
+  found := LOG;
+  older := LOG;
   for k : rrb_index do
     if k < rrb_count then
       r := rrb[k];
       if log[r].word = waits[id].word then
         if r >= waits[id].stamp | FAULT = 2 then
-          if found = RELEASES & satisfied(id, r) then
+          if found = LOG & satisfied(id, r) then
             found := r;
           end;
         else
@@ -169,12 +189,20 @@ begin
       end;
     end;
   end;
-  if found = RELEASES & older != RELEASES then
+  if found = LOG & older != LOG then
     if satisfied(id, older) then
       found := older;
     end;
   end;
   return found;
+end;
+
+-- An RRB entry for the park's word at or after its stamp, whether or not it satisfies
+function rrb_word_after(id : wait_id) : boolean;
+begin
+  return exists k : rrb_index do
+    k < rrb_count & log[rrb[k]].word = waits[id].word & rrb[k] >= waits[id].stamp
+  end;
 end;
 
 function drained() : boolean;
@@ -218,10 +246,30 @@ end;
 
 procedure return_park_credit(id : wait_id);
 begin
-  if park_credit[waits[id].queue] = SLOTS then
+  if park_credit[waits[id].channel] = SLOTS then
     error "park credit above its limit";
   end;
-  park_credit[waits[id].queue] := park_credit[waits[id].queue] + 1;
+  park_credit[waits[id].channel] := park_credit[waits[id].channel] + 1;
+end;
+
+-- Memory, the release log, and the values seen and wakes owed by a release
+procedure release(w : word_id; v : value_t);
+begin
+  memory[w] := v;
+  log[accepted].word := w;
+  log[accepted].value := v;
+  for i : wait_id do
+    if (waits[i].phase = TRANSIT | waits[i].phase = PARKED | waits[i].phase = CHAINED) & waits[i].word = w then
+      waits[i].seen[v] := true;
+      if holds(waits[i].pred, waits[i].compare, v) then
+        waits[i].due := true;
+      end;
+      if waits[i].first = NOT_YET then
+        waits[i].first := holds(waits[i].pred, waits[i].compare, v) ? MET : MISSED;
+      end;
+    end;
+  end;
+  accepted := accepted + 1;
 end;
 
 -- A park is checked in the step that makes it checkable, on arrival or when the
@@ -236,12 +284,13 @@ begin
   for k : park_index do
     if k < park_count then
       id := park_queue[k];
-      r := RELEASES;
+      r := LOG;
       if !waits[id].checked & (waits[id].stamp <= processed | FAULT = 3) then
         r := rrb_match(id);
         waits[id].checked := true;
+        waits[id].word_seen := rrb_word_after(id);
       end;
-      if r != RELEASES then
+      if r != LOG then
         return_park_credit(id);
         push_wake(id, r);
       else
@@ -271,8 +320,14 @@ begin
   issued := 0;
   for q : queue_id do
     busy[q] := false;
-    park_credit[q] := SLOTS;
+    zero_due[q] := false;
+    undefine zero_word[q];
+    retried[q] := false;
   end;
+  for c : channel_id do
+    park_credit[c] := SLOTS;
+  end;
+  written_by_others := 0;
   for w : word_id do
     memory[w] := 0;
     chain_count[w] := 0;
@@ -295,48 +350,55 @@ end;
 -- Queue parsers and the L2 atomic unit
 -- ============================================================================
 
-ruleset q : queue_id; w : word_id; pred : predicate_t; compare : value_t do
+ruleset q : queue_id; c : channel_id; w : word_id; pred : predicate_t; compare : value_t do
   rule "wait handshake"
-    issued < WAITS & !busy[q] & park_credit[q] > 0
+    issued < WAITS & !busy[q] & !zero_due[q] & park_credit[c] > 0
   ==>
   begin
     waits[issued].phase := TRANSIT;
     waits[issued].queue := q;
+    waits[issued].channel := c;
     waits[issued].word := w;
     waits[issued].pred := pred;
     waits[issued].compare := compare;
     waits[issued].stamp := accepted;
     waits[issued].checked := false;
+    waits[issued].word_seen := false;
+    waits[issued].written := false;
     for v : value_t do
       waits[issued].seen[v] := v = memory[w];
     end;
     waits[issued].due := false;
+    waits[issued].owed := false;
+    waits[issued].first := NOT_YET;
+    park_credit[c] := park_credit[c] - 1;
+    zero_due[q] := true;
+    zero_word[q] := w;
     busy[q] := true;
-    park_credit[q] := park_credit[q] - 1;
     issued := issued + 1;
   end;
 end;
 
-ruleset w : word_id; v : value_t do
-  rule "release handshake"
-    accepted < RELEASES
+-- Atomic add of zero after every wait handshake: a release of the word as it is
+ruleset q : queue_id do
+  rule "parser adds zero"
+    zero_due[q]
   ==>
   begin
-    memory[w] := v;
-    log[accepted].word := w;
-    log[accepted].value := v;
+    release(zero_word[q], memory[zero_word[q]]);
+    zero_due[q] := false;
+    undefine zero_word[q];
+  end;
+end;
 
-    -- values seen and wakes owed by this release
-    for i : wait_id do
-      if (waits[i].phase = TRANSIT | waits[i].phase = PARKED | waits[i].phase = CHAINED) & waits[i].word = w then
-        waits[i].seen[v] := true;
-        if holds(waits[i].pred, waits[i].compare, v) then
-          waits[i].due := true;
-        end;
-      end;
-    end;
-
-    accepted := accepted + 1;
+-- Writes by other agents, the only releases that no wait precedes
+ruleset w : word_id; v : value_t do
+  rule "release handshake"
+    written_by_others < RELEASES
+  ==>
+  begin
+    release(w, v);
+    written_by_others := written_by_others + 1;
   end;
 end;
 
@@ -356,7 +418,7 @@ begin
     end;
   end;
 
-  if in_park_queue(waits[id].queue) = SLOTS then
+  if in_park_queue(waits[id].channel) = SLOTS then
     error "park arrives with no free park slot";
   end;
   waits[id].phase := PARKED;
@@ -395,7 +457,8 @@ ruleset p : park_index do
     id := park_queue[p];
     r := rrb_match(id);
     waits[id].checked := true;
-    if r != RELEASES then
+    waits[id].word_seen := rrb_word_after(id);
+    if r != LOG then
       remove_park(p);
       return_park_credit(id);
       push_wake(id, r);
@@ -416,6 +479,36 @@ begin
   chain[w][chain_count[w]] := id;
   chain_count[w] := chain_count[w] + 1;
   waits[id].phase := CHAINED;
+end;
+
+-- A checked park that has seen a release to its word at or after its stamp, in a bank
+-- with no free entry, is answered with a retry and gives its slot back
+ruleset p : park_index do
+  rule "bank answers a park with a retry"
+    FAULT != 5
+    & p < park_count
+    & waits[park_queue[p]].checked
+    & waits[park_queue[p]].word_seen
+    & entries_used() = ENTRIES
+  ==>
+  var id : wait_id;
+  begin
+    id := park_queue[p];
+    if !waits[id].written then
+      error "retry before a release to its word was processed";
+    end;
+    if waits[id].owed then
+      error "retry of a wait that a processed release satisfies";
+    end;
+    if waits[id].first != MISSED then
+      error "retry of a wait that the first release to its word after it satisfies";
+    end;
+    remove_park(p);
+    return_park_credit(id);
+    waits[id].phase := RETRIED;
+    wake_queue[wake_count] := id;
+    wake_count := wake_count + 1;
+  end;
 end;
 
 -- The walk wakes the chain in order, then the parks in queue order
@@ -449,6 +542,15 @@ begin
   end;
   rel_credit := rel_credit + 1;
 
+  for i : wait_id do
+    if (waits[i].phase = TRANSIT | waits[i].phase = PARKED) & waits[i].word = w & waits[i].stamp <= r then
+      waits[i].written := true;
+      if satisfied(i, r) then
+        waits[i].owed := true;
+      end;
+    end;
+  end;
+
   -- chain walk
   keep := 0;
   for k : entry_index do
@@ -478,6 +580,9 @@ begin
         return_park_credit(id);
         push_wake(id, r);
       else
+        if waits[id].checked & waits[id].word = w then
+          waits[id].word_seen := true;
+        end;
         park_queue[kept] := id;
         kept := kept + 1;
       end;
@@ -511,11 +616,13 @@ begin
   if !busy[q] then
     error "wake for a queue with no wait";
   end;
-  if !waits[id].seen[waits[id].value] then
-    error "wake on a value that memory no longer held at the handshake";
-  end;
-  if !holds(waits[id].pred, waits[id].compare, waits[id].value) then
-    error "wake with a false predicate";
+  if waits[id].phase = WOKEN then
+    if !waits[id].seen[waits[id].value] then
+      error "wake on a value that memory no longer held at the handshake";
+    end;
+    if !holds(waits[id].pred, waits[id].compare, waits[id].value) then
+      error "wake with a false predicate";
+    end;
   end;
 
   for k : wait_id do
@@ -525,14 +632,22 @@ begin
   end;
   wake_count := wake_count - 1;
   undefine wake_queue[wake_count];
+  if waits[id].phase = RETRIED then
+    retried[q] := true;
+  end;
   busy[q] := false;
   undefine waits[id];
   waits[id].phase := DONE;
 end;
 
--- Releases spent and the engine empty, so every wait left stays parked
+-- Other writers done and the engine empty, so every wait left stays parked. A queue
+-- that could still wait while every wait port is closed is not idle, so a port that
+-- never opens again shows as a deadlock.
 rule "idle"
-  accepted = RELEASES & drained() & wake_count = 0
+  written_by_others = RELEASES
+  & (forall q : queue_id do !zero_due[q] end)
+  & (issued = WAITS | (forall q : queue_id do busy[q] end) | (exists c : channel_id do park_credit[c] > 0 end))
+  & drained() & wake_count = 0
 ==>
 begin
 end;
@@ -557,8 +672,8 @@ invariant "a queue has at most one wait in the engine"
   end;
 
 invariant "park slots are conserved"
-  forall q : queue_id do
-    park_credit[q] + in_transit(q) + in_park_queue(q) = SLOTS
+  forall c : channel_id do
+    park_credit[c] + in_transit(c) + in_park_queue(c) = SLOTS
   end;
 
 invariant "release slots are conserved"
@@ -571,8 +686,11 @@ invariant "entries are owned by one chain"
         (exists k : entry_index do k < chain_count[waits[i].word] & chain[waits[i].word][k] = i end)
     end;
 
-cover "two waiters on one word share a chain"
-  exists w : word_id do chain_count[w] = 2 end;
-
 cover "a bank full of waiters"
   entries_used() = ENTRIES;
+
+cover "a full bank answers a wait with a retry"
+  exists i : wait_id do waits[i].phase = RETRIED end;
+
+cover "a resent wait is woken"
+  exists i : wait_id do waits[i].phase = WOKEN & retried[waits[i].queue] end;

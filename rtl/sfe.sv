@@ -83,6 +83,7 @@ module sfe
   logic [WAKE_PORTS-1:0]                 wake_valid;
   logic [WAKE_PORTS-1:0][QUEUE_BITS-1:0] wake_data;
   logic [WAKE_PORTS-1:0]                 wake_delivered;
+  logic [WAKE_PORTS-1:0]                 wake_retried;
 
   logic [BANKS-1:0]                  park_valid;
   logic [BANKS-1:0][PARK_BITS-1:0]   park_data;
@@ -140,6 +141,7 @@ module sfe
     .wait_accepted    (wait_accepted),
     .release_accepted (release_accepted),
     .wake_delivered   (wake_delivered),
+    .wake_retried     (wake_retried),
     .bank_occupancy   (bank_occupancy),
     .bank_stall       (bank_stall),
     .reg_clk          (reg_clk),
@@ -195,7 +197,8 @@ module sfe
     .wake_valid      (wake_valid),
     .wake_ready      ({wake1_ready, wake0_ready}),
     .wake_data       (wake_data),
-    .wake_delivered  (wake_delivered)
+    .wake_delivered  (wake_delivered),
+    .wake_retried    (wake_retried)
   );
 
   // ==========================================================================

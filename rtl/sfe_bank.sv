@@ -100,6 +100,7 @@ module sfe_bank
   logic                    result_valid;
   logic [SLOTS-1:0]        result_slot;
   logic                    result_hit;
+  logic                    result_seen;
   logic                    check_hit;
 
   logic                    blocked_input;
@@ -262,7 +263,8 @@ module sfe_bank
     .check_release_satisfied (check_release_satisfied),
     .result_valid            (result_valid),
     .result_slot             (result_slot),
-    .result_hit              (result_hit)
+    .result_hit              (result_hit),
+    .result_seen             (result_seen)
   );
 
   assign check_hit = result_valid && result_hit;
@@ -413,6 +415,7 @@ module sfe_bank
     .result_valid            (result_valid),
     .result_slot             (result_slot),
     .result_hit              (result_hit),
+    .result_seen             (result_seen),
     .engine_busy             (engine_busy),
     .walk_bucket             (release_bucket),
     .any_free                (any_free),

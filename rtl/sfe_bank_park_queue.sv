@@ -49,6 +49,7 @@ module sfe_bank_park_queue
   input  logic                    result_valid,
   input  logic [SLOTS-1:0]        result_slot,
   input  logic                    result_hit,
+  input  logic                    result_seen,
 
   // Walk engine
   input  logic                    engine_busy,
@@ -92,7 +93,8 @@ module sfe_bank_park_queue
     SLOT_CHECK,
     SLOT_LIVE,
     SLOT_APPEND,
-    SLOT_WAKE
+    SLOT_WAKE,
+    SLOT_RETRY
   } slot_state_t;
 
   // Oldest member of a set, where order[s] holds the slots that arrived before slot s
@@ -135,10 +137,13 @@ module sfe_bank_park_queue
   logic [SLOTS-1:0]              live;
   logic [SLOTS-1:0]              appending;
   logic [SLOTS-1:0]              waking;
+  logic [SLOTS-1:0]              retrying;
   logic [SLOTS-1:0]              ready;
   logic [SLOTS-1:0]              release_equal;
   logic [SLOTS-1:0]              release_satisfied;
   logic [SLOTS-1:0]              live_hit;
+  logic [SLOTS-1:0]              word_seen;
+  logic [SLOTS-1:0]              retry_go;
 
   logic                          check_valid;
   logic [SEQ_BITS-1:0]           check_distance;
@@ -254,7 +259,8 @@ module sfe_bank_park_queue
       waiting[s]   = state[s] == SLOT_WAIT;
       live[s]      = state[s] == SLOT_LIVE;
       appending[s] = state[s] == SLOT_APPEND;
-      waking[s]    = state[s] == SLOT_WAKE;
+      retrying[s]  = state[s] == SLOT_RETRY;
+      waking[s]    = state[s] == SLOT_WAKE || retrying[s];
       distance     = processed_next - stamp[s];
       ready[s]     = distance <= SEQ_BITS'(RRB_DEPTH);
     end
@@ -275,6 +281,32 @@ module sfe_bank_park_queue
 
     assign live_hit[s] = release_fresh && release_equal[s] && release_satisfied[s]
                       && (state[s] == SLOT_CHECK || state[s] == SLOT_LIVE);
+  end
+
+  // Release to the word seen
+  // Set by a release at or after the stamp that is compared with the park, live or in the
+  // buffer check. The first beat clears it, as a slot always passes through that state.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (filling[s]) begin
+        word_seen[s] <= 1'b0;
+      end else if ((result_here[s] && result_seen)
+                   || ((checking[s] || live[s]) && release_fresh && release_equal[s])) begin
+        word_seen[s] <= 1'b1;
+      end
+    end
+  end
+
+  // Full-bank retry
+  // Decided with no free entry once a release to the word has been compared with the park,
+  // in the compare cycle itself when the bank is already full. A hit in that cycle wins.
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      retry_go[s] = live[s]
+                 && !any_free
+                 && !live_hit[s]
+                 && (word_seen[s] || (release_fresh && release_equal[s]));
+    end
   end
 
   // Check candidate
@@ -399,6 +431,7 @@ module sfe_bank_park_queue
     for (int s = 0; s < SLOTS; s++) begin
       waking_next[s] = (checking[s] && (live_hit[s] || (result_here[s] && result_hit)))
                     || (live[s] && live_hit[s])
+                    || retry_go[s]
                     || (waking[s] && !(drain && drain_pick[s]));
     end
   end
@@ -406,11 +439,13 @@ module sfe_bank_park_queue
   assign wake_pending_next = |waking_next;
   assign live_match        = |live_hit;
 
+  // A retry sets bit 15 over the queue ID, which is ORed in so that a wake passes all 16 bits
   always_comb begin
     drain_queue = '0;
     for (int s = 0; s < SLOTS; s++) begin
       drain_queue = drain_queue | ({QUEUE_BITS{drain_pick[s]}} & queue[s]);
     end
+    drain_queue[QUEUE_BITS-1] = drain_queue[QUEUE_BITS-1] || |(drain_pick & retrying);
   end
 
   // Slot state
@@ -447,6 +482,8 @@ module sfe_bank_park_queue
               state[s] <= SLOT_WAKE;
             end else if (append_start && append_pick[s]) begin
               state[s] <= SLOT_APPEND;
+            end else if (retry_go[s]) begin
+              state[s] <= SLOT_RETRY;
             end
           end
           SLOT_APPEND: begin
@@ -454,7 +491,7 @@ module sfe_bank_park_queue
               state[s] <= SLOT_EMPTY;
             end
           end
-          SLOT_WAKE: begin
+          SLOT_WAKE, SLOT_RETRY: begin
             if (drain && drain_pick[s]) begin
               state[s] <= SLOT_EMPTY;
             end

@@ -31,7 +31,8 @@ module sfe_bank_rrb
   // Result, one cycle later
   output logic                  result_valid,
   output logic [SLOTS-1:0]      result_slot,
-  output logic                  result_hit
+  output logic                  result_hit,
+  output logic                  result_seen
 );
 
   localparam int INDEX_BITS = $clog2(RRB_DEPTH);
@@ -48,6 +49,7 @@ module sfe_bank_rrb
   logic [SEQ_BITS-1:0]   release_offset;
   logic                  release_after;
   logic                  after_hit;
+  logic                  after_seen;
 
   logic                  after_hit_held;
   logic                  release_before_held;
@@ -107,6 +109,9 @@ module sfe_bank_rrb
   assign after_hit = |(equal & after & satisfied)
                   || (release_fresh && check_release_equal && release_after && check_release_satisfied);
 
+  assign after_seen = |(equal & after)
+                   || (release_fresh && check_release_equal && release_after);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
@@ -119,6 +124,7 @@ module sfe_bank_rrb
     if (check_go) begin
       result_slot            <= check_slot;
       after_hit_held         <= after_hit;
+      result_seen            <= after_seen;
       release_before_held    <= release_fresh && check_release_equal && !release_after;
       release_satisfied_held <= check_release_satisfied;
       before_held            <= equal & ~after;

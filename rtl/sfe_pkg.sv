@@ -59,6 +59,7 @@ package sfe_pkg;
   localparam logic [11:0] REG_WAITS       = 12'h010;
   localparam logic [11:0] REG_RELEASES    = 12'h014;
   localparam logic [11:0] REG_WAKES       = 12'h018;
+  localparam logic [11:0] REG_RETRIES     = 12'h01C;
   localparam logic [11:0] REG_OCCUPANCY   = 12'h020;
   localparam logic [11:0] REG_STALLS      = 12'h040;
   localparam logic [31:0] ID_VALUE        = 32'h5FE0_0100;

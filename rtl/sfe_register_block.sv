@@ -12,6 +12,7 @@ module sfe_register_block
   input  logic [WAIT_PORTS-1:0]          wait_accepted,
   input  logic [RELEASE_PORTS-1:0]       release_accepted,
   input  logic [WAKE_PORTS-1:0]          wake_delivered,
+  input  logic [WAKE_PORTS-1:0]          wake_retried,
   input  logic [BANKS-1:0][7:0]          bank_occupancy,
   input  logic [BANKS-1:0]               bank_stall,
 
@@ -51,9 +52,11 @@ module sfe_register_block
   logic [2:0]             wait_events;
   logic [1:0]             release_events;
   logic [1:0]             wake_events;
+  logic [1:0]             retry_events;
   logic [31:0]            wait_count;
   logic [31:0]            release_count;
   logic [31:0]            wake_count;
+  logic [31:0]            retry_count;
   logic [BANKS-1:0][7:0]  occupancy;
   logic [BANKS-1:0]       stall;
   logic [BANKS-1:0][31:0] stall_count;
@@ -85,17 +88,20 @@ module sfe_register_block
   assign wait_events    = 3'(wait_accepted[0]) + 3'(wait_accepted[1]) + 3'(wait_accepted[2]) + 3'(wait_accepted[3]);
   assign release_events = 2'(release_accepted[0]) + 2'(release_accepted[1]);
   assign wake_events    = 2'(wake_delivered[0]) + 2'(wake_delivered[1]);
+  assign retry_events   = 2'(wake_retried[0]) + 2'(wake_retried[1]);
 
   always_ff @(posedge clk) begin
     if (!core_reset_n || clear_pulse) begin
       wait_count    <= '0;
       release_count <= '0;
       wake_count    <= '0;
+      retry_count   <= '0;
       stall_count   <= '0;
     end else if (count_enable) begin
       wait_count    <= wait_count + 32'(wait_events);
       release_count <= release_count + 32'(release_events);
       wake_count    <= wake_count + 32'(wake_events);
+      retry_count   <= retry_count + 32'(retry_events);
       for (int bank = 0; bank < BANKS; bank++) begin
         stall_count[bank] <= stall_count[bank] + 32'(stall[bank]);
       end
@@ -191,6 +197,7 @@ module sfe_register_block
       REG_WAITS[11:2]:    read_value = wait_count;
       REG_RELEASES[11:2]: read_value = release_count;
       REG_WAKES[11:2]:    read_value = wake_count;
+      REG_RETRIES[11:2]:  read_value = retry_count;
       default: begin
         if (reg_araddr[11:5] == REG_OCCUPANCY[11:5]) begin
           read_value = {24'd0, occupancy[reg_araddr[4:2]]};

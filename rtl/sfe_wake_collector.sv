@@ -17,7 +17,8 @@ module sfe_wake_collector
   output logic [WAKE_PORTS-1:0]                wake_valid,
   input  logic [WAKE_PORTS-1:0]                wake_ready,
   output logic [WAKE_PORTS-1:0][QUEUE_BITS-1:0] wake_data,
-  output logic [WAKE_PORTS-1:0]                wake_delivered
+  output logic [WAKE_PORTS-1:0]                wake_delivered,
+  output logic [WAKE_PORTS-1:0]                wake_retried
 );
 
   localparam int GROUP = BANKS / WAKE_PORTS;
@@ -69,12 +70,16 @@ module sfe_wake_collector
 
   end
 
-  // Delivered wakes for the counter
+  // Delivered wakes and retries for the counters
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       wake_delivered <= '0;
+      wake_retried   <= '0;
     end else begin
       wake_delivered <= wake_valid & wake_ready;
+      for (int port = 0; port < WAKE_PORTS; port++) begin
+        wake_retried[port] <= wake_valid[port] && wake_ready[port] && wake_data[port][QUEUE_BITS-1];
+      end
     end
   end
 
