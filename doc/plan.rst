@@ -657,8 +657,11 @@ are, and the ECO revision is built from them as listed below.
                         (``flow/eco/reference_setup.tcl``)
    Patch                ``tools/eco_patch.py``: nets matched to the routed
                         netlist by random simulation and SAT proof, new logic
-                        at the routed nets that carry a compare result, and
-                        copied cones for pins that still differ
+                        at the routed nets that carry a compare result, built
+                        from proved routed nets near them where it can be,
+                        copied cones for pins that still differ, the new
+                        cells mapped again by ABC, and a proof of the whole
+                        patched netlist against the changed reference
    Layout               ``flow/stages/eco_revision.tcl`` on the base
                         revision's final database: new cells in free sites,
                         every unchanged base cell locked, unread logic removed,
@@ -666,6 +669,15 @@ are, and the ECO revision is built from them as listed below.
    Sign-off             ``signoff/sfe_bank_eco.toml`` with the base limits and
                         a ``[frozen]`` table against the base final database
    ===================  ========================================================
+
+The patch adds 4,106 cells, moves the loads of 121 routed nets and rewires
+6 register inputs, and 321 base cells are left unread and removed, where
+synthesis of the change adds 2,119 cells. The wrapped compare needs the
+order of bits 30 to 0 in each of the 25 compare instances, but the routed
+comparators order the words from bit 31 downwards, and no routed net holds
+a compare of bits 30 to k for any k. The changed reference spends 2,422
+cells on that order, reading terms of its own unsigned compare that the
+routed netlist lacks, and the patch has to build both.
 
 The change adds no register, so no new flop needs a clock leaf or a scan
 chain position, and the clock tree, the macros and the top stay as they are.

@@ -6,6 +6,7 @@
 
     eco_patch.py ROUTED.v BASE_REF.v NEW_REF.v OUT.tcl --points REGEX
                  --lef FILE... --liberty FILE... [--tie-low PORT...] [--ignore PATTERN...]
+                 [--yosys PATH] [--delay PS] [--no-remap] [--check]
 
 ROUTED.v is the level's routed netlist. BASE_REF.v and NEW_REF.v are the base
 and the new RTL synthesized by one script, with the changed module's outputs
@@ -15,12 +16,21 @@ by function: random simulation proposes a routed net for each net of the new
 netlist, and a SAT proof decides.
 
 The patch works at those outputs first. Where the routed
-netlist has a net equal to an output's base function, a copy of the new
-instance logic takes over all of that net's loads, so the logic behind it is
-kept. The patched netlist is then proved against the new one at every
-register, clock gate, macro input and output port. A pin that still differs
-gets its input cone copied from the new netlist, down to nets proved equal to
-nets of the patched one.
+netlist has a net equal to an output's base function, new logic takes over
+all of that net's loads, so the logic behind it is kept. A pin that still
+differs afterwards gets the same treatment. The new logic for a net is, in
+order of preference: a routed net equal to it, one new cell on two routed
+nets near the landing point (both proved), a net the patch already built,
+or a copy of its cell in the new netlist with its inputs treated in turn.
+Routed nets behind a moved net change function and are never used. The new
+cells are then mapped again by ABC (yosys) as one block, and an inverter on
+a routed net gives way to a routed net proved to be its complement.
+
+Every run ends with a proof of the written patch as a whole: the routed
+netlist with the patch applied as the layout stage applies it is proved
+equal to the new netlist at every register, clock gate and macro input and
+output port. --check runs only that proof on an existing OUT.tcl. The tie-low
+ports (the scan enable) are held at 0 in every proof.
 
 OUT.tcl sets eco_cells (name, master and pin references of each new cell),
 eco_moves (a routed driver pin whose loads go to a new net) and eco_roots
@@ -32,8 +42,12 @@ and {tie 0} or {tie 1}.
 import argparse
 import fnmatch
 import gzip
+import itertools
 import re
+import subprocess
 import sys
+import tempfile
+import time
 
 import numpy
 from pysat.solvers import Solver
@@ -209,6 +223,7 @@ class Netlist:
         """Every driven net, each after the inputs of its driving gate."""
         if self._order is None:
             done = set()
+            opened = set()
             order = []
             for start in sorted(set(self.driver) | self.inputs):
                 stack = [(start, False)]
@@ -218,8 +233,12 @@ class Netlist:
                         continue
                     if expanded or self.leaf(net) is not None:
                         done.add(net)
+                        opened.discard(net)
                         order.append(net)
                         continue
+                    if net in opened:
+                        sys.exit(f"eco_patch: combinational loop through {net} in {self.tag}")
+                    opened.add(net)
                     stack.append((net, True))
                     stack.extend((n, False) for _, n in self.inputs_of(self.driver[net][0]) if n not in done)
             self._order = order
@@ -424,9 +443,12 @@ class Prover:
             return False
         self.encode(first, first_net)
         self.encode(second, second_net)
-        x = self.variable(a)
         y = -self.variable(b) if inverted else self.variable(b)
-        miter = self.variable(("miter", a, b, inverted))
+        return self.decide(self.variable(a), y, ("miter", a, b, inverted))
+
+    def decide(self, x, y, key):
+        """Proof that literals x and y are equal, kept as a lemma when it holds."""
+        miter = self.variable(key)
         self.solver.add_clause([-miter, x, y])
         self.solver.add_clause([-miter, -x, -y])
         self.solver.conf_budget(self.conflicts)
@@ -441,13 +463,31 @@ class Prover:
         self.solver.add_clause([x, -y])
         return True
 
-    def match(self, netlist, net, target, limit=4):
-        """An equal target net as (net, inverted), preferring the true one."""
-        found = sorted(self.candidates(netlist, net, target), key=lambda c: c[1])
-        for candidate, inverted in found[:limit]:
-            if self.equal(netlist, net, target, candidate, inverted):
-                return (candidate, inverted)
-        return None
+    def equal_gate(self, netlist, net, master, operands):
+        """True only when the proof shows the net equal to a cell of the
+        given master on the operands, each (pin, netlist, net, inverted)."""
+        target = self.item(netlist, net)
+        items = [self.item(n, o) for _, n, o, _ in operands]
+        values = {pin: ~self.values[i] if inverted else self.values[i]
+                  for (pin, _, _, inverted), i in zip(operands, items)}
+        output = eval(self.functions[master]["Y"], {"v": values})
+        if output.tobytes() != self.values[target].tobytes():
+            return False
+        self.encode(netlist, net)
+        for _, operand_netlist, operand, _ in operands:
+            self.encode(operand_netlist, operand)
+        key = ("gate", master, tuple((pin, i, inverted) for (pin, _, _, inverted), i in zip(operands, items)))
+        gate = self.variable(key)
+        if key not in self.encoded:
+            self.encoded.add(key)
+            pins = [pin for pin, _, _, _ in operands]
+            literals = [-self.variable(i) if inverted else self.variable(i)
+                        for (_, _, _, inverted), i in zip(operands, items)]
+            for row, value in enumerate(self.table(master, "Y", pins)):
+                clause = [-l if (row >> k) & 1 else l for k, l in enumerate(literals)]
+                clause.append(gate if value else -gate)
+                self.solver.add_clause(clause)
+        return self.decide(self.variable(target), gate, ("miter", target, key))
 
     def sweep(self, source, target, known=None, limit=8):
         """An equal target net for every net of source, from the leaves up.
@@ -472,7 +512,7 @@ class Prover:
                     if current in seen:
                         continue
                     seen.add(current)
-                    for load, _ in target.loads.get(current, ()):
+                    for load, _ in sorted(target.loads.get(current, ())):
                         master, connections = target.cells[load]
                         if SEQUENTIAL.match(master):
                             continue
@@ -549,6 +589,163 @@ def virtual_base(new, base, points):
 # Patch
 # ============================================================================
 
+GATES = {
+    # (target inverted, operands inverted): master
+    (False, False): "AND2x2_ASAP7_75t_L",
+    (False, True): "NOR2x1_ASAP7_75t_L",
+    (True, False): "NAND2x1_ASAP7_75t_L",
+    (True, True): "OR2x2_ASAP7_75t_L",
+}
+XOR_GATES = {False: "XOR2x2_ASAP7_75t_L", True: "XNOR2x2_ASAP7_75t_L"}
+
+
+class Divisors:
+    """Nets near a patch point that a new net may be built from.
+
+    Each entry is a net of some netlist with the reference that reads it in
+    the patch. A new net is taken from one entry or built as one two-input
+    cell on two entries, with an inverter where the polarity needs one. The
+    candidates come from simulation, and only a proved one is kept."""
+
+    def __init__(self, prover, words, capacity=4096):
+        self.prover = prover
+        self.matrix = numpy.zeros((capacity, words), dtype=numpy.uint64)
+        self.entries = []
+        self.rows = {}
+        self.hash = {}
+
+    def add(self, netlist, net, reference):
+        item = self.prover.item(netlist, net)
+        if item in self.rows or len(self.entries) == len(self.matrix):
+            return
+        self.rows[item] = len(self.entries)
+        self.matrix[len(self.entries)] = self.prover.values[item]
+        self.hash.setdefault(self.prover.values[item].tobytes(), []).append(len(self.entries))
+        self.entries.append((netlist, net, reference))
+
+    def fanin(self, netlist, net, reference_of, limit=4000):
+        """Every net behind one net, nearest first."""
+        queue = [netlist.resolve(net)]
+        seen = set(queue)
+        while queue and len(self.entries) < limit:
+            current = queue.pop(0)
+            reference = reference_of(current)
+            if reference is not None:
+                self.add(netlist, current, reference)
+            if netlist.leaf(current) is not None or current not in netlist.driver:
+                continue
+            for _, input_net in netlist.inputs_of(netlist.driver[current][0]):
+                if input_net not in seen:
+                    seen.add(input_net)
+                    queue.append(input_net)
+
+    def rewrite(self, patch, netlist, net, tries=16):
+        """A reference for the net from the entries, adding at most two
+        cells, or None."""
+        prover = self.prover
+        target = prover.values[prover.item(netlist, net)]
+        count = len(self.entries)
+        matrix = self.matrix[:count]
+        if count < 2:
+            return None
+        proofs = 0
+
+        # Nets that random patterns rarely set (wide compares) give no useful
+        # candidates, so only an equal entry is tried for them
+        ones = sum(bin(int(word)).count("1") for word in target)
+        quiet = min(ones, 64 * len(target) - ones) < 32
+
+        # One entry
+        for row in numpy.nonzero(numpy.all(matrix == target, axis=1))[0][:tries]:
+            entry_netlist, entry, reference = self.entries[row]
+            if prover.equal(netlist, net, entry_netlist, entry):
+                return reference
+        inverted_rows = numpy.nonzero(numpy.all(matrix == ~target, axis=1))[0][:tries]
+        if quiet:
+            for row in inverted_rows:
+                entry_netlist, entry, reference = self.entries[row]
+                if prover.equal(netlist, net, entry_netlist, entry, True):
+                    return patch.inverter(reference)
+            return None
+
+        # One cell on two entries
+        for target_inverted in (False, True):
+            wanted = ~target if target_inverted else target
+            for inputs_inverted in (False, True):
+                if inputs_inverted:
+                    covers = numpy.all((wanted & matrix) == 0, axis=1)
+                else:
+                    covers = numpy.all((wanted & ~matrix) == 0, axis=1)
+                rows = numpy.nonzero(covers)[0][:256]
+                if len(rows) < 2:
+                    continue
+                chosen = ~matrix[rows] if inputs_inverted else matrix[rows]
+                for first in range(len(rows) - 1):
+                    hits = numpy.nonzero(numpy.all((chosen[first] & chosen[first + 1:]) == wanted, axis=1))[0]
+                    for second in hits[:2]:
+                        pair = (rows[first], rows[first + 1 + second])
+                        found = self.build(patch, netlist, net, GATES[(target_inverted, inputs_inverted)],
+                                           pair, (False, False))
+                        proofs += 1
+                        if found is not None:
+                            return found
+                        if proofs >= tries:
+                            return None
+        firsts = matrix[:, 0]
+        for inverted in (False, True):
+            wanted = ~target if inverted else target
+            for row in numpy.nonzero(numpy.isin(firsts ^ wanted[0], firsts))[0][:256]:
+                for second in self.rows_of(matrix[row] ^ wanted)[:1]:
+                    if second <= row:
+                        continue
+                    found = self.build(patch, netlist, net, XOR_GATES[inverted], (row, second), (False, False))
+                    proofs += 1
+                    if found is not None:
+                        return found
+                    if proofs >= tries:
+                        return None
+        # An inverter on one entry, alone or with a cell
+        for row in inverted_rows:
+            entry_netlist, entry, reference = self.entries[row]
+            if prover.equal(netlist, net, entry_netlist, entry, True):
+                return patch.inverter(reference)
+        for target_inverted in (False, True):
+            wanted = ~target if target_inverted else target
+            plain = numpy.nonzero(numpy.all((wanted & ~matrix) == 0, axis=1))[0][:128]
+            complement = numpy.nonzero(numpy.all((wanted & matrix) == 0, axis=1))[0][:128]
+            if not len(plain) or not len(complement):
+                continue
+            for first in plain:
+                hits = numpy.nonzero(numpy.all((matrix[first] & ~matrix[complement]) == wanted, axis=1))[0]
+                for second in hits[:1]:
+                    if complement[second] == first:
+                        continue
+                    found = self.build(patch, netlist, net, GATES[(target_inverted, False)],
+                                       (first, complement[second]), (False, True))
+                    proofs += 1
+                    if found is not None:
+                        return found
+                    if proofs >= tries:
+                        return None
+        return None
+
+    def rows_of(self, value):
+        return self.hash.get(value.tobytes(), [])
+
+    def build(self, patch, netlist, net, master, rows, inverted):
+        operands = []
+        for pin, row, flip in zip(("A", "B"), rows, inverted):
+            entry_netlist, entry, _ = self.entries[row]
+            operands.append((pin, entry_netlist, entry, flip))
+        if not self.prover.equal_gate(netlist, net, master, operands):
+            return None
+        pins = []
+        for (pin, _, _, flip), row in zip(operands, rows):
+            reference = self.entries[row][2]
+            pins.append((pin, patch.inverter(reference) if flip else reference))
+        return patch.add_cell(master, pins, net)
+
+
 class Patch:
     """New cells copied from the new netlist onto a target netlist."""
 
@@ -558,6 +755,10 @@ class Patch:
         self.cells = {}
         self.references = {}
         self.inverters = {}
+        self.rewrites = 0
+        self.divisors = None
+        self.built = {}
+        self.shared = 0
 
     def inverter(self, reference):
         """A new inverter on a reference, shared by every user."""
@@ -569,15 +770,45 @@ class Patch:
             self.inverters[key] = net
         return self.inverters[key]
 
+    def add_cell(self, master, pins, net):
+        """A cell built for a new net, driving that net's patch name."""
+        self.rewrites += 1
+        name = f"rw{len(self.cells)}"
+        while name in self.cells:
+            name += "_"
+        output = ["net", self.prefix + self.new.resolve(net)]
+        self.cells[name] = (master, pins + [("Y", output)])
+        self.divisors.add(self.new, self.new.resolve(net), output)
+        self.keep(self.new.resolve(net), output, self.divisors.prover)
+        return output
+
+    def keep(self, net, reference, prover):
+        """Record a new net built by the patch, for reuse by equal nets."""
+        self.built.setdefault(prover.values[prover.item(self.new, net)].tobytes(), []).append((net, reference))
+
+    def equal_built(self, net, prover):
+        """A net already built by the patch that equals the new net, or an
+        inverter on one that equals its complement."""
+        value = prover.values[prover.item(self.new, net)]
+        for other, reference in self.built.get(value.tobytes(), [])[:4]:
+            if prover.equal(self.new, net, self.new, other):
+                return reference
+        for other, reference in self.built.get((~value).tobytes(), [])[:4]:
+            if prover.equal(self.new, net, self.new, other, True):
+                return self.inverter(reference)
+        return None
+
     def resolve(self, found):
         if found is not None and found[0] == "inv":
             return self.inverter(found[1])
         return found
 
-    def reference(self, net, equal_to):
-        """Reference of a new net, copying its cone where no target net equals it."""
+    def reference(self, net, equal_to, divisors=None):
+        """Reference of a new net. A net that no target net equals is built
+        from the divisors with one cell where it can be, else its cell is
+        copied and its inputs are visited in turn."""
         new = self.new
-        work = []
+        self.divisors = divisors
 
         def visit(current):
             current = new.resolve(current)
@@ -587,29 +818,56 @@ class Patch:
             if leaf is not None and leaf[0] == "tie":
                 self.references[current] = ["tie", leaf[1]]
                 return self.references[current]
-            found = self.resolve(equal_to(current))
-            if found is not None:
+            found = equal_to(current)
+            if found is not None and found[0] != "inv":
                 self.references[current] = found
                 return found
             if leaf is not None:
-                sys.exit(f"eco_patch: new net {current} ({leaf}) has no equal in the routed netlist")
-            self.references[current] = ["net", self.prefix + current]
-            work.append(new.driver[current][0])
-            return self.references[current]
-
-        result = visit(net)
-        while work:
-            name = work.pop()
-            if name in self.cells:
-                continue
+                if found is None:
+                    sys.exit(f"eco_patch: new net {current} ({leaf}) has no equal in the routed netlist")
+                self.references[current] = self.resolve(found)
+                return self.references[current]
+            name = new.driver[current][0]
             master, connections = new.cells[name]
+            if name in self.cells:
+                self.references[current] = ["net", self.prefix + current]
+                return self.references[current]
+            if BUFFER.match(master):
+                self.references[current] = visit(connections["A"])
+                return self.references[current]
+            if divisors is not None:
+                shared = self.equal_built(current, divisors.prover)
+                if shared is not None:
+                    self.shared += 1
+                    self.references[current] = shared
+                    return shared
+
+                rewritten = divisors.rewrite(self, new, current)
+                if rewritten is not None:
+                    self.references[current] = rewritten
+                    return rewritten
+            if found is not None:
+                self.references[current] = self.resolve(found)
+                return self.references[current]
+            # Inputs first, so that every divisor is complete and no new
+            # cell can read a net that is still being built
             pins = []
-            self.cells[name] = (master, pins)
             for pin, net_name in sorted(connections.items()):
+                if not new.is_output(master, pin):
+                    pins.append((pin, visit(net_name)))
+            output = ["net", self.prefix + current]
+            for pin, net_name in connections.items():
                 if new.is_output(master, pin):
                     pins.append((pin, ["net", self.prefix + new.resolve(net_name)]))
-                else:
-                    pins.append((pin, visit(net_name)))
+            self.cells[name] = (master, pins)
+            self.references[current] = output
+            if divisors is not None:
+                divisors.add(new, current, output)
+                self.keep(current, output, divisors.prover)
+            return output
+
+        result = visit(net)
+        self.divisors = None
         return result
 
 
@@ -624,19 +882,328 @@ def routed_reference(routed, net):
     return ["pin", name, pin]
 
 
-def patched_netlist(routed, patch, moves, tag):
-    """The routed netlist with the patch's cells and load moves, for the proof."""
-    result = Netlist.__new__(Netlist)
-    result.tag = tag
-    result.outputs_of = routed.outputs_of
-    result.tie_low = routed.tie_low
-    result.inputs = set(routed.inputs)
-    result.outputs = set(routed.outputs)
-    result.assigns = dict(routed.assigns)
-    moved = {}
-    for net, reference in moves:
-        moved[net] = reference
+# ============================================================================
+# Clean-up of the new cells
+# ============================================================================
+
+def drive_rank(master):
+    match = re.search(r"x(p?)(\d+)_", master)
+    if not match:
+        return (9, master)
+    value = float("0." + match.group(2)) if match.group(1) else float(match.group(2))
+    return (value, master)
+
+
+def cell_table(functions, master, order):
+    """Truth table of a cell's output over its inputs in the given order."""
+    size = 1 << len(order)
+    full = (1 << size) - 1
+    values = {}
+    for index, pin in enumerate(order):
+        mask = 0
+        for row in range(size):
+            if (row >> index) & 1:
+                mask |= 1 << row
+        values[pin] = mask
+    return eval(functions[master]["Y"], {"v": values}) & full
+
+
+def library_by_table(functions, suffix="_ASAP7_75t_L", largest=4):
+    """Every single-output combinational cell under every order of its
+    inputs, by truth table, smallest drive first."""
+    found = {}
+    for master in sorted(functions, key=drive_rank):
+        if not master.endswith(suffix) or list(functions[master]) != ["Y"]:
+            continue
+        if re.match(r"^(BUF|HB|INV|TIE)", master) or re.search(r"x1p|xp", master):
+            continue
+        pins = sorted(set(re.findall(r"v\['(\w+)'\]", functions[master]["Y"])))
+        if not pins or len(pins) > largest:
+            continue
+        for order in itertools.permutations(pins):
+            found.setdefault((len(pins), cell_table(functions, master, order)), (master, order))
+    return found
+
+
+def readers(cells, moves, roots, outputs_of):
+    """Names of the new cells that read each new net, None for a move or a pin."""
+    found = {}
+    for name, (master, pins) in cells.items():
+        for pin, reference in pins:
+            if reference[0] == "net" and pin not in outputs_of[master]:
+                found.setdefault(reference[1], []).append(name)
+    for _, reference in list(moves) + list(roots):
+        if reference[0] == "net":
+            found.setdefault(reference[1], []).append(None)
+    return found
+
+
+def single_output(master, pins, outputs_of):
+    """The output net of a cell whose only output is Y, else None."""
+    if set(outputs_of[master]) != {"Y"}:
+        return None
+    return dict(pins)["Y"][1]
+
+
+def flipped_table(table, order, flipped):
+    swapped = 0
+    for row in range(1 << len(order)):
+        source = row
+        for index, pin in enumerate(order):
+            if pin in flipped:
+                source ^= 1 << index
+        if (table >> source) & 1:
+            swapped |= 1 << row
+    return swapped
+
+
+def absorb_inverters(cells, moves, roots, functions, outputs_of):
+    """Cells that read an inverter, or feed only one, take a library cell
+    with the inversion built in where one exists."""
+    library = library_by_table(functions)
+    changed = 0
+
+    # Inverters at the inputs
+    inverter_input = {}
+    for name, (master, pins) in cells.items():
+        if master.startswith("INV"):
+            inverter_input[dict(pins)["Y"][1]] = dict(pins)["A"]
+    for name in sorted(cells):
+        master, pins = cells[name]
+        output = single_output(master, pins, outputs_of)
+        if master.startswith("INV") or output is None:
+            continue
+        inputs = [(pin, reference) for pin, reference in pins if pin != "Y"]
+        flipped = {pin for pin, reference in inputs if reference[0] == "net" and reference[1] in inverter_input}
+        if not flipped or len(inputs) > 4:
+            continue
+        order = [pin for pin, _ in inputs]
+        table = flipped_table(cell_table(functions, master, order), order, flipped)
+        match = library.get((len(order), table))
+        if match is None:
+            continue
+        replacement, replacement_order = match
+        sources = [inverter_input[reference[1]] if pin in flipped else reference for pin, reference in inputs]
+        cells[name] = (replacement, list(zip(replacement_order, sources)) + [("Y", ["net", output])])
+        changed += 1
+
+    # Inverters at the output
+    read = readers(cells, moves, roots, outputs_of)
+    drivers = {}
+    for name, (master, pins) in cells.items():
+        output = single_output(master, pins, outputs_of)
+        if output is not None:
+            drivers[output] = name
+    for name in sorted(cells):
+        master, pins = cells[name]
+        if not master.startswith("INV") or dict(pins)["A"][0] != "net":
+            continue
+        source = dict(pins)["A"][1]
+        driver = drivers.get(source)
+        if driver is None or read.get(source) != [name] or cells[driver][0].startswith("INV"):
+            continue
+        driver_master, driver_pins = cells[driver]
+        inputs = [(pin, reference) for pin, reference in driver_pins if pin != "Y"]
+        if len(inputs) > 4:
+            continue
+        order = [pin for pin, _ in inputs]
+        table = cell_table(functions, driver_master, order) ^ ((1 << (1 << len(order))) - 1)
+        match = library.get((len(order), table))
+        if match is None:
+            continue
+        replacement, replacement_order = match
+        output = dict(pins)["Y"][1]
+        cells[driver] = (replacement, [(p, r) for p, (_, r) in zip(replacement_order, inputs)] +
+                         [("Y", ["net", output])])
+        drivers[output] = driver
+        del drivers[source]
+        del cells[name]
+        changed += 1
+    return changed
+
+
+def merge_equal_cells(cells, moves, roots, outputs_of):
+    """One cell for each master on the same inputs."""
+    merged = 0
+    while True:
+        seen = {}
+        rename = {}
+        for name in sorted(cells):
+            master, pins = cells[name]
+            output = single_output(master, pins, outputs_of)
+            if output is None:
+                continue
+            key = (master, repr(sorted((p, r) for p, r in pins if p != "Y")))
+            if key in seen:
+                rename[output] = seen[key][1]
+                del cells[name]
+            else:
+                seen[key] = (name, output)
+        if not rename:
+            return merged
+        merged += len(rename)
+
+        def update(reference):
+            if reference[0] == "net" and reference[1] in rename:
+                return ["net", rename[reference[1]]]
+            return reference
+        for name, (master, pins) in cells.items():
+            cells[name] = (master, [(p, update(r)) if p not in outputs_of[master] else (p, r) for p, r in pins])
+        moves[:] = [(net, update(r)) for net, r in moves]
+        roots[:] = [(root, update(r)) for root, r in roots]
+
+
+def remove_unread(cells, moves, roots, outputs_of):
+    removed = 0
+    while True:
+        read = readers(cells, moves, roots, outputs_of)
+        dead = [name for name, (master, pins) in cells.items()
+                if not any(r[1] in read for p, r in pins if p in outputs_of[master])]
+        if not dead:
+            return removed
+        for name in dead:
+            del cells[name]
+        removed += len(dead)
+
+
+def remap(cells, moves, roots, liberty, yosys, delay, prefix, outputs_of):
+    """The new cells mapped again by ABC as one block, inverters and
+    duplicates included. Returns the cells, moves and roots, or None."""
+    names = {}
+    inputs = {}
+    driven = set()
+    for master, pins in cells.values():
+        for pin, reference in pins:
+            if pin in outputs_of[master]:
+                driven.add(reference[1])
+
+    def name_of(reference):
+        if reference[0] == "tie":
+            return "1'b" + reference[1]
+        if reference[0] == "net" and reference[1] in driven:
+            return names.setdefault(reference[1], f"w{len(names)}")
+        key = repr(reference)
+        if key not in inputs:
+            inputs[key] = (f"i{len(inputs)}", reference)
+        return inputs[key][0]
+
+    body = []
+    for index, (name, (master, pins)) in enumerate(sorted(cells.items())):
+        body.append(f"  {master} c{index} (" + ", ".join(f".{pin}({name_of(reference)})"
+                                                      for pin, reference in pins) + ");")
+    read = {r[1] for _, r in list(moves) + list(roots) if r[0] == "net" and r[1] in driven}
+    ports = [names[net] for net in sorted(read)]
+    wires = [names[net] for net in sorted(set(names) - read)]
+    module = [f"module patch ({', '.join([i for i, _ in inputs.values()] + ports)});"]
+    module += [f"  input {i};" for i, _ in inputs.values()]
+    module += [f"  output {o};" for o in ports]
+    module += [f"  wire {w};" for w in wires]
+    module += body + ["endmodule"]
+
+    libraries = [path for path in liberty if "_LVT_" in path and "SEQ" not in path]
+    with tempfile.TemporaryDirectory() as folder:
+        with open(f"{folder}/patch.v", "w") as out:
+            out.write("\n".join(module) + "\n")
+        script = [f"read_liberty -ignore_miss_func {path}" for path in libraries]
+        script += [f"read_verilog {folder}/patch.v", "hierarchy -top patch", "flatten", "opt -purge",
+                   f"abc -D {delay} " + " ".join(f"-liberty {path}" for path in libraries) +
+                   " -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7*",
+                   "opt_clean -purge", "setundef -zero", "splitnets", f"write_verilog -noattr {folder}/mapped.v"]
+        with open(f"{folder}/remap.ys", "w") as out:
+            out.write("\n".join(script) + "\n")
+        try:
+            result = subprocess.run([yosys, "-q", "-s", f"{folder}/remap.ys"], capture_output=True, text=True)
+        except OSError as error:
+            print(f"eco_patch: remap skipped, {yosys} did not run ({error})")
+            return None
+        if result.returncode != 0:
+            print(f"eco_patch: remap skipped, yosys failed: {result.stderr.strip()[-300:]}")
+            return None
+        mapped = Netlist(f"{folder}/mapped.v", outputs_of, "mapped")
+
+    # Names back to references
+    by_input = {name: reference for name, reference in inputs.values()}
+    by_port = {names[net]: net for net in read}
+
+    def reference_of(net):
+        net = mapped.resolve(net)
+        if net in ("1'b0", "1'b1"):
+            return ["tie", net[-1]]
+        if net in by_input:
+            return by_input[net]
+        if net in by_port:
+            return ["net", by_port[net]]
+        return ["net", f"{prefix}m{net.strip('_')}"]
+
+    # An output port driven through an assign keeps its driver's name
+    for port in by_port:
+        source = mapped.resolve(port)
+        if source != port and source in mapped.driver and source not in by_port:
+            by_port[source] = by_port[port]
+    remapped = {}
+    for index, (name, (master, pins)) in enumerate(sorted(mapped.cells.items())):
+        remapped[f"m{index}"] = (master, [(pin, reference_of(net)) for pin, net in sorted(pins.items())])
+
+    def update(reference):
+        if reference[0] == "net" and reference[1] in read:
+            return reference_of(names[reference[1]])
+        return reference
+    return remapped, [(net, update(r)) for net, r in moves], [(root, update(r)) for root, r in roots]
+
+
+# ============================================================================
+# Patch file and its proof
+# ============================================================================
+
+def tcl_lists(text):
+    """The nested brace lists of a patch file, words as strings."""
+    stack = [[]]
+    word = ""
+    for character in text:
+        if character == "{":
+            stack.append([])
+        elif character == "}":
+            if word:
+                stack[-1].append(word)
+                word = ""
+            done = stack.pop()
+            stack[-1].append(done[0] if len(done) == 1 and isinstance(done[0], str) else done)
+        elif character.isspace():
+            if word:
+                stack[-1].append(word)
+                word = ""
+        else:
+            word += character
+    return stack[0]
+
+
+def read_patch(path):
+    sections = {}
+    name = None
+    for line in open(path):
+        match = re.match(r"^set (eco_\w+) \{$", line)
+        if match:
+            name = match.group(1)
+            sections[name] = []
+        elif line.startswith("}"):
+            name = None
+        elif name and line.strip():
+            sections[name].append(tcl_lists(line)[0])
     cells = {}
+    for name, master, flat in sections.get("eco_cells", []):
+        cells[name] = (master, [(flat[i], flat[i + 1]) for i in range(0, len(flat), 2)])
+    moves = [tuple(move) for move in sections.get("eco_moves", [])]
+    roots = [(tuple(pin), reference) for pin, reference in sections.get("eco_roots", [])]
+    return cells, moves, roots
+
+
+def apply_patch(routed, cells, moves, roots, tag):
+    """The routed netlist as the layout stage leaves it: new cells made and
+    connected, the loads of each moved net taken over in the order given
+    (new cells keep what they read), then each pin rewired."""
+    connections = {name: (master, {p: routed.resolve(n) for p, n in pins.items()})
+                   for name, (master, pins) in routed.cells.items()}
+    assigns = dict(routed.assigns)
 
     def net_of(reference):
         if reference[0] == "net":
@@ -645,27 +1212,150 @@ def patched_netlist(routed, patch, moves, tag):
             return "1'b" + reference[1]
         if reference[0] == "port":
             return reference[1]
-        return routed.cells[reference[1]][1][reference[2]]
+        if reference[0] == "pin":
+            return connections[reference[1]][1][reference[2]]
+        sys.exit(f"eco_patch: unknown reference {reference}")
 
-    for name, (master, connections) in routed.cells.items():
-        updated = {}
-        for pin, net in connections.items():
-            net = routed.resolve(net)
-            if not routed.is_output(master, pin) and net in moved:
-                updated[pin] = net_of(moved[net])
-            else:
-                updated[pin] = net
-        cells[name] = (master, updated)
-    for name, (master, pins) in patch.cells.items():
-        cells[patch.prefix + name] = (master, {pin: net_of(reference) for pin, reference in pins})
-    # An output port that a moved net drove now takes the new net
-    for port in list(result.outputs):
-        net = routed.resolve(port)
-        if net in moved:
-            result.assigns[port] = net_of(moved[net])
-    result.cells = cells
+    for name, (master, pins) in cells.items():
+        if name in connections:
+            sys.exit(f"eco_patch: new cell {name} exists in the routed netlist")
+        connections[name] = (master, {})
+    for name, (master, pins) in cells.items():
+        connections[name] = (master, {pin: net_of(reference) for pin, reference in pins})
+    new_cells = set(cells)
+    loads = {}
+    for name, (master, pins) in connections.items():
+        if name in new_cells:
+            continue
+        for pin, net in pins.items():
+            if pin.split("[")[0] not in routed.outputs_of[master]:
+                loads.setdefault(net, set()).add((name, pin))
+    for driver, reference in moves:
+        old = net_of(driver)
+        target = net_of(reference)
+        for name, pin in sorted(loads.pop(old, ())):
+            connections[name][1][pin] = target
+            loads.setdefault(target, set()).add((name, pin))
+        for port in routed.outputs:
+            if assigns.get(port, port) == old:
+                assigns[port] = target
+    for root, reference in roots:
+        if root[0] == "pin":
+            connections[root[1]][1][root[2]] = net_of(reference)
+        else:
+            assigns[root[1]] = net_of(reference)
+
+    result = Netlist.__new__(Netlist)
+    result.tag = tag
+    result.outputs_of = routed.outputs_of
+    result.tie_low = routed.tie_low
+    result.inputs = set(routed.inputs)
+    result.outputs = set(routed.outputs)
+    result.assigns = assigns
+    result.cells = connections
     result.index()
     return result
+
+
+def combinational_loop(netlist):
+    """A net on a loop of combinational cells, else None."""
+    state = {}
+    for start in sorted(netlist.driver):
+        if start in state:
+            continue
+        stack = [(start, iter(()), False)]
+        while stack:
+            net, inputs, entered = stack.pop()
+            if not entered:
+                if state.get(net) == "done":
+                    continue
+                if state.get(net) == "open":
+                    return net
+                state[net] = "open"
+                if netlist.leaf(net) is not None or net not in netlist.driver:
+                    state[net] = "done"
+                    continue
+                inputs = iter([n for _, n in netlist.inputs_of(netlist.driver[net][0])])
+            following = next(inputs, None)
+            if following is None:
+                state[net] = "done"
+                continue
+            stack.append((net, inputs, True))
+            if state.get(following) == "open":
+                return following
+            if state.get(following) != "done":
+                stack.append((following, iter(()), False))
+    return None
+
+
+def check_patch(path, routed, new, functions, ignore, words, conflicts):
+    """Proof of the patched routed netlist against the new netlist at every
+    register, clock gate and macro input and output port. Returns the
+    number of pins not proved equal."""
+    cells, moves, roots = read_patch(path)
+    for name, (master, _) in cells.items():
+        if master not in functions:
+            sys.exit(f"eco_patch: check: no Liberty function for {master} ({name})")
+    patched = apply_patch(routed, cells, moves, roots, "checked")
+    drivers = {}
+    for name, (master, pins) in patched.cells.items():
+        for pin, net in pins.items():
+            if patched.is_output(master, pin):
+                drivers.setdefault(net, []).append(name)
+    shorted = sorted(net for net, names in drivers.items() if len(names) > 1)
+    if shorted:
+        print(f"eco_patch: check: {len(shorted)} nets with more than one driver, first {shorted[0]}")
+        return 1
+    loop = combinational_loop(patched)
+    if loop is not None:
+        print(f"eco_patch: check: combinational loop through {loop}")
+        return 1
+
+    # Base cells that nothing reads any more, which the layout stage removes
+    unread = 0
+    ports = {patched.resolve(port) for port in patched.outputs}
+    alive = {name for name, (master, _) in patched.cells.items()
+             if name not in cells and not SEQUENTIAL.match(master) and not TIE_CELL.match(master)
+             and not re.match(r"^(TAPCELL|FILLER|DECAP)", master)}
+    loads = {net: set(names) for net, names in patched.loads.items()}
+    changed = True
+    while changed:
+        changed = False
+        for name in sorted(alive):
+            master, pins = patched.cells[name]
+            outputs = [net for pin, net in pins.items() if patched.is_output(master, pin)]
+            if any(loads.get(net) or net in ports for net in outputs):
+                continue
+            alive.discard(name)
+            unread += 1
+            changed = True
+            for pin, net in pins.items():
+                if not patched.is_output(master, pin) and net in loads:
+                    loads[net].discard((name, pin))
+    prover = Prover(functions, words, conflicts)
+    prover.simulate(new)
+    prover.simulate(patched)
+    prover.index(patched)
+    matches = prover.sweep(new, patched)
+    patched_roots = patched.roots(ignore)
+    proved = 0
+    differ = []
+    for root, net in sorted(new.roots(ignore).items()):
+        if root not in patched_roots:
+            differ.append(root)
+            continue
+        if matches.get(net) == (patched.resolve(patched_roots[root]), False) or \
+                prover.equal(new, net, patched, patched_roots[root]):
+            proved += 1
+        else:
+            differ.append(root)
+    print(f"eco_patch: check of {path}: {len(cells)} new cells, {len(moves)} load moves, {len(roots)} rewired pins, "
+          f"{unread} base cells left unread")
+    print(f"eco_patch: check: {proved} of {proved + len(differ)} pins proved equal to the new netlist, "
+          f"{len(differ)} not ({prover.proofs} proofs, {prover.undecided} undecided)")
+    for root in differ[:20]:
+        print("eco_patch: check: differs at", " ".join(root[1:]))
+    return len(differ)
 
 
 def tcl(items):
@@ -687,7 +1377,12 @@ def main():
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--words", type=int, default=64)
     parser.add_argument("--conflicts", type=int, default=50000)
+    parser.add_argument("--check", action="store_true", help="only prove the patch in OUT.tcl")
+    parser.add_argument("--yosys", default="yosys")
+    parser.add_argument("--delay", type=int, default=1111, help="ABC delay target of the remap, ps")
+    parser.add_argument("--no-remap", action="store_true")
     args = parser.parse_args()
+    started = time.time()
 
     outputs = read_pin_directions(args.lef)
     functions = read_functions(args.liberty)
@@ -700,29 +1395,63 @@ def main():
                 sys.exit(f"eco_patch: no Liberty function for {master} ({name})")
     pair_state_cells(routed, base)
     pair_state_cells(routed, new)
+    if args.check:
+        sys.exit(1 if check_patch(args.out, routed, new, functions, args.ignore, args.words, args.conflicts) else 0)
+
+    def target_reference(target, net):
+        net = target.resolve(net)
+        leaf = target.leaf(net)
+        if leaf is not None and leaf[0] == "tie":
+            return ["tie", leaf[1]]
+        if net in target.inputs:
+            return ["port", net]
+        if net not in target.driver:
+            return None
+        name, pin = target.driver[net]
+        if name.startswith(args.prefix):
+            return ["net", net]
+        return ["pin", name, pin]
+
+    def divisors_at(target, nets, usable=lambda net: True):
+        """Nets behind the given target nets, for building new nets from."""
+        divisors = Divisors(prover, args.words)
+        for net in nets:
+            divisors.fanin(target, net, lambda n: target_reference(target, n) if usable(n) else None)
+        return divisors
 
     prover = Prover(functions, args.words, args.conflicts)
     for netlist in (routed, base, new):
         prover.simulate(netlist)
     prover.index(routed)
 
-    def reference_to(target, matches):
+    def reference_to(target, matches, usable=lambda net: True):
+        true_matches = {}
+
         def find(net):
-            found = matches.get(new.resolve(net))
+            net = new.resolve(net)
+            found = matches.get(net)
             if found is None:
                 return None
             found, inverted = found
-            if found in target.driver and target.driver[found][0].startswith(args.prefix):
-                reference = ["net", found]
-            else:
-                reference = routed_reference(routed, found)
+
+            # A net of the same polarity saves an inverter
+            if inverted:
+                if net not in true_matches:
+                    true_matches[net] = None
+                    for candidate, flipped in prover.candidates(new, net, target)[:8]:
+                        if not flipped and usable(candidate) and prover.equal(new, net, target, candidate):
+                            true_matches[net] = candidate
+                            break
+                if true_matches[net] is not None:
+                    found, inverted = true_matches[net], False
+            reference = target_reference(target, found)
             return ["inv", reference] if inverted else reference
         return find
 
     # Every net of the new reference against the routed netlist
     routed_matches = prover.sweep(new, routed)
     find_new = reference_to(routed, routed_matches)
-    print(f"eco_patch: {len(routed_matches)} of {len(new.order())} new nets equal routed nets")
+    print(f"eco_patch: {len(routed_matches)} of {len(new.order())} new nets equal routed nets ({time.time() - started:.0f} s)")
 
     # Outputs of the changed logic, kept as nets in both references
     point_name = re.compile(args.points)
@@ -742,6 +1471,7 @@ def main():
 
     patch = Patch(new, args.prefix)
     moves = []
+    landings = []
     unmatched = []
     kept = 0
     settled = set()
@@ -759,9 +1489,8 @@ def main():
         if not points:
             unmatched.append(net)
             continue
-        reference = patch.reference(net, find_new)
-        for point, inverted in points:
-            moves.append((routed.resolve(point), patch.inverter(reference) if inverted else reference))
+        landings.append((net, points))
+        moves += [(routed.resolve(point), None) for point, _ in points]
         settled.add(instance)
     unmatched = [net for net in unmatched if rank(net)[0] not in settled]
     for net in unmatched:
@@ -795,28 +1524,55 @@ def main():
         if found is None:
             open_nets.add(net)
             continue
-        reference = None
-        for point, inverted in prover.candidates(virtual, net, routed):
-            if routed.resolve(point) in moved_nets or not prover.equal(virtual, net, routed, point, inverted):
-                continue
-            if reference is None:
-                reference = patch.reference(net, find_new)
-            moves.append((routed.resolve(point), patch.inverter(reference) if inverted else reference))
+        points = [(point, inverted) for point, inverted in prover.candidates(virtual, net, routed)
+                  if routed.resolve(point) not in moved_nets and prover.equal(virtual, net, routed, point, inverted)]
+        if not points:
+            # Every routed equal already takes new logic, so its readers
+            # are looked at in turn
+            open_nets.add(net)
+            continue
+        landings.append((net, points))
+        for point, inverted in points:
+            moves.append((routed.resolve(point), None))
             moved_nets.add(routed.resolve(point))
             later += 1
     print(f"eco_patch: {len(affected)} nets behind the points, {later} routed nets among them moved to new logic")
-    print(f"eco_patch: {len(patch.cells)} new cells for the points")
+
+    # New logic at every landing. A routed net behind a moved one changes
+    # function once the loads move, so it is neither a divisor nor an equal.
+    changing = set()
+    stack = [net for net, _ in moves]
+    while stack:
+        for load, _ in routed.loads.get(stack.pop(), ()):
+            master, connections = routed.cells[load]
+            if SEQUENTIAL.match(master):
+                continue
+            for pin, output in connections.items():
+                output = routed.resolve(output)
+                if routed.is_output(master, pin) and output not in changing:
+                    changing.add(output)
+                    stack.append(output)
+    steady = {net: found for net, found in routed_matches.items() if routed.resolve(found[0]) not in changing}
+    find_steady = reference_to(routed, steady, lambda n: routed.resolve(n) not in changing)
+    moves = []
+    for net, points in landings:
+        divisors = divisors_at(routed, [p for p, _ in points], lambda n: routed.resolve(n) not in changing)
+        reference = patch.reference(net, find_steady, divisors)
+        for point, inverted in points:
+            moves.append((routed.resolve(point), patch.inverter(reference) if inverted else reference))
+    print(f"eco_patch: {len(changing)} routed nets change behind the moves", flush=True)
+    print(f"eco_patch: {len(patch.cells)} new cells for the points ({time.time() - started:.0f} s)", flush=True)
 
     # Proof of the patched netlist at every pin; a pin that differs gets its cone
-    patched = patched_netlist(routed, patch, moves, "patched")
+    patched = apply_patch(routed, {args.prefix + name: cell for name, cell in patch.cells.items()},
+                          [(routed_reference(routed, net), reference) for net, reference in moves], [], "patched")
     prover.simulate(patched)
     prover.index(patched)
     patched_matches = prover.sweep(new, patched)
     base_roots = patched.roots(args.ignore)
     roots = []
-    cone_patch = Patch(new, args.prefix)
-    cone_patch.cells = patch.cells
-    cone_patch.inverters = patch.inverters
+    differing = []
+    cone_patch = patch
     find_patched = reference_to(patched, patched_matches)
     for root, net in sorted(new.roots(args.ignore).items()):
         if root not in base_roots:
@@ -824,12 +1580,61 @@ def main():
         if patched_matches.get(net) == (patched.resolve(base_roots[root]), False) or \
                 prover.equal(new, net, patched, base_roots[root]):
             continue
-        roots.append((root, cone_patch.reference(net, find_patched)))
-    print(f"eco_patch: {len(roots)} pins differ after the moves and get their cones copied")
+        differing.append((root, net))
+    print(f"eco_patch: {len(differing)} pins differ after the moves ({time.time() - started:.0f} s)", flush=True)
+    for root, net in differing:
+        roots.append((root, cone_patch.reference(net, find_patched, divisors_at(patched, [base_roots[root]]))))
+    print(f"eco_patch: {len(roots)} pins differ after the moves and get their cones copied ({time.time() - started:.0f} s)", flush=True)
 
     clocks = [root for root, _ in roots if root[0] == "pin" and root[2] in CLOCK_PINS]
     if clocks:
         sys.exit(f"eco_patch: the change reaches clock pins: {clocks[:10]}")
+    print(f"eco_patch: {len(patch.cells)} new cells, {patch.rewrites} of them built from divisors, "
+          f"{patch.shared} nets taken from equal new logic")
+
+    kinds = {"copied": 0, "built from divisors": 0, "inverters": 0}
+    for name, (master, _) in patch.cells.items():
+        kinds["inverters" if master.startswith("INV") else "built from divisors" if name.startswith("rw") else "copied"] += 1
+    print("eco_patch: new cells by kind: " + ", ".join(f"{count} {kind}" for kind, count in kinds.items()))
+
+    # Clean-up
+    moves = [(net, reference) for net, reference in moves]
+    absorbed = absorb_inverters(patch.cells, moves, roots, functions, outputs)
+    merged = merge_equal_cells(patch.cells, moves, roots, outputs)
+    removed = remove_unread(patch.cells, moves, roots, outputs)
+    print(f"eco_patch: {absorbed} inverters absorbed, {merged} equal cells merged, {removed} unread cells removed")
+    if not args.no_remap:
+        before = len(patch.cells)
+        result = remap(patch.cells, moves, roots, args.liberty, args.yosys, args.delay, args.prefix, outputs)
+        if result is not None:
+            patch.cells, moves, roots = result
+            print(f"eco_patch: new cells mapped again by ABC, {before} to {len(patch.cells)}")
+
+    # An inverter on a routed net gives way to a routed net that is its
+    # complement, unless that net changes or loses its loads
+    moved_from = {net for net, _ in moves}
+    replaced = {}
+    for name, (master, pins) in sorted(patch.cells.items()):
+        source = dict(pins).get("A")
+        if not master.startswith("INV") or source[0] != "pin":
+            continue
+        net = routed.resolve(routed.cells[source[1]][1][source[2]])
+        for candidate, inverted in prover.candidates(routed, net, routed)[:8]:
+            candidate = routed.resolve(candidate)
+            if inverted and candidate not in changing and candidate not in moved_from and \
+                    prover.equal(routed, net, routed, candidate, True):
+                replaced[dict(pins)["Y"][1]] = target_reference(routed, candidate)
+                break
+
+    def update(reference):
+        return replaced.get(reference[1], reference) if reference[0] == "net" else reference
+    for name, (master, pins) in patch.cells.items():
+        patch.cells[name] = (master, [(pin, reference if pin in outputs[master] else update(reference))
+                                      for pin, reference in pins])
+    moves = [(net, update(reference)) for net, reference in moves]
+    roots = [(root, update(reference)) for root, reference in roots]
+    removed = remove_unread(patch.cells, moves, roots, outputs)
+    print(f"eco_patch: {len(replaced)} inverters replaced by routed nets, {removed} cells removed")
 
     with open(args.out, "w") as out:
         out.write("# Generated by tools/eco_patch.py; do not edit\n")
@@ -858,6 +1663,10 @@ def main():
         print("eco_patch: rewired", " ".join(root[1:]))
     if prover.undecided:
         print("eco_patch: some proofs were undecided; their nets were copied, not reused")
+
+    # Proof of the written patch as a whole
+    if check_patch(args.out, routed, new, functions, args.ignore, args.words, args.conflicts):
+        sys.exit("eco_patch: the patched netlist differs from the new netlist")
 
 
 if __name__ == "__main__":
