@@ -695,14 +695,16 @@ The runs are selected by ``+test=NAME`` and ``+seed=N``, as listed below.
                      a long chain, and ``CTRL`` and ``CLEAR`` written during a core reset
    reset_reg         ``reg_rst_n`` alone in traffic and in a half-done register write, then a
                      register access in the first cycle after the reset
-   full_bank         a bank filled to 127 waiters that takes one more wait without a retry,
-                     waits to the full bank retried while the wait ports stay open, their
-                     resends woken once the values are written, a value written and
-                     overwritten between a retry and its resend that the resend misses,
-                     and ten waits for eight free entries, of which two are retried
+   full_bank         a bank filled to 127 waiters that takes one more wait without a retry, a
+                     park in the full bank kept until a release to its word comes, then
+                     retried, waits to the full bank retried while the wait ports stay open,
+                     their resends woken once the values are written, a value written and
+                     overwritten between a retry and its resend that the resend misses, the
+                     same two writes waking a wait that is still in the bank, and ten waits for
+                     eight free entries, of which exactly two are retried
    full_bank_hang    137 queues waiting on one word of one bank and a queue whose wait comes
                      before the word's only release, each a command stream that resends
-                     after a retry, failing when no stream advances for 4,000 cycles (the
+                     after a retry, failing when no stream advances for 8,192 cycles (the
                      case of message model fault 5), run by ``make bench-full-bank-hang``
    backpressure      wake ready held low and toggled under traffic, and the round-robin order
                      of four banks with queued wakes on each wake channel

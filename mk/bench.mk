@@ -35,8 +35,8 @@ $(BENCH_OUT)/obj/bench: $(BENCH_SOURCES) $(BENCH_MODELS) design.json
 # Full-bank hang
 # ============================================================================
 
-# Fails on the current RTL, and joins the sign-off runs once a full bank no
-# longer closes the wait ports. Only a BENCH PASS line with no error passes.
+# Kept out of design.json, whose runs the sign-off command limits to twelve,
+# while it misses the wake bound. Only a BENCH PASS line with no error passes.
 bench-full-bank-hang: $(BENCH_OUT)/obj/bench
 	$(BENCH_OUT)/obj/bench +test=full_bank_hang +period_ns=$(BENCH_PERIOD) > $(BENCH_OUT)/full_bank_hang.log 2>&1; \
 	  status=$$?; \

@@ -123,12 +123,15 @@ package sfe_model_pkg;
   // Model
   // ==========================================================================
 
-  // One wait, from its handshake to its wake or a core reset. The releases
-  // to a word are numbered from 1. handshake_cause is the release that left
-  // the value seen at the handshake (0 for none), and required_cause the
-  // first later release that satisfies the wait (-1 until there is one).
+  // One wait, from its handshake to its wake, its retry or a core reset.
+  // The releases to a word are numbered from 1. handshake_cause is the
+  // release that left the value seen at the handshake (0 for none), and
+  // required_cause the first later release that satisfies the wait (-1
+  // until there is one). first_cause is the first release to the word after
+  // the handshake, which a retry needs unsatisfied.
   typedef struct {
     bit            parked;
+    bit            retried;
     longint        order;
     longint        handshake_cycle;
     int            channel;
@@ -140,7 +143,22 @@ package sfe_model_pkg;
     int            required_cause;
     longint        required_cycle;
     longint        wake_cycle;
+    int            first_cause;
+    bit            first_satisfied;
+    longint        first_cycle;
+    longint        retry_cycle;
+    int            span;
   } wait_record_t;
+
+  // Time in the engine of one wait of a bank, from its handshake to the
+  // wake, retry or reset that ends it (-1 while open)
+  typedef struct {
+    int     bank;
+    int     queue_id;
+    longint start;
+    longint finish;
+    bit     retried;
+  } span_t;
 
   typedef struct {
     longint deadline;
@@ -162,6 +180,9 @@ package sfe_model_pkg;
   // is checked against the recent releases after the walk of a later one.
   localparam longint TRANSIT_CYCLES = 32;
 
+  // Entries of a bank, all of which a retry needs taken
+  localparam int BANK_ENTRIES = 128;
+
   class sfe_model;
 
     wait_record_t records [int];
@@ -169,6 +190,8 @@ package sfe_model_pkg;
     int           release_count [longint];
     int           parked_by_word [longint][$];
     deadline_t    deadlines [$];
+    span_t        spans [$];
+    int           retry_spans [$];
 
     // Wakes delivered on each word, and the handshake cycle of each release
     delivered_t   delivered [longint][$];
@@ -181,6 +204,7 @@ package sfe_model_pkg;
     int           waits_seen;
     int           releases_seen;
     int           wakes_seen;
+    int           retries_seen;
 
     function new();
       next_order    = 0;
@@ -190,6 +214,7 @@ package sfe_model_pkg;
       waits_seen    = 0;
       releases_seen = 0;
       wakes_seen    = 0;
+      retries_seen  = 0;
     endfunction
 
     function void report_error(longint cycle, string text);
@@ -207,8 +232,11 @@ package sfe_model_pkg;
     endfunction
 
     // Core reset: every wait in the engine is dropped without a wake
-    function void reset();
+    function void reset(longint cycle = 0);
       foreach (records[queue_id]) begin
+        if (records[queue_id].parked) begin
+          spans[records[queue_id].span].finish = cycle;
+        end
         records[queue_id].parked = 1'b0;
       end
       parked_by_word.delete();
@@ -229,6 +257,7 @@ package sfe_model_pkg;
         end
       end
       record.parked          = 1'b1;
+      record.retried         = 1'b0;
       record.order           = next_order;
       record.handshake_cycle = cycle;
       record.channel         = channel;
@@ -239,6 +268,12 @@ package sfe_model_pkg;
       record.required_cause  = -1;
       record.required_cycle  = -1;
       record.wake_cycle      = -1;
+      record.first_cause     = 0;
+      record.first_satisfied = 1'b0;
+      record.first_cycle     = -1;
+      record.retry_cycle     = -1;
+      record.span            = spans.size();
+      spans.push_back('{bank: record.bank, queue_id: queue_id, start: cycle, finish: -1, retried: 1'b0});
       next_order++;
       waits_seen++;
       records[queue_id] = record;
@@ -271,6 +306,11 @@ package sfe_model_pkg;
           continue;
         end
         kept.push_back(queue_id);
+        if (records[queue_id].first_cause == 0) begin
+          records[queue_id].first_cause     = cause;
+          records[queue_id].first_satisfied = satisfies(records[queue_id].command, value);
+          records[queue_id].first_cycle     = cycle;
+        end
         if (records[queue_id].required_cause < 0 && satisfies(records[queue_id].command, value)) begin
           records[queue_id].required_cause = cause;
           records[queue_id].required_cycle = cycle;
@@ -357,6 +397,128 @@ package sfe_model_pkg;
       end
       records[queue_id].parked     = 1'b0;
       records[queue_id].wake_cycle = cycle;
+      spans[records[queue_id].span].finish = cycle;
+    endfunction
+
+    // A retry ends the wait without a wake. It needs a release to the word
+    // after the handshake whose value did not satisfy the wait, and a full
+    // bank, which final_check judges once every span is known.
+    function bit retry_handshake(longint cycle, int channel, int queue_id);
+      wait_record_t record;
+      retries_seen++;
+      if (!records.exists(queue_id) || !records[queue_id].parked) begin
+        report_error(cycle, $sformatf("retry on wake%0d of queue 0x%04h, which has no wait in the engine", channel, queue_id));
+        return 1'b0;
+      end
+      record = records[queue_id];
+      if (record.bank / 4 != channel) begin
+        report_error(cycle, $sformatf("retry of queue 0x%04h (bank %0d) on wake%0d", queue_id, record.bank, channel));
+      end
+      if (record.first_cause == 0) begin
+        report_error(cycle, $sformatf("retry of queue 0x%04h (wait%0d at cycle %0d) before any release to word 0x%0h followed its wait",
+                                      queue_id, record.channel, record.handshake_cycle, record.word));
+      end else if (record.first_satisfied) begin
+        report_error(cycle, $sformatf("retry of queue 0x%04h (wait%0d at cycle %0d), whose first release at cycle %0d satisfied it",
+                                      queue_id, record.channel, record.handshake_cycle, record.first_cycle));
+      end
+      if (record.required_cause >= 0) begin
+        required_open--;
+      end
+      records[queue_id].parked      = 1'b0;
+      records[queue_id].retried     = 1'b1;
+      records[queue_id].retry_cycle = cycle;
+      spans[record.span].finish     = cycle;
+      spans[record.span].retried    = 1'b1;
+      retry_spans.push_back(record.span);
+      return 1'b1;
+    endfunction
+
+    // A bank has no free entry only while 128 waits hold one. A wait holds
+    // its entry at most from the cycle after its handshake until the cycle
+    // before its wake is delivered, and a retried wait never held one. The
+    // count may therefore include waits in transit, waits woken from the
+    // recent releases and wakes not yet delivered, but no retried wait.
+    function int most_entries_held(int bank, int except, longint first, longint last);
+      longint starts [$];
+      longint finishes [$];
+      int     most;
+      int     started;
+      int     finished;
+      foreach (spans[i]) begin
+        if (spans[i].bank == bank && i != except && !spans[i].retried) begin
+          starts.push_back(spans[i].start + 1);
+          if (spans[i].finish >= 0) begin
+            finishes.push_back(spans[i].finish);
+          end
+        end
+      end
+      starts.sort();
+      finishes.sort();
+
+      // Sweep both lists in time order from the first cycle of the range
+      started  = 0;
+      finished = 0;
+      while (started < starts.size() && starts[started] <= first) begin
+        started++;
+      end
+      while (finished < finishes.size() && finishes[finished] <= first) begin
+        finished++;
+      end
+      most = started - finished;
+      forever begin
+        longint at;
+        if (started < starts.size()) begin
+          at = starts[started];
+        end else begin
+          break;
+        end
+        if (finished < finishes.size() && finishes[finished] < at) begin
+          at = finishes[finished];
+        end
+        if (at > last) begin
+          break;
+        end
+        while (started < starts.size() && starts[started] == at) begin
+          started++;
+        end
+        while (finished < finishes.size() && finishes[finished] == at) begin
+          finished++;
+        end
+        most = started - finished > most ? started - finished : most;
+      end
+      return most;
+    endfunction
+
+    // A retry must leave within the wake bound of the later of the release
+    // that let it be decided and the park that took the bank's last free
+    // entry. That park came no later than the last other wait of the bank,
+    // which is taken instead, so the limit found is never too tight.
+    function longint retry_reference(int queue_id, longint cycle);
+      longint reference;
+      if (!records.exists(queue_id) || !records[queue_id].parked || records[queue_id].first_cause == 0) begin
+        return -1;
+      end
+      reference = records[queue_id].first_cycle;
+      foreach (spans[i]) begin
+        if (spans[i].bank == records[queue_id].bank && i != records[queue_id].span && spans[i].start < cycle &&
+            spans[i].start > reference) begin
+          reference = spans[i].start;
+        end
+      end
+      return reference;
+    endfunction
+
+    function void check_retries(longint cycle);
+      foreach (retry_spans[i]) begin
+        span_t retry;
+        int    held;
+        retry = spans[retry_spans[i]];
+        held  = most_entries_held(retry.bank, retry_spans[i], retry.start + 1, retry.finish - 1);
+        if (held < BANK_ENTRIES) begin
+          report_error(cycle, $sformatf("retry of queue 0x%04h at cycle %0d (wait at cycle %0d) while bank %0d held at most %0d other waits",
+                                        retry.queue_id, retry.finish, retry.start, retry.bank, held));
+        end
+      end
     endfunction
 
     // Required wakes past their deadline
@@ -387,6 +549,22 @@ package sfe_model_pkg;
       return records.exists(queue_id) && !records[queue_id].parked && records[queue_id].wake_cycle >= 0;
     endfunction
 
+    function bit was_retried(int queue_id);
+      return records.exists(queue_id) && records[queue_id].retried;
+    endfunction
+
+    // A wake would be legal now
+    function bit may_wake(int queue_id);
+      return records.exists(queue_id) && records[queue_id].parked &&
+             (records[queue_id].satisfied_at_handshake || records[queue_id].required_cause >= 0);
+    endfunction
+
+    // A retry would pass the checks that do not wait for the end of the run
+    function bit may_retry(int queue_id);
+      return records.exists(queue_id) && records[queue_id].parked && records[queue_id].first_cause > 0 &&
+             !records[queue_id].first_satisfied;
+    endfunction
+
     function longint wake_cycle_of(int queue_id);
       return records.exists(queue_id) ? records[queue_id].wake_cycle : -1;
     endfunction
@@ -408,6 +586,7 @@ package sfe_model_pkg;
     endfunction
 
     function void final_check(longint cycle);
+      check_retries(cycle);
       foreach (records[queue_id]) begin
         if (records[queue_id].parked && records[queue_id].required_cause >= 0) begin
           report_error(cycle, $sformatf("required wake of queue 0x%04h never delivered (release at cycle %0d)",

@@ -37,6 +37,13 @@ module sfe_tb;
     longint      at;
   } release_item_t;
 
+  // A retried wait that its parser sends again on its channel at cycle at
+  typedef struct {
+    wait_command_t command;
+    int            channel;
+    longint        at;
+  } resend_t;
+
   // ==========================================================================
   // Clocks and resets
   // ==========================================================================
@@ -257,6 +264,11 @@ module sfe_tb;
   release_item_t release_queue [2][$];
   release_item_t pending_add_zero [8][$];
   bit            busy_queue [int];
+  resend_t       resends [$];
+
+  // Retries of each queue, in a row since its last wake and in all
+  int            retry_count [int];
+  int            retry_total [int];
 
   int            add_zero_mode;
   int            wake_ready_mode [2];
@@ -268,6 +280,9 @@ module sfe_tb;
   longint        waits_counted;
   longint        releases_counted;
   longint        wakes_counted;
+  longint        retries_counted;
+  bit            retries_checked;
+  bit            plain_queues;
   bit            count_enable;
   bit            counters_known;
   bit            stalls_expected_zero;
@@ -278,8 +293,14 @@ module sfe_tb;
   longint        release_handshakes;
   longint        release_stalls [2];
   longint        releases_taken [2] = '{0, 0};
-  bit            wait_retry_on = 1'b0;
   int            bank_releases [8];
+
+  // Wait ports held not ready under a presented wait, in cycles
+  longint        wait_stop_run [4];
+  longint        wait_stop_longest [4];
+
+  // Last cycle with each wake port not ready
+  longint        wake_ready_low_cycle [2];
 
   initial begin
     model                = new();
@@ -293,6 +314,12 @@ module sfe_tb;
     waits_counted        = 0;
     releases_counted     = 0;
     wakes_counted        = 0;
+    retries_counted      = 0;
+    retries_checked      = 1'b0;
+    plain_queues         = 1'b0;
+    wait_stop_run        = '{0, 0, 0, 0};
+    wait_stop_longest    = '{0, 0, 0, 0};
+    wake_ready_low_cycle = '{0, 0};
     count_enable         = 1'b1;
     counters_known       = 1'b1;
     stalls_expected_zero = 1'b1;
@@ -401,21 +428,32 @@ module sfe_tb;
 
     // Wakes first, then waits by channel, then releases by channel
     for (int channel = 0; channel < 2; channel++) begin
+      if (!wake_ready[channel]) begin
+        wake_ready_low_cycle[channel] = cycle;
+      end
       if (wake_valid[channel] && wake_ready[channel]) begin
-        if (wait_retry_on && wake_is_retry(wake_data[channel])) begin
-          retry_wait(channel, retry_queue_of(wake_data[channel]));
+        int answered;
+        answered = wake_queue_of(wake_data[channel]);
+        if (wake_is_retry(wake_data[channel])) begin
+          retry_wait(channel, answered);
         end else begin
-          model.wake_handshake(cycle, channel, wake_data[channel]);
-          busy_queue.delete(int'(wake_data[channel]));
+          model.wake_handshake(cycle, channel, 16'(answered));
+          busy_queue.delete(answered);
+          retry_count.delete(answered);
         end
         if (count_enable) begin
           wakes_counted++;
+          retries_counted += wake_data[channel][15];
         end
       end
     end
 
     for (int channel = 0; channel < 4; channel++) begin
       wait_taken[channel] = wait_valid[channel] && wait_ready[channel];
+      wait_stop_run[channel] = wait_valid[channel] && !wait_ready[channel] && rst_n ? wait_stop_run[channel] + 1 : 0;
+      if (wait_stop_run[channel] > wait_stop_longest[channel]) begin
+        wait_stop_longest[channel] = wait_stop_run[channel];
+      end
       if (wait_taken[channel]) begin
         wait_item_t item;
         item = wait_queue[channel].pop_front();
@@ -459,13 +497,21 @@ module sfe_tb;
           busy_queue.delete(queue_id);
         end
       end
-      model.reset();
+      model.reset(cycle);
       bank_releases    = '{default: 0};
       waits_counted    = 0;
       releases_counted = 0;
       wakes_counted    = 0;
+      retries_counted  = 0;
     end
     model.check_deadlines(cycle);
+
+    // Resends that are due join the back of their channel's queue
+    while (resends.size() > 0 && resends[0].at <= cycle + 1) begin
+      resend_t resend;
+      resend = resends.pop_front();
+      wait_queue[resend.channel].push_back('{command: resend.command, at: 0, add_zero: ADD_ZERO_QUEUE});
+    end
 
     // Next wait on each channel
     for (int channel = 0; channel < 4; channel++) begin
@@ -517,7 +563,7 @@ module sfe_tb;
   function automatic int free_queue();
     int queue_id;
     do begin
-      queue_id = random_below(65536);
+      queue_id = random_below(plain_queues ? 32768 : 65536);
     end while (busy_queue.exists(queue_id) || model.records.exists(queue_id));
     return queue_id;
   endfunction
@@ -559,6 +605,9 @@ module sfe_tb;
   endfunction
 
   function automatic bit queues_empty();
+    if (resends.size() > 0) begin
+      return 1'b0;
+    end
     for (int channel = 0; channel < 4; channel++) begin
       if (wait_queue[channel].size() > 0) begin
         return 1'b0;
@@ -605,6 +654,22 @@ module sfe_tb;
     end
   endtask
 
+  // A full bank answers a park with a retry once the add of zero after the
+  // wait has been processed, which the wake bound covers, so no wait port
+  // may stay closed longer than that under a presented wait.
+  localparam longint WAIT_STOP_LIMIT = 2000;
+
+  task automatic expect_ports_open(input string text);
+    $display("NOTE %s: longest wait port stops %0d, %0d, %0d and %0d cycles", text, wait_stop_longest[0],
+             wait_stop_longest[1], wait_stop_longest[2], wait_stop_longest[3]);
+    for (int channel = 0; channel < 4; channel++) begin
+      if (wait_stop_longest[channel] > WAIT_STOP_LIMIT) begin
+        fail($sformatf("%s: wait%0d_ready stayed low for %0d cycles under a presented wait", text, channel,
+                       wait_stop_longest[channel]));
+      end
+    end
+  endtask
+
   // ==========================================================================
   // Register access
   // ==========================================================================
@@ -623,6 +688,7 @@ module sfe_tb;
       waits_counted    = 0;
       releases_counted = 0;
       wakes_counted    = 0;
+      retries_counted  = 0;
     end
     @(negedge clk);
   endtask
@@ -665,6 +731,9 @@ module sfe_tb;
       expect_register(12'h010, 32'(waits_counted), {text, ", WAITS"});
       expect_register(12'h014, 32'(releases_counted), {text, ", RELEASES"});
       expect_register(12'h018, 32'(wakes_counted), {text, ", WAKES"});
+      if (retries_checked) begin
+        expect_register(12'h01C, 32'(retries_counted), {text, ", RETRIES"});
+      end
     end
     for (int bank = 0; bank < 8; bank++) begin
       expect_occupancy(bank, text);
@@ -833,10 +902,11 @@ module sfe_tb;
 
   // Fills a bank with waiters that nothing satisfies yet, eight to a word
   // and one word to a bucket, and returns the words.
-  task automatic fill_bank(input int bank, input int count, input logic [63:0] value, output logic [43:0] words [$]);
+  task automatic fill_bank(input int bank, input int count, input logic [63:0] value, output logic [43:0] words [$],
+                           input bit add_zero = 1'b0);
     int saved_mode;
     saved_mode = add_zero_mode;
-    add_zero_mode = ADD_ZERO_OFF;
+    add_zero_mode = add_zero ? ADD_ZERO_QUEUE : ADD_ZERO_OFF;
     words.delete();
     for (int i = 0; i < (count + 7) / 8; i++) begin
       words.push_back(make_address(bank, 40 + i % (BUCKETS - 40), 100 + i, 1'b0));
@@ -1660,82 +1730,260 @@ module sfe_tb;
   // Run full_bank
   // ==========================================================================
 
+  function automatic int retries_of(int queue_id);
+    return retry_total.exists(queue_id) ? retry_total[queue_id] : 0;
+  endfunction
+
+  task automatic await_woken(input int queue_id, input int limit);
+    for (int waited = 0; waited < limit && !model.was_woken(queue_id); waited++) begin
+      step(1);
+    end
+  endtask
+
+  task automatic await_retry(input int queue_id, input int count, input int limit);
+    for (int waited = 0; waited < limit && retries_of(queue_id) < count; waited++) begin
+      step(1);
+    end
+  endtask
+
+  // Until the queue's wait is in the engine again after its last retry
+  task automatic await_resend(input int queue_id, input int limit);
+    for (int waited = 0; waited < limit && !model.is_parked(queue_id); waited++) begin
+      step(1);
+    end
+  endtask
+
+  // The bank may still be appending parks or walking, so OCCUPANCY is read
+  // until it reaches the value
+  task automatic expect_entries(input int bank, input int entries, input string text);
+    logic [31:0] value;
+    if (model.parked_in_bank(bank) != entries) begin
+      fail($sformatf("%s: the model holds %0d waits in bank %0d, the case expects %0d", text, model.parked_in_bank(bank),
+                     bank, entries));
+    end
+    for (int waited = 0; waited <= 2000; waited += 100) begin
+      read_register(12'h020 + 12'(4 * bank), value);
+      if (value == 32'(entries)) begin
+        return;
+      end
+      step(100);
+    end
+    fail($sformatf("%s: OCCUPANCY %0d reads %0d, expected %0d", text, bank, value, entries));
+  endtask
+
   task automatic run_full_bank();
     logic [43:0] words [$];
     logic [43:0] first_word;
-    logic [43:0] second_word;
+    logic [43:0] last_word;
+    logic [43:0] patient_word;
+    logic [43:0] semaphore;
+    logic [43:0] other_word;
+    logic [43:0] free_channel_word;
+    logic [43:0] crowd_words [$];
     logic [31:0] stalls;
-    logic [31:0] stalls_later;
+    int          last_entry;
+    int          patient;
     int          first_park;
-    int          second_park;
-    int          third_park;
+    int          crowd [$];
     int          other_queue;
     int          free_channel_queue;
-    bit          ready_seen;
+    int          reuse;
+    int          contrast;
+    int          retried;
+    longint      retry_cycle;
+    longint      resend_cycle;
+    longint      transient;
+    longint      overwrite;
+    longint      start;
 
     stalls_expected_zero = 1'b0;
-    add_zero_mode = ADD_ZERO_OFF;
-    fill_bank(1, 128, 64'h77, words);
-    expect_register(12'h024, 32'd128, "OCCUPANCY 1 of a full bank");
-    expect_register(12'h044, 32'd0, "STALLS 1 before the full bank stalls");
+    retries_checked      = 1'b1;
+    plain_queues         = 1'b1;
 
-    // Two more parks on channel 2 take both of its slots in bank 1
-    $display("CASE wait ports stop at a full bank");
-    first_word  = make_address(1, 2, 4000, 1'b0);
-    second_word = make_address(1, 3, 4001, 1'b0);
-    first_park  = send_wait(2, first_word, EQUAL, 1'b1, 64'h55);
-    second_park = send_wait(2, second_word, EQUAL, 1'b1, 64'h56);
-    step(40);
-    other_queue = send_wait(2, make_address(0, 4, 4002, 1'b0), EQUAL, 1'b1, 64'h57);
-    ready_seen = 1'b0;
-    for (int i = 0; i < 100; i++) begin
-      step(1);
-      ready_seen |= wait_ready[2];
+    // Every wait has its add of zero, so each of them could retry, but
+    // none may while the bank has a free entry
+    $display("CASE 127 waits and one more fill bank 1 without a retry");
+    fill_bank(1, 127, 64'h77, words, 1'b1);
+    expect_entries(1, 127, "bank 1 with one free entry");
+    last_word  = make_address(1, 4, 4010, 1'b0);
+    last_entry = send_wait(0, last_word, EQUAL, 1'b1, 64'h60);
+    settle(400);
+    expect_parked(last_entry, "wait into the last free entry");
+    expect_entries(1, 128, "full bank 1");
+    if (retries_counted != 0) begin
+      fail($sformatf("%0d retries while bank 1 filled", retries_counted));
     end
-    if (ready_seen || wait_queue[2].size() == 0) begin
-      fail("wait2 accepted while both of its slots in the full bank were held");
+
+    // Without a release to its word a park in the full bank keeps its slot
+    $display("CASE a park in the full bank waits for a release to its word");
+    add_zero_mode = ADD_ZERO_OFF;
+    patient_word  = make_address(1, 12, 4012, 1'b0);
+    patient       = send_wait(3, patient_word, EQUAL, 1'b1, 64'h62);
+    add_zero_mode = ADD_ZERO_QUEUE;
+    await_handshake(patient, 200);
+    step(500);
+    expect_parked(patient, "park without a release to its word");
+    send_release(1, ADD, patient_word, 1'b1, 64'd0);
+    await_retry(patient, 1, 2000);
+    if (retries_of(patient) == 0) begin
+      fail("park in the full bank not retried after a release to its word");
     end
-    free_channel_queue = send_wait(0, make_address(4, 5, 4003, 1'b0), EQUAL, 1'b1, 64'h58);
-    step(40);
-    expect_parked(free_channel_queue, "wait0 while the full bank holds wait2");
+    send_release(1, STORE, patient_word, 1'b1, 64'h62);
+    await_woken(patient, 4000);
+    expect_woken(patient, "retried park after its value was written");
+
+    // Four waits to the full bank on wait2, then waits to other banks. The
+    // add of zero after each of the four gets it a retry, which frees its
+    // slot, so wait2 keeps accepting.
+    $display("CASE wait ports stay open at a full bank");
+    first_word = make_address(1, 2, 4000, 1'b0);
+    crowd_words.delete();
+    crowd.delete();
+    for (int i = 0; i < 4; i++) begin
+      crowd_words.push_back(i == 0 ? first_word : make_address(1, 3 + 2 * i, 4000 + i, 1'b0));
+      crowd.push_back(send_wait(2, crowd_words[i], EQUAL, 1'b1, 64'h55 + 64'(i)));
+    end
+    first_park         = crowd[0];
+    other_word         = make_address(0, 4, 4002, 1'b0);
+    free_channel_word  = make_address(4, 5, 4003, 1'b0);
+    other_queue        = send_wait(2, other_word, EQUAL, 1'b1, 64'h57);
+    free_channel_queue = send_wait(0, free_channel_word, EQUAL, 1'b1, 64'h58);
+    await_handshake(other_queue, int'(WAIT_STOP_LIMIT));
+    step(100);
+    expect_parked(other_queue, "wait2 behind four waits to the full bank");
+    expect_parked(free_channel_queue, "wait0 beside the full bank");
+    foreach (crowd[i]) begin
+      if (retries_of(crowd[i]) == 0) begin
+        fail($sformatf("wait of queue 0x%04h to the full bank not retried", crowd[i]));
+      end
+    end
     read_register(12'h044, stalls);
     if (stalls == 0) begin
-      fail("STALLS 1 did not count while parks waited");
+      fail("STALLS 1 did not count while parks waited for their retry");
+    end
+    expect_register(12'h024, 32'd128, "OCCUPANCY 1 while retries go on");
+
+    // The write comes while each wait is in the engine or between its retry
+    // and its resend. In the second case the add of zero after the resend
+    // carries the value.
+    $display("CASE retried waits woken after their values are written");
+    foreach (crowd[i]) begin
+      send_release(i % 2, STORE, crowd_words[i], 1'b1, 64'h55 + 64'(i));
+    end
+    foreach (crowd[i]) begin
+      await_woken(crowd[i], 4000);
+      expect_woken(crowd[i], "retried wait after its value was written");
+    end
+    settle(1000);
+
+    // The stated cost of a retry: a value written and overwritten between
+    // the retry and the resend is never seen by the resend
+    $display("CASE semaphore reuse across a retry");
+    semaphore = make_address(1, 8, 4006, 1'b0);
+    send_release(1, STORE, semaphore, 1'b1, 64'd0);
+    settle(100);
+    reuse = send_wait(1, semaphore, EQUAL, 1'b1, 64'd1);
+    await_retry(reuse, 1, 2000);
+    if (retries_of(reuse) == 0) begin
+      fail("semaphore reuse: the wait to the full bank was not retried");
+    end else begin
+      retry_cycle = model.records[reuse].retry_cycle;
+      send_release(0, STORE, semaphore, 1'b1, 64'd1);
+      send_release(0, STORE, semaphore, 1'b1, 64'd0);
+      await_resend(reuse, 3000);
+      resend_cycle   = model.records[reuse].handshake_cycle;
+      transient      = model.release_cycles[word_of(semaphore)][$ - 1];
+      overwrite      = model.release_cycles[word_of(semaphore)][$];
+      if (!model.is_parked(reuse) || resend_cycle <= retry_cycle) begin
+        fail("semaphore reuse: the retried wait was not sent again");
+      end else if (transient <= retry_cycle || overwrite >= resend_cycle) begin
+        fail($sformatf("semaphore reuse: writes at cycles %0d and %0d, not between the retry at %0d and the resend at %0d",
+                       transient, overwrite, retry_cycle, resend_cycle));
+      end else begin
+        await_retry(reuse, 2, 2000);
+        if (model.was_woken(reuse)) begin
+          fail("semaphore reuse: the resend was woken by a value overwritten before it");
+        end else begin
+          $display("NOTE semaphore reuse: value 1 at cycle %0d, overwritten at cycle %0d, fell between the retry at cycle %0d and the resend at cycle %0d and was not seen, as a retry allows",
+                   transient, overwrite, retry_cycle, resend_cycle);
+        end
+      end
     end
 
-    // A release wakes one waiting park without an entry
-    $display("CASE a release wakes a waiting park");
-    send_release(0, STORE, first_word, 1'b1, 64'h55);
-    settle(300);
-    expect_woken(first_park, "waiting park woken without an entry");
-    expect_parked(other_queue, "wait2 after its slot came back");
-    third_park = send_wait(2, make_address(1, 6, 4004, 1'b0), EQUAL, 1'b1, 64'h59);
-    step(60);
-    read_register(12'h044, stalls_later);
-    if (stalls_later <= stalls) begin
-      fail("STALLS 1 stopped counting while a park waited");
-    end
-    expect_register(12'h024, 32'd128, "OCCUPANCY 1 while parks wait");
+    // The same two writes right after the handshake of a wait that has no
+    // add of zero. Its first release satisfies it, so it must be woken.
+    $display("CASE transient value while a wait is in the full bank");
+    add_zero_mode = ADD_ZERO_OFF;
+    start    = cycle + 4;
+    contrast = send_wait(3, semaphore, EQUAL, 1'b1, 64'd1, start);
+    send_release(0, STORE, semaphore, 1'b1, 64'd1, start + 1);
+    send_release(0, STORE, semaphore, 1'b1, 64'd0, start + 2);
+    add_zero_mode = ADD_ZERO_QUEUE;
+    await_woken(contrast, 2000);
+    expect_woken(contrast, "transient value while the wait was in the full bank");
+    send_release(0, STORE, semaphore, 1'b1, 64'd1);
+    await_woken(reuse, 4000);
+    expect_woken(reuse, "semaphore reuse, after the lasting write");
+    settle(1000);
 
-    // A wake frees entries and both waiting parks go in
-    $display("CASE a wake frees the full bank");
-    send_release(1, STORE, words[0], 1'b1, 64'h77);
-    settle(600);
-    expect_parked(second_park, "second waiting park after entries were freed");
-    expect_parked(third_park, "third waiting park after entries were freed");
-    expect_register(12'h024, 32'd122, "OCCUPANCY 1 after eight wakes and two parks");
-    send_release(0, STORE, second_word, 1'b1, 64'h56);
-    send_release(1, STORE, make_address(1, 6, 4004, 1'b0), 1'b1, 64'h59);
-    send_release(0, STORE, make_address(0, 4, 4002, 1'b0), 1'b1, 64'h57);
-    send_release(1, STORE, make_address(4, 5, 4003, 1'b0), 1'b1, 64'h58);
+    // Ten waits for eight free entries: exactly two may retry
+    $display("CASE ten waits for eight free entries");
+    send_release(0, STORE, words[0], 1'b1, 64'h77);
+    settle(400);
+    expect_entries(1, 120, "bank 1 after eight wakes");
+    crowd_words.delete();
+    crowd.delete();
+    start = cycle + 4;
+    for (int i = 0; i < 10; i++) begin
+      crowd_words.push_back(make_address(1, 20 + i, 4020 + i, 1'b0));
+      crowd.push_back(send_wait(i % 4, crowd_words[i], EQUAL, 1'b1, 64'h61, start));
+    end
+    retried = 0;
+    for (int waited = 0; waited < 2000 && retried < 2; waited++) begin
+      step(1);
+      retried = 0;
+      foreach (crowd[i]) begin
+        retried += retries_of(crowd[i]) > 0;
+      end
+    end
+    step(100);
+    retried = 0;
+    foreach (crowd[i]) begin
+      retried += retries_of(crowd[i]) > 0;
+    end
+    if (retried != 2) begin
+      fail($sformatf("ten waits for eight free entries: %0d retried, expected 2", retried));
+    end
+    expect_entries(1, 128, "bank 1 after ten waits for eight entries");
+
+    // A wake frees entries, and the resends of the two take them
+    send_release(1, STORE, words[1], 1'b1, 64'h77);
+    foreach (crowd[i]) begin
+      await_resend(crowd[i], 3000);
+      expect_parked(crowd[i], "resend after a wake freed entries");
+    end
+    settle(1000);
+    expect_occupancy(1, "after the resends took freed entries");
+
+    // Drain
+    send_release(0, STORE, last_word, 1'b1, 64'h60);
+    send_release(1, STORE, other_word, 1'b1, 64'h57);
+    send_release(0, STORE, free_channel_word, 1'b1, 64'h58);
+    foreach (crowd_words[i]) begin
+      send_release(i % 2, STORE, crowd_words[i], 1'b1, 64'h61);
+    end
+    words.delete(0);
     words.delete(0);
     drain_words(words, 64'h77);
     expect_register(12'h024, 32'd0, "OCCUPANCY 1 after the drain");
+    expect_ports_open("full_bank");
+    check_counters("full_bank");
 
     // Clear resets every stall count
     write_register(12'h00C, 32'h1);
     stalls_expected_zero = 1'b1;
     add_zero_mode = ADD_ZERO_QUEUE;
+    plain_queues  = 1'b0;
   endtask
 
   // ==========================================================================
@@ -1751,10 +1999,10 @@ module sfe_tb;
   localparam int STREAM_RELEASING = 3;
   localparam int STREAM_DONE      = 4;
 
-  // A stream that stands still this long has hung. The limit is twice the
-  // 2,000-cycle wake bound, which already covers four walks of a full bank.
-  localparam longint HANG_CYCLES        = 4000;
-  localparam longint RETRY_DELAY_CYCLES = 64;
+  // The streams have hung when none of them has issued a command or seen a
+  // wake, a retry or a release taken for this long. The limit is twice the
+  // longest resend delay, which is itself above the 2,000-cycle wake bound.
+  localparam longint HANG_CYCLES = 8192;
 
   // Queues of the case
   localparam int HANG_FILLERS  = 137;
@@ -1777,6 +2025,7 @@ module sfe_tb;
   longint          stream_presented [int];
   longint          stream_first_presented [int];
   longint          stream_ticket [int];
+  longint          stream_released [int];
   longint          stream_progress;
   longint          port_ready_cycle [4];
 
@@ -1784,38 +2033,108 @@ module sfe_tb;
   // Wait retry encoding
   // ==========================================================================
 
-  // A retry wake answers a wait that the engine will not park, and its
-  // parser sends the wait again after RETRY_DELAY_CYCLES. The specification
-  // does not yet say how a retry is marked in wakeN_data. These two
-  // functions are the only place that decodes it, and until the encoding is
-  // defined no wake is a retry. Retries are honoured only with
-  // +wait_retry=1.
+  // A retry sets bit 15 of wakeN_data over queue ID bits 14:0. Parsers keep
+  // bit 15 of their queue IDs clear, but most runs draw IDs from all 16 bits,
+  // and the engine ORs that bit into the retry bit of their wakes. Such a
+  // transfer is read as the wake of the queue that sent bit 15 when that
+  // wake is legal, and otherwise as a retry.
+  function automatic bit decode_answer(logic [15:0] data, output int queue_id);
+    int plain;
+    int marked;
+    plain    = int'(data[14:0]);
+    marked   = int'(data);
+    queue_id = marked;
+    if (!data[15]) begin
+      return 1'b0;
+    end
+    if (model.is_parked(marked) && model.may_wake(marked)) begin
+      return 1'b0;
+    end
+    if (model.is_parked(plain)) begin
+      queue_id = plain;
+      return 1'b1;
+    end
+    if (model.is_parked(marked)) begin
+      return model.may_retry(marked);
+    end
+    queue_id = plain;
+    return 1'b1;
+  endfunction
+
   function automatic bit wake_is_retry(logic [15:0] data);
-    return 1'b0;
+    int queue_id;
+    return decode_answer(data, queue_id);
   endfunction
 
-  function automatic int retry_queue_of(logic [15:0] data);
-    return int'(data);
+  function automatic int wake_queue_of(logic [15:0] data);
+    int queue_id;
+    void'(decode_answer(data, queue_id));
+    return queue_id;
   endfunction
 
-  // The wait leaves the engine without a wake, and its stream sends it again
+  // ==========================================================================
+  // Resend after a retry
+  // ==========================================================================
+
+  // A parser waits at least one full walk of a bank before it sends a
+  // retried wait again, and doubles the delay for each further retry of the
+  // same wait in a row up to 4,096 cycles, so that a full bank is not
+  // flooded with adds of zero. Resends join their channel's queue behind the
+  // waits already there.
+  localparam longint RESEND_DELAY_CYCLES = 256;
+  localparam int     RESEND_DOUBLINGS    = 4;
+
+  int retries_shown;
+
+  initial begin
+    retries_shown = 0;
+  end
+
+  function automatic longint resend_delay(int queue_id);
+    int repeats;
+    repeats = retry_count[queue_id] - 1;
+    repeats = repeats > RESEND_DOUBLINGS ? RESEND_DOUBLINGS : repeats;
+    return RESEND_DELAY_CYCLES << repeats;
+  endfunction
+
+  // The wait leaves the engine without a wake, and its parser or its stream
+  // sends it again later
   function automatic void retry_wait(int channel, int queue_id);
-    if (!model.is_parked(queue_id) || !stream_state.exists(queue_id)) begin
-      fail($sformatf("retry on wake%0d for queue 0x%04h, which has no wait in the engine", channel, queue_id));
+    resend_t resend;
+    int      position;
+    longint  reference;
+
+    // Retry bound, checked while the wake port stayed ready
+    reference = model.retry_reference(queue_id, cycle);
+    if (reference >= 0 && reference > wake_ready_low_cycle[channel] && cycle - reference > model.wake_timeout) begin
+      fail($sformatf("retry of queue 0x%04h at cycle %0d, %0d cycles after its release or the last park of bank %0d",
+                     queue_id, cycle, cycle - reference, model.records[queue_id].bank));
+    end
+    if (!model.retry_handshake(cycle, channel, queue_id)) begin
       return;
     end
-    if (model.records[queue_id].bank / 4 != channel) begin
-      fail($sformatf("retry of queue 0x%04h (bank %0d) on wake%0d", queue_id, model.records[queue_id].bank, channel));
+    retry_count[queue_id] = retry_count.exists(queue_id) ? retry_count[queue_id] + 1 : 1;
+    retry_total[queue_id] = retries_of(queue_id) + 1;
+    if (retries_shown < 40) begin
+      $display("NOTE cycle %0d: retry of queue 0x%04h on wake%0d, resent in %0d cycles", cycle, queue_id, channel,
+               resend_delay(queue_id));
     end
-    if (model.records[queue_id].required_cause >= 0) begin
-      model.required_open--;
+    retries_shown++;
+
+    if (stream_state.exists(queue_id)) begin
+      stream_state[queue_id] = STREAM_IDLE;
+      stream_at[queue_id]    = cycle + resend_delay(queue_id);
+      stream_progress        = cycle;
+      return;
     end
-    model.records[queue_id].parked = 1'b0;
-    busy_queue.delete(queue_id);
-    stream_state[queue_id] = STREAM_IDLE;
-    stream_at[queue_id]    = cycle + RETRY_DELAY_CYCLES;
-    stream_progress        = cycle;
-    $display("NOTE cycle %0d: retry of queue 0x%04h on wake%0d", cycle, queue_id, channel);
+    resend.command = model.records[queue_id].command;
+    resend.channel = model.records[queue_id].channel;
+    resend.at      = cycle + resend_delay(queue_id);
+    position = resends.size();
+    while (position > 0 && resends[position - 1].at > resend.at) begin
+      position--;
+    end
+    resends.insert(position, resend);
   endfunction
 
   // ==========================================================================
@@ -1865,6 +2184,7 @@ module sfe_tb;
     command = stream_commands[queue_id][stream_step[queue_id]];
     channel = stream_channel[queue_id];
     stream_issued[queue_id] = cycle;
+    stream_progress         = cycle;
     if (command.is_wait) begin
       void'(send_wait(channel, command.address, command.predicate, 1'b1, command.value, 0, queue_id));
       stream_presented[queue_id] = -1;
@@ -1914,6 +2234,7 @@ module sfe_tb;
         end
         STREAM_RELEASING: begin
           if (releases_taken[stream_channel[queue_id] % 2] >= stream_ticket[queue_id]) begin
+            stream_released[queue_id] = cycle;
             finish_step(queue_id);
           end
         end
@@ -2041,22 +2362,20 @@ module sfe_tb;
                    stalls));
   endtask
 
-  // 137 queues wait for word A in bank 1. They take its 128 entries and both
-  // park slots of every channel, and the last waits at wait0. Queue 0x0100
-  // then waits for word B in bank 4 and writes A once woken, and queue
-  // 0x0101 writes B. With every wait port closed, the wait of queue 0x0100
-  // cannot be taken and A is never written.
+  // 137 queues wait for word A in bank 1, which has 128 entries. Queue
+  // 0x0100 then waits for word B in bank 4 and writes A once woken, and
+  // queue 0x0101 writes B. If the parks beyond the bank's entries kept their
+  // slots, every wait port would close, the wait of queue 0x0100 could not
+  // be taken and A would never be written. With retries those waits go back
+  // to their streams and come again after the resend delay.
   task automatic run_full_bank_hang();
     logic [43:0] word_a;
     logic [43:0] word_b;
     longint      last_presented;
     bit          started;
-    int          retry_setting;
 
-    if ($value$plusargs("wait_retry=%d", retry_setting)) begin
-      wait_retry_on = retry_setting != 0;
-    end
     stalls_expected_zero = 1'b0;
+    retries_checked      = 1'b1;
     port_ready_cycle     = '{-1, -1, -1, -1};
     word_a = make_address(1, 9, 5000, 1'b0);
     word_b = make_address(4, 10, 5001, 1'b0);
@@ -2109,15 +2428,36 @@ module sfe_tb;
                        streams_unfinished(), word_of(word_a)));
       end
     end else begin
-      $display("NOTE every queue stream completed at cycle %0d", cycle);
+      $display("NOTE every queue stream completed at cycle %0d after %0d retries", cycle, model.retries_seen);
     end
+
+    // Each release to A walks the whole chain, so the ones shortly before
+    // the write that satisfies the chain delay its wakes
+    if (stream_released.exists(HANG_RELEASER)) begin
+      int earlier;
+      earlier = 0;
+      foreach (model.release_cycles[word_of(word_a)][i]) begin
+        earlier += model.release_cycles[word_of(word_a)][i] >= stream_released[HANG_RELEASER] - 2048 &&
+                  model.release_cycles[word_of(word_a)][i] < stream_released[HANG_RELEASER];
+      end
+      $display("NOTE word 0x%0h written at cycle %0d, after %0d other releases to it in the 2,048 cycles before",
+               word_of(word_a), stream_released[HANG_RELEASER], earlier);
+    end
+    if (model.retries_seen == 0) begin
+      fail("full_bank_hang: no wait was retried, although 137 waits went to a bank of 128 entries");
+    end
+
+    // The adds of zero walk a chain of up to 128 waiters each, which holds
+    // the parks behind them, so the ports stop for long while the bank fills
+    // whatever the retry rule. The stops are only reported here.
+    $display("NOTE full_bank_hang: longest wait port stops %0d, %0d, %0d and %0d cycles", wait_stop_longest[0],
+             wait_stop_longest[1], wait_stop_longest[2], wait_stop_longest[3]);
 
     settle(4000);
 
     // Clear resets every stall count
     write_register(12'h00C, 32'h1);
     stalls_expected_zero = 1'b1;
-    wait_retry_on        = 1'b0;
   endtask
 
   // ==========================================================================
@@ -2457,7 +2797,7 @@ module sfe_tb;
     foreach (held[i]) begin
       held[i] = 0;
     end
-    expect_register(12'h01C, 32'h0, "unmapped 0x01C");
+    expect_register(12'h01C, 32'h0, "RETRIES is read only");
     expect_register(12'h060, 32'h0, "unmapped 0x060");
     expect_register(12'h080, 32'h0, "unmapped 0x080");
     expect_register(12'hFFC, 32'h0, "unmapped 0xFFC");
@@ -3301,8 +3641,8 @@ module sfe_tb;
     end
 
     total = test_errors + model.error_count + checker_errors + master_errors;
-    $display("RESULT cycles %0d waits %0d releases %0d wakes %0d errors %0d", cycle, model.waits_seen,
-             model.releases_seen, model.wakes_seen, total);
+    $display("RESULT cycles %0d waits %0d releases %0d wakes %0d retries %0d errors %0d", cycle, model.waits_seen,
+             model.releases_seen, model.wakes_seen, model.retries_seen, total);
     if (total == 0) begin
       $display("BENCH PASS");
     end else begin
