@@ -596,7 +596,7 @@ from the centre to an end bank is about 200 ps on each side.
    Collector loop               0.54 T (wire both ways, grant)   0.17 T clock to pin, then 0.17 T from
                                                                  ``wake_pop`` to the head register
    Static IR drop               2%                               1%
-   Clock skew                   100 ps across the hierarchy      measured flat
+   Clock skew                   its registers and bank pins      a window of insertion delay
    ===========================  ===============================  ======================================
 
 The port delays of the bank's own constraints follow from this split. The
@@ -634,6 +634,61 @@ uncertainty and the skew between the levels, as for every boundary path. The
 top also holds ``wake_pop`` for 0.06 T after the edge, because hold repair
 inside the bank would eat the bank's setup window, while the top's share of
 the loop has slack for the delay. Flat timing of the loop judges the result.
+
+The skew target of 100 ps counts every register and SRAM clock pin on
+``clk`` at both levels, registers behind clock gates included, as flat timing
+measures it: the late arrivals with the 5% derate, and the early arrivals
+alike. A clock gate's own clock pin lies ahead of its leaves by construction,
+and its gating check holds it instead. A bank sink arrives at its bank's
+clock pin plus its insertion delay inside the bank, so the bank's share of
+the target is a window of insertion delay, which the top's own arrivals place.
+The routed top of run 26, extracted with sign-off's rules, gives the
+arrivals listed below.
+
+.. table:: Skew window of the bank (late arrivals, ps)
+
+   ======  ==============  ===============  =============  ===========
+   Corner  Top registers   Bank clock pins  Bank window    Run 26 bank
+   ======  ==============  ===============  =============  ===========
+   SS      815.7 to 906.9  585.6 to 597.1   231 to 309     279 to 353
+   TT      621.1 to 704.8  466.7 to 476.9   148 to 234     211 to 268
+   FF      518.2 to 599.9  404.0 to 413.9   106 to 194     173 to 224
+   ======  ==============  ===============  =============  ===========
+
+A margin of 10 ps is kept for OCV beyond the derate and for the difference
+between each level's own extraction and the flat netlist, where hold inside
+a block read 4 to 6 ps worse than in the block alone. The top spreads 91.2 ps
+over its own 3,905 registers at SS, from the wake collector's tail flops on
+the north gates tap to the bank reset and port gating flops on the bank
+clock nets, so a split that adds the two levels' spreads would leave the bank
+nothing. The bank's sinks must instead lie within the top's spread. No bank
+sink may arrive earlier than the top's latest register less 90 ps, or later
+than the top's earliest register plus 90 ps, which gives the window of the
+table, counted from the bank clock pin. It is 77 ps wide at SS (86 ps at TT,
+88 ps at FF), and its centre at SS lies 8 ps after the 262 ps at which the
+top's delay cells expect the bank's registers. Any narrowing of the top's own
+spread widens the window by as much.
+
+Run 26's bank missed the window at every corner. Its mean register arrived
+44 ps after the top's expectation at SS, and its SRAM clock pins, each one
+buffer after a register leaf, 44 ps after the window's end. The bank's tree
+therefore has strong SLVT clock gates (ICGx4 for the bank gate, ICGx2 for
+the group gates), which take about 48 ps off every insertion at SS, and leaf
+clusters of 12 sinks within 15 um. Each SRAM clock pin has a BUFx4 of its
+own, fed from the net that drives the nearest register leaf buffer, so that
+the SRAMs arrive after the registers but inside the window. That keeps some
+useful skew for the release bucket's path into the SRAM addresses, which
+missed setup by 22 ps at global routing with the SRAMs level with their
+leaf's registers (a BUFx12f in place of the BUFx4). The
+registers more than 15 ps ahead of the median at SS get one buffer more, and
+the free entry flops keep their one buffer of useful skew, both inside the
+window.
+
+The bank routed with this tree clocks its sinks from 241 to 309 ps at SS,
+184 to 236 ps at TT and 154 to 197 ps at FF, with its registers alone within
+42, 34 and 31 ps. The SRAM clock pins come last, and ``u_waiter_lo`` ends
+0.2, 1.5 and 2.3 ps past the window, inside the margin but outside the
+share, so the SRAM clock buffers still need trimming.
 
 10. Late Change
 ===============

@@ -42,8 +42,6 @@ set place_options        {-routability_driven}
 # every clock gate's enable path would otherwise lose.
 set cts_buffers          {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_root_buffer      BUFx12f_ASAP7_75t_SL
-set cts_cluster_size     20
-set cts_cluster_diameter 25
 set cts_detached_masters $macros
 set hold_margin          10
 # Setup is repaired with a margin, since sign-off read the routed bank 9.2

@@ -19,10 +19,16 @@ set_flow_dont_use
 
 repair_clock_inverters
 
+# A level may size its clock gates, whose delay is part of every insertion
+# below them, before the tree builder balances around them
+if {[llength [info procs size_clock_gates]]} {
+  size_clock_gates
+}
+
 # The tree builder puts SRAM clock pins on a macro tree of their own, which
 # clocked them well ahead of the registers. They are taken off the tree here
-# and each gets its own buffer beside the nearest register leaf's once the
-# tree is built.
+# and each gets its own buffer near the nearest register leaf once the tree
+# is built, fed as the level's clock.tcl says, or else from that leaf.
 set detached [detach_clock_pins $cts_detached_masters]
 
 # Dummy loads are left out, because with two corners loaded the tree builder
@@ -31,19 +37,32 @@ set detached [detach_clock_pins $cts_detached_masters]
 # the nets below the trunk's taps.
 set trunk_args {}
 if {[llength [info procs build_clock_trunk]]} {
-  set trunk_args [list -clk_nets [build_clock_trunk]]
+  set trunk_nets [build_clock_trunk]
+  # A level may move sinks off the taps again, such as registers that
+  # launch into a hardened block beside it
+  if {[llength [info procs clock_band_registers]]} {
+    set trunk_nets [clock_band_registers $trunk_nets]
+  }
+  set trunk_args [list -clk_nets $trunk_nets]
 }
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   {*}$trunk_args
 
-attach_clock_pins $detached $cts_root_buffer
+if {[llength [info procs attach_sram_clocks]]} {
+  attach_sram_clocks $detached
+} else {
+  attach_clock_pins $detached $cts_root_buffer
+}
 if {[llength [info procs split_wide_clock_leaves]]} {
   split_wide_clock_leaves
 }
 if {[info exists delayed_clock_registers]} {
   delay_clock_pins $delayed_clock_registers $delayed_clock_buffer
+}
+if {[llength [info procs delay_early_clock_pins]]} {
+  delay_early_clock_pins
 }
 
 # ============================================================================
