@@ -299,8 +299,14 @@ The wakes follow the rules below.
 7. The order of wakes on different words is free.
 
 With ``wakeN_ready`` held high, every required wake is delivered within
-2,000 cycles of its release handshake. This covers four full walks of a
-bank's release queue over 128 waiters.
+2,400 cycles of its release handshake. A release can find eight releases of
+its bank ahead of it (three in the input buffers of both release ports, four
+on the bank bus and in the bank's release queue, and one being walked), so
+its own walk is the ninth, and each walk of up to 128 waiters takes 256
+cycles of walk steps and at most nine more for its start, the parks answered
+before it and, after the last, the path to the wake port (9 x 265 = 2,385
+cycles). A walk that waits for space in its bank's wake queue adds those
+cycles.
 
 A wait answered with a retry (section 8) is not woken. Its resend is a new
 wait in every rule of this section. The order of a retry against any wake is
@@ -452,9 +458,9 @@ park first, only in cycles in which no walk is in progress, and the bank
 takes no further release while one of them waits. The wakes of a walk in
 progress therefore go first. The retry leaves on the wait's wake channel with
 the retry bit set (section 4.3). With ``wakeN_ready`` held high it leaves
-within 2,000 cycles of the handshake of the release of condition 2, or of the
-handshake of the wait that took the bank's last free entry if that came
-later.
+within the 2,400 cycles of section 6.3, counted from the handshake of the
+release of condition 2, or of the handshake of the wait that took the bank's
+last free entry if that came later.
 
 A retried wait counts as not accepted from its retry on. At the ports this
 means that a retry is allowed only when both of the following hold, and that
@@ -543,11 +549,11 @@ first, and one for every 4,352 cycles or more once its delay has reached
 cycles. While the walks of a bank exceed its time, its release queue fills
 and the release ports stop as section 6.4 describes, for every bank while a
 port's input buffer holds a release to it. A release queued behind such walks
-can then wait for more than the four walks that the 2,000 cycles of section
-6.3 cover. In the testbench's full_bank_hang run, the write that satisfies
-128 waiters waited behind seven walks of 128 waiters, made by the adds of
-zero of the waits sent to the full bank, and its last 26 wakes left within
-73 cycles after that limit. A wait that no release ever
+then waits for up to eight of them, which the 2,400 cycles of section 6.3
+cover. In the testbench's full_bank_hang run, the write that satisfies 128
+waiters waited behind seven walks of 128 waiters, made by the adds of zero of
+the waits sent to the full bank, and its last wake left 2,051 cycles after
+its handshake. A wait that no release ever
 satisfies, such as one with a reserved predicate, is retried in this way for
 as long as its queue resends it and the bank stays full.
 
@@ -626,7 +632,7 @@ The counters are 32 bits wide and wrap. They are kept in the ``clk`` domain
 and count only while ``count_enable`` is 1. ``WAITS``, ``RELEASES``,
 ``WAKES`` and ``RETRIES`` settle within 32 ``clk`` cycles of the last port
 transfer. ``OCCUPANCY`` and ``STALLS`` follow the work of the bank, which can
-go on for up to 2,000 cycles after the last transfer when long chains are
+go on for up to 2,400 cycles after the last transfer when long chains are
 walked, because a park joins its chain only when the walk of its bucket has
 ended.
 
@@ -705,7 +711,8 @@ The runs are selected by ``+test=NAME`` and ``+seed=N``, as listed below.
    full_bank_hang    137 queues waiting on one word of one bank and a queue whose wait comes
                      before the word's only release, each a command stream that resends
                      after a retry, failing when no stream advances for 8,192 cycles (the
-                     case of message model fault 5), run by ``make bench-full-bank-hang``
+                     case of message model fault 5), run at the end of full_bank and alone
+                     by ``make bench-full-bank-hang``
    backpressure      wake ready held low and toggled under traffic, and the round-robin order
                      of four banks with queued wakes on each wake channel
    latency           head-of-chain latency over both SRAM slot phases with the other banks of

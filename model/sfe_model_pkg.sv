@@ -208,7 +208,7 @@ package sfe_model_pkg;
 
     function new();
       next_order    = 0;
-      wake_timeout  = 2000;
+      wake_timeout  = 2400;
       required_open = 0;
       error_count   = 0;
       waits_seen    = 0;

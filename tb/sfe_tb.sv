@@ -302,8 +302,12 @@ module sfe_tb;
   // Last cycle with each wake port not ready
   longint        wake_ready_low_cycle [2];
 
+  // Wake bound with wakeN_ready high, counted from the release handshake
+  localparam longint WAKE_BOUND_CYCLES = 2400;
+
   initial begin
     model                = new();
+    model.wake_timeout   = WAKE_BOUND_CYCLES;
     cycle                = 0;
     test_errors          = 0;
     add_zero_mode        = ADD_ZERO_QUEUE;
@@ -657,7 +661,7 @@ module sfe_tb;
   // A full bank answers a park with a retry once the add of zero after the
   // wait has been processed, which the wake bound covers, so no wait port
   // may stay closed longer than that under a presented wait.
-  localparam longint WAIT_STOP_LIMIT = 2000;
+  localparam longint WAIT_STOP_LIMIT = WAKE_BOUND_CYCLES;
 
   task automatic expect_ports_open(input string text);
     $display("NOTE %s: longest wait port stops %0d, %0d, %0d and %0d cycles", text, wait_stop_longest[0],
@@ -1984,6 +1988,9 @@ module sfe_tb;
     stalls_expected_zero = 1'b1;
     add_zero_mode = ADD_ZERO_QUEUE;
     plain_queues  = 1'b0;
+
+    // Hang case of a bank filled by queue streams
+    run_full_bank_hang();
   endtask
 
   // ==========================================================================
@@ -2001,7 +2008,7 @@ module sfe_tb;
 
   // The streams have hung when none of them has issued a command or seen a
   // wake, a retry or a release taken for this long. The limit is twice the
-  // longest resend delay, which is itself above the 2,000-cycle wake bound.
+  // longest resend delay, which is itself above the wake bound.
   localparam longint HANG_CYCLES = 8192;
 
   // Queues of the case
