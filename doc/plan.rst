@@ -153,9 +153,9 @@ handshake, for a waiter at the head of its chain with wake ready held high.
    Cycle  Stage
    =====  ================================================================
    0      release handshake, input register loads
-   1      hash, credit check, age order, per-bank band register loads
-   2      south band wire, then in the bank the bucket lookup, RRB write
-          and SRAM read address
+   1      hash, credit check, age order, south band wire, load of the
+          band register beside the bank
+   2      bucket lookup in the bank, RRB write and SRAM read address
    3      SRAM read, entry register loads
    4      predicate compare and unlink, wake queue push
    5      collector grant and bank pop, output buffer loads
@@ -492,6 +492,18 @@ band. At 30.8 um the same trial had no such detour in the north band, and
 its setup before repair improved from -777.6 ps to -145.0 ps. The die is
 993.4 x 148.5 um (aspect 6.7).
 
+The registers that launch the park and release buses stand beside the pins
+of their own bank, in a placement region of a few rows next to the bank's
+edge for each bank and bus. Their clock gates go with them, and their clock
+comes from the bank's own clock pin through a short delay chain, so that a
+bus is launched on the clock branch of the bank that captures it. The long
+wire from the routers at the centre then lies ahead of the band register,
+where the top has the whole cycle for the multiplexer and the wire, and the
+band path itself is a flop, an inverter and a short wire. Left
+free, placement drew these registers to the centre, where their inputs come
+from, and the routed top of run 26 took up to 589 ps from the clock pin of
+a band register to the pins of bank 0.
+
 The wait router needs the release router's sequence numbers for the stamps,
 and the release router needs the wait handshakes for the transit hold. These
 signals cross the bank row in the channel between banks 3 and 4, which is
@@ -614,7 +626,8 @@ then showed the release band using about 0.25 T (225 ps of slack within
 most of it in the buffer tree of the bucket index, which selects among 64
 entries of 7 bits. The split is now 0.35 T in the band and 0.48 T in the bank,
 which leaves 0.10 T of margin in the band. Placed timing of the top must show
-the band paths to bank 0 and bank 7 within 0.35 T. If the
+the band paths to every bank within 0.35 T, from the clock pin of the band
+register to the bank pin. If the
 collector loop misses at placement, each wake arbiter moves above the middle
 of its four banks, with the output buffers staying at the wake pins.
 

@@ -68,6 +68,10 @@ Run  Level     Stage      WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC      Area
 26a  sfe_bank  routed     +6.1      0         +4.6       0         0        5,509       ``26_rebuild.rst``
 26b  sfe       routed     -24.2               -8.2       0         stopped             ``26_rebuild.rst``
 27   sfe_bank  eco        -8.8                -7.4                 not run             ``27_eco_revision.rst``
+29a  sfe       placement  +4.2      0         -5.1       0         not run  82,013      ``29_band_registers.rst``
+29b  sfe       clock      +13.8     0         +11.0                not run  82,748      ``29_band_registers.rst``
+29c  sfe       global     -31.5     -0.18     +4.4       0         not run  82,963      ``29_band_registers.rst``
+29d  sfe       clock      +14.8     0         +10.8                not run  82,747      ``29_band_registers.rst``
 ===  ========  =========  ========  ========  =========  ========  =======  ==========  ==========================
 
 Runs 3a and 5b stopped in detailed placement (DPL-0033, DPL-0036), run 5a
@@ -115,7 +119,10 @@ pending row of run 24's setup miss, and is the first SIGNOFF PASS sfe. Run 26 re
 detailed routing (DRT-1231); 26b gives the flow's figures of the route
 stage. Run 27 is the ECO revision's bank, made from run 26's final bank;
 its figures are those of the ECO stage after repair, with placement
-parasitics, before routing.
+parasitics, before routing. Run 29 places the band registers beside their
+banks, in a build folder with run 26's bank and top synthesis, 4 threads;
+it was stopped after global routing. Run 29d is a second clock tree stage
+on run 29's placement, run outside ``make``.
 
 2. Commands
 -----------

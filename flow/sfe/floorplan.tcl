@@ -151,6 +151,133 @@ if {$members == 0} {
 puts "floorplan: $members cells in the west column"
 
 # ============================================================================
+# Band registers
+# ============================================================================
+
+# The registers that launch the park and release buses are held in the band
+# beside their own bank's pins, one region for each bank and bus. Left free,
+# placement drew them to the routers at the centre, where their inputs come
+# from, so the buses to the end banks crossed about 400 um of band after
+# their registers and missed the band's 0.35 T. The long wire now lies ahead
+# of the register, where the top has the whole cycle for it.
+proc bank_pin_driven {iterm} {
+  foreach load [[$iterm getNet] getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    if {[[$inst getMaster] isBlock]} {
+      set pin [[$load getMTerm] getName]
+      if {[regexp {^(park|rel)_} $pin -> bus]} {
+        return [list [$inst getName] $bus]
+      }
+    }
+  }
+  return {}
+}
+
+# Each register reaches its bank pin directly or through one inverter
+set band_registers [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+    continue
+  }
+  set target {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set target [bank_pin_driven $iterm]
+    foreach load [[$iterm getNet] getITerms] {
+      if {[llength $target] || ![$load isInputSignal]} {
+        continue
+      }
+      set next [$load getInst]
+      if {[[$next getMaster] isSequential] || [[$next getMaster] isBlock]} {
+        continue
+      }
+      foreach output [$next getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && ![llength $target]} {
+          set target [bank_pin_driven $output]
+        }
+      }
+    }
+  }
+  if {[llength $target]} {
+    dict lappend band_registers $target $inst
+  }
+}
+if {[dict size $band_registers] != 16} {
+  error "floorplan: band registers found for [dict size $band_registers] bank buses, 16 expected"
+}
+
+# A clock gate that clocks only the registers of one bus goes with them
+dict for {target members} $band_registers {
+  set gates {}
+  foreach inst $members {
+    set clock [[$inst findITerm CLK] getNet]
+    set driver [expr {$clock eq "NULL" ? "NULL" : [$clock getFirstOutput]}]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set gate [$driver getInst]
+      set own 1
+      foreach load [$clock getITerms] {
+        if {[$load isInputSignal] && [$load getInst] ni $members} {
+          set own 0
+        }
+      }
+      if {$own && $gate ni $gates} {
+        lappend gates $gate
+      }
+    }
+  }
+  dict set band_registers $target [concat $members $gates]
+}
+
+# Each region spans the bus's pins on the bank edge, and takes as many rows
+# next to the bank as its cells need at band_register_density
+dict for {target members} $band_registers {
+  lassign $target bank_name bus
+  set bank [$block findInst $bank_name]
+  set pin_west inf
+  set pin_east -inf
+  foreach iterm [$bank getITerms] {
+    if {[string match ${bus}_* [[$iterm getMTerm] getName]] && [$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      set pin_west [expr {min($pin_west, [$box xMin] / double($dbu))}]
+      set pin_east [expr {max($pin_east, [$box xMax] / double($dbu))}]
+    }
+  }
+  set area 0.0
+  foreach inst $members {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+  set west [expr {floor(($pin_west - $band_register_margin) / $site_width) * $site_width}]
+  set east [expr {ceil(($pin_east + $band_register_margin) / $site_width) * $site_width}]
+  set west [expr {max($west, $core_margin)}]
+  set east [expr {min($east, $core_margin + $core_width)}]
+  set rows [expr {int(ceil($area / ($band_register_density * ($east - $west) * $row_height)))}]
+  set bank_box [$bank getBBox]
+  if {$bus eq "park"} {
+    set south [expr {[$bank_box yMax] / double($dbu) + $bank_halo}]
+    set north [expr {$south + $rows * $row_height}]
+  } else {
+    set north [expr {[$bank_box yMin] / double($dbu) - $bank_halo}]
+    set south [expr {$north - $rows * $row_height}]
+  }
+  set region [odb::dbRegion_create $block ${bus}_registers_$bank_name]
+  odb::dbBox_create $region [expr {round($west * $dbu)}] [expr {round($south * $dbu)}] \
+    [expr {round($east * $dbu)}] [expr {round($north * $dbu)}]
+  set group [odb::dbGroup_create $region ${bus}_registers_$bank_name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "floorplan: %d %s registers of %s in %.2f to %.2f x %.2f to %.2f um (%d rows)" \
+    [llength $members] $bus $bank_name $west $east $south $north $rows]
+}
+
+# ============================================================================
 # Taps
 # ============================================================================
 

@@ -33,6 +33,10 @@ set band_track_share     0.5
 set edge_pin_layer       M5
 set wait_span            150.0
 set west_pin_layer       M4
+# Regions of the park and release bus registers beside each bank (um, and
+# cell area over region area)
+set band_register_margin 2.0
+set band_register_density 0.4
 set min_routing_layer    M2
 set max_routing_layer    M7
 
@@ -79,6 +83,111 @@ set hold_margin          12
 # Setup is repaired with a margin for what detailed routing takes: the worst
 # path of run 20 went from -22.5 ps at global routing to -47.9 ps routed.
 set setup_margin         25
+
+# The park and release registers stand by their banks (floorplan). On the
+# band taps they stretched each tap's tree across the strip, so each group
+# takes its own bank's clock net instead, through a chain that
+# balance_clock_taps trims like a tap, and the bus is launched on the clock
+# branch of the bank that captures it. A south group is reached along the
+# channel west of its bank, with one delay cell less for that wire. A tap
+# left without sinks is removed.
+proc clock_band_registers {nets} {
+  global clock_buffer clock_delay_cell spread_delay_cells channel
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  foreach group [$block getGroups] {
+    if {![regexp {^(park|rel)_registers_(u_bank[0-9]+)$} [$group getName] -> bus bank_name]} {
+      continue
+    }
+    set gates {}
+    set registers {}
+    foreach inst [$group getInsts] {
+      set iterm [$inst findITerm CLK]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $iterm
+      } else {
+        lappend registers $iterm
+      }
+    }
+
+    set bank [$block findInst $bank_name]
+    set bank_box [$bank getBBox]
+    lassign [[$bank findITerm clk] getAvgXY] found pin_x pin_y
+    set pin_x [expr {$pin_x / double($dbu)}]
+    set trunk_y [expr {$pin_y / double($dbu) + 1.5}]
+    set region_box [lindex [[$group getRegion] getBoundaries] 0]
+    set group_x [expr {([$region_box xMin] + [$region_box xMax]) / 2.0 / $dbu}]
+    set group_y [expr {([$region_box yMin] + [$region_box yMax]) / 2.0 / $dbu}]
+    set south [expr {$group_y < [$bank_box yMin] / double($dbu)}]
+
+    # Clock gates take one delay cell less, for their own delay and their
+    # gated net's buffers
+    foreach {part sinks cells} [list gates $gates [expr {$spread_delay_cells - 1}] registers $registers $spread_delay_cells] {
+      if {[llength $sinks] == 0} {
+        continue
+      }
+      set prefix clock_band_${bank_name}_${bus}_$part
+      set net [[$bank findITerm clk] getNet]
+      set x $pin_x
+      set y $trunk_y
+      if {$south} {
+        set channel_x [expr {[$bank_box xMin] / double($dbu) - $channel / 2.0}]
+        set net [clock_wire ${prefix}_wire $clock_buffer \
+          [list [list $pin_x $trunk_y] [list $channel_x $trunk_y] [list $channel_x $group_y] [list $group_x $group_y]] \
+          200.0 $net]
+        set x $group_x
+        set y $group_y
+        incr cells -1
+      }
+      for {set i 0} {$i < $cells} {incr i} {
+        set net [clock_cell ${prefix}_delay_$i $clock_delay_cell [expr {$x + 0.5 * $i}] $y $net]
+      }
+      set net [clock_cell ${prefix}_tap $clock_buffer [expr {$x + 0.5 * $cells}] $y $net]
+      move_clock_sinks $sinks $net
+      puts "clock_band_registers: [llength $sinks] $part of $bank_name's $bus bus on ${prefix}_tap_clk, $cells delay cells"
+    }
+  }
+
+  # Taps that lost every sink go, with the cells of their own chain
+  set kept {}
+  foreach name $nets {
+    set net [$block findNet $name]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads || ![regexp {^(.*)_tap_clk$} $name -> prefix]} {
+      lappend kept $name
+      continue
+    }
+    set inst [$block findInst ${prefix}_tap]
+    set removed 0
+    while {$inst ne "NULL" && [string match ${prefix}_* [$inst getName]]} {
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+      set inst "NULL"
+      set driver [$input getFirstOutput]
+      if {$driver ne "NULL" && [llength [$input getITerms]] == 1} {
+        set inst [$driver getInst]
+      }
+    }
+    puts "clock_band_registers: $name has no sinks left, $removed cells of its chain removed"
+  }
+  return $kept
+}
 
 # ============================================================================
 # Routing
