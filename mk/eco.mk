@@ -95,8 +95,17 @@ $(ECO_BUILD)/stamps/eco_revision: $(BUILD)/sfe_bank/6_final.odb $(ECO_BANK)/eco_
     flow/stages/eco_revision.tcl flow/eco/pin_access.tcl flow/sfe_bank/setup.tcl constraints/sfe_bank.sdc $(FLOW_LIB) FORCE
 	@tools/stamp.sh $@ $(filter-out FORCE,$^)
 
-$(ECO_BANK)/5_eco.odb: $(ECO_BUILD)/stamps/eco_revision
+$(ECO_BANK)/5_eco_placed.odb: $(ECO_BUILD)/stamps/eco_revision
 	$(call eco_openroad,eco_revision)
+
+# Detailed routing runs in a session of its own, so that a rerun of it
+# starts from the placed and repaired database
+$(ECO_BUILD)/stamps/eco_route: $(ECO_BANK)/5_eco_placed.odb flow/stages/eco_revision_route.tcl \
+    flow/sfe_bank/setup.tcl constraints/sfe_bank.sdc $(FLOW_LIB) FORCE
+	@tools/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(ECO_BANK)/5_eco.odb: $(ECO_BUILD)/stamps/eco_route
+	$(call eco_openroad,eco_revision_route)
 
 $(ECO_BUILD)/stamps/finish: $(ECO_BANK)/5_eco.odb flow/stages/finish.tcl flow/sfe_bank/setup.tcl \
     constraints/sfe_bank.sdc $(FLOW_LIB) FORCE

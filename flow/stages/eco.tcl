@@ -159,7 +159,8 @@ puts "eco: [llength $changed] new or resized cells"
 
 # Wires of every net on a changed cell, of every net whose pins changed,
 # and of the nets in the router's last markers, are taken up and routed
-# again.
+# again, and so are the kept wires that flow/eco/pin_access.tcl finds in
+# the router's way.
 set nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -201,9 +202,10 @@ foreach net $nets {
   }
 }
 puts "eco: [llength $nets] nets routed again, $rewired of them with changed pins"
-source flow/eco/pin_access.tcl
-puts "eco: [free_neighbour_nets $changed 3.0] more nets on cells within 3 um of a changed cell routed again"
 global_route -end_incremental
+source flow/eco/pin_access.tcl
+lassign [free_pin_access_nets $changed] off_access crossing
+puts "eco: $off_access more nets that meet a pin away from its access points and $crossing that cross a pin of a changed cell routed again"
 # As in the route stage, a trial run may cap the router's passes
 # (ROUTE_ITERATIONS).
 if {[info exists ::env(ROUTE_ITERATIONS)]} {

@@ -5,6 +5,8 @@
 # The patch (tools/eco_patch.py) names new cells, routed nets whose loads
 # move to new logic, and pins that are rewired. Only new cells are placed,
 # in free sites, and only the nets that the patch touched are routed again.
+# The stage ends with the global routes of those nets in 5_eco_placed.odb,
+# and eco_revision_route.tcl routes them in detail.
 
 source flow/lib/flow.tcl
 source flow/$design/setup.tcl
@@ -29,6 +31,24 @@ array set base_master {}
 foreach inst [$block getInsts] {
   set base_place([$inst getName]) [$inst getLocation]
   set base_master([$inst getName]) [[$inst getMaster] getName]
+}
+
+# Pins of each routed net, so that a net whose connections change is found
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+array set base_pins {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    set base_pins([$net getName]) [net_pins $net]
+  }
 }
 
 remove_fillers
@@ -336,7 +356,6 @@ estimate_parasitics -placement
 report_timing_now "after the patch, placement parasitics"
 report_checks -path_delay max -scenes SS -format full_clock_expanded -fields {fanout cap slew} -digits 1
 report_checks -path_delay max -scenes SS -group_path_count 20 -endpoint_path_count 1 -format end -digits 1
-write_db $out/5_eco_placed.odb
 
 # ============================================================================
 # Repair
@@ -381,10 +400,28 @@ foreach inst [$block getInsts] {
 puts "eco_revision: $moved base cells moved, $resized resized, of [array size base_place]"
 
 # ============================================================================
-# Routing
+# Wires taken up
 # ============================================================================
 
-# Cells that are new, resized or moved, and the nets around them
+# The global routes of the changed nets come first. The incremental global
+# router takes up the wires of every net that it routes again, and it
+# crashed (signal 11 in updateDirtyRoutes) where the stage had taken them up
+# ahead of it, in run 27's second try and in its repeat.
+set wired {}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    lappend wired $net
+  }
+}
+global_route -end_incremental
+set rerouted 0
+foreach net $wired {
+  if {[$net getWire] eq "NULL"} {
+    incr rerouted
+  }
+}
+
+# Cells that are new, resized or moved
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -393,13 +430,32 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-source flow/eco/pin_access.tcl
-puts "eco_revision: [free_neighbour_nets $changed 3.0] nets on cells within 3 um of [llength $changed] changed cells routed again"
-global_route -end_incremental
-detailed_route -output_drc $reports/eco_revision_drc.rpt -verbose 1 -droute_end_iter $route_iterations
-global_connect
 
-write_db $out/5_eco.odb
-read_extracted_parasitics
-report_stage eco_revision
-report_clock_tree eco_revision
+# Nets whose connections changed and every net of a changed cell, where
+# global routing left their wires
+set taken 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set name [$net getName]
+  if {![info exists base_pins($name)] || $base_pins($name) ne [net_pins $net]} {
+    odb::dbWire_destroy [$net getWire]
+    incr taken
+  }
+}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr taken
+    }
+  }
+}
+source flow/eco/pin_access.tcl
+lassign [free_pin_access_nets $changed] off_access crossing
+puts "eco_revision: wires taken up from $rerouted nets routed again globally, $taken more that changed or touch\
+  [llength $changed] changed cells, $off_access that meet a pin away from its access points, $crossing that cross\
+  a pin of a changed cell"
+write_db $out/5_eco_placed.odb
