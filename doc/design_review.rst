@@ -249,7 +249,8 @@ variants that the rows name.
      - testbench and models in run 13
    * - R13
      - test=full_bank, test=full_bank_hang; ``sfe_messages`` with ``MODEL_FAULT=5``
-     - message model with the retry and with ``MODEL_FAULT=5``; no run record yet
+     - testbench and message model in run 28 (full_bank_hang failed on the RTL before the retry and passes
+       with it, at the end of full_bank)
    * - R14
      - test=ordering; both models
      - testbench and models in run 13

@@ -103,8 +103,11 @@ violations after its first pass, 22.6 minutes) and stopped in its second
 pass with DRT-1231 on a flop's scan enable pin
 (``u_rrb.g_entry[0].u_compare.memory_value[0]_reg/SE``). The second try
 takes up the nets on cells within 3 um of each changed cell as well (see
-run 26); it was stopped, still in detailed routing, when the session
-landed, so the ECO revision has no routed database, GDS, views or sign-off run on record.
+run 26). It ended with signal 11 after 1,451 s (its ``.time`` file), not in
+detailed routing as this record first said: repeated in run 28, it crashed
+in the incremental global router's update of the nets whose wires had been
+taken up before ``global_route -end_incremental``. The ECO revision has no
+routed database, GDS, views or sign-off run on record.
 
 4. Open
 -------

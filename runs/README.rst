@@ -68,6 +68,8 @@ Run  Level     Stage      WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC      Area
 26a  sfe_bank  routed     +6.1      0         +4.6       0         0        5,509       ``26_rebuild.rst``
 26b  sfe       routed     -24.2               -8.2       0         stopped             ``26_rebuild.rst``
 27   sfe_bank  eco        -8.8                -7.4                 not run             ``27_eco_revision.rst``
+28a  sfe_bank  routed     +7.1                +2.2       0         0                    ``28_full_bank_retry.rst``
+28b  sfe_bank  routed     -8.3                +5.6       0         0                    ``28_full_bank_retry.rst``
 29a  sfe       placement  +4.2      0         -5.1       0         not run  82,013      ``29_band_registers.rst``
 29b  sfe       clock      +13.8     0         +11.0                not run  82,748      ``29_band_registers.rst``
 29c  sfe       global     -31.5     -0.18     +4.4       0         not run  82,963      ``29_band_registers.rst``
@@ -121,7 +123,9 @@ stage. Run 27 is the ECO revision's bank, made from run 26's final bank;
 its figures are those of the ECO stage after repair, with placement
 parasitics, before routing. Run 29 places the band registers beside their
 banks, in a build folder with run 26's bank and top synthesis, 4 threads;
-it was stopped after global routing. Run 29d is a second clock tree stage
+it was stopped after global routing. Run 28a is the bank's new clock tree
+on run 26's netlist, and run 28b the bank with the full-bank retry and that
+tree; their areas and figures are the flow's own. Run 29d is a second clock tree stage
 on run 29's placement, run outside ``make``.
 
 2. Commands
