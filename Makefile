@@ -14,6 +14,9 @@ OPENROAD     ?= openroad
 export TMPDIR := /tmp
 export FLOW_HOME PLATFORM_DIR BUILD THREADS
 
+# A new tool build or kit reruns every stage, as a changed input does
+export TOOL_ID := $(shell tools/stage_digests.sh --tools | tr -s ' \n' ' ')
+
 .PHONY: all synth floorplan place cts route final views images check-floorplan digests early clean FORCE
 .DELETE_ON_ERROR:
 

@@ -2,7 +2,7 @@
 # ============================================================================
 # stage_digests.sh : tool identity and stage output hashes of a build
 # ============================================================================
-# Usage: stage_digests.sh BUILD
+# Usage: stage_digests.sh BUILD | stage_digests.sh --tools
 # Two builds of one commit can be compared line by line, so that the first
 # stage whose output differs between machines is found. Databases are
 # written without dates, so equal content gives equal hashes.
@@ -17,8 +17,13 @@ for tool in openroad yosys; do
   [ -n "$binary" ] || binary=$(command -v $tool)
   printf 'tool %-10s %s\n' "$tool" "$(sha256sum < "$binary" | cut -c1-16)"
 done
-printf 'tool %-10s %s\n' signoff "$(signoff --version 2>&1 | tr ' ' '_')"
 printf 'tool %-10s %s\n' kit "$(find "$platform/lib" "$platform/lef" -type f | sort | xargs cat | sha256sum | cut -c1-16)"
+
+# The stage stamps take the lines above alone
+if [ "$build" = "--tools" ]; then
+  exit 0
+fi
+printf 'tool %-10s %s\n' signoff "$(signoff --version 2>&1 | tr ' ' '_')"
 printf 'cpu  %s\n' "$(sed -n 's/^model name[^:]*: //p' /proc/cpuinfo | head -1 | tr ' ' '_') $(nproc)"
 
 # Stage outputs in flow order

@@ -3,7 +3,8 @@
 # stamp.sh : rewrite a stage stamp when its inputs change
 # ============================================================================
 # Usage: stamp.sh STAMP [FILE | -v TEXT]...
-# The stamp holds one hash over the contents of every FILE and every TEXT.
+# The stamp holds one hash over the contents of every FILE and every TEXT,
+# and the tool identity that make passes in TOOL_ID.
 # It is rewritten only when that hash changes, so make sees a new date on it
 # exactly when the content of an input changed.
 
@@ -12,6 +13,9 @@ stamp=$1
 shift
 mkdir -p "$(dirname "$stamp")"
 {
+  if [ -n "$TOOL_ID" ]; then
+    printf 'tools %s\n' "$TOOL_ID"
+  fi
   while [ $# -gt 0 ]; do
     if [ "$1" = "-v" ]; then
       printf 'value %s\n' "$2"
