@@ -408,20 +408,21 @@ engine, which the parsers keep and the engine does not check.
 10.2 Full bank
 --------------
 
-.. note::
-
-   This paragraph restates the full-bank rule of interface specification
-   section 8 as it stands. Where the two differ, section 8 governs.
-
 A bank holds at most 128 parked waiters. A wait hashed to a full bank is
-still accepted while its channel has a free park slot there, and its park
-waits in the bank's park queue. While both slots of a channel in a full
-bank are held, that channel's ``waitN_ready`` stays low for every bank.
-Releases are never held for a park, so a full bank drains as long as
-releases arrive. If the release that would free an entry can only come from
-a queue whose wait is blocked at a closed port, the system hangs, so
-software must keep the waits of one bank below 128. The ``OCCUPANCY`` and
-``STALLS`` registers of each bank show the state.
+accepted as any other, and once the bank has compared it with a release to
+its word from after its handshake (normally the parser's add of zero) and
+found it unsatisfied, it is answered with a retry: a wake whose bit 15 is
+set, with the queue ID in bits 14 to 0. A wait whose value is already in
+memory is therefore still woken. The retried wait counts as not accepted,
+and the parser must resend it under the rules of interface specification
+section 8.2 (no sooner than 256 cycles after the retry, doubling on each
+repeat up to 4,096, round robin among queues, the add of zero after the
+resend, wake ready never dependent on wait ready, and no wait with queue ID
+bit 15 set). A value that is written and overwritten between the retry and
+the resend's add of zero is not seen, so predicates that stay true once
+true are the safe use of a crowded bank. No wait port stays closed for a
+full bank, so the hang of design review R13 cannot occur. The ``RETRIES``
+register counts the retries of every bank, and ``WAKES`` includes them.
 
 11. Revisions
 =============

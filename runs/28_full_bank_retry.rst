@@ -191,6 +191,7 @@ routed and final databases were not touched.
 
 The top was not rebuilt on the current RTL, so there is no flat timing,
 scan shift simulation, four-state simulation or own check on the retry
-RTL's layout. ``make signoff`` did not run. Stage stamps do not yet hold the
-tools' identity. The sign-off run of run 28b ran outside the checkout's
+RTL's layout. ``make signoff`` did not run. Commit 1f084ba, after these
+runs, puts the tools' and the kit's hashes into every stage stamp. The
+sign-off run of run 28b ran outside the checkout's
 folder, so its lock check had no reference to compare.

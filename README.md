@@ -95,9 +95,8 @@ Open (`signoff/pending` gives the items with their figures):
 - the route and finish stages read their constraints before the
   parasitics, so their reports' port figures are not sign-off's;
 - the cause of the top's non-repeat across machines (no hashes of the
-  earlier machines exist);
-- stage stamps do not include the tools' identity, so a new tool build
-  does not rebuild a stage by itself.
+  earlier machines exist; stage stamps now hold the tools' and the kit's
+  hashes, so a new tool build reruns every stage).
 
 Two mutants of the bank survive its own draw (a bucket-table tail update
 in a cycle that plan rule 8 excludes, and a reset term of one flop that
