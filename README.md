@@ -76,7 +76,7 @@ and power across an SRAM pin are estimates.
 Own checks on run 25's final databases (the RTL before the retry): SLVT
 share (6.86% and 4.34%), utilization (55.5% and 7.1%), channel widths
 (11.976 um), the four-state simulation and the scan shift simulation
-through every chain (36 at the top) pass, and flat timing fails. CI (`bash .ci/run`): 8 passed, 0 failed on commit b3f3d18 in a clean clone with an empty HOME and the sign-off command at 4 jobs (about 1,080 s of steps); the later commits change records only.
+through every chain (36 at the top) pass, and flat timing fails. CI (`bash .ci/run`): 8 passed, 0 failed on commit 1f084ba (and on b3f3d18) in a clean clone with an empty HOME and the sign-off command at 4 jobs (973 s of steps); the later commits change records and documents only.
 
 Open (`signoff/pending` gives the items with their figures):
 - both levels rebuilt on the current commit in one `make signoff`, with
