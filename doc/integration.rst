@@ -277,9 +277,10 @@ below (interface specification, section 9).
                     occupancy and stall counts. From the ``clk`` edge after the
                     first one that samples it low, ``waitN_ready``,
                     ``releaseN_ready`` and ``wakeN_valid`` are low, until at
-                    most 16 cycles after ``rst_n`` rises. The register port
-                    keeps working, reads of core-domain registers return 0 and
-                    ``CTRL`` keeps its value.
+                    most the 16th ``clk`` edge after the first one that samples
+                    it high. The register port keeps working, reads of
+                    core-domain registers return 0 and ``CTRL`` keeps its
+                    value.
    ``reg_rst_n``    Returns the AXI4-Lite slave to idle, drops a transaction in
                     progress without a response and resets ``CTRL``. The port is
                     not ready during the reset and in the ``reg_clk`` cycle after
@@ -288,9 +289,10 @@ below (interface specification, section 9).
 
 A transfer presented in the first cycle after either reset waits for ready
 and completes normally (interface specification, section 9.3). ``rst_n``
-has an input delay of half a core clock period (555.5 ps). Both resets are
-pipelined inside the block, because the kit's scan flops have no
-asynchronous reset (specification, section 7.2).
+has an input delay of half a core clock period (555.5 ps) and is pipelined
+inside the block, because the kit's scan flops have no asynchronous reset
+(specification, section 7.2). The register block samples ``reg_rst_n`` as it
+arrives, within the register port's 780 ps budget.
 
 7. Scan
 =======
@@ -310,13 +312,19 @@ lengths of run 26 are listed below (scan chain reports of both levels).
    33 to 35       top        ``clk``       1,302, 1,302 and 1,301
    =============  =========  ============  =======================
 
-Shift mode holds ``scan_en`` at 1, which selects the scan input of every
-scan flop and opens every clock gate, and runs both clocks at 100 MHz. A
-full load therefore takes 1,322 shift cycles. In functional operation
-``scan_en`` must be 0, ``scan_in`` is ignored and ``scan_out`` carries no
-function. The scan ports are timed at 30% of the shift period in shift and
-are bounded by the shift period in func. The constraints define no capture
-mode, so capture with ``scan_en`` at 0 is timed by the func constraints.
+In shift ``scan_en`` is 1, which selects the scan input of every scan flop
+and opens every clock gate, and both clocks run at 100 MHz. A full load
+therefore takes 1,322 shift cycles. In functional operation ``scan_en`` must
+be 0, ``scan_in`` is ignored and ``scan_out`` carries no function.
+
+In func ``scan_en`` is a constant 0 and is not timed. In shift it is left
+free and is timed at sign-off, from its pin to the select of every scan flop
+and the test enable of every clock gate across the whole strip, at the
+100 MHz shift clock with an input delay of 30% of the shift period (3 ns) at
+both levels. ``scan_in`` and ``scan_out`` are timed at 30% of the shift
+period in shift and are bounded by the shift period in func. The constraints
+define no capture mode, so capture with ``scan_en`` at 0 is timed by the
+func constraints.
 
 8. Port Budgets
 ===============
@@ -325,8 +333,9 @@ The port delays of the top are locked sign-off limits
 (``signoff/sfe.limits.toml``) and count from the mean clock arrival at the
 top's registers. Each input is driven by a BUFx4_ASAP7_75t_L and each
 output drives 10 fF. The budgets in func are listed below, each for the
-inputs and the outputs of its group. Every minimum delay is 0. In shift
-every port has 30% of the 10 ns period on each side.
+inputs and the outputs of its group. Every minimum delay is 0. ``scan_en``
+is a constant 0 in func and has no budget there at either level (section 7).
+In shift every port has 30% of the 10 ns period on each side.
 
 .. table:: Port budgets of ``sfe`` in func
 
@@ -338,8 +347,7 @@ every port has 30% of the 10 ns period on each side.
    ``releaseN_valid``, ``releaseN_data``,            ``clk``      550 ps
    ``releaseN_ready``
    ``reg_*``, with ``reg_rst_n``                     ``reg_clk``  780 ps
-   ``rst_n``, ``scan_en``, ``scan_in``,              ``clk``      555.5 ps
-   ``scan_out``
+   ``rst_n``, ``scan_in``, ``scan_out``              ``clk``      555.5 ps
    ================================================  ===========  ========
 
 The bank's budgets split each path between the two levels (specification,
@@ -357,7 +365,7 @@ pin connects inside the top. They are listed below, with T = 1.111 ns.
                                                              (66.7 ps)
    ``wake_valid``, ``wake_queue``                 out        0.83 T (922.1 ps)
    ``park_credit``, ``rel_credit``, ``stat_*``    out        0.72 T (799.9 ps)
-   ``rst_n``, ``scan_en``, ``scan_in``            in         0.50 T (555.5 ps)
+   ``rst_n``, ``scan_in``                         in         0.50 T (555.5 ps)
    ``scan_out``                                   out        0.50 T (555.5 ps)
    =============================================  =========  ===================
 

@@ -264,10 +264,12 @@ its wake or retry is delivered. The queue parsers keep this rule and the engine 
 not check it. A wait port is ready only while every bank holds a free park
 slot for that channel (two for each channel in each bank). Each bank takes one
 park every two cycles, so waits that crowd into one bank slow their channels
-down. An accepted wait reaches its bank within 18 cycles. A bank with no free
-entry returns a park's slot when it answers the park with a retry (section
-8), so a full bank holds a slot only until a release to the park's word has
-been processed, and at most one walk longer.
+down. A channel takes at most two waits in three cycles, because each wait
+holds an entry of its channel's two-entry buffer until the second beat of its
+park leaves. An accepted wait reaches its bank within 18 cycles. A bank with
+no free entry returns a park's slot when it answers the park with a retry
+(section 8), so a full bank holds a slot only until a release to the park's
+word has been processed, and at most one walk longer.
 
 After every wait handshake, the queue parser must issue an atomic add of
 zero to the wait's address, so that the L2 atomic unit sends a release with
@@ -349,11 +351,14 @@ mixed in, each followed by its add-of-zero release. A bank processes a
 release to an empty bucket in one cycle and walks one waiter every two
 cycles, so long chains or dense waits in one bank lower the rate.
 
-A release port can stop accepting in two cases. Its two-entry input buffer
+A release port can stop accepting in three cases. Its two-entry input buffer
 fills when it holds a release for a bank whose release queue (four entries)
 is full. It also holds releases to a bank while 16 releases have been sent to
 that bank since the handshake of a wait for it that is still in transit. The
-second hold lasts at most the 18-cycle transit.
+second hold lasts at most the 18-cycle transit. Because its ready is
+registered, it also stops for one cycle after it takes a release while its
+other entry holds one that was not sent to its bank in that cycle, such as
+the second of two releases to one bank in one cycle.
 
 7. Requests That Meet
 =====================
@@ -570,13 +575,16 @@ counters, occupancy and stall counts clear. The outputs seen at the first
 wait or release taken at that edge is dropped, and a wake taken there counts
 as delivered. From the next edge on, ``waitN_ready``, ``releaseN_ready`` and
 ``wakeN_valid`` are low. They stay so until the reset pipelines have finished
-and the credits are loaded, at most 16 ``clk`` cycles after ``rst_n`` rises.
-A bank whose clock gate is closed resets like any other.
+and the credits are loaded. The wait and release ports are ready by the 16th
+``clk`` edge after the first one that samples ``rst_n`` high. A bank whose
+clock gate is closed resets like any other.
 
 The register port keeps working during a core reset. Reads of ``STATUS``,
-the counters, ``OCCUPANCY`` and ``STALLS`` return 0, ``STATUS.core_ready``
-rises once the core is ready, and ``CTRL`` keeps its value and can be
-written. A write to ``CLEAR`` has no further effect.
+the counters, ``OCCUPANCY`` and ``STALLS`` return 0 when their address
+handshake is at or after the ``clk`` edge that follows the first one that
+samples ``rst_n`` low. ``STATUS.core_ready`` reads 1 by the time the wait and
+release ports are ready. ``CTRL`` keeps its value and can be written, and a
+write to ``CLEAR`` has no further effect.
 
 9.2 Register reset alone
 ------------------------
@@ -605,9 +613,11 @@ The register port is an AXI4-Lite slave on ``reg_clk`` with a 12-bit byte
 address and 32-bit data. It takes one write (address and data in either
 order or together) and one read at a time, and the two are independent.
 Every response is OKAY. A read returns registers sampled at its address
-handshake. Reads of unmapped addresses return 0, and writes to them are
-ignored. Every writable bit lies in byte 0, so a write changes a register
-only when ``reg_wstrb`` bit 0 is set. The registers are listed below.
+handshake. A write acts at the ``reg_clk`` edge at which its response becomes
+valid, so a read whose address handshake comes later sees it. Reads of
+unmapped addresses return 0, and writes to them are ignored. Every writable
+bit lies in byte 0, so a write changes a register only when ``reg_wstrb`` bit
+0 is set. The registers are listed below.
 
 .. table:: Register map
 
@@ -628,13 +638,13 @@ only when ``reg_wstrb`` bit 0 is set. The registers are listed below.
                                                     park that was neither matched nor retried
    =============  ==========  ======  ============  =========================================================
 
-The counters are 32 bits wide and wrap. They are kept in the ``clk`` domain
-and count only while ``count_enable`` is 1. ``WAITS``, ``RELEASES``,
-``WAKES`` and ``RETRIES`` settle within 32 ``clk`` cycles of the last port
-transfer. ``OCCUPANCY`` and ``STALLS`` follow the work of the bank, which can
-go on for up to 2,400 cycles after the last transfer when long chains are
-walked, because a park joins its chain only when the walk of its bucket has
-ended.
+The counters, ``STALLS`` included, are 32 bits wide and wrap. They are kept
+in the ``clk`` domain and count only while ``count_enable`` is 1. ``WAITS``,
+``RELEASES``, ``WAKES`` and ``RETRIES`` settle within 32 ``clk`` cycles of
+the last port transfer. ``OCCUPANCY`` and ``STALLS`` follow the work of the
+bank, which can go on for up to 2,400 cycles after the last transfer when
+long chains are walked, because a park joins its chain only when the walk of
+its bucket has ended.
 
 11. Verification
 ================

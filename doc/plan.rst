@@ -31,8 +31,10 @@ The engine keeps three promises at its ports.
 1. A queue has at most one parked wait. This is a rule of the queue parsers,
    and the engine relies on it.
 2. Waiters on one address that one release satisfies wake in the order of
-   their wait handshakes. Wakes that different releases cause are not ordered
-   by those releases (section 6.3).
+   their wait handshakes. Wakes caused by an earlier release to an address
+   leave before those caused by a later release to it when the earlier wake's
+   wait was accepted at least 32 cycles before the later release (section
+   6.3).
 3. A release never misses a wait accepted before it, and a wait never wakes on
    a value that memory no longer held when the wait was accepted.
 
@@ -57,8 +59,8 @@ configuration.
    Core clock          ``clk``               1.111 ns
    Register clock      ``reg_clk``           2.222 ns, rising edges aligned with every
                                              second ``clk`` rising edge
-   Modes               ``func``, ``shift``   shift runs every clock at 10 ns with
-                                             ``scan_en`` held at 1
+   Modes               ``func``, ``shift``   shift runs every clock at 10 ns while
+                                             the tester drives ``scan_en`` to 1
    Resets              ``rst_n``,            active low, synchronous to ``clk`` and
                        ``reg_rst_n``         ``reg_clk``
    Sizing parameter    ``BUCKETS``           buckets per bank, 64 planned, 32 to 128
@@ -211,7 +213,8 @@ loop.
    Bank edge   Port                  Direction  Contents
    ==========  ====================  =========  ================================================
    North       ``park_valid``,       in         two beats of 72 bits, beat 0 then beat 1 in
-               ``park_data[71:0]``              consecutive cycles
+               ``park_data[71:0]``              consecutive cycles, ``park_valid`` high in
+                                                both
    North       ``park_credit[3:0]``  out        one pulse for each freed park slot, one bit for
                                                 each wait channel
    North       ``wake_valid``,       out        the wake head register, with the retry bit
@@ -219,11 +222,17 @@ loop.
    North       ``wake_pop``          in         the collector takes the head in this cycle
    North       ``stat_*``            out        occupancy count and stall level
    South       ``rel_*``             in         address bits 43 to 1 of the field, bucket,
-                                                value, sequence number, valid
+                                                value, valid, and ``rel_seq``, the number
+                                                of earlier releases to the bank since
+                                                reset, modulo 32
    South       ``rel_credit``        out        one pulse for each freed release-queue slot
    North       ``clk``, ``rst_n``,   in, out    clock, bank reset, scan
                ``scan_*``
    ==========  ====================  =========  ================================================
+
+A slot is free again from the cycle in which its credit pulse is high. After
+a reset the top counts two free park slots for each channel and four free
+release-queue entries in each bank, and the bank sends no credit for them.
 
 The park beats are laid out as below.
 
@@ -301,8 +310,11 @@ case that it closes.
    wake queue has not yet taken, so that an older matched park is never
    overtaken by a younger waiter that the same release wakes. No release is
    taken in the cycle in which a park's RRB check matches, since the matched
-   park holds its wake only from the next cycle on. The RTL is stricter than
-   this rule and takes no release at all while any matched wake is held.
+   park holds its wake only from the next cycle on. No release to the park's
+   bucket is taken in the cycle of the check itself, whose hit is known only
+   a cycle later, since the walk of that release would push the park's wake
+   behind its own (rule 9). The RTL is stricter than this rule and takes no
+   release at all while any matched wake is held.
 9. A park that its RRB check matches keeps its slot, and its wake is pushed
    only when no walk of its bucket is in progress, or by that walk's park step
    in queue order. Pushed at once, it would leave ahead of older waiters in the
@@ -317,9 +329,12 @@ case that it closes.
 11. A walk wakes its waiters in chain order, and then the matching parks of
     the park queue in their order. Each bank uses one wake channel, so the
     waiters that one release wakes on one address leave in handshake order.
-12. Wakes of one address are not ordered by the releases that caused them. A
-    wait whose park is still in transit when a later release wakes an older
-    waiter is woken afterwards, from the RRB, by an earlier release.
+12. Wakes caused by an earlier release to an address leave before those
+    caused by a later release to it when the earlier wake's wait was accepted
+    at least 32 cycles before the later release. A wait accepted closer to the
+    later release can be woken after the later release's wakes, because its
+    park may still be in transit when the later release walks the chain. It
+    is then woken from the RRB by an earlier release.
 
 6.4 Matching and values
 -----------------------
@@ -416,8 +431,10 @@ delay, so that skew stays under 100 ps across the hierarchy.
 7.2 Resets
 ----------
 
-Both resets are synchronous and pipelined, because ASAP7 scan flops have no
-asynchronous reset.
+Both resets are synchronous, because ASAP7 scan flops have no asynchronous
+reset. The core reset is pipelined inside the block. The register block
+samples ``reg_rst_n`` as it arrives, within the register port's input budget
+of 780 ps.
 
 A core reset (``rst_n``) alone empties every bank, clears the core-domain
 counters and drops the transfers in flight. The wait and release ports are
@@ -448,10 +465,10 @@ cycle, so that an idle, gated bank still resets. Every gate's test enable is
 Each bank has four scan chains and the top has four. Every chain stays on one
 clock and inside one partition. Top scan pins 4b to 4b+3 belong to bank b,
 and pins 32 to 35 to the top's own chains, one of which holds the register
-port's flops on reg_clk. Shift runs at 100 MHz on both clocks. In func the
-scan ports carry no function, and their paths are bounded by the shift
-period (10 ns) instead of the core clock's; their hold is timed in both
-modes.
+port's flops on reg_clk. Shift runs at 100 MHz on both clocks. In func
+``scan_en`` is a constant 0 and is not timed. The other scan ports carry no
+function there, and their paths are bounded by the shift period (10 ns)
+instead of the core clock's. Their hold is timed in both modes.
 
 8. Floorplan
 ============
