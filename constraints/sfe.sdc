@@ -46,11 +46,17 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Mode: scan_en selects shift in every scan flop and opens every clock gate
+# In func scan_en is held at 0. In shift it is left free, so that its paths
+# to every scan flop's select and every clock gate's test enable are timed
+# at the shift clock, with the tester's input delay below.
 if {![info exists scan_free]} {
-  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+  if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
 } else {
   # In the flow scan_en stays free for design and hold repair. Its setup
-  # paths belong to shift, which has 10 ns for them, so they are not timed.
+  # paths are timed only in shift, at sign-off, since the flow runs at the
+  # core clock's period.
   set_false_path -setup -from [get_ports scan_en]
 }
 

@@ -10,6 +10,7 @@ ci:
 	tools/run_checks.sh $(CI_OUT) \
 	  "function_bank  | signoff run signoff/sfe_bank.toml -j $(CI_THREADS) --only lock,design,bench --out $(CI_OUT)/sfe_bank_function" \
 	  "function_top   | signoff run signoff/sfe.toml -j $(CI_THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/sfe_function" \
+	  "bench_bank     | $(MAKE) bench-bank-buckets" \
 	  "place_bank     | $(MAKE) sfe_bank-place" \
 	  "gates_bank     | $(MAKE) sfe_bank-check-placed" \
 	  "early_bank     | signoff run signoff/sfe_bank.toml -j $(CI_THREADS) --early build/sfe_bank/3_place.odb --out $(CI_OUT)/sfe_bank_early" \

@@ -70,6 +70,7 @@ module sfe
   logic                  core_reset_n;
   logic [BANKS-1:0]      bank_reset_n;
   logic                  core_ready;
+  logic                  core_reads_open;
   logic                  port_enable;
   logic                  port_open_north;
   logic                  port_open_south;
@@ -125,6 +126,7 @@ module sfe
     .core_reset_n    (core_reset_n),
     .bank_reset_n    (bank_reset_n),
     .core_ready      (core_ready),
+    .core_reads_open (core_reads_open),
     .port_enable     (port_enable),
     .port_open_north (port_open_north),
     .port_open_south (port_open_south),
@@ -138,6 +140,7 @@ module sfe
     .clk              (clk),
     .core_reset_n     (core_reset_n),
     .core_ready       (core_ready),
+    .core_reads_open  (core_reads_open),
     .wait_accepted    (wait_accepted),
     .release_accepted (release_accepted),
     .wake_delivered   (wake_delivered),

@@ -178,11 +178,12 @@ module sfe_bank
                  || rel_credit
                  || stat_stall;
 
-  assign gate_enable = !rst_n || !reset_delayed || park_valid || rel_valid || activity;
+  assign gate_enable = !reset_delayed || park_valid || rel_valid || activity;
 
   sfe_clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (gate_enable),
+    .reset_n     (rst_n),
     .test_enable (scan_en),
     .gated_clock (bank_clock)
   );

@@ -17,7 +17,8 @@ module sfe_bank_park_queue
          sfe_pkg::PARK0_CHANNEL_LSB,
          sfe_pkg::PARK1_VALUE_LSB,
          sfe_pkg::PARK1_STAMP_LSB,
-         sfe_pkg::bucket_of;
+         sfe_pkg::BANK_BITS,
+         sfe_pkg::fold;
 #(
   parameter  int BUCKETS      = sfe_pkg::BUCKETS,
   localparam int BUCKET_WIDTH = $clog2(BUCKETS),
@@ -178,7 +179,8 @@ module sfe_bank_park_queue
   assign first_beat   = park_valid && !second_beat_expected;
   assign second_beat  = park_valid && second_beat_expected;
   assign beat_channel = park_data[PARK0_CHANNEL_LSB +: 2];
-  assign beat_bucket  = bucket_of(park_data[PARK0_ADDR_LSB +: ADDR_BITS]);
+  assign beat_bucket  = BUCKET_WIDTH'(fold(park_data[PARK0_ADDR_LSB +: ADDR_BITS], BANK_BITS + BUCKET_WIDTH)
+                                      >> BANK_BITS);
   assign beat_value   = park_data[PARK1_VALUE_LSB +: VALUE_BITS];
   assign beat_stamp   = park_data[PARK1_STAMP_LSB +: SEQ_BITS];
   assign second_slot  = second_beat ? beat_slot : '0;
@@ -410,10 +412,12 @@ module sfe_bank_park_queue
   end
 
   // Buckets closed to releases
-  // A live park that can take an entry appends before the next release to its bucket.
+  // A live park that can take an entry appends before the next release to its bucket. A park
+  // under its buffer check also closes its bucket for that cycle, because a walk started then
+  // would reach its park step before the check's hit holds the take.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      blocking[s]    = (live[s] && any_free) || appending[s];
+      blocking[s]    = (live[s] && any_free) || appending[s] || (check_pass && check_slot[s]);
       input_hits[s]  = blocking[s] && bucket[s] == input_bucket;
       stored_hits[s] = blocking[s] && bucket[s] == stored_bucket;
     end

@@ -65,23 +65,26 @@ package sfe_pkg;
   localparam logic [31:0] ID_VALUE        = 32'h5FE0_0100;
 
   // Bank and bucket hash: XOR fold of byte address bits 45 to 3
-  localparam int FOLD_BITS = BANK_BITS + BUCKET_BITS;
+  // The fold is 3 + log2(buckets) bits wide. A bank with its own bucket count passes that width.
+  localparam int FOLD_BITS     = BANK_BITS + BUCKET_BITS;
+  localparam int FOLD_BITS_MAX = BANK_BITS + 7;
 
-  function automatic logic [FOLD_BITS-1:0] fold(input logic [ADDR_BITS-1:0] addr);
-    logic [FOLD_BITS-1:0] result;
+  function automatic logic [FOLD_BITS_MAX-1:0] fold(input logic [ADDR_BITS-1:0] addr,
+                                                    input int width);
+    logic [FOLD_BITS_MAX-1:0] result;
     result = '0;
     for (int bit_index = 1; bit_index < ADDR_BITS; bit_index++) begin
-      result[(bit_index - 1) % FOLD_BITS] ^= addr[bit_index];
+      result[(bit_index - 1) % width] ^= addr[bit_index];
     end
     return result;
   endfunction
 
   function automatic logic [BANK_BITS-1:0] bank_of(input logic [ADDR_BITS-1:0] addr);
-    return BANK_BITS'(fold(addr));
+    return BANK_BITS'(fold(addr, FOLD_BITS));
   endfunction
 
   function automatic logic [BUCKET_BITS-1:0] bucket_of(input logic [ADDR_BITS-1:0] addr);
-    return BUCKET_BITS'(fold(addr) >> BANK_BITS);
+    return BUCKET_BITS'(fold(addr, FOLD_BITS) >> BANK_BITS);
   endfunction
 
 endpackage

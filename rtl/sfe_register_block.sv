@@ -8,6 +8,7 @@ module sfe_register_block
   input  logic                           clk,
   input  logic                           core_reset_n,
   input  logic                           core_ready,
+  input  logic                           core_reads_open,
 
   input  logic [WAIT_PORTS-1:0]          wait_accepted,
   input  logic [RELEASE_PORTS-1:0]       release_accepted,
@@ -127,6 +128,8 @@ module sfe_register_block
   logic        read_handshake;
   logic        read_valid_next;
   logic [31:0] read_value;
+  logic [31:0] local_value;
+  logic [31:0] core_value;
 
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
@@ -187,26 +190,29 @@ module sfe_register_block
 
   // Read multiplexer
   // Core-domain values are read straight from their flops, since every
-  // reg_clk edge is also a clk edge.
+  // reg_clk edge is also a clk edge. They read 0 while core_reads_open is low.
   always_comb begin
-    read_value = '0;
+    local_value = '0;
+    core_value  = '0;
     case (reg_araddr[11:2])
-      REG_ID[11:2]:       read_value = ID_VALUE;
-      REG_CTRL[11:2]:     read_value = {31'd0, count_enable};
-      REG_STATUS[11:2]:   read_value = {31'd0, core_ready};
-      REG_WAITS[11:2]:    read_value = wait_count;
-      REG_RELEASES[11:2]: read_value = release_count;
-      REG_WAKES[11:2]:    read_value = wake_count;
-      REG_RETRIES[11:2]:  read_value = retry_count;
+      REG_ID[11:2]:       local_value = ID_VALUE;
+      REG_CTRL[11:2]:     local_value = {31'd0, count_enable};
+      REG_STATUS[11:2]:   core_value  = {31'd0, core_ready};
+      REG_WAITS[11:2]:    core_value  = wait_count;
+      REG_RELEASES[11:2]: core_value  = release_count;
+      REG_WAKES[11:2]:    core_value  = wake_count;
+      REG_RETRIES[11:2]:  core_value  = retry_count;
       default: begin
         if (reg_araddr[11:5] == REG_OCCUPANCY[11:5]) begin
-          read_value = {24'd0, occupancy[reg_araddr[4:2]]};
+          core_value = {24'd0, occupancy[reg_araddr[4:2]]};
         end else if (reg_araddr[11:5] == REG_STALLS[11:5]) begin
-          read_value = stall_count[reg_araddr[4:2]];
+          core_value = stall_count[reg_araddr[4:2]];
         end
       end
     endcase
   end
+
+  assign read_value = local_value | (core_reads_open ? core_value : '0);
 
   // Read channel
   assign read_handshake = reg_arvalid & reg_arready;

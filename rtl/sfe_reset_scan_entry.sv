@@ -11,6 +11,7 @@ module sfe_reset_scan_entry
   output logic                      core_reset_n,
   output logic [BANKS-1:0]          bank_reset_n,
   output logic                      core_ready,
+  output logic                      core_reads_open,
   output logic                      port_enable,
   output logic                      port_open_north,
   output logic                      port_open_south,
@@ -45,6 +46,13 @@ module sfe_reset_scan_entry
   // for a bank that registers its reset once more.
   always_ff @(posedge clk) begin
     core_ready <= core_reset_n;
+  end
+
+  // Register reads of core state
+  // A read returns 0 from the first edge after rst_n is sampled low, as the ports close, until
+  // the pipelined reset has cleared the core's registers two edges later.
+  always_ff @(posedge clk) begin
+    core_reads_open <= rst_n && reset_stage;
   end
 
   // Port gating

@@ -1224,6 +1224,8 @@ module sfe_tb;
       fail("two releases in one cycle: a wake of release1 came before one of release0");
     end
 
+    run_release_order();
+
     // Two consecutive releases on one channel, reserved predicates
     $display("CASE consecutive releases and reserved predicates");
     address = make_address(2, 46, 91, 1'b0);
@@ -1244,6 +1246,119 @@ module sfe_tb;
     expect_parked(queues[4], "reserved predicate 7");
 
     run_model_cases();
+  endtask
+
+  // ==========================================================================
+  // Run release_order
+  // ==========================================================================
+
+  localparam logic [63:0] UNWRITTEN_VALUE = 64'hBADC_0FFE_E0DD_F00D;
+
+  // Wait P (greater or equal 5000) heads a chain of 45 on word A of bank 4,
+  // bucket 1, and 44 waiters behind it wait for a value that is never
+  // written. Four writes to A queue up behind the chain's walks, with
+  // releases to empty buckets of the bank between and after them. Wait Y is
+  // then satisfied by the value at its handshake, and 40 cycles later a write
+  // of 6000 satisfies P alone. The wake that the earlier write caused must
+  // leave first. Y's add of zero comes after that write.
+  task automatic earlier_release_case(input int trailing);
+    logic [43:0] word;
+    logic [43:0] empty_words [$];
+    longint      planned [6];
+    longint      taken;
+    int          trailing_cycles [3];
+    int          trailing_channels [3];
+    int          releases;
+    int          older;
+    int          matched;
+    int          saved_mode;
+    longint      start;
+    string       label;
+
+    label = $sformatf("earlier release first, %0d releases to other buckets last before the wait", trailing);
+    word  = make_address(4, 1, 8400 + trailing, 1'b0);
+    for (int i = 0; i < 4; i++) begin
+      empty_words.push_back(make_address(4, 2 + i, 8410 + 8 * trailing + i, 1'b0));
+    end
+
+    // Chain of 45, every wait with its add of zero
+    saved_mode    = add_zero_mode;
+    add_zero_mode = ADD_ZERO_QUEUE;
+    older = send_wait(0, word, GREATER_OR_EQUAL, 1'b1, 64'd5000);
+    settle(400);
+    for (int i = 0; i < 44; i++) begin
+      void'(send_wait(i % 4, word, EQUAL, 1'b1, UNWRITTEN_VALUE));
+    end
+    settle(4000);
+    expect_occupancy(4, {label, ", chain of 45"});
+    step(800);
+
+    // Releases from cycle 0, the wait at cycle 11
+    start = cycle + 8;
+    send_release(0, STORE, word, 1'b1, 64'hB, start);
+    send_release(1, STORE, word, 1'b1, 64'hA, start);
+    send_release(0, STORE, word, 1'b1, 64'hC, start + 1);
+    send_release(1, STORE, empty_words[0], 1'b1, 64'd1, start + 1);
+    send_release(0, STORE, word, 1'b1, 64'hD, start + 2);
+
+    // Only the first of these goes to release1, which must keep an input
+    // entry free for the write of 6000 while the bank walks. The third waits
+    // for a free entry of release0.
+    trailing_cycles   = '{3, 4, 6};
+    trailing_channels = '{1, 0, 0};
+    for (int i = 0; i < trailing; i++) begin
+      send_release(trailing_channels[i], STORE, empty_words[1 + i], 1'b1, 64'd1, start + trailing_cycles[i]);
+    end
+    add_zero_mode = ADD_ZERO_OFF;
+    matched = send_wait(2, word, LESS_OR_EQUAL, 1'b1, 64'hD, start + 11);
+    add_zero_mode = saved_mode;
+    send_release(1, STORE, word, 1'b1, 64'd6000, start + 51);
+    send_release(1, ADD, word, 1'b1, 64'd0, start + 97);
+    settle(3000);
+    await_woken(older, 2400);
+    await_woken(matched, 2400);
+
+    // Handshakes as planned
+    planned  = '{start, start, start + 1, start + 2, start + 51, start + 97};
+    releases = model.release_cycles[word_of(word)].size();
+    foreach (planned[i]) begin
+      taken = model.release_cycles[word_of(word)][releases - 6 + i];
+      if (taken != planned[i]) begin
+        fail($sformatf("%s: release %0d to word 0x%0h at cycle %0d, planned %0d", label, i, word_of(word),
+                       taken - start, planned[i] - start));
+      end
+    end
+    for (int i = 0; i <= trailing; i++) begin
+      taken = model.release_cycles[word_of(empty_words[i])][$];
+      if (taken != (i == 0 ? start + 1 : start + trailing_cycles[i - 1])) begin
+        fail($sformatf("%s: release to an empty bucket at cycle %0d, planned %0d", label, taken - start,
+                       i == 0 ? 1 : trailing_cycles[i - 1]));
+      end
+    end
+    if (!model.records.exists(matched) || model.records[matched].handshake_cycle != start + 11) begin
+      fail($sformatf("%s: wait of queue 0x%04h not taken at cycle %0d", label, matched, start + 11));
+    end
+
+    // Wake order
+    expect_woken(older, {label, ", wait P"});
+    expect_woken(matched, {label, ", wait Y"});
+    if (model.was_woken(older) && model.was_woken(matched)) begin
+      $display("NOTE %s: wake of Y at cycle %0d, of P at cycle %0d", label, model.wake_cycle_of(matched) - start,
+               model.wake_cycle_of(older) - start);
+      if (model.wake_cycle_of(matched) > model.wake_cycle_of(older)) begin
+        fail($sformatf("%s: wake1 gave P (queue 0x%04h, woken by the write of 6000 at cycle 51) at cycle %0d before Y (queue 0x%04h, accepted at cycle 11 and satisfied by the write of 0xD at cycle 2) at cycle %0d",
+                       label, older, model.wake_cycle_of(older) - start, matched, model.wake_cycle_of(matched) - start));
+      end
+    end
+
+    drain_word(word, UNWRITTEN_VALUE);
+  endtask
+
+  task automatic run_release_order();
+    for (int trailing = 0; trailing <= 3; trailing++) begin
+      $display("CASE earlier release first, %0d releases to other buckets last before the wait", trailing);
+      earlier_release_case(trailing);
+    end
   endtask
 
   // ==========================================================================
@@ -1635,6 +1750,140 @@ module sfe_tb;
       fail("a wait from before the core reset was woken");
     end
     step(40);
+
+    run_reset_reads();
+  endtask
+
+  // ==========================================================================
+  // Run reset_reads
+  // ==========================================================================
+
+  // rst_n is held low across this many clk edges, of which E0 is the first
+  localparam int RESET_READ_EDGES = 6;
+
+  realtime reset_edge_time;
+  realtime read_handshake_time;
+  logic    reset_sampled;
+
+  initial begin
+    reset_edge_time     = 0;
+    read_handshake_time = 0;
+    reset_sampled       = 1'b0;
+  end
+
+  // Edge E0 and the last read address handshake
+  always @(posedge clk) begin
+    if (reset_sampled && !rst_n) begin
+      reset_edge_time = $realtime;
+    end
+    reset_sampled = rst_n;
+  end
+
+  always @(posedge reg_clk) begin
+    if (reg_arvalid && reg_arready) begin
+      read_handshake_time = $realtime;
+    end
+  end
+
+  // A queue ID with bit 15 set, whose wake counts as a retry
+  function automatic int marked_queue();
+    int queue_id;
+    do begin
+      queue_id = 32768 + random_below(32768);
+    end while (busy_queue.exists(queue_id) || model.records.exists(queue_id));
+    return queue_id;
+  endfunction
+
+  // A waiter parked in bank 3, a woken wait with bit 15 of its queue ID set
+  // and 21 releases. With full_bank, bank 2 is filled and a park in it stalls.
+  task automatic reset_read_values(input bit full_bank, input int serial);
+    logic [43:0] words [$];
+    logic [43:0] marked_word;
+    int          saved_mode;
+
+    saved_mode    = add_zero_mode;
+    add_zero_mode = ADD_ZERO_OFF;
+    if (full_bank) begin
+      fill_bank(2, 128, 64'h77, words);
+      void'(send_wait(3, make_address(2, 6, 9300 + serial, 1'b0), EQUAL, 1'b1, 64'h5A));
+    end
+    marked_word = make_address(5, 13, 9100 + serial, 1'b0);
+    void'(send_wait(0, make_address(3, 12, 9100 + serial, 1'b0), EQUAL, 1'b1, 64'h5A));
+    void'(send_wait(1, marked_word, EQUAL, 1'b1, 64'd1, 0, marked_queue()));
+    settle(200);
+
+    for (int i = 0; i < 20; i++) begin
+      send_release(i % 2, STORE, make_address(6, 14 + i % 8, 9200 + 32 * serial + i, 1'b0), 1'b1, 64'(i));
+    end
+    send_release(0, STORE, marked_word, 1'b1, 64'd1);
+    settle(400);
+    add_zero_mode = saved_mode;
+  endtask
+
+  // One read whose address handshake falls on edge E0 + offset. E0 lies
+  // between two reg_clk edges for an odd offset and on one for an even offset.
+  task automatic reset_read_case(input string name, input logic [11:0] address, input int offset, input int serial);
+    logic [31:0] prior;
+    logic [31:0] value;
+    int          seen;
+    string       label;
+
+    label = $sformatf("%s read at edge E0 + %0d of a core reset", name, offset);
+    reset_read_values(address == 12'h048, serial);
+    read_register(address, prior);
+    if (prior == 32'd0) begin
+      fail($sformatf("%s: reads 0 before the reset", label));
+    end
+
+    while (reg_clk != offset[0]) begin
+      step(1);
+    end
+    fork
+      begin
+        rst_n = 1'b0;
+        step(RESET_READ_EDGES);
+        rst_n = 1'b1;
+      end
+      begin
+        step(offset);
+        read_register(address, value);
+      end
+    join
+
+    seen = $rtoi((read_handshake_time - reset_edge_time) / period_ns + 0.5);
+    if (seen != offset) begin
+      fail($sformatf("%s: address handshake at edge E0 + %0d", label, seen));
+    end else if (value !== 32'd0) begin
+      fail($sformatf("%s: reads 0x%08h, expected 0 (0x%08h before the reset)", label, value, prior));
+    end
+    expect_ready_after_reset(label);
+    step(20);
+  endtask
+
+  // STATUS.core_ready may rise from the first edge after the reset, so it is
+  // read only while rst_n is low
+  task automatic run_reset_reads();
+    string       names [7];
+    logic [11:0] addresses [7];
+    int          serial;
+
+    names     = '{"STATUS", "WAITS", "RELEASES", "WAKES", "RETRIES", "OCCUPANCY 3", "STALLS 2"};
+    addresses = '{12'h008, 12'h010, 12'h014, 12'h018, 12'h01C, 12'h02C, 12'h048};
+    $display("CASE register reads at every edge of a core reset, on both reg_clk phases");
+    write_register(12'h004, 32'h1);
+    stalls_expected_zero = 1'b0;
+    serial = 0;
+    for (int offset = 1; offset <= RESET_READ_EDGES; offset++) begin
+      foreach (names[i]) begin
+        if (addresses[i] == 12'h008 && offset == RESET_READ_EDGES) begin
+          continue;
+        end
+        reset_read_case(names[i], addresses[i], offset, serial);
+        serial++;
+      end
+    end
+    $display("NOTE %0d register reads from edge E0 + 1 to E0 + %0d of a core reset", serial, RESET_READ_EDGES);
+    stalls_expected_zero = 1'b1;
   endtask
 
   // ==========================================================================
@@ -3566,6 +3815,8 @@ module sfe_tb;
       "random":         return 9;
       "review":         return 10;
       "full_bank_hang": return 11;
+      "release_order":  return 12;
+      "reset_reads":    return 13;
       default:          return -1;
     endcase
   endfunction
@@ -3639,6 +3890,8 @@ module sfe_tb;
         "registers":      run_registers();
         "review":         run_review();
         "full_bank_hang": run_full_bank_hang();
+        "release_order":  run_release_order();
+        "reset_reads":    run_reset_reads();
         default:          run_random();
       endcase
       settle(4000);
