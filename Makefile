@@ -20,7 +20,12 @@ export TOOL_ID := $(shell tools/stage_digests.sh --tools | tr -s ' \n' ' ')
 .PHONY: all synth floorplan place cts route final views images check-floorplan digests early clean FORCE
 .DELETE_ON_ERROR:
 
-# Every tool session takes THREADS threads, so sessions run one at a time
+# Threads of each level's stages. Results repeat only at the same count.
+# The top's routing stages take most of the build, so it gets more.
+sfe_bank_THREADS := 8
+sfe_THREADS      := 12
+
+# Every tool session takes its level's threads, so sessions run one at a time
 .NOTPARALLEL:
 
 all: place
@@ -43,7 +48,10 @@ sfe_CLOCK      := flow/sfe/clock_trunk.tcl
 BANK_VIEWS   := $(BUILD)/sfe_bank/views/sfe_bank.lef \
                 $(BUILD)/sfe_bank/views/sfe_bank_SS.lib \
                 $(BUILD)/sfe_bank/views/sfe_bank_TT.lib \
-                $(BUILD)/sfe_bank/views/sfe_bank_FF.lib
+                $(BUILD)/sfe_bank/views/sfe_bank_FF.lib \
+                $(BUILD)/sfe_bank/views/sfe_bank_SS_clock.txt \
+                $(BUILD)/sfe_bank/views/sfe_bank_TT_clock.txt \
+                $(BUILD)/sfe_bank/views/sfe_bank_FF_clock.txt
 
 # Blocks whose views each level reads, and the LEFs of its macros
 sfe_bank_BLOCKS :=
@@ -69,8 +77,8 @@ sfe_GDS         := $(BUILD)/sfe_bank/6_final.gds
 
 run_time = /usr/bin/time -f '%e s, %M kB' -o $(BUILD)/$(1)/logs/$(2).time
 run_openroad = mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports && \
-               DESIGN=$(1) $(call run_time,$(1),$(2)) \
-               $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
+               DESIGN=$(1) THREADS=$($(1)_THREADS) $(call run_time,$(1),$(2)) \
+               $(OPENROAD) -no_init -no_splash -exit -threads $($(1)_THREADS) \
                -log $(BUILD)/$(1)/logs/$(2).log flow/stages/$(2).tcl
 
 define level
@@ -216,6 +224,9 @@ $(BUILD)/sfe_bank/views/sfe_bank_%.lib: $(BUILD)/sfe_bank/stamps/views
 	  -log $(BUILD)/sfe_bank/logs/views_$*.log flow/stages/views.tcl
 
 $(BUILD)/sfe_bank/views/sfe_bank.lef: $(BUILD)/sfe_bank/views/sfe_bank_SS.lib
+	@test -f $@
+
+$(BUILD)/sfe_bank/views/sfe_bank_%_clock.txt: $(BUILD)/sfe_bank/views/sfe_bank_%.lib
 	@test -f $@
 
 # ============================================================================

@@ -159,8 +159,14 @@ $(ECO_BUILD)/sfe/6_final.gds: $(ECO_BUILD)/stamps/top_gds $(ECO_BANK)/views/sfe_
 	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_BUILD)/sfe/logs/gds.log 2>&1 || \
 	  { tail -20 $(ECO_BUILD)/sfe/logs/gds.log; rm -f $@; exit 1; }
 
+# The revision's synthesized netlist, for its sign-off run, is the changed
+# RTL's reference netlist
+$(ECO_BANK)/1_synth.v: $(ECO_REF)/new/sfe_bank/1_synth.v
+	mkdir -p $(ECO_BANK)
+	cp $< $@
+
 eco-patch: $(ECO_BANK)/eco_patch.tcl
-eco-bank: $(ECO_BANK)/6_final.gds
+eco-bank: $(ECO_BANK)/6_final.gds $(ECO_BANK)/1_synth.v
 eco-views: $(ECO_BANK)/views/sfe_bank_SS.lib $(ECO_BANK)/views/sfe_bank_TT.lib $(ECO_BANK)/views/sfe_bank_FF.lib
 eco-top: $(ECO_BUILD)/sfe/6_final.gds
 eco: eco-bank eco-views eco-top

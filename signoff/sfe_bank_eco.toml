@@ -17,8 +17,8 @@ start  = "build/sfe_bank/6_final.odb"
 keep   = ["ports", "clock_tree", "pins", "pin_order", "outline"]
 reason = "functional ECO on the routed bank; the top, the clock tree and macro placement stay as they are"
 
-# At most 2% of the base revision's 28,668 cells (fill and taps aside) may
+# At most 2% of the base revision's 28,288 cells (fill and taps aside) may
 # move
 [[goal]]
 figure = "cells_moved"
-max    = 573
+max    = 565

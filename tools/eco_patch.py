@@ -270,6 +270,39 @@ def kind(master):
     return "flop"
 
 
+def align_register_arrays(routed, netlist):
+    """Give a reference netlist's array registers the routed names of the same bits.
+
+    Synthesis can pack the rows of a register array into wider words in one
+    netlist and not in another (address[1][133] in one, address[7][1] in the
+    other, for rows of 44 bits packed four to a word). Both name a bit by word
+    and offset, so each bit is known by word * word width + offset, with the
+    word width taken from the highest offset. A wrong pair cannot pass the
+    proof of the patch."""
+    pattern = re.compile(r"^(.*)\[(\d+)\]\[(\d+)\]_reg$")
+
+    def flat_bits(target):
+        names = [n for n, (m, _) in target.cells.items() if SEQUENTIAL.match(m) and pattern.match(n)]
+        widths = {}
+        for name in names:
+            array, word, offset = pattern.match(name).groups()
+            widths[array] = max(widths.get(array, 0), int(offset) + 1)
+        bits = {}
+        for name in names:
+            array, word, offset = pattern.match(name).groups()
+            bits[(array, int(word) * widths[array] + int(offset))] = name
+        return bits
+
+    routed_bits = flat_bits(routed)
+    rename = {}
+    for key, name in flat_bits(netlist).items():
+        if key in routed_bits and routed_bits[key] != name:
+            rename[name] = routed_bits[key]
+    if rename:
+        print(f"eco_patch: {len(rename)} array registers of {netlist.tag} take the routed names of their bits")
+        netlist.rename(rename)
+
+
 def pair_state_cells(routed, netlist):
     """Give a reference netlist's unnamed clock gates and flops routed names.
 
@@ -1393,6 +1426,8 @@ def main():
         for name, (master, _) in netlist.cells.items():
             if not SEQUENTIAL.match(master) and not TIE_CELL.match(master) and master not in functions:
                 sys.exit(f"eco_patch: no Liberty function for {master} ({name})")
+    align_register_arrays(routed, base)
+    align_register_arrays(routed, new)
     pair_state_cells(routed, base)
     pair_state_cells(routed, new)
     if args.check:

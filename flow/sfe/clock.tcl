@@ -280,14 +280,54 @@ proc tap_chain_cells {tap_net} {
   return $cells
 }
 
-# Mean offset of each tap's registers from their clock's mean arrival, in
-# ps, as {tap {corner offset}}. The mean is the one that the port budgets
-# count from (at_mean_arrival), over every register of the clock.
+# Mean arrival of the banks' registers at each loaded corner, in seconds:
+# the mean arrival at the bank clock pins plus the bank's own mean insertion
+# delay, which the bank's views stage writes for each corner.
+proc bank_register_means {} {
+  set block [ord::get_db_block]
+  set sums {}
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set pin [lindex [get_pins [$inst getName]/clk] 0]
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    dict for {corner time} [dict get $arrivals clk] {
+      dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $time}]
+    }
+    incr count
+  }
+  set means {}
+  dict for {corner sum} $sums {
+    set channel [open $::env(BUILD)/sfe_bank/views/sfe_bank_${corner}_clock.txt]
+    set insertion [string trim [read $channel]]
+    close $channel
+    dict set means $corner [expr {$sum / $count + $insertion * 1e-12}]
+  }
+  return $means
+}
+
+# Mean offset of each tap's registers from their target, in ps, as
+# {tap {corner offset}}. The clk target is the banks' register mean, so that
+# the top's registers, whose mean the port budgets count from
+# (at_mean_arrival), stand with the banks' registers. Balanced to the top's
+# own mean, they arrived about 40 ps after the banks' (run 29), which broke
+# hold on the wait port paths in flat timing. reg_clk keeps its place
+# against clk, so its target moves by the same amount.
 proc tap_offsets {} {
   set block [ord::get_db_block]
   set offsets {}
+  set shift {}
   foreach clock {clk reg_clk} {
     lassign [::clock_arrival::measure $clock] name pins means
+    if {$clock eq "clk"} {
+      dict for {corner target} [bank_register_means] {
+        dict set shift $corner [expr {$target - [dict get $means $corner]}]
+        puts [format "tap_offsets: %s top register mean %.1f ps, bank register mean %.1f ps" \
+          $corner [expr {[dict get $means $corner] * 1e12}] [expr {$target * 1e12}]]
+      }
+    }
     set sums {}
     set counts {}
     dict for {pin corners} $pins {
@@ -307,7 +347,8 @@ proc tap_offsets {} {
     }
     dict for {tap corners} $sums {
       dict for {corner sum} $corners {
-        set offset [expr {($sum / [dict get $counts $tap] - [dict get $means $corner]) * 1e12}]
+        set target [expr {[dict get $means $corner] + [dict get $shift $corner]}]
+        set offset [expr {($sum / [dict get $counts $tap] - $target) * 1e12}]
         dict set offsets $tap $corner $offset
       }
     }
@@ -316,8 +357,8 @@ proc tap_offsets {} {
 }
 
 # Each tap's chain gains or loses delay cells until the mean arrival of its
-# registers lies within the tolerance of its clock's mean at every loaded
-# corner, or no count does better. The hand counts above came from trials
+# registers lies within the tolerance of its target at every loaded corner,
+# or no count does better. The hand counts above came from trials
 # with one set of bank views and left the north port registers 50 ps early
 # against the mean on another machine's run (run 19), which cost the wait
 # ports that much of their budget.

@@ -45,6 +45,12 @@ if {$stage eq "6_final"} {
 
 file mkdir $out/views
 set model $out/views/${design}_$corner.lib
+
+# Mean clock arrival at the block's registers from its clock pin, in ps,
+# 0 before the tree. The top aligns its own registers to the banks' with it.
+set channel [open $out/views/${design}_${corner}_clock.txt w]
+puts $channel [format %.2f [mean_clock_arrival clk]]
+close $channel
 write_timing_model -library_name ${design}_$corner -cell_name $design $model
 
 # A placed block has no clock tree yet, and write_timing_model takes the
