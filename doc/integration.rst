@@ -300,28 +300,30 @@ arrives, within the register port's 780 ps budget.
 The design has full scan with 36 chains, each on one clock and inside one
 level (specification, section 7.4). Top scan pins 4b to 4b + 3 carry the
 four chains of bank b, and pins 32 to 35 the top's own chains. The chain
-lengths of run 26 are listed below (scan chain reports of both levels).
+lengths of run 30 are listed below (scan chain reports of both levels).
 
 .. table:: Scan chains
 
    =============  =========  ============  =======================
    Scan pins      Level      Clock         Flops per chain
    =============  =========  ============  =======================
-   0 to 31        banks      ``clk``       1,321 or 1,322
+   0 to 31        banks      ``clk``       1,324
    32             top        ``reg_clk``   46
-   33 to 35       top        ``clk``       1,302, 1,302 and 1,301
+   33 to 35       top        ``clk``       1,313, 1,314 and 1,313
    =============  =========  ============  =======================
 
 In shift ``scan_en`` is 1, which selects the scan input of every scan flop
 and opens every clock gate, and both clocks run at 100 MHz. A full load
-therefore takes 1,322 shift cycles. In functional operation ``scan_en`` must
+therefore takes 1,324 shift cycles. In functional operation ``scan_en`` must
 be 0, ``scan_in`` is ignored and ``scan_out`` carries no function.
 
 In func ``scan_en`` is a constant 0 and is not timed. In shift it is left
 free and is timed at sign-off, from its pin to the select of every scan flop
 and the test enable of every clock gate across the whole strip, at the
 100 MHz shift clock with an input delay of 30% of the shift period (3 ns) at
-both levels. ``scan_in`` and ``scan_out`` are timed at 30% of the shift
+both levels. In the bank of run 30, ``scan_en`` reaches its last endpoint
+1.62 ns after the bank pin at SS, with 5.22 ns of setup slack in shift.
+``scan_in`` and ``scan_out`` are timed at 30% of the shift
 period in shift and are bounded by the shift period in func. The constraints
 define no capture mode, so capture with ``scan_en`` at 0 is timed by the
 func constraints.

@@ -74,6 +74,9 @@ Run  Level     Stage      WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC      Area
 29b  sfe       clock      +13.8     0         +11.0                not run  82,748      ``29_band_registers.rst``
 29c  sfe       global     -31.5     -0.18     +4.4       0         not run  82,963      ``29_band_registers.rst``
 29d  sfe       clock      +14.8     0         +10.8                not run  82,747      ``29_band_registers.rst``
+30a  sfe_bank  routed     +14.1     0         +0.4       0         0        4,475       ``30_repairs_rebuild.rst``
+30b  sfe       global     -45.3     -0.42     +4.9       0         not run              ``30_repairs_rebuild.rst``
+30c  sfe_bank  eco        -48.1     -5.22     +0.5                 stopped              ``30_repairs_rebuild.rst``
 ===  ========  =========  ========  ========  =========  ========  =======  ==========  ==========================
 
 Runs 3a and 5b stopped in detailed placement (DPL-0033, DPL-0036), run 5a
