@@ -64,7 +64,11 @@ Two mutants of 30 survive the bank's draw. The first holds the clock gate
 wrapper's inverted enable at 0, which leaves the gate open in every cycle.
 That changes no port, and the bench has no check that the gate closes. The
 second is the reset term of ``read_pending`` that the next reset cycle
-clears, as before.
+clears, as before. The top's draw (CI) keeps the first and also the
+``state[s] == SLOT_CHECK`` term of the live compare: with the bucket closed
+in the check cycle, no release to the park's word reaches the live compare
+in that state, so the term looks unreachable after the repair. No proof
+was run.
 
 3. Top (run 30b)
 ----------------

@@ -53,8 +53,9 @@ port gating change, the full-bank retry and run 30's repairs followed it,
 each with its reason in the plan or the run record. SRAM figures rest on
 their typical view, so timing and power across an SRAM pin are estimates.
 
-CI (`bash .ci/run`) passed 8 of 8 on commit 1f084ba; run 30 adds the step
-`bench_bank`, and CI has not yet run on run 30's commits.
+CI (`bash .ci/run`): 9 passed, 0 failed on commit c33ef1c, in a clean clone
+with an empty HOME and the sign-off command at 4 jobs, beside run 30's
+layout runs; the later commits change records and documents only.
 
 Open (`signoff/pending` gives the items with their figures):
 - the top's routing, eco stage, GDS and sign-off on run 30a's bank, and
@@ -72,7 +73,13 @@ Open (`signoff/pending` gives the items with their figures):
 Two mutants of the bank's draw survive run 30a's sign-off: the clock gate
 wrapper's inverted enable held at 0, which leaves the gate open and changes
 no port (the bench has no check that the gate closes), and a reset term of
-one flop that the next reset cycle clears.
+one flop that the next reset cycle clears. The top's draw in CI keeps the
+first of them and one more: the live compare of a park in its check cycle
+held off (`state[s] == SLOT_CHECK` in `live_hit`). Since the park under
+check closes its bucket to the take of that cycle, no release to its word
+reaches the live compare while it is in that state, so the term is argued
+unreachable, not proved. Each survivor still wants a better test or a
+proof.
 
 ## Targets and measured results
 
