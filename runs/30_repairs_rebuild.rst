@@ -135,9 +135,13 @@ Detailed routing (8 threads) ended its first pass after 48.5 minutes with
 240,590 um of wire against the base bank's 179,333 um (+34%). Its second
 pass stood at 23,256 violations at 30% after 22 minutes, and it was
 stopped, since it followed run 27's non-converging route and took the
-cores that the top's routing needed. The wire growth says that the patch's
-new cells, legalized into the free sites of a bank at 58.8%, sit far from
-the nets they join; that was not analysed further.
+cores that the top's routing needed. The wire growth comes from the
+patch's size. On the placed database the 7,496 nets that touch a patch cell
+span 75.3 mm of half-perimeter (10.0 um on average, 147 of them over 40 um),
+against 110.5 mm for the other 23,304 nets (4.7 um). The patch rebuilds the
+compare of every park slot, RRB entry and the walk (50 point nets), so
+the nets around it carry two thirds as much wire as the rest of the bank,
+in rows that are already at 58.8%.
 
 5. Not done
 -----------
