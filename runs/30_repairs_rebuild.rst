@@ -113,7 +113,12 @@ arrives at 884.0 ps against 770.4 ps for the earliest register. It and the
 other bank reset and port gating flops take five fixed delay cells from a
 bank clock net, sized for run 26's bank insertion of about 270 ps, and the
 tap balancing leaves them alone. Balancing them like the band register
-chains is the next change to ``flow/sfe/clock.tcl``, not made here.
+chains is changed after this run's top was started: each chain now ends
+in a tap buffer that ``balance_clock_taps`` trims. A trial of the clock
+tree stage up to the balancing (placement parasitics, run 30b's placement,
+outside ``make``) took the ten chains from +80 to +92 ps at SS to -5.6 to
++15.4 ps of the banks' register mean (-12.6 to -5.2 ps at FF). Run 30b
+was built without it.
 
 4. ECO revision (run 30c)
 -------------------------
@@ -149,4 +154,5 @@ in rows that are already at 58.8%.
 * The top's detailed routing, eco stage, GDS and sign-off, and flat timing
   on both routed levels.
 * Sign-off of the ECO revision at either level.
-* The bank reset and port gating flops' chains are not balanced.
+* Run 30b's top has the bank reset and port gating flops' chains unbalanced;
+  the change is only tried up to the balancing.

@@ -147,7 +147,10 @@ proc build_clock_trunk {} {
   # Bank reset and port gating flops
   # These stand by their banks and halfway along the strip, so each takes
   # the clock net of the nearest bank pin and, beside that pin, delay cells
-  # for the bank's insertion delay. On the register taps they stretched the
+  # for the bank's insertion delay. Each chain ends in a tap buffer, so that
+  # balance_clock_taps trims it like the others: with fixed counts the
+  # port gating flop came 114 ps after the earliest register in run 30b's
+  # flat trial. On the register taps they stretched the
   # trees across the band (run 17 trial: north register tap +101 ps, up to
   # +191 ps).
   set index 0
@@ -163,8 +166,10 @@ proc build_clock_trunk {} {
     # A flop in the south band is reached around the bank row, whose wire
     # took about one delay cell in the clock trials of run 17.
     set count [expr {$flop_y < $bank_bottom ? $spread_delay_cells - 1 : $spread_delay_cells}]
-    set flop_net [clock_delay clock_spread_$index $clock_delay_cell $count $clock_buffer \
+    set chain [clock_delay clock_spread_$index $clock_delay_cell $count $clock_buffer \
       [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu) + 1.5}] [$nearest getNet]]
+    set flop_net [clock_cell clock_spread_${index}_tap $clock_buffer \
+      [expr {$pin_x / double($dbu) + 0.5 * ($count + 1)}] [expr {$pin_y / double($dbu) + 1.5}] $chain]
     $iterm disconnect
     $iterm connect $flop_net
     incr index
