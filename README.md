@@ -61,7 +61,8 @@ Open (`signoff/pending` gives the items with their figures):
 - the top's routing, eco stage, GDS and sign-off on run 30a's bank, and
   one `make signoff` of both levels on one commit;
 - flat timing and skew across the hierarchy on both routed levels (the
-  port gating flops' clock chains are not balanced);
+  port gating flops' clock chains are balanced by the flow from commit
+  89e6ea5 on, which run 30b's top predates);
 - the walk step's 150 ps reserve for the late change: the ECO revision
   misses by 48.1 ps after placement;
 - the ECO revision's routing and sign-off at both levels;
