@@ -80,8 +80,9 @@ top's registers 74.2 ps (SS) and 28.5 ps (FF) after the banks', and the
 third round left them at +8.1 and -10.9 ps. The band register chains, sized
 for run 26's bank, lost two to three delay cells each.
 
-``make sfe-final`` runs with 12 threads. At the time of this record it had
-reached detailed routing.
+``make sfe-final`` runs with 12 threads. Global routing took 4,460 s and
+detailed routing 5,308 s (9,910, 1,732, 1,117 and in the end 0
+violations).
 
 ===========  ==========  ========
 Stage        Setup (ps)  Hold (ps)
@@ -89,6 +90,7 @@ Stage        Setup (ps)  Hold (ps)
 placement    -1.0        -0.6
 clock tree   +19.5       +11.1
 global       -45.3       +4.9
+route        -5.0        -10.2
 ===========  ==========  ========
 
 Global routing ended with no overflow. The worst path is again the long
@@ -107,7 +109,24 @@ SS         +28.9       +4.2      113.7
 FF         +206.6      +0.4      93.4
 =========  ==========  ========  =========
 
-Run 29's hold miss on the wait port paths (-25.5 ps at SS) is gone. The
+Run 29's hold miss on the wait port paths (-25.5 ps at SS) is gone.
+
+Flat timing (``tools/flat_timing.tcl``, both levels routed and extracted)
+on the routed top ahead of its eco stage gives:
+
+=========  ==========  ========  =========
+Corner     Setup (ps)  Hold (ps)  Skew (ps)
+=========  ==========  ========  =========
+SS         -6.4        +17.7     131.6
+TT         +161.0      +14.2     112.0
+FF         +229.7      -9.6      106.0
+=========  ==========  ========  =========
+
+The hold misses at FF (five endpoints, -9.6 ps at worst on
+``u_release_router.rel_valid[3]``'s scan input) are band registers, which
+the top's own timing also sees (-10.2 ps) and which the eco stage repairs
+next. The skew is again set by the port gating flops (``port_open_north``
+and ``port_open_south``). The
 skew at SS is set by the port gating flop ``port_open_north``, whose clock
 arrives at 884.0 ps against 770.4 ps for the earliest register. It and the
 other bank reset and port gating flops take five fixed delay cells from a
@@ -151,8 +170,8 @@ in rows that are already at 58.8%.
 5. Not done
 -----------
 
-* The top's detailed routing, eco stage, GDS and sign-off, and flat timing
-  on both routed levels.
+* The top's eco stage, GDS and sign-off, and flat timing on its final
+  database (the eco stage was running when this was written).
 * Sign-off of the ECO revision at either level.
 * Run 30b's top has the bank reset and port gating flops' chains unbalanced;
   the change is only tried up to the balancing.

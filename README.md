@@ -41,7 +41,11 @@ on the sources of commit f844257:
   with the routed bank reads setup +28.9 ps and hold +4.2 ps at SS and
   hold +0.4 ps at FF, so run 29's hold miss on the wait ports is gone, but
   skew reads 113.7 ps at SS, set by the port gating flops' fixed clock
-  delay. Detailed routing was running when this was written.
+  delay. Routed (0 violations), the top reads -5.0 ps of setup and -10.2
+  ps of hold in the flow, and flat timing of both routed levels reads
+  setup -6.4 ps at SS, hold -9.6 ps at FF on band registers and skew
+  131.6 ps at SS, ahead of the top's eco stage, which was running when
+  this was written.
 - ECO revision (run 30c): the patch on the rebuilt bank (3,725 cells) is
   proved equal to the changed netlist pin by pin. Placed and repaired, it
   misses setup by 48.1 ps at SS, and its detailed routing did not converge
