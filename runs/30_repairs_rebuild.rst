@@ -122,10 +122,24 @@ TT         +161.0      +14.2     112.0
 FF         +229.7      -9.6      106.0
 =========  ==========  ========  =========
 
-The hold misses at FF (five endpoints, -9.6 ps at worst on
+The top's eco stage (flow figures +13.7 ps of setup and +7.4 ps of hold
+after its threshold swaps, 0 violations after its reroute) then brought
+flat timing of both routed levels to:
+
+=========  ==========  ========  =========
+Corner     Setup (ps)  Hold (ps)  Skew (ps)
+=========  ==========  ========  =========
+SS         +12.3       +16.8     131.7
+TT         +161.0      +14.2     112.0
+FF         +230.0      +0.4      106.0
+=========  ==========  ========  =========
+
+Setup and hold now pass flat at every corner for the first time (run 25:
+-24.7 ps of setup at SS), and only skew fails, on the port gating flops.
+Before the eco stage, the hold misses at FF (five endpoints, -9.6 ps at worst on
 ``u_release_router.rel_valid[3]``'s scan input) are band registers, which
-the top's own timing also sees (-10.2 ps) and which the eco stage repairs
-next. The skew is again set by the port gating flops (``port_open_north``
+the top's own timing also sees (-10.2 ps), and which the eco stage
+repaired. The skew is again set by the port gating flops (``port_open_north``
 and ``port_open_south``). The
 skew at SS is set by the port gating flop ``port_open_north``, whose clock
 arrives at 884.0 ps against 770.4 ps for the earliest register. It and the
@@ -170,8 +184,8 @@ in rows that are already at 58.8%.
 5. Not done
 -----------
 
-* The top's eco stage, GDS and sign-off, and flat timing on its final
-  database (the eco stage was running when this was written).
+* The top's sign-off. Its finish stage (fill and GDS) was running when this
+  was written, and a sign-off run of the top takes longer than was left.
 * Sign-off of the ECO revision at either level.
 * Run 30b's top has the bank reset and port gating flops' chains unbalanced;
   the change is only tried up to the balancing.

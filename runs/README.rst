@@ -77,6 +77,7 @@ Run  Level     Stage      WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC      Area
 30a  sfe_bank  routed     +14.1     0         +0.4       0         0        4,475       ``30_repairs_rebuild.rst``
 30b  sfe       global     -45.3     -0.42     +4.9       0         not run              ``30_repairs_rebuild.rst``
 30d  sfe       routed     -5.0      -0.01     -10.2      0         0                    ``30_repairs_rebuild.rst``
+30e  sfe       eco        +13.7     0         +7.4       0         0                    ``30_repairs_rebuild.rst``
 30c  sfe_bank  eco        -48.1     -5.22     +0.5                 stopped              ``30_repairs_rebuild.rst``
 ===  ========  =========  ========  ========  =========  ========  =======  ==========  ==========================
 

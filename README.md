@@ -41,11 +41,12 @@ on the sources of commit f844257:
   with the routed bank reads setup +28.9 ps and hold +4.2 ps at SS and
   hold +0.4 ps at FF, so run 29's hold miss on the wait ports is gone, but
   skew reads 113.7 ps at SS, set by the port gating flops' fixed clock
-  delay. Routed (0 violations), the top reads -5.0 ps of setup and -10.2
-  ps of hold in the flow, and flat timing of both routed levels reads
-  setup -6.4 ps at SS, hold -9.6 ps at FF on band registers and skew
-  131.6 ps at SS, ahead of the top's eco stage, which was running when
-  this was written.
+  delay. Routed and through its eco stage (0 violations, +13.7 ps of
+  setup and +7.4 ps of hold in the flow), the top with the routed bank
+  passes flat setup and hold at every corner for the first time (+12.3 ps
+  setup at SS, +0.4 ps hold at FF) and fails only skew, 131.7 ps at SS,
+  set by the port gating flops. Its finish stage, GDS and sign-off were not
+  done in this session.
 - ECO revision (run 30c): the patch on the rebuilt bank (3,725 cells) is
   proved equal to the changed netlist pin by pin. Placed and repaired, it
   misses setup by 48.1 ps at SS, and its detailed routing did not converge
@@ -95,11 +96,11 @@ which is of the current RTL.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Setup at SS, 1.111 ns, 5% OCV, 30 ps uncertainty | no negative slack at sign-off | bank +14.1 ps (run 30a); top +10.9 ps (run 25), -45.3 ps at global routing of run 30b; flat -24.7 ps (run 25), +28.9 ps in a trial on run 30b's global route | runs 25, 30 | bank met; top and flat open |
-| Hold at SS and FF, 8 ps uncertainty | no negative slack | bank +0.4 ps at FF (run 30a); top +8.5 ps (run 25); flat +0.4 ps at FF in the trial on run 30b's global route | runs 25, 30 | bank met; top open |
+| Setup at SS, 1.111 ns, 5% OCV, 30 ps uncertainty | no negative slack at sign-off | bank +14.1 ps (run 30a); top +10.9 ps (run 25), +13.7 ps in the flow after run 30b's eco stage; flat +12.3 ps on run 30b's eco stage with run 30a's bank (run 25: -24.7 ps) | runs 25, 30 | bank met; top not signed off; flat met, skew open |
+| Hold at SS and FF, 8 ps uncertainty | no negative slack | bank +0.4 ps at FF (run 30a); top +8.5 ps (run 25), +7.4 ps in the flow after run 30b's eco stage; flat +0.4 ps at FF on it | runs 25, 30 | bank and flat met; top not signed off |
 | Port budgets: wait 450, release 550, wake 500, register port 780 ps | as locked | in the SDC; the `sdc` check passes at both levels | run 25 | met |
 | Port register skew | 5% of the period (55.6 ps) | passes at both levels at every corner (`clocks` check) | run 25 | met |
-| Core clock skew across the hierarchy | 100 ps | flat 103.9 ps at SS (run 25); trial on run 30b's global route 113.7 ps at SS and 93.4 ps at FF, set by the port gating flops | runs 25, 30 | open |
+| Core clock skew across the hierarchy | 100 ps | flat 131.7 ps at SS, 112.0 ps at TT, 106.0 ps at FF on run 30b's eco stage, set by the port gating flops, whose chains the flow balances from commit 89e6ea5 on (run 25: 103.9 ps) | runs 25, 30 | open |
 | SLVT share of cells | at most 28% | bank 6.86%, top 4.34% | run 25 | met |
 | Utilization per partition | 52% at RTL freeze | bank sized at 52.0%, 55.5% by the check after placement with the SRAMs; top 7.1% (the check's own measure) | run 14 (sizing); run 25 | sized at freeze |
 | Channels between partitions | at most 12 um | widest 11.976 um (banks 3 and 4) | run 25 | met |
