@@ -184,8 +184,10 @@ in rows that are already at 58.8%.
 5. Not done
 -----------
 
-* The top's sign-off. Its finish stage (fill and GDS) was running when this
-  was written, and a sign-off run of the top takes longer than was left.
+* The top's sign-off. Its finish stage and GDS were built, and the sign-off
+  run had passed lock, size, structure, design, equiv, crossings, bench,
+  placement, rtl, coverage, gatesim, grid, mutants, lvs and macros but had
+  not ended; timing, drc and the rest are not judged.
 * Sign-off of the ECO revision at either level.
 * Run 30b's top has the bank reset and port gating flops' chains unbalanced;
   the change is only tried up to the balancing.

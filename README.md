@@ -45,8 +45,10 @@ on the sources of commit f844257:
   setup and +7.4 ps of hold in the flow), the top with the routed bank
   passes flat setup and hold at every corner for the first time (+12.3 ps
   setup at SS, +0.4 ps hold at FF) and fails only skew, 131.7 ps at SS,
-  set by the port gating flops. Its finish stage, GDS and sign-off were not
-  done in this session.
+  set by the port gating flops. Its finish stage and GDS were built; its
+  sign-off run had passed every check it had finished (lock to macros,
+  among them equivalence, LVS, gate-level simulation and mutants) and had
+  not ended, so the top is not signed off.
 - ECO revision (run 30c): the patch on the rebuilt bank (3,725 cells) is
   proved equal to the changed netlist pin by pin. Placed and repaired, it
   misses setup by 48.1 ps at SS, and its detailed routing did not converge
