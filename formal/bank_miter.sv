@@ -115,25 +115,8 @@ module bank_miter
   end
 
 `ifndef PORTS_ONLY
-  // Every edge in reset clears the walk, the release queue and the bucket
-  // table, whose valid bits are looked up by an arriving release.
-  always_comb begin
-    assert (reset_cycles <= 3'd4);
-    assert (reset_before == (reset_cycles != '0));
-    if (reset_before) begin
-      assert (!gold.u_walk.entry_valid);
-      assert (gold.u_walk.idle);
-      assert (!gold.u_release_queue.stored);
-      assert (gold.u_bucket_table.valid == '0);
-    end
-  end
-
-  // A read and the entry it loads belong to a walk
-  always_comb begin
-    if (!first_cycle && (gold.u_walk.entry_valid || gold.u_walk.read_pending)) begin
-      assert (!gold.u_walk.idle);
-    end
-  end
+`define FACT assume
+`include "bank_facts.svh"
 `endif
 
   // ==========================================================================
@@ -186,6 +169,36 @@ module bank_miter
     end
   end
 
+`ifndef PORTS_ONLY
+  // ==========================================================================
+  // Compare units
+  // ==========================================================================
+
+  // The proof script cuts the result of every compare unit free in both banks,
+  // which keeps the 64-bit compares out of the solver. Two units with equal
+  // inputs still agree.
+`define SAME_COMPARE(path) \
+  always_comb begin \
+    if (gold.path.memory_value == mutant.path.memory_value \
+        && gold.path.compare_value == mutant.path.compare_value \
+        && gold.path.predicate == mutant.path.predicate \
+        && gold.path.size == mutant.path.size \
+        && gold.path.upper_half == mutant.path.upper_half) begin \
+      assume (gold.path.satisfied == mutant.path.satisfied); \
+    end \
+  end
+
+  `SAME_COMPARE(u_walk.u_compare)
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_live_compare
+    `SAME_COMPARE(u_park_queue.g_live[s].u_compare)
+  end
+
+  for (genvar i = 0; i < RRB_DEPTH; i++) begin : g_entry_compare
+    `SAME_COMPARE(u_rrb.g_entry[i].u_compare)
+  end
+`endif
+
   // ==========================================================================
   // Ports
   // ==========================================================================
@@ -223,16 +236,18 @@ module bank_miter
 `include "bank_state.svh"
 
 `ifndef PORTS_ONLY
-  // Walk registers loaded in every idle cycle
+  // Walk registers loaded in every idle cycle, which the gold bank has done
+  // too when its gate was open in the previous cycle
   always_comb begin
-    if (!gold.u_walk.idle || gold.u_walk.release_fresh) begin
+    if (!gold.u_walk.idle || gold.u_walk.release_fresh || gate_before) begin
       assert (gold.u_walk.release_address == mutant.u_walk.release_address);
       assert (gold.u_walk.release_value == mutant.u_walk.release_value);
       assert (gold.u_walk.release_sequence == mutant.u_walk.release_sequence);
       assert (gold.u_walk.release_bucket == mutant.u_walk.release_bucket);
     end
-    if (!gold.u_walk.idle) begin
+    if (!gold.u_walk.idle || gate_before) begin
       assert (gold.u_walk.current == mutant.u_walk.current);
+      assert (gold.u_walk.previous_valid == mutant.u_walk.previous_valid);
     end
     if (gold.u_free_map.free_held) begin
       assert (gold.u_free_map.free_entry_held == mutant.u_free_map.free_entry_held);
@@ -241,7 +256,7 @@ module bank_miter
 
   // Park queue fields loaded in every cycle from the bus or the slots
   always_comb begin
-    if (|gold.u_park_queue.filling) begin
+    if (|gold.u_park_queue.filling || gate_before) begin
       assert (gold.u_park_queue.beat_bucket_held == mutant.u_park_queue.beat_bucket_held);
     end
     if (gold.u_park_queue.check_valid) begin
@@ -253,9 +268,10 @@ module bank_miter
     end
   end
 
+  // An empty slot loads the bus in every clocked cycle
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     always_comb begin
-      if (gold.u_park_queue.occupied[s]) begin
+      if (gold.u_park_queue.occupied[s] || gate_before) begin
         assert (gold.u_park_queue.address[s] == mutant.u_park_queue.address[s]);
         assert (gold.u_park_queue.queue[s] == mutant.u_park_queue.queue[s]);
         assert (gold.u_park_queue.predicate[s] == mutant.u_park_queue.predicate[s]);

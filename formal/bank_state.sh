@@ -49,15 +49,19 @@ excludes=("$@")
   done < "$work/arrays_kept.txt"
 } > "$out"
 
+# memory_map names the flops of an array $memory\gold.NAME[i]$N, and no
+# wire of the array's own name drives them, so an array is selected by its
+# cell names as well.
 {
   echo "# Excluded state of the gold bank, written by formal/bank_state.sh"
   echo -n "select -set excluded"
   for skip in "$@"; do
     echo -n " w:gold.$skip"
+    grep -qx "$skip" "$work/arrays_kept.txt" && echo -n " c:\$memory\\gold.$skip?*"
   done
   echo
 } > "${out%.svh}.ys"
 
 for skip in "$@"; do
-  cat "$work/state.txt" "$work/arrays_kept.txt" | grep -qx "$skip" || { echo "bank_state.sh: $skip is not bank state" >&2; exit 1; }
+  grep -qx "$skip" "$work/state.txt" "$work/arrays_kept.txt" || { echo "bank_state.sh: $skip is not bank state" >&2; exit 1; }
 done

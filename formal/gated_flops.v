@@ -4,7 +4,8 @@
 
 // In the cycle model the gated clock net carries the gate's enable, so a
 // flop on it takes D only in cycles with the gate open. With HOLD defined,
-// each mapped flop also asserts that D equals Q whenever the gate is closed.
+// each mapped flop also asserts that D equals Q whenever the gate is closed,
+// or assumes it with HOLD_PROVED defined as well.
 (* techmap_celltype = "$dff" *)
 module gated_flop (CLK, D, Q);
 
@@ -30,10 +31,17 @@ module gated_flop (CLK, D, Q);
   // Hold check
   wire unchanged = CLK || D == Q;
 
+`ifdef HOLD_PROVED
+  \$assume hold_check (
+    .A  (unchanged),
+    .EN (1'b1)
+  );
+`else
   \$assert hold_check (
     .A  (unchanged),
     .EN (1'b1)
   );
+`endif
 `endif
 
 endmodule

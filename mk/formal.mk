@@ -8,8 +8,9 @@ FORMAL_TIMEOUT ?= 1800
 SBY            ?= sby
 
 .PHONY: proofs proofs-selftest formal-copies \
-        proof-check-live proof-reset-facts proof-reset-read proof-gate-open bounded-gate-open \
-        selftest-check-live selftest-reset-read selftest-gate-open
+        proof-check-live proof-reset-facts proof-reset-read proof-gate-facts proof-gate-open \
+        bounded-gate-open selftest-check-live selftest-reset-read selftest-gate-facts \
+        selftest-gate-open
 
 # Registers that the gate miter compares only while their value is in use.
 # The open gate lets them follow idle inputs, and the entry register also
@@ -17,7 +18,7 @@ SBY            ?= sby
 ENTRY_STATE := u_walk.entry_value u_walk.entry_predicate u_walk.entry_size u_walk.entry_queue \
                u_walk.entry_tag u_walk.entry_next u_walk.entry_last
 IDLE_STATE  := u_walk.release_address u_walk.release_value u_walk.release_sequence \
-               u_walk.release_bucket u_walk.current u_free_map.free_entry_held \
+               u_walk.release_bucket u_walk.current u_walk.previous_valid u_free_map.free_entry_held \
                u_park_queue.beat_bucket_held u_park_queue.check_address u_park_queue.check_value \
                u_park_queue.check_predicate u_park_queue.check_size u_park_queue.check_stamp \
                u_park_queue.address u_park_queue.queue u_park_queue.predicate u_park_queue.size \
@@ -38,7 +39,7 @@ run_sby = mkdir -p $(FORMAL); start=$$(date +%s); \
 # Copies and state lists
 # ============================================================================
 
-$(FORMAL_COPIES)/stamp: formal/make_copies.sh formal/bank_state.sh \
+$(FORMAL_COPIES)/stamp: formal/make_copies.sh formal/bank_state.sh mk/formal.mk \
     $(wildcard rtl/sfe_bank*.sv) rtl/sfe_clock_gate.sv
 	rm -rf $(FORMAL_COPIES)
 	formal/make_copies.sh $(FORMAL_COPIES)
@@ -61,7 +62,12 @@ proof-reset-facts:
 proof-reset-read: $(FORMAL_COPIES)/stamp
 	$(call run_sby,walk_miter,reset_read,PASS)
 
-proof-gate-open: $(FORMAL_COPIES)/stamp
+# Reachable states and gate holds of the gold bank, which the gate miter
+# assumes
+proof-gate-facts: $(FORMAL_COPIES)/stamp
+	$(call run_sby,bank_facts,prove,PASS)
+
+proof-gate-open: $(FORMAL_COPIES)/stamp proof-gate-facts
 	$(call run_sby,bank_miter,gate_open,PASS)
 
 # Ports and SRAM accesses of the gate miter for eight cycles from reset
@@ -91,8 +97,13 @@ selftest-reset-read: $(FORMAL_COPIES)/stamp
 selftest-gate-open: $(FORMAL_COPIES)/stamp
 	$(call run_sby,bank_miter,gate_selftest,FAIL)
 
+# The same bank copy alone, whose gate holds drop an arriving release
+selftest-gate-facts: $(FORMAL_COPIES)/stamp
+	$(call run_sby,bank_facts,selftest,FAIL)
+
 proofs-selftest:
 	tools/run_checks.sh $(FORMAL)/selftest_summary \
 	  "check_live | $(MAKE) --no-print-directory selftest-check-live" \
 	  "reset_read | $(MAKE) --no-print-directory selftest-reset-read" \
+	  "gate_facts | $(MAKE) --no-print-directory selftest-gate-facts" \
 	  "gate_open  | $(MAKE) --no-print-directory selftest-gate-open"
