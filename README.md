@@ -14,8 +14,11 @@ register block, in ASAP7 at 900 MHz.
 ## Status
 
 The design is **not signed off**. The bank of the current RTL passes
-sign-off; the top is being rebuilt on it, and the two levels have never
-passed in one `make signoff` on one commit.
+sign-off (run 30a). The top of run 31 on that bank is routed with 0
+violations and passes flat timing with the bank at every corner; its
+sign-off run on commit d0da32b was still going when this page was
+written, so the top is not signed off, and the two levels have not
+passed in one `make signoff`.
 
 Run 30 (`runs/30_repairs_rebuild.rst`) started from an empty build folder
 on the sources of commit f844257:
@@ -33,22 +36,24 @@ on the sources of commit f844257:
   the bank it reaches its last endpoint 1.62 ns after the pin at SS, with
   5.22 ns of setup slack in shift.
 - Bank (run 30a): **SIGNOFF PASS sfe_bank**, setup +14.1 ps at SS, hold
-  +0.4 ps at FF, 14.85 mW, 28,285 placed cells. The clock gate enable that
-  missed by 3.8 ps in run 28b now takes the reset through one NAND2.
-- Top (run 30b): the tap balancing aims at the banks' register mean. At
-  global routing the top reads -45.3 ps of setup (the long wire ahead of a
-  band register) and +4.9 ps of hold. A flat trial on that global route
-  with the routed bank reads setup +28.9 ps and hold +4.2 ps at SS and
-  hold +0.4 ps at FF, so run 29's hold miss on the wait ports is gone, but
-  skew reads 113.7 ps at SS, set by the port gating flops' fixed clock
-  delay. Routed and through its eco stage (0 violations, +13.7 ps of
-  setup and +7.4 ps of hold in the flow), the top with the routed bank
-  passes flat setup and hold at every corner for the first time (+12.3 ps
-  setup at SS, +0.4 ps hold at FF) and fails only skew, 131.7 ps at SS,
-  set by the port gating flops. Its finish stage and GDS were built; its
-  sign-off run had passed every check it had finished (lock to macros,
-  among them equivalence, LVS, gate-level simulation and mutants) and had
-  not ended, so the top is not signed off.
+  +0.4 ps at FF, 14.85 mW, 28,285 placed cells. Its report's input
+  digests equal the files of the current commit, and the bank's final
+  database rebuilt by run 31's finish stage came out byte for byte equal.
+
+Run 31 (`runs/31_top_rebuild.rst`) built the top from its clock tree
+stage on with the port gating flops' clock chains balanced (commit
+89e6ea5) and the finish stage's slew repair (commit d0da32b):
+
+- Flow figures after the eco stage: setup +11.7 ps at SS, hold +7.1 ps,
+  0 routing violations, 0 slew misses after the finish stage.
+- Flat timing of both routed and extracted levels (`make flat-timing`)
+  passes at every corner: setup +9.2 ps at SS, hold +17.1 ps at SS and
+  +0.4 ps at FF, skew 91.7 ps at SS, 88.2 ps at TT and 89.8 ps at FF
+  (run 30e: 131.7 ps at SS).
+- The top's sign-off run had passed lock, design, equiv, rtl, bench,
+  coverage, gatesim, mutants, lvs and placement when this page was
+  written; a run of its timing, power, placement and size checks alone
+  (`--only`) passed electrical, parasitics, slack, corners and power.
 - ECO revision (run 30c): the patch on the rebuilt bank (3,725 cells) is
   proved equal to the changed netlist pin by pin. Placed and repaired, it
   misses setup by 48.1 ps at SS, and its detailed routing did not converge
@@ -62,47 +67,50 @@ their typical view, so timing and power across an SRAM pin are estimates.
 
 CI (`bash .ci/run`): 9 passed, 0 failed on commit c33ef1c, in a clean clone
 with an empty HOME and the sign-off command at 4 jobs, beside run 30's
-layout runs; the later commits change records and documents only.
+layout runs. The later commits change the top's clock tree and finish
+stages (outside CI, which stops at placement), the proofs (outside CI),
+records and documents.
 
 Open (`signoff/pending` gives the items with their figures):
-- the top's routing, eco stage, GDS and sign-off on run 30a's bank, and
-  one `make signoff` of both levels on one commit;
-- flat timing and skew across the hierarchy on both routed levels (the
-  port gating flops' clock chains are balanced by the flow from commit
-  89e6ea5 on, which run 30b's top predates);
+- the top's sign-off, and one `make signoff` of both levels on one commit;
 - the walk step's 150 ps reserve for the late change: the ECO revision
   misses by 48.1 ps after placement;
 - the ECO revision's routing and sign-off at both levels;
 - the eco stage's full reroute from saved guides at the top, and its
   two-corner choice of the port budgets' reference register;
 - the route and finish stages read their constraints before the
-  parasitics, so their reports' port figures are not sign-off's.
+  parasitics, so their reports' port figures are not sign-off's;
+- one surviving mutant without a test or a proof (below).
 
-Two mutants of the bank's draw survive run 30a's sign-off: the clock gate
-wrapper's inverted enable held at 0, which leaves the gate open and changes
-no port (the bench has no check that the gate closes), and a reset term of
-one flop that the next reset cycle clears. The top's draw in CI keeps the
-first of them and one more: the live compare of a park in its check cycle
-held off (`state[s] == SLOT_CHECK` in `live_hit`). Since the park under
-check closes its bucket to the take of that cycle, no release to its word
-reaches the live compare while it is in that state, so the term is argued
-unreachable, not proved. Each survivor still wants a better test or a
-proof.
+Three mutants survive sign-off's draws, and none changes a port in any
+bench run. Two are settled by proofs (`make proofs`, SymbiYosys,
+k-induction): the live compare's `state[s] == SLOT_CHECK` term never
+changes `live_hit` in `sfe_bank` (depth 4, 37 s), given a release bucket
+that matches its address and the release queue's credit, and the reset
+term of `read_pending` changes no output of the walk under resets of at
+least four cycles (interface section 2), which a one-cycle reset breaks.
+The third holds the bank's clock gate open. Its miter (`make
+proof-gate-open`) gives no result within 1,800 s: the supporting
+invariants and the closed-gate hold check of every compared register are
+proved (`make proof-gate-facts`), but the miter's induction is
+undecided, so it is bounded only (no port difference for 8 cycles from
+reset). `make proofs-selftest` shows each proof failing on a broken copy
+of the RTL.
 
 ## Targets and measured results
 
 The figures come from run 25 (`runs/25_threshold_swaps.rst`), the last run
 in which both levels passed sign-off, of the RTL before the full-bank
-retry, unless the Source column names run 30 (`runs/30_repairs_rebuild.rst`),
-which is of the current RTL.
+retry, unless the Source column names run 30 (`runs/30_repairs_rebuild.rst`)
+or run 31 (`runs/31_top_rebuild.rst`), which are of the current RTL.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Setup at SS, 1.111 ns, 5% OCV, 30 ps uncertainty | no negative slack at sign-off | bank +14.1 ps (run 30a); top +10.9 ps (run 25), +13.7 ps in the flow after run 30b's eco stage; flat +12.3 ps on run 30b's eco stage with run 30a's bank (run 25: -24.7 ps) | runs 25, 30 | bank met; top not signed off; flat met, skew open |
-| Hold at SS and FF, 8 ps uncertainty | no negative slack | bank +0.4 ps at FF (run 30a); top +8.5 ps (run 25), +7.4 ps in the flow after run 30b's eco stage; flat +0.4 ps at FF on it | runs 25, 30 | bank and flat met; top not signed off |
+| Setup at SS, 1.111 ns, 5% OCV, 30 ps uncertainty | no negative slack at sign-off | bank +14.1 ps (run 30a); top +11.7 ps in the flow after run 31's eco stage, slack check passed at sign-off (run 31); flat +9.2 ps on run 31 with run 30a's bank | runs 30, 31 | bank met; top not yet signed off; flat met |
+| Hold at SS and FF, 8 ps uncertainty | no negative slack | bank +0.4 ps at FF (run 30a); top +7.1 ps in the flow after run 31's eco stage; flat +17.1 ps at SS and +0.4 ps at FF on run 31 | runs 30, 31 | bank and flat met; top not yet signed off |
 | Port budgets: wait 450, release 550, wake 500, register port 780 ps | as locked | in the SDC; the `sdc` check passes at both levels | run 25 | met |
 | Port register skew | 5% of the period (55.6 ps) | passes at both levels at every corner (`clocks` check) | run 25 | met |
-| Core clock skew across the hierarchy | 100 ps | flat 131.7 ps at SS, 112.0 ps at TT, 106.0 ps at FF on run 30b's eco stage, set by the port gating flops, whose chains the flow balances from commit 89e6ea5 on (run 25: 103.9 ps) | runs 25, 30 | open |
+| Core clock skew across the hierarchy | 100 ps | flat 91.7 ps at SS, 88.2 ps at TT, 89.8 ps at FF on run 31 with run 30a's bank (run 30e: 131.7 ps at SS) | run 31 | met |
 | SLVT share of cells | at most 28% | bank 6.86%, top 4.34% | run 25 | met |
 | Utilization per partition | 52% at RTL freeze | bank sized at 52.0%, 55.5% by the check after placement with the SRAMs; top 7.1% (the check's own measure) | run 14 (sizing); run 25 | sized at freeze |
 | Channels between partitions | at most 12 um | widest 11.976 um (banks 3 and 4) | run 25 | met |
@@ -111,7 +119,7 @@ which is of the current RTL.
 | Release to wake, head of chain | at most 11 cycles | 9 (test=latency); same-bank pair 7 idle, 11 worst (test=review) | testbench | met |
 | Cells per bank and at the top | about 24,000 and 12,000; the top's estimate corrected to about 18,000 per unit in plan section 8 | bank 25,956 after synthesis, 28,285 placed (run 30a); top 17,943 after synthesis (run 26) | runs 26, 30 | bank +8%; top at its corrected estimate |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | bank 99.2% lines, 98.3% branches, 96.7% of mutants (run 30a); top passes (run 25) | runs 25, 30 | met |
-| Sign-off of both revisions at every level | SIGNOFF PASS in one `make signoff` | current RTL: bank SIGNOFF PASS (run 30a), top in routing (run 30b); ECO revision placed, not routed (run 30c) | run 30 | open |
+| Sign-off of both revisions at every level | SIGNOFF PASS in one `make signoff` | current RTL: bank SIGNOFF PASS (run 30a), top sign-off run under way (run 31); ECO revision placed, not routed (run 30c) | runs 30, 31 | open |
 | ECO moves at most 2% of the bank's instances | 565 of 28,288 | run 30c's patch adds 3,725 cells, moves 500 loads to new drivers and removes 432 cells (stage log, before routing) | run 30 | open until routed and signed off |
 
 ## Layout of the repository
@@ -136,7 +144,7 @@ The flow needs the installed `yosys` (with `read_slang`), `openroad`, `sta`,
 `verilator`, `iverilog`, `klayout` and the ASAP7 platform of
 OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, whose `util/def2stream.py`
 streams the GDS. Sign-off is the machine's `signoff` command, and only its
-SIGNOFF PASS counts as signed off. `make model` needs Debian's `rumur`, and
+SIGNOFF PASS counts as signed off. `make model` needs Debian's `rumur`, `make proofs` needs SymbiYosys with Yices, and
 the ECO patch (`tools/eco_patch.py`) needs NumPy and `python-sat` in
 `$PYTHON_EXE`.
 
@@ -158,5 +166,6 @@ the ECO patch (`tools/eco_patch.py`) needs NumPy and `python-sat` in
 | `make eco-bank`, `make eco-views`, `make eco-top` | the ECO revision's bank from the base final bank, its views, and the top's GDS with it |
 | `signoff run signoff/sfe_bank_eco.toml`, `signoff run signoff/sfe_eco.toml` | sign-off of the ECO revision's bank and top |
 | `make handoff` | the views that chip integration takes, for both revisions, in `build/handoff` (`doc/integration.rst`) |
+| `make proofs`, `make proofs-selftest` | SymbiYosys proofs for the bank's surviving mutants, and each proof on a broken copy (outside CI) |
 | `make digests` | hashes of the tools, the kit and every stage output, to compare builds across machines |
 | `signoff run signoff/sfe.toml --only lock,design,bench` | the testbench on the RTL |
