@@ -1,19 +1,19 @@
 name,figure,value
 sfe,bench_head_wake_cycles,9
 sfe,bench_releases_per_cycle,2
-sfe,cell_area_um2,4346.08
+sfe,cell_area_um2,4365.03
 sfe,core_area_um2,145056
 sfe,die_area_um2,147518
 sfe,excepted_endpoints,72
 sfe,exceptions,3
-sfe,hold_slack_ns,0.008517
+sfe,hold_slack_ns,0.00326
 sfe,max_delays_ns,10
 sfe,period_ns,1.111
-sfe,power_mw,125.373
-sfe,setup_slack_ns,0.010886
-sfe,synth_cells,17943
-sfe,timed_endpoints,19248
-sfe,wire_length_um,713891
+sfe,power_mw,128.291
+sfe,setup_slack_ns,0.011661
+sfe,synth_cells,17970
+sfe,timed_endpoints,23423
+sfe,wire_length_um,708750
 sfe_bank,bench_head_wake_cycles,9
 sfe_bank,bench_releases_per_cycle,2
 sfe_bank,cell_area_um2,4475.16

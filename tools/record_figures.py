@@ -24,14 +24,23 @@ with open(path) as handle:
 kept = [row for row in rows if row["name"] == name]
 if not kept:
     sys.exit(f"record_figures: {path} holds no figure of {name}")
+# A run with --only measures some figures only. The others keep their
+# recorded value, and are named, and a full run lacking one stops here.
+partial = bool(report.get("not_run"))
+kept_old = []
 for row in kept:
     if row["figure"] not in figures:
-        sys.exit(f"record_figures: {report_path} has no figure {row['figure']}")
+        if not partial:
+            sys.exit(f"record_figures: {report_path} has no figure {row['figure']}")
+        kept_old.append(row["figure"])
+        continue
     value = figures[row["figure"]]
     row["value"] = f"{value:g}" if isinstance(value, float) else str(value)
+if kept_old:
+    print(f"record_figures: not measured by this partial run, kept as recorded: {', '.join(kept_old)}")
 
 with open(path, "w", newline="") as handle:
     writer = csv.DictWriter(handle, fieldnames=["name", "figure", "value"], lineterminator="\n")
     writer.writeheader()
     writer.writerows(rows)
-print(f"record_figures: {len(kept)} figures of {name} from {report_path}")
+print(f"record_figures: {len(kept) - len(kept_old)} figures of {name} from {report_path}")

@@ -9,7 +9,7 @@ is eight hardened bank partitions (`sfe_bank`, three SRAM macros each) under a
 top level (`sfe`) with the routers, the wake collector and an AXI4-Lite
 register block, in ASAP7 at 900 MHz.
 
-![Routed top level, run 25: eight banks in one row, the wait router and collector in the north band, the release router in the south band, the register block in the west column](runs/25_top_final.png)
+![Routed top level, run 31: eight banks in one row, the wait router and collector in the north band, the release router in the south band, the register block in the west column](runs/31_top_final.png)
 
 ## Status
 
