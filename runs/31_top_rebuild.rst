@@ -72,6 +72,12 @@ router's ``entry_stamp`` registers, and the port gating flops no longer
 stand out (run 30e: 131.7 ps at SS). Every own check passed (7 of 7), and
 each self-test failed on its broken input (5 of 5).
 
+The scan shift simulation (``make scan-shift scan-shift-self-test``) on
+both final databases passed: 4 chains of 1,324 flops in the bank and 36
+chains of 46 to 1,324 flops at the top, 1,836 shift cycles each, and the
+cut chain of the self-test failed as it must. ``make digests`` hashed
+every stage output.
+
 4. Sign-off
 -----------
 
@@ -94,4 +100,3 @@ proof-gate-open``).
 
 * The verdict of the top's sign-off run.
 * The ECO revision's routing and sign-off.
-* The scan shift simulation and stage digests of run 31's databases.
