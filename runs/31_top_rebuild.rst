@@ -81,13 +81,24 @@ every stage output.
 4. Sign-off
 -----------
 
-``signoff run signoff/sfe.toml -j 8`` started on the final databases of
-commit d0da32b. A second run of the size, placement, routing, power and
-timing checks alone (``--only``, its own ``--out``) gave the figures for
-``runs/signoff.csv``. When this record was written, the full run had
-passed lock, design, equiv, rtl, bench, coverage, gatesim, mutants, lvs,
-placement, electrical, parasitics, slack and corners, and its other
-checks had not ended.
+``signoff run signoff/sfe.toml -j 8`` ran on the final databases of
+commit d0da32b and ended **SIGNOFF PASS sfe**. A second run of the size,
+placement, routing, power and timing checks alone (``--only``, its own
+``--out``) gave the figures that ``tools/record_figures.py`` wrote into
+``runs/signoff.csv`` before the full run's record check.
+
+===================  ==========  ==========
+Figure               Run 25      Run 31
+===================  ==========  ==========
+Setup at SS (ps)     +10.9       +11.7
+Hold (ps)            +8.5        +3.3
+Power (mW)           125.4       128.3
+Timed endpoints      19,248      23,423
+Wire (um)            713,891     708,750
+===================  ==========  ==========
+
+The timed endpoints grew because ``scan_en`` is now timed in shift. The
+DRC check ran its deck on 300 of the die's 1,500 windows.
 
 Two mutants survive the top's draw, as in CI: the clock gate held open
 (``u_bank3``) and the live compare's ``SLOT_CHECK`` term (``u_bank1``).
@@ -98,5 +109,6 @@ proof-gate-open``).
 5. Not done
 -----------
 
-* The verdict of the top's sign-off run.
 * The ECO revision's routing and sign-off.
+* One ``make signoff`` of both levels in a single pass: the bank's verdict is
+  run 30a's, on inputs equal to those of commit d0da32b.

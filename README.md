@@ -13,12 +13,13 @@ register block, in ASAP7 at 900 MHz.
 
 ## Status
 
-The design is **not signed off**. The bank of the current RTL passes
-sign-off (run 30a). The top of run 31 on that bank is routed with 0
-violations and passes flat timing with the bank at every corner; its
-sign-off run on commit d0da32b was still going when this page was
-written, so the top is not signed off, and the two levels have not
-passed in one `make signoff`.
+Both levels of the current RTL pass sign-off: **SIGNOFF PASS sfe_bank**
+(run 30a) and **SIGNOFF PASS sfe** (run 31, on the final databases of
+commit d0da32b, with run 30a's bank). The bank's report lists input
+digests equal to the files of that commit, so both verdicts stand on one
+commit, though they came from two runs and not from one `make signoff`.
+The ECO revision is not routed and not signed off, so the release is not
+made.
 
 Run 30 (`runs/30_repairs_rebuild.rst`) started from an empty build folder
 on the sources of commit f844257:
@@ -50,10 +51,10 @@ stage on with the port gating flops' clock chains balanced (commit
   passes at every corner: setup +9.2 ps at SS, hold +17.1 ps at SS and
   +0.4 ps at FF, skew 91.7 ps at SS, 88.2 ps at TT and 89.8 ps at FF
   (run 30e: 131.7 ps at SS).
-- The top's sign-off run had passed lock, design, equiv, rtl, bench,
-  coverage, gatesim, mutants, lvs and placement when this page was
-  written; a run of its timing, power, placement and size checks alone
-  (`--only`) passed electrical, parasitics, slack, corners and power.
+- Top sign-off (`signoff run signoff/sfe.toml`): **SIGNOFF PASS sfe**,
+  setup +11.7 ps at SS, hold +3.3 ps, 128.3 mW, 17,970 cells after
+  synthesis, 708,750 um of wire; its DRC ran on 300 of the die's 1,500
+  windows, as the command draws them.
 - ECO revision (run 30c): the patch on the rebuilt bank (3,725 cells) is
   proved equal to the changed netlist pin by pin. Placed and repaired, it
   misses setup by 48.1 ps at SS, and its detailed routing did not converge
@@ -72,7 +73,7 @@ stages (outside CI, which stops at placement), the proofs (outside CI),
 records and documents.
 
 Open (`signoff/pending` gives the items with their figures):
-- the top's sign-off, and one `make signoff` of both levels on one commit;
+- one `make signoff` of both levels in a single pass;
 - the walk step's 150 ps reserve for the late change: the ECO revision
   misses by 48.1 ps after placement;
 - the ECO revision's routing and sign-off at both levels;
@@ -106,8 +107,8 @@ or run 31 (`runs/31_top_rebuild.rst`), which are of the current RTL.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Setup at SS, 1.111 ns, 5% OCV, 30 ps uncertainty | no negative slack at sign-off | bank +14.1 ps (run 30a); top +11.7 ps in the flow after run 31's eco stage, slack check passed at sign-off (run 31); flat +9.2 ps on run 31 with run 30a's bank | runs 30, 31 | bank met; top not yet signed off; flat met |
-| Hold at SS and FF, 8 ps uncertainty | no negative slack | bank +0.4 ps at FF (run 30a); top +7.1 ps in the flow after run 31's eco stage; flat +17.1 ps at SS and +0.4 ps at FF on run 31 | runs 30, 31 | bank and flat met; top not yet signed off |
+| Setup at SS, 1.111 ns, 5% OCV, 30 ps uncertainty | no negative slack at sign-off | bank +14.1 ps (run 30a); top +11.7 ps (run 31); flat +9.2 ps on run 31 with run 30a's bank | runs 30, 31 | met |
+| Hold at SS and FF, 8 ps uncertainty | no negative slack | bank +0.4 ps at FF (run 30a); top +3.3 ps (run 31); flat +17.1 ps at SS and +0.4 ps at FF on run 31 | runs 30, 31 | met |
 | Port budgets: wait 450, release 550, wake 500, register port 780 ps | as locked | in the SDC; the `sdc` check passes at both levels | run 25 | met |
 | Port register skew | 5% of the period (55.6 ps) | passes at both levels at every corner (`clocks` check) | run 25 | met |
 | Core clock skew across the hierarchy | 100 ps | flat 91.7 ps at SS, 88.2 ps at TT, 89.8 ps at FF on run 31 with run 30a's bank (run 30e: 131.7 ps at SS) | run 31 | met |
@@ -119,7 +120,7 @@ or run 31 (`runs/31_top_rebuild.rst`), which are of the current RTL.
 | Release to wake, head of chain | at most 11 cycles | 9 (test=latency); same-bank pair 7 idle, 11 worst (test=review) | testbench | met |
 | Cells per bank and at the top | about 24,000 and 12,000; the top's estimate corrected to about 18,000 per unit in plan section 8 | bank 25,956 after synthesis, 28,285 placed (run 30a); top 17,943 after synthesis (run 26) | runs 26, 30 | bank +8%; top at its corrected estimate |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | bank 99.2% lines, 98.3% branches, 96.7% of mutants (run 30a); top passes (run 25) | runs 25, 30 | met |
-| Sign-off of both revisions at every level | SIGNOFF PASS in one `make signoff` | current RTL: bank SIGNOFF PASS (run 30a), top sign-off run under way (run 31); ECO revision placed, not routed (run 30c) | runs 30, 31 | open |
+| Sign-off of both revisions at every level | SIGNOFF PASS in one `make signoff` | current RTL: bank SIGNOFF PASS (run 30a), top SIGNOFF PASS (run 31); ECO revision placed, not routed (run 30c) | runs 30, 31 | base met; ECO revision open |
 | ECO moves at most 2% of the bank's instances | 565 of 28,288 | run 30c's patch adds 3,725 cells, moves 500 loads to new drivers and removes 432 cells (stage log, before routing) | run 30 | open until routed and signed off |
 
 ## Layout of the repository
