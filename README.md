@@ -118,8 +118,8 @@ or run 31 (`runs/31_top_rebuild.rst`), which are of the current RTL.
 | Static IR drop per rail, SRAMs at 2 mW | 3% (top 2%, bank 1%) | bank 0.41% (run 30a); top 1.43% on VDD, 1.56% on VSS (run 25) | runs 25, 30 | met |
 | Releases accepted per cycle, sustained | 2 | 2 | test=workload, sign-off run 30a | met |
 | Release to wake, head of chain | at most 11 cycles | 9 (test=latency); same-bank pair 7 idle, 11 worst (test=review) | testbench | met |
-| Cells per bank and at the top | about 24,000 and 12,000; the top's estimate corrected to about 18,000 per unit in plan section 8 | bank 25,956 after synthesis, 28,285 placed (run 30a); top 17,943 after synthesis (run 26) | runs 26, 30 | bank +8%; top at its corrected estimate |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | bank 99.2% lines, 98.3% branches, 96.7% of mutants (run 30a); top passes (run 25) | runs 25, 30 | met |
+| Cells per bank and at the top | about 24,000 and 12,000; the top's estimate corrected to about 18,000 per unit in plan section 8 | bank 25,956 after synthesis, 28,285 placed (run 30a); top 17,970 after synthesis (run 31) | runs 30, 31 | bank +8%; top at its corrected estimate |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | bank 99.2% lines, 98.3% branches, 96.7% of mutants (run 30a); top passes (run 31) | runs 30, 31 | met |
 | Sign-off of both revisions at every level | SIGNOFF PASS in one `make signoff` | current RTL: bank SIGNOFF PASS (run 30a), top SIGNOFF PASS (run 31); ECO revision placed, not routed (run 30c) | runs 30, 31 | base met; ECO revision open |
 | ECO moves at most 2% of the bank's instances | 565 of 28,288 | run 30c's patch adds 3,725 cells, moves 500 loads to new drivers and removes 432 cells (stage log, before routing) | run 30 | open until routed and signed off |
 
