@@ -40,8 +40,12 @@ if {![info exists scan_free]} {
 } else {
   # In the flow scan_en stays free for design and hold repair. Its setup
   # paths are timed only in shift, at sign-off, since the flow runs at the
-  # core clock's period.
-  set_false_path -setup -from [get_ports scan_en]
+  # core clock's period. The views stage sets scan_setup_arcs and keeps them:
+  # a timing model has no setup arc for an input whose setup is false-pathed,
+  # and the level above times scan_en in shift through that arc.
+  if {!([info exists ::scan_setup_arcs] && $::scan_setup_arcs)} {
+    set_false_path -setup -from [get_ports scan_en]
+  }
 }
 
 # ============================================================================

@@ -328,11 +328,16 @@ chain waits one walk step of two cycles for each of them.
    Condition                                                       Cycles
    ==============================================================  ======
    idle engine                                                     6
-   a park write holds the waiter SRAMs in the walk read cycle      +1
+   a park append of another bucket holds the waiter SRAMs in the   +1
+   walk read cycle
+   or a park append to the released bucket, started before the     +2
+   release reached its bank, holds the lookup for its write and
+   its link cycle
    the three other banks of the wake channel hold wakes            +3
-   worst case of a release alone in its bank                       10
+   worst case of a release alone in its bank                       11
    a release on ``release0`` to an empty bucket of the same bank   +1
    in the same cycle, ahead of the release on ``release1``
+   with it, a park append ahead of the release on ``release1``     +1
    worst case                                                      11
    limit of the specification                                      11
    ==============================================================  ======
@@ -342,6 +347,22 @@ releases to one bank in one cycle reaches the bank a cycle after the first.
 A release to an empty bucket holds the bank for that cycle only. A
 head-of-chain waiter behind such a release therefore wakes 7 cycles after its
 release in an idle engine, and within the limit in the worst case.
+
+The table counts one park that reaches the bank around the release and is
+not woken by it. Such a park delays the release by one of the rows above at
+most. A release at the bank's lookup goes ahead of a park append that has not
+started: a park of the released bucket waits until the release has passed it
+and then appends behind the release's walk, and a park of another bucket
+yields to it for one cycle. A park whose recent-release check falls in the
+release's lookup cycle holds a release to its own bucket for that cycle
+(plan section 6.2, rule 8) and is then passed, so its check and its append
+never both delay the release. With a release on ``release0`` ahead, an
+append to the released bucket cannot start in the cycle between the two
+releases, so it adds one cycle there, not two.
+
+Two parks to the bank of the release within a few cycles of it can each
+delay the release, and the head wake can then take 12 cycles. This case
+misses the limit (test=two_parks, section 11).
 
 Both release ports accept a release in every cycle when their releases
 spread over the banks. The stated throughput is two releases per cycle. It
@@ -726,7 +747,16 @@ The runs are selected by ``+test=NAME`` and ``+seed=N``, as listed below.
    backpressure      wake ready held low and toggled under traffic, and the round-robin order
                      of four banks with queued wakes on each wake channel
    latency           head-of-chain latency over both SRAM slot phases with the other banks of
-                     the wake channel busy, prints ``FIGURE head_wake_cycles``
+                     the wake channel busy, then the cases of bucket_park, prints
+                     ``FIGURE head_wake_cycles`` over all of them
+   bucket_park       a park of the released bucket, on another word, arriving around a
+                     head-of-chain release: the release alone in its bank and behind a
+                     ``release0`` to an empty bucket, with the other banks of the wake channel
+                     busy, run at the end of latency and alone by ``make bench-bucket-park``
+   two_parks         two parks to the bank of a head-of-chain release behind a ``release0``
+                     to an empty bucket, the first to the released bucket and the second to
+                     it or to another, one to five cycles ahead; fails while any head wake
+                     takes more than 11 cycles (``make bench-two-parks``, outside sign-off)
    workload          sustained releases with waits and wakes mixed in, prints
                      ``FIGURE releases_per_cycle``
    registers         register map, strobes, counters, clear and count enable

@@ -164,12 +164,24 @@ handshake, for a waiter at the head of its chain with wake ready held high.
    6      wake handshake
    =====  ================================================================
 
-The idle latency is six cycles. A park write that holds the waiter SRAMs adds
-one, and the three other banks of the same wake channel can add three, so the
-worst case is ten cycles against the limit of eleven. A release to an empty
-bucket must occupy the bank's lookup for one cycle only. A second cycle would
-delay a head-of-chain release that follows it into the same bank, and the worst
-case would reach twelve. Every band stage is in
+The idle latency is six cycles, and the three other banks of the same wake
+channel can add three. A park that reaches the bank around the release adds
+one of the following at most: its recent-release check, in the release's
+lookup cycle, holds a release to its own bucket for one cycle (rule 8); its
+append holds the waiter SRAMs in the walk read cycle for one cycle; or its
+append to the released bucket, started before the release reached the bank,
+holds the lookup for its write and its link cycle, two. A release alone in its
+bank therefore wakes its head waiter within eleven cycles, the limit. A
+release to an empty bucket on ``release0`` in the same cycle, ahead of it,
+adds one, and must occupy the bank's lookup for one cycle only, since a
+second cycle would bring the worst case to twelve. A park append does not
+start while a release waits at the lookup: a park of the released bucket
+waits until the release has passed it, and a park of another bucket yields
+for one cycle (rule 8). Behind such a ``release0`` a park therefore adds one
+cycle at most, and the worst case stays at eleven. Two parks to the bank
+within a few cycles of the release can each add their cycle, and the head
+wake then takes up to twelve cycles in the bench (test=two_parks), which
+misses the limit. Every band stage is in
 the first verified RTL, with the same latency for every bank, because port
 behaviour is held cycle-exact from then on.
 
@@ -303,9 +315,15 @@ case that it closes.
    otherwise wrap for a park that waits through more than 16 releases in a
    full bank, and the next matching release would be skipped.
 8. A park waits in the queue for a free entry or for the walk of its bucket to
-   end, and appends before the next release to that bucket starts. A walk does
-   not start on a bucket while a park appends to it, and an append does not
-   start while a walk of its bucket is in progress. A walk also does not start
+   end. A release at the bank's lookup goes ahead of an append that has not
+   started: a park of the release's bucket starts its append only after that
+   release has been taken and has passed it, and a park of another bucket
+   yields to the release for one cycle, but not in two cycles in a row. A park
+   that a release to its bucket has passed appends before the next release to
+   that bucket starts, so that a stream of releases cannot hold it from its
+   entry; until then rule 7 compares it with every release. A walk does not
+   start on a bucket while a park appends to it, and an append does not start
+   while a walk of its bucket is in progress. A walk also does not start
    on a bucket while a park of that bucket holds a matched wake that the full
    wake queue has not yet taken, so that an older matched park is never
    overtaken by a younger waiter that the same release wakes. No release is

@@ -52,4 +52,18 @@ edit "$rtl/sfe_bank_walk.sv" "$out/reset_read/sfe_bank_walk_reset_read.sv" \
 # ============================================================================
 
 edit "$rtl/sfe_bank_park_queue.sv" "$out/check_selftest/sfe_bank_park_queue.sv" \
-  -e 's/^\(      blocking\[s\] *= (live\[s\] \&\& any_free) || appending\[s\]\) || (check_pass \&\& check_slot\[s\]);$/\1;/'
+  -e 's/^\(      blocking\[s\] *= (live\[s\] \&\& any_free \&\& passed\[s\]) || appending\[s\]\) || (check_pass \&\& check_slot\[s\]);$/\1;/'
+
+# ============================================================================
+# Append and walk on one bucket
+# ============================================================================
+
+# A park may append to the bucket under walk, the link write port no longer
+# waits for the walk's unlink, and an unlinked entry moves its bucket's tail
+# even with no entry kept ahead of it
+edit "$rtl/sfe_bank_park_queue.sv" "$out/tail_selftest/sfe_bank_park_queue.sv" \
+  -e 's/^\(                    \&\& !(|(same_bucket\[s\] \& occupied \& ~filling))\)$/\1;/' \
+  -e '/^                    \&\& !(engine_busy \&\& bucket\[s\] == walk_bucket);$/d'
+edit "$rtl/sfe_bank_walk.sv" "$out/tail_selftest/sfe_bank_walk.sv" \
+  -e "s/^  assign link_free         = !proceed;$/  assign link_free         = 1'b1;/" \
+  -e 's/^  assign table_set_tail = unlink \&\& previous_valid \&\& entry_last;$/  assign table_set_tail = unlink \&\& entry_last;/'

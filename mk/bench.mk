@@ -15,8 +15,9 @@ BENCH_MODELS  := sim/fakeram7_128x64.sv sim/fakeregfile_128x64.sv tools/scan_shi
 BANK_SOURCES  := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("designs/sfe_bank.json"))["files"]))')
 BANK_BUCKETS  := 32 64 128
 
-# Cases inside sign-off runs that also run alone
-BENCH_ALONE   := bench-full-bank-hang bench-release-order bench-reset-reads
+# Cases inside sign-off runs that also run alone, and two_parks, which runs
+# alone only
+BENCH_ALONE   := bench-full-bank-hang bench-release-order bench-reset-reads bench-bucket-park bench-two-parks
 
 .PHONY: $(BENCH_ALONE) bench-bank-buckets
 
@@ -48,9 +49,11 @@ $(BENCH_OUT)/obj/bench: $(BENCH_SOURCES) $(BENCH_MODELS) $(BENCH_OUT)/clock_gate
 # ============================================================================
 
 # The sign-off command takes at most twelve runs, so full_bank_hang ends
-# test=full_bank, release_order runs inside test=ordering and reset_reads at
-# the end of test=reset_core. Here each runs alone, and only a BENCH PASS
-# line with no error passes.
+# test=full_bank, release_order runs inside test=ordering, reset_reads at
+# the end of test=reset_core and bucket_park at the end of test=latency.
+# Here each runs alone, and only a BENCH PASS line with no error passes.
+# two_parks, two parks to the bank of a head-of-chain release, is a listed
+# miss of the head wake's 11 cycles and fails (README, signoff/pending).
 $(BENCH_ALONE): bench-%: $(BENCH_OUT)/obj/bench
 	$(BENCH_OUT)/obj/bench +test=$(subst -,_,$*) +period_ns=$(BENCH_PERIOD) > $(BENCH_OUT)/$(subst -,_,$*).log 2>&1; \
 	  status=$$?; \

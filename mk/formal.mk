@@ -56,6 +56,10 @@ proof-check-live: $(FORMAL_COPIES)/stamp
 	$(call run_sby,check_live,prove,PASS)
 
 # Reset facts of the bank that the walk miter assumes
+# The bucket table's tail priority of a walk over an append never decides
+proof-tail-priority: $(FORMAL_COPIES)/stamp
+	$(call run_sby,tail_priority,prove,PASS)
+
 proof-reset-facts:
 	$(call run_sby,reset_facts,prove,PASS)
 
@@ -77,6 +81,7 @@ bounded-gate-open: $(FORMAL_COPIES)/stamp
 proofs:
 	tools/run_checks.sh $(FORMAL)/summary \
 	  "check_live  | $(MAKE) --no-print-directory proof-check-live" \
+	  "tail_prio   | $(MAKE) --no-print-directory proof-tail-priority" \
 	  "reset_facts | $(MAKE) --no-print-directory proof-reset-facts" \
 	  "reset_read  | $(MAKE) --no-print-directory proof-reset-read" \
 	  "gate_open   | $(MAKE) --no-print-directory proof-gate-open"
@@ -88,6 +93,11 @@ proofs:
 # The park queue copy takes releases to the bucket of a park under check
 selftest-check-live: $(FORMAL_COPIES)/stamp
 	$(call run_sby,check_live,selftest,FAIL)
+
+# Appends may start on the bucket under walk, the link port ignores the
+# walk's unlink, and a lone unlinked entry moves its bucket's tail
+selftest-tail-priority: $(FORMAL_COPIES)/stamp
+	$(call run_sby,tail_priority,selftest,FAIL)
 
 # One-cycle reset pulses are allowed
 selftest-reset-read: $(FORMAL_COPIES)/stamp
@@ -104,6 +114,7 @@ selftest-gate-facts: $(FORMAL_COPIES)/stamp
 proofs-selftest:
 	tools/run_checks.sh $(FORMAL)/selftest_summary \
 	  "check_live | $(MAKE) --no-print-directory selftest-check-live" \
+	  "tail_prio  | $(MAKE) --no-print-directory selftest-tail-priority" \
 	  "reset_read | $(MAKE) --no-print-directory selftest-reset-read" \
 	  "gate_facts | $(MAKE) --no-print-directory selftest-gate-facts" \
 	  "gate_open  | $(MAKE) --no-print-directory selftest-gate-open"

@@ -57,6 +57,7 @@ type
     stamp   : release_count;
     checked : boolean;
     matched : boolean;
+    passed  : boolean;
     cause   : release_id;
     value   : value_t;
     seen    : array [value_t] of boolean;
@@ -292,6 +293,7 @@ begin
   undefine waits[id].value;
   undefine waits[id].checked;
   undefine waits[id].matched;
+  undefine waits[id].passed;
   wake_queue[wake_count] := id;
   wake_count := wake_count + 1;
 end;
@@ -411,6 +413,7 @@ ruleset c : channel_id; w : word_id; pred : predicate_t; compare : compare_t do
     waits[issued].stamp := accepted;
     waits[issued].checked := false;
     waits[issued].matched := false;
+    waits[issued].passed := false;
     for v : value_t do
       waits[issued].seen[v] := v = memory[w];
     end;
@@ -492,19 +495,34 @@ ruleset send_park : boolean; send_release : boolean; pop : boolean do
     next_walk := walk;
     walk_pushed := false;
     unlink_write := false;
-    if walk = WALK_IDLE then
-      r := RELEASES;
-      if relq_count > 0 then
-        r := relq[0];
-      elsif arriving != RELEASES then
-        r := arriving;
+    -- release at the lookup, which holds the append of a park of its bucket
+    -- until it has been taken and has passed the park (rule 8)
+    r := RELEASES;
+    if relq_count > 0 then
+      r := relq[0];
+    elsif arriving != RELEASES then
+      r := arriving;
+    end;
+    if r != RELEASES & append_start then
+      if bucket_of[log[r].word] = bucket_of[waits[park_queue[0]].word] & !waits[park_queue[0]].passed then
+        append_start := false;
       end;
+    end;
+    if walk = WALK_IDLE then
       if r != RELEASES then
         b := bucket_of[log[r].word];
         if FAULT = 2
            | ((append = APPEND_NONE | bucket_of[waits[append_wait].word] != b)
               & !(append_start & bucket_of[waits[park_queue[0]].word] = b)) then
           started := r;
+          for p : park_index do
+            if p < park_count then
+              if waits[park_queue[p]].checked & !waits[park_queue[p]].matched
+                 & bucket_of[waits[park_queue[p]].word] = b then
+                waits[park_queue[p]].passed := true;
+              end;
+            end;
+          end;
           walk_rel := r;
           walk_bucket := b;
           walk_first := true;
@@ -625,6 +643,7 @@ ruleset send_park : boolean; send_release : boolean; pop : boolean do
       waits[id].phase := CHAINED;
       undefine waits[id].checked;
       undefine waits[id].matched;
+      undefine waits[id].passed;
       remove_park(0);
       return_park_credit(id);
       append := APPEND_NONE;
@@ -797,3 +816,6 @@ cover "two waiters in one chain"
 
 cover "a wait woken from the RRB"
   exists i : wait_id do waits[i].phase = PARKED & waits[i].matched end;
+
+cover "a release passed a checked park of its bucket"
+  exists i : wait_id do waits[i].phase = PARKED & waits[i].passed end;

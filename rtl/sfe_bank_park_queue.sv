@@ -53,6 +53,9 @@ module sfe_bank_park_queue
   input  logic                    result_seen,
 
   // Walk engine
+  input  logic                    in_valid,
+  input  logic                    take,
+  input  logic                    queue_stored,
   input  logic                    engine_busy,
   input  logic [BUCKET_WIDTH-1:0] walk_bucket,
   input  logic                    any_free,
@@ -165,6 +168,14 @@ module sfe_bank_park_queue
   logic                          beat_ready;
 
   logic [SLOTS-1:0]              eligible;
+  logic [SLOTS-1:0]              lookup_same;
+  logic [SLOTS-1:0]              passed;
+  logic                          yielded;
+  logic [BUCKET_WIDTH-1:0]       pick_bucket;
+  logic                          pick_passed;
+  logic                          hold_stored;
+  logic                          hold_input;
+  logic                          append_hold;
   logic [SLOTS-1:0]              blocking;
   logic [SLOTS-1:0]              input_hits;
   logic [SLOTS-1:0]              stored_hits;
@@ -384,15 +395,57 @@ module sfe_bank_park_queue
   // A park appends only behind every older park of its bucket and never into a bucket under walk.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      eligible[s] = live[s]
-                 && any_free
-                 && !(|(same_bucket[s] & occupied & ~filling))
-                 && !(engine_busy && bucket[s] == walk_bucket);
+      eligible[s]    = live[s]
+                    && any_free
+                    && !(|(same_bucket[s] & occupied & ~filling))
+                    && !(engine_busy && bucket[s] == walk_bucket);
+      lookup_same[s] = bucket[s] == (queue_stored ? stored_bucket : input_bucket);
     end
   end
 
-  assign append_pick      = oldest(eligible, ahead);
-  assign append_candidate = |eligible;
+  assign append_pick = oldest(eligible, ahead);
+
+  // Release first
+  // A release at the lookup goes ahead of an append that could start in its cycle, whether the
+  // walk takes it then or not. A park of the release's bucket waits until the release has been
+  // taken and has passed it: its append would change the chain under the walk, and started a
+  // cycle ahead it would hold the release for both of its cycles. A park passed once by a release
+  // to its bucket closes the bucket to the next, so a stream to its own bucket cannot hold it
+  // from its entry. A park of another bucket yields to a release at the lookup, but not in two
+  // cycles in a row, so that a stream to other buckets cannot hold it either.
+  // The release bus arrives late in the cycle, so its bucket meets the picked park's bucket in
+  // one compare, after the stored release's hold has been formed from registers.
+  always_comb begin
+    pick_bucket = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      pick_bucket = pick_bucket | ({BUCKET_WIDTH{append_pick[s]}} & bucket[s]);
+    end
+  end
+
+  assign pick_passed      = |(append_pick & passed);
+  assign hold_stored      = pick_bucket == stored_bucket ? !pick_passed : !yielded;
+  assign hold_input       = in_valid && (pick_bucket == input_bucket ? !pick_passed : !yielded);
+  assign append_hold      = queue_stored ? hold_stored : hold_input;
+  assign append_candidate = |eligible && !append_hold;
+
+  // Set for the cycle after a park of another bucket yielded
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      yielded <= 1'b0;
+    end else begin
+      yielded <= |eligible && append_hold && pick_bucket != (queue_stored ? stored_bucket : input_bucket);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (filling[s]) begin
+        passed[s] <= 1'b0;
+      end else if ((checking[s] || live[s]) && take && lookup_same[s]) begin
+        passed[s] <= 1'b1;
+      end
+    end
+  end
 
   always_comb begin
     append_address   = '0;
@@ -412,12 +465,13 @@ module sfe_bank_park_queue
   end
 
   // Buckets closed to releases
-  // A live park that can take an entry appends before the next release to its bucket. A park
-  // under its buffer check also closes its bucket for that cycle, because a walk started then
-  // would reach its park step before the check's hit holds the take.
+  // A live park that can take an entry and that one release to its bucket has passed appends
+  // before the next release to that bucket. A park under its buffer check also closes its bucket
+  // for that cycle, because a walk started then would reach its park step before the check's hit
+  // holds the take.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      blocking[s]    = (live[s] && any_free) || appending[s] || (check_pass && check_slot[s]);
+      blocking[s]    = (live[s] && any_free && passed[s]) || appending[s] || (check_pass && check_slot[s]);
       input_hits[s]  = blocking[s] && bucket[s] == input_bucket;
       stored_hits[s] = blocking[s] && bucket[s] == stored_bucket;
     end

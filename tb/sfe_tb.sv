@@ -2850,15 +2850,20 @@ module sfe_tb;
 
   int worst_head_wake;
 
+  // Cycle limit of the watchdog, which test=two_parks raises
+  longint watchdog_cycles = WATCHDOG_CYCLES;
+
   // One head-of-chain measurement in the target bank. The three other banks
   // of its wake channel get four wakes each from releases around the target
   // release, and park_offset places a park to the target bank near it. An
   // offset of 99 leaves that part out.
-  task automatic latency_trial(input int target, input int busy_offset, input int park_offset, input int trial,
-                               output int latency);
+  task automatic latency_trial(input int target, input int busy_offset, input int park_offset, input int park_bucket,
+                               input int trial, output int latency);
     logic [43:0] head_word;
     logic [43:0] busy_words [$];
+    logic [43:0] park_word;
     int          head;
+    int          park;
     int          first_bank;
     longint      start;
     longint      release_cycle;
@@ -2887,12 +2892,22 @@ module sfe_tb;
       send_release(1, STORE, busy_words[1], 1'b1, 64'd1, start + busy_offset + 1);
       send_release(1, STORE, busy_words[2], 1'b1, 64'd1, start + busy_offset + 2);
     end
+    park_word = make_address(target, park_bucket, (park_bucket == 60 ? 45000 : 7000) + trial, 1'b0);
     if (park_offset != 99) begin
-      void'(send_wait(3, make_address(target, 62, 7000 + trial, 1'b0), EQUAL, 1'b1, 64'hFFFF, start + park_offset));
+      park = send_wait(3, park_word, EQUAL, 1'b1, 64'hFFFF, start + park_offset);
     end
     settle(600);
     if (last_release_cycle[0] != release_cycle) begin
       fail($sformatf("latency trial %0d: target release at cycle %0d, planned %0d", trial, last_release_cycle[0], release_cycle));
+    end
+    if (park_offset != 99 && model.records[park].handshake_cycle != start + park_offset) begin
+      fail($sformatf("latency trial %0d: park at cycle %0d, planned %0d", trial, model.records[park].handshake_cycle,
+                     start + park_offset));
+    end
+    // A park in the head's bucket is woken, so that the bucket is empty again
+    if (park_offset != 99 && park_bucket == 60) begin
+      send_release(1, STORE, park_word, 1'b1, 64'hFFFF);
+      settle(200);
     end
     latency = int'(model.wake_cycle_of(head) - release_cycle);
     if (!model.was_woken(head)) begin
@@ -2912,7 +2927,7 @@ module sfe_tb;
 
     // Idle engine
     for (int target = 0; target < 8; target += 5) begin
-      latency_trial(target, 99, 99, trial, latency);
+      latency_trial(target, 99, 99, 62, trial, latency);
       trial++;
       $display("LATENCY bank %0d idle: %0d cycles", target, latency);
       if (latency != 6) begin
@@ -2925,7 +2940,8 @@ module sfe_tb;
     for (int target = 0; target < 8; target += 5) begin
       for (int busy_offset = -4; busy_offset <= 0; busy_offset++) begin
         for (int park_offset = -5; park_offset <= 3; park_offset++) begin
-          latency_trial(target, busy_offset == -4 ? 99 : busy_offset, park_offset == -5 ? 99 : park_offset, trial, latency);
+          latency_trial(target, busy_offset == -4 ? 99 : busy_offset, park_offset == -5 ? 99 : park_offset, 62, trial,
+                        latency);
           trial++;
           seen[latency] = seen.exists(latency) ? seen[latency] + 1 : 1;
           if (latency > 10) begin
@@ -2941,7 +2957,9 @@ module sfe_tb;
       histogram = {histogram, $sformatf(" %0d:%0d", cycles, seen[cycles])};
     end
     $display("LATENCY trials by cycles%s", histogram);
-    $display("LATENCY worst over %0d trials: %0d cycles", trial, worst_head_wake);
+    run_bucket_park();
+    $display("LATENCY worst over %0d trials and the cases of parks of the released bucket: %0d cycles", trial,
+             worst_head_wake);
     $display("FIGURE head_wake_cycles %0d", worst_head_wake);
     add_zero_mode = ADD_ZERO_QUEUE;
   endtask
@@ -3279,12 +3297,20 @@ module sfe_tb;
   // the arbiter full, and a park to the target bank comes at park_offset. An
   // offset of 99 leaves that part out. Alone, the pair must wake in 7 cycles,
   // the idle 6 and one for the release ahead of it in the bank.
-  task automatic review_pair_trial(input int target, input int busy_offset, input int park_offset, input int trial,
-                                   output int latency);
+  // park_bucket is the bucket of the park that arrives around the releases:
+  // 62 beside the head waiter's bucket 60, or 60 itself, on another word. A
+  // second park, on wait channel 2, comes at second_offset to second_bucket.
+  task automatic review_pair_trial(input int target, input int busy_offset, input int park_offset, input int park_bucket,
+                                   input int trial, output int latency, input int second_offset = 99,
+                                   input int second_bucket = 62);
     logic [43:0] head_word;
     logic [43:0] empty_word;
     logic [43:0] busy_words [$];
+    logic [43:0] park_word;
+    logic [43:0] second_word;
     int          head;
+    int          park;
+    int          second;
     int          first_bank;
     longint      start;
     longint      empty_cycle;
@@ -3321,12 +3347,29 @@ module sfe_tb;
       send_release(1, STORE, busy_words[1], 1'b1, 64'd1, start + busy_offset);
       send_release(0, STORE, busy_words[2], 1'b1, 64'd1, start + busy_offset + 1);
     end
+    park_word = make_address(target, park_bucket, (park_bucket == 60 ? 40000 : 7800) + trial, 1'b0);
+    second_word = make_address(target, second_bucket, 90000 + trial, 1'b0);
+    if (second_offset != 99) begin
+      second = send_wait(2, second_word, EQUAL, 1'b1, 64'hFFFF, start + second_offset);
+    end
     if (park_offset != 99) begin
-      void'(send_wait(3, make_address(target, 62, 7800 + trial, 1'b0), EQUAL, 1'b1, 64'hFFFF, start + park_offset));
+      park = send_wait(3, park_word, EQUAL, 1'b1, 64'hFFFF, start + park_offset);
     end
     settle(600);
+    if (second_offset != 99) begin
+      if (model.records[second].handshake_cycle != start + second_offset) begin
+        fail($sformatf("same-bank pair trial %0d: second park at cycle %0d, planned %0d", trial,
+                       model.records[second].handshake_cycle, start + second_offset));
+      end
+      send_release(1, STORE, second_word, 1'b1, 64'hFFFF);
+      settle(200);
+    end
     if (park_offset != 99) begin
-      send_release(1, STORE, make_address(target, 62, 7800 + trial, 1'b0), 1'b1, 64'hFFFF);
+      if (model.records[park].handshake_cycle != start + park_offset) begin
+        fail($sformatf("same-bank pair trial %0d: park at cycle %0d, planned %0d", trial,
+                       model.records[park].handshake_cycle, start + park_offset));
+      end
+      send_release(1, STORE, park_word, 1'b1, 64'hFFFF);
       settle(200);
     end
 
@@ -3341,8 +3384,9 @@ module sfe_tb;
       fail($sformatf("same-bank pair trial %0d: head waiter 0x%04h not woken", trial, head));
       latency = 0;
     end else if (latency > 11) begin
-      fail($sformatf("same-bank pair, bank %0d, busy %0d, park %0d: wake%0d of queue 0x%04h at cycle %0d, %0d cycles after the releases at cycle %0d, limit 11",
-                     target, busy_offset, park_offset, target / 4, head, model.wake_cycle_of(head), latency, head_cycle));
+      fail($sformatf("same-bank pair, bank %0d, busy %0d, park %0d in bucket %0d: wake%0d of queue 0x%04h at cycle %0d, %0d cycles after the releases at cycle %0d, limit 11",
+                     target, busy_offset, park_offset, park_bucket, target / 4, head, model.wake_cycle_of(head), latency,
+                     head_cycle));
     end else if (busy_offset == 99 && park_offset == 99 && latency > 7) begin
       fail($sformatf("same-bank pair, bank %0d, idle: wake%0d of queue 0x%04h at cycle %0d, %0d cycles after the releases at cycle %0d, specified 7",
                      target, target / 4, head, model.wake_cycle_of(head), latency, head_cycle));
@@ -3475,6 +3519,53 @@ module sfe_tb;
   // Two waiters in every bucket of every bank, which fills every bank. The
   // tail is unlinked, a repeat of its value wakes nothing, a third waiter
   // appends behind the head, and one release wakes both.
+  // A chain's tail woken alone moves its bucket's tail back to the entry
+  // ahead of it. The freed entry, the lowest free one, then goes to a park of
+  // the next bucket, which takes a second park behind it, and a park of the
+  // first bucket appends last. Were the first bucket's tail left on the
+  // freed entry, that append would rewrite the other chain's link and cut
+  // the second park off from its release. The bank is empty at the start.
+  task automatic review_tail_unlink(input int bank, input int bucket);
+    logic [43:0] words [5];
+    logic [63:0] values [5];
+    int          queues [5];
+    int          order [5];
+
+    add_zero_mode = ADD_ZERO_OFF;
+    values = '{64'd5, 64'd7, 64'd5, 64'd9, 64'd5};
+    order  = '{0, 1, 3, 4, 2};
+    for (int i = 0; i < 5; i++) begin
+      words[i] = make_address(bank, i < 2 || i == 4 ? bucket : (bucket + 1) % BUCKETS, sweep_tag(), 1'b0);
+    end
+    // Head and tail of the first bucket, the tail woken alone
+    for (int i = 0; i < 2; i++) begin
+      queues[i] = send_wait(i, words[i], EQUAL, 1'b1, values[i]);
+      settle(200);
+    end
+    send_release(0, STORE, words[1], 1'b1, values[1]);
+    settle(200);
+    expect_woken(queues[1], $sformatf("bank %0d, bucket %0d: tail woken alone", bank, bucket));
+    // Two parks of the other bucket, then one of the first
+    for (int i = 2; i < 5; i++) begin
+      queues[order[i]] = send_wait(i % 4, words[order[i]], EQUAL, 1'b1, values[order[i]]);
+      settle(200);
+    end
+    send_release(1, STORE, words[3], 1'b1, values[3]);
+    settle(200);
+    expect_woken(queues[3], $sformatf("bank %0d, bucket %0d: second park of the next bucket after a park of the first",
+                                      bank, bucket));
+    foreach (order[i]) begin
+      if (order[i] != 1 && order[i] != 3) begin
+        send_release(i % 2, STORE, words[order[i]], 1'b1, values[order[i]]);
+      end
+    end
+    settle(400);
+    foreach (queues[i]) begin
+      expect_woken(queues[i], $sformatf("bank %0d, bucket %0d: tail unlink case, waiter %0d", bank, bucket, i));
+    end
+    add_zero_mode = ADD_ZERO_QUEUE;
+  endtask
+
   task automatic review_bucket_sweep();
     logic [43:0] heads [8][BUCKETS];
     logic [43:0] tails [8][BUCKETS];
@@ -3704,6 +3795,201 @@ module sfe_tb;
     add_zero_mode = ADD_ZERO_QUEUE;
   endtask
 
+  // ==========================================================================
+  // Parks of the released bucket
+  // ==========================================================================
+
+  // Interface section 6.4: a head-of-chain waiter wakes within 11 cycles of
+  // its release when a park of its own bucket, on another word, arrives just
+  // before the release. Wait W (64-bit, equal 0x2A) is alone on word A in
+  // bucket 23 of bank 3, and banks 0, 1 and 2 of wake channel 0 hold four,
+  // four and three waiters on one word each. Counted from the cycle of the
+  // release to A (cycle 0): bank 2's word is released at -4, those of banks
+  // 0 and 1 at -3, wait P (64-bit, never satisfied) on word B of bucket 23
+  // at -3, and at 0 release0 goes to an empty bucket of bank 3 while
+  // release1 writes 0x2A to A. P's add of zero comes after the case.
+  task automatic bucket_park_case(input int variant, output int latency);
+    logic [43:0] head_word;
+    logic [43:0] park_word;
+    logic [43:0] empty_word;
+    logic [43:0] busy_words [3];
+    int          head;
+    int          park;
+    int          counts [3];
+    longint      start;
+    longint      head_cycle;
+
+    add_zero_mode = ADD_ZERO_QUEUE;
+    counts     = '{3 + variant % 2, 3 + variant / 2 % 2, 3 + variant / 4 % 2};
+    head_word  = make_address(3, 23, 50000 + 8 * variant, 1'b0);
+    park_word  = make_address(3, 23, 50001 + 8 * variant, 1'b0);
+    empty_word = make_address(3, 59, 50002 + 8 * variant, 1'b0);
+    head = send_wait(0, head_word, EQUAL, 1'b1, 64'h2A);
+    for (int bank = 0; bank < 3; bank++) begin
+      busy_words[bank] = make_address(bank, 23, 50003 + 8 * variant + bank, 1'b0);
+      for (int i = 0; i < counts[bank]; i++) begin
+        void'(send_wait(1 + i % 3, busy_words[bank], EQUAL, 1'b1, 64'd9));
+      end
+    end
+    settle(400);
+
+    start = cycle + 20;
+    send_release(0, STORE, busy_words[2], 1'b1, 64'd9, start - 4);
+    send_release(0, STORE, busy_words[0], 1'b1, 64'd9, start - 3);
+    send_release(1, STORE, busy_words[1], 1'b1, 64'd9, start - 3);
+    add_zero_mode = ADD_ZERO_OFF;
+    park = send_wait(3, park_word, EQUAL, 1'b1, 64'hFFFF_FFFF_FFFF_FFFF, start - 3);
+    send_release(0, STORE, empty_word, 1'b1, 64'd3, start);
+    send_release(1, STORE, head_word, 1'b1, 64'h2A, start);
+    settle(600);
+
+    head_cycle = model.release_cycles[word_of(head_word)][$];
+    if (model.release_cycles[word_of(empty_word)][$] != start || head_cycle != start ||
+        model.release_cycles[word_of(busy_words[2])][$] != start - 4 ||
+        model.release_cycles[word_of(busy_words[0])][$] != start - 3 ||
+        model.release_cycles[word_of(busy_words[1])][$] != start - 3 ||
+        model.records[park].handshake_cycle != start - 3) begin
+      fail($sformatf("park of the released bucket: transfers off their planned cycles around cycle %0d", start));
+    end
+    latency = int'(model.wake_cycle_of(head) - head_cycle);
+    if (!model.was_woken(head)) begin
+      fail($sformatf("park of the released bucket: head waiter 0x%04h not woken", head));
+      latency = 0;
+    end else if (latency > 11) begin
+      fail($sformatf("park of the released bucket: wake0 of queue 0x%04h at cycle %0d, %0d cycles after its release at cycle %0d, limit 11",
+                     head, model.wake_cycle_of(head), latency, head_cycle));
+    end
+
+    // P's add of zero, and a release that wakes it
+    send_release(1, ADD, park_word, 1'b1, 64'd0);
+    send_release(1, STORE, park_word, 1'b1, 64'hFFFF_FFFF_FFFF_FFFF);
+    settle(200);
+    add_zero_mode = ADD_ZERO_QUEUE;
+  endtask
+
+  // Two parks to the target bank around a same-bank pair: the first to the
+  // head waiter's bucket, the second one to five cycles ahead of it, to the
+  // same bucket or to another. Interface section 6.4 counts one park, and
+  // this run fails while two parks can hold the head wake past 11 cycles.
+  task automatic run_two_parks();
+    int latency;
+    int trial;
+    int over;
+    int busy_offsets [$];
+    int seen [2][int];
+    string histogram;
+
+    watchdog_cycles = 2000000;
+    add_zero_mode = ADD_ZERO_OFF;
+    busy_offsets = '{99, -8, -6, -5, -4, -3, -2, 1, 2, 3, 4};
+    trial = 0;
+    over = 0;
+    $display("CASE two parks to the head waiter's bank, the first to its bucket");
+    foreach (busy_offsets[i]) begin
+      for (int first = -6; first <= 1; first++) begin
+        for (int gap = 1; gap <= 5; gap++) begin
+          for (int same = 0; same < 2; same++) begin
+            review_pair_trial(1, busy_offsets[i], first, 60, 3000 + trial, latency, first - gap, same == 1 ? 60 : 62);
+            trial++;
+            seen[same][latency] = seen[same].exists(latency) ? seen[same][latency] + 1 : 1;
+            if (latency > 11) begin
+              over++;
+            end
+          end
+        end
+      end
+    end
+    for (int same = 0; same < 2; same++) begin
+      histogram = "";
+      foreach (seen[same][cycles]) begin
+        histogram = {histogram, $sformatf(" %0d:%0d", cycles, seen[same][cycles])};
+      end
+      $display("NOTE two parks, the second to %s: trials by cycles%s",
+               same == 1 ? string'("the same bucket") : string'("another bucket"), histogram);
+    end
+    $display("NOTE two parks: %0d of %0d trials over 11 cycles", over, trial);
+    if (over > 0) begin
+      fail($sformatf("two parks: the head wake took more than 11 cycles in %0d of %0d trials", over, trial));
+    end
+    add_zero_mode = ADD_ZERO_QUEUE;
+  endtask
+
+  // bucket_park_case, then the head-of-chain sweeps of test=latency and of the
+  // same-bank pair with the park in the head waiter's own bucket. Runs at the
+  // end of test=latency, and alone as test=bucket_park.
+  task automatic run_bucket_park();
+    int latency;
+    int worst;
+    int trial;
+    int busy_offsets [$];
+    int seen [int];
+    string histogram;
+
+    // Banks 0, 1 and 2 hold three or four waiters each, in every combination
+    $display("CASE park of the released bucket: wake channel busy, release0 to an empty bucket");
+    histogram = "";
+    for (int variant = 0; variant < 8; variant++) begin
+      bucket_park_case(variant, latency);
+      histogram = {histogram, $sformatf(" %0d", latency)};
+      worst_head_wake = latency > worst_head_wake ? latency : worst_head_wake;
+    end
+    $display("NOTE park of the released bucket: head wake cycles after its release, by variant%s, limit 11", histogram);
+
+    // The other banks' releases run from well ahead of the target release to
+    // two cycles after it, since a park append to the head's bucket puts the
+    // head's wake two cycles later
+    $display("CASE park of the released bucket: release alone in its bank");
+    add_zero_mode = ADD_ZERO_OFF;
+    worst = 0;
+    trial = 0;
+    for (int target = 0; target < 8; target += 5) begin
+      for (int busy_offset = -7; busy_offset <= 4; busy_offset++) begin
+        for (int park_offset = -6; park_offset <= 3; park_offset++) begin
+          latency_trial(target, busy_offset == -7 ? 99 : busy_offset, park_offset, 60, 500 + trial, latency);
+          trial++;
+          seen[latency] = seen.exists(latency) ? seen[latency] + 1 : 1;
+          if (latency > 11) begin
+            fail($sformatf("head-of-chain latency %0d cycles (bank %0d, busy %0d, park %0d in the head's bucket), limit 11",
+                           latency, target, busy_offset, park_offset));
+          end
+          worst = latency > worst ? latency : worst;
+        end
+      end
+    end
+    histogram = "";
+    foreach (seen[cycles]) begin
+      histogram = {histogram, $sformatf(" %0d:%0d", cycles, seen[cycles])};
+    end
+    $display("NOTE park of the released bucket, release alone: head wake %0d cycles at worst, limit 11, trials by cycles%s",
+             worst, histogram);
+    worst_head_wake = worst > worst_head_wake ? worst : worst_head_wake;
+
+    // Offsets -1 and 0 would put two releases on one channel in one cycle
+    $display("CASE park of the released bucket: two releases to one bank in one cycle");
+    busy_offsets = '{99, -10, -9, -8, -7, -6, -5, -4, -3, -2, 1, 2, 3, 4, 5};
+    seen.delete();
+    worst = 0;
+    trial = 0;
+    for (int side = 0; side < 2; side++) begin
+      foreach (busy_offsets[i]) begin
+        for (int park_offset = -7; park_offset <= 3; park_offset++) begin
+          review_pair_trial(side == 0 ? 1 : 6, busy_offsets[i], park_offset, 60, 500 + trial, latency);
+          trial++;
+          seen[latency] = seen.exists(latency) ? seen[latency] + 1 : 1;
+          worst = latency > worst ? latency : worst;
+        end
+      end
+    end
+    histogram = "";
+    foreach (seen[cycles]) begin
+      histogram = {histogram, $sformatf(" %0d:%0d", cycles, seen[cycles])};
+    end
+    $display("NOTE park of the released bucket, same-bank pair: head wake %0d cycles at worst, limit 11, trials by cycles%s",
+             worst, histogram);
+    worst_head_wake = worst > worst_head_wake ? worst : worst_head_wake;
+    add_zero_mode = ADD_ZERO_QUEUE;
+  endtask
+
   task automatic run_review();
     logic [43:0] fillers [$];
     int          delays [$];
@@ -3758,7 +4044,7 @@ module sfe_tb;
         for (int park_offset = -7; park_offset <= 3; park_offset++) begin
           int offset;
           offset = park_offset == -7 ? 99 : park_offset;
-          review_pair_trial(side == 0 ? 1 : 6, busy_offsets[i], offset, trial, latency);
+          review_pair_trial(side == 0 ? 1 : 6, busy_offsets[i], offset, 62, trial, latency);
           trial++;
           seen[latency] = seen.exists(latency) ? seen[latency] + 1 : 1;
           worst = latency > worst ? latency : worst;
@@ -3786,6 +4072,13 @@ module sfe_tb;
 
     $display("CASE review sweep: two waiters in every bucket");
     review_bucket_sweep();
+
+    $display("CASE review sweep: a tail woken alone in every bucket, then parks that reuse its entry");
+    for (int bank = 0; bank < 8; bank += 5) begin
+      for (int bucket = 0; bucket < BUCKETS; bucket++) begin
+        review_tail_unlink(bank, bucket);
+      end
+    end
 
     $display("CASE review sweep: overwritten value in every busy bank");
     review_busy_sweep();
@@ -3817,6 +4110,8 @@ module sfe_tb;
       "full_bank_hang": return 11;
       "release_order":  return 12;
       "reset_reads":    return 13;
+      "bucket_park":    return 14;
+      "two_parks":      return 15;
       default:          return -1;
     endcase
   endfunction
@@ -3892,6 +4187,8 @@ module sfe_tb;
         "full_bank_hang": run_full_bank_hang();
         "release_order":  run_release_order();
         "reset_reads":    run_reset_reads();
+        "bucket_park":    run_bucket_park();
+        "two_parks":      run_two_parks();
         default:          run_random();
       endcase
       settle(4000);
@@ -3913,8 +4210,8 @@ module sfe_tb;
 
   // Watchdog
   initial begin
-    wait (cycle >= WATCHDOG_CYCLES);
-    $display("ERROR watchdog: run still going after %0d cycles", WATCHDOG_CYCLES);
+    wait (cycle >= watchdog_cycles);
+    $display("ERROR watchdog: run still going after %0d cycles", watchdog_cycles);
     $display("BENCH FAIL");
     $finish;
   end

@@ -17,8 +17,10 @@ read_libraries [list $corner]
 
 # No driving cell on the ports, since the model would count its delay
 # into every arc. On the final database the clock is propagated, so the
-# model carries the tree's own insertion delay.
+# model carries the tree's own insertion delay. scan_en keeps its setup
+# paths here, so that the model has a setup arc on it for shift.
 set ideal_drivers 1
+set scan_setup_arcs 1
 if {$stage eq "6_final"} {
   set ::clock_tree_built 1
 }

@@ -13,13 +13,16 @@ register block, in ASAP7 at 900 MHz.
 
 ## Status
 
-Both levels of the current RTL pass sign-off: **SIGNOFF PASS sfe_bank**
-(run 30a) and **SIGNOFF PASS sfe** (run 31, on the final databases of
-commit d0da32b, with run 30a's bank). The bank's report lists input
-digests equal to the files of that commit, so both verdicts stand on one
-commit, though they came from two runs and not from one `make signoff`.
-The ECO revision is not routed and not signed off, so the release is not
-made.
+The bank's RTL changed after the last sign-off (run 32,
+`runs/32_park_hold_scan_arcs.rst`): a release at the bank's lookup now goes
+ahead of a park append that has not started, so that a head-of-chain wake
+meets 11 cycles when a park of its bucket arrives just ahead of the release
+(it took 12 before), and the timing views of both levels now carry a setup
+arc on `scan_en`. Neither level of the current RTL is signed off yet. The
+verdicts below, **SIGNOFF PASS sfe_bank** (run 30a) and **SIGNOFF PASS sfe**
+(run 31, on the final databases of commit d0da32b), are of the RTL before
+this change. The ECO revision is not routed and not signed off, so the
+release is not made.
 
 Run 30 (`runs/30_repairs_rebuild.rst`) started from an empty build folder
 on the sources of commit f844257:
@@ -73,6 +76,9 @@ stages (outside CI, which stops at placement), the proofs (outside CI),
 records and documents.
 
 Open (`signoff/pending` gives the items with their figures):
+- the layout and sign-off of both levels on the current RTL and views;
+- the head wake with two parks to its bank within five cycles of the
+  release: 12 cycles in 3 of 880 trials of `make bench-two-parks`;
 - one `make signoff` of both levels in a single pass;
 - the walk step's 150 ps reserve for the late change: the ECO revision
   misses by 48.1 ps after placement;
@@ -81,22 +87,30 @@ Open (`signoff/pending` gives the items with their figures):
   two-corner choice of the port budgets' reference register;
 - the route and finish stages read their constraints before the
   parasitics, so their reports' port figures are not sign-off's;
-- one surviving mutant without a test or a proof (below).
+- one surviving mutant without a test or a proof, the open clock gate
+  (below).
 
-Three mutants survive sign-off's draws, and none changes a port in any
-bench run. Two are settled by proofs (`make proofs`, SymbiYosys,
-k-induction): the live compare's `state[s] == SLOT_CHECK` term never
-changes `live_hit` in `sfe_bank` (depth 4, 37 s), given a release bucket
-that matches its address and the release queue's credit, and the reset
-term of `read_pending` changes no output of the walk under resets of at
-least four cycles (interface section 2), which a one-cycle reset breaks.
-The third holds the bank's clock gate open. Its miter (`make
+Mutants that survive sign-off's draws change no port in any bench run, and
+each is settled by a proof or listed (`make proofs`, SymbiYosys,
+k-induction; run 32 on the current RTL). The bank's draw of the current RTL
+(`signoff run signoff/sfe_bank.toml --only lock,design,bench,coverage,mutants`)
+leaves three. The bucket table's priority of a walk's tail move over an
+append's in one cycle never decides (`make proof-tail-priority`, depth 8,
+45 s): the two never meet on one bucket, given a release bucket that
+matches its address and the credits of both buses; a new review sweep
+(a tail woken alone in every bucket, then parks that reuse its entry) now
+kills the same condition taken out for every bucket. The reset term of
+`read_pending` changes no output of the walk under resets of at least
+four cycles (interface section 2), which a one-cycle reset breaks. The
+third holds the bank's clock gate open. Its miter (`make
 proof-gate-open`) gives no result within 1,800 s: the supporting
 invariants and the closed-gate hold check of every compared register are
 proved (`make proof-gate-facts`), but the miter's induction is
 undecided, so it is bounded only (no port difference for 8 cycles from
-reset). `make proofs-selftest` shows each proof failing on a broken copy
-of the RTL.
+reset). The live compare's `state[s] == SLOT_CHECK` term, a survivor of
+earlier draws, stays proved never to change `live_hit` (`make
+proof-check-live`). `make proofs-selftest` shows each proof failing on a
+broken copy of the RTL.
 
 ## Targets and measured results
 
@@ -117,7 +131,7 @@ or run 31 (`runs/31_top_rebuild.rst`), which are of the current RTL.
 | Channels between partitions | at most 12 um | widest 11.976 um (banks 3 and 4) | run 25 | met |
 | Static IR drop per rail, SRAMs at 2 mW | 3% (top 2%, bank 1%) | bank 0.41% (run 30a); top 1.43% on VDD, 1.56% on VSS (run 25) | runs 25, 30 | met |
 | Releases accepted per cycle, sustained | 2 | 2 | test=workload, sign-off run 30a | met |
-| Release to wake, head of chain | at most 11 cycles | 9 (test=latency); same-bank pair 7 idle, 11 worst (test=review) | testbench | met |
+| Release to wake, head of chain | at most 11 cycles | 11 at worst with one park to the bank, of the released bucket or another (test=latency, which includes test=bucket_park); same-bank pair 7 idle, 11 worst (test=review); 12 with two parks to the bank within five cycles of the release, in 3 of 880 trials (test=two_parks) | testbench, run 32 | met with one park; missed with two |
 | Cells per bank and at the top | about 24,000 and 12,000; the top's estimate corrected to about 18,000 per unit in plan section 8 | bank 25,956 after synthesis, 28,285 placed (run 30a); top 17,970 after synthesis (run 31) | runs 30, 31 | bank +8%; top at its corrected estimate |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | bank 99.2% lines, 98.3% branches, 96.7% of mutants (run 30a); top passes (run 31) | runs 30, 31 | met |
 | Sign-off of both revisions at every level | SIGNOFF PASS in one `make signoff` | current RTL: bank SIGNOFF PASS (run 30a), top SIGNOFF PASS (run 31); ECO revision placed, not routed (run 30c) | runs 30, 31 | base met; ECO revision open |
@@ -161,7 +175,8 @@ the ECO patch (`tools/eco_patch.py`) needs NumPy and `python-sat` in
 | `make own-checks` | flat timing, four-state simulation, SLVT share, utilization, channel widths |
 | `make scan-shift` | shift simulation through every scan chain of both levels |
 | `make model` | both Murphi models (outside CI) |
-| `make bench-full-bank-hang`, `make bench-release-order`, `make bench-reset-reads` | one case alone (each also runs inside a sign-off run: `test=full_bank`, `test=ordering`, `test=reset_core`) |
+| `make bench-full-bank-hang`, `make bench-release-order`, `make bench-reset-reads`, `make bench-bucket-park` | one case alone (each also runs inside a sign-off run: `test=full_bank`, `test=ordering`, `test=reset_core`, `test=latency`) |
+| `make bench-two-parks` | two parks around a head-of-chain release, outside sign-off; fails while the listed miss stands |
 | `make bench-bank-buckets` | the bank alone at 32, 64 and 128 buckets |
 | `make eco-src`, `make eco-synth` | the ECO revision's patched sources in `build/eco/src`, and its reference netlists |
 | `make eco-bank`, `make eco-views`, `make eco-top` | the ECO revision's bank from the base final bank, its views, and the top's GDS with it |
