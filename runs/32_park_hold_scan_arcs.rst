@@ -101,3 +101,90 @@ may append to the bucket under walk. A review sweep that wakes a chain's
 tail alone in every bucket of banks 0 and 5 and then lets parks reuse its
 entry was added too; it kills the tail update taken out for one bucket
 (tried by hand for bucket 49), which the earlier runs did not.
+
+3. scan_en setup arcs in the views
+----------------------------------
+
+The views stage read the flow's constraints, in which ``scan_en`` is free
+in func with ``set_false_path -setup -from [get_ports scan_en]``, and
+``write_timing_model`` writes no setup arc for an input whose setup is
+false-pathed. The ``scan_en`` pin group of run 30a's bank views held
+``hold_rising`` only, at every corner. The views stage now sets
+``scan_setup_arcs``, with which both levels' SDCs keep scan_en's setup
+paths, and the bank views of this run hold ``hold_rising`` and
+``setup_rising`` on ``scan_en`` at SS, TT and FF. Their LEF is line for
+line that of run 30a.
+
+A trial on run 31's routed top (its final database and extracted SPEF,
+kept aside before the top's rebuild) times the top in shift at SS with a
+bank view from ``$BUILD``, and reports the setup checks that end at a
+bank's ``scan_en`` pin (``report_checks -to [get_pins u_bank*/scan_en]``
+after ``read_sdc constraints/sfe.sdc`` with ``SIGNOFF_MODE`` shift and
+propagated clocks). With run 30a's bank views none is found and
+``u_bank0/scan_en`` is an unconstrained endpoint (arrival 4,443 ps). With
+this run's:
+
+==========  ===========  ============  ==========
+Pin         Arrival (ps)  Required (ps)  Slack (ps)
+==========  ===========  ============  ==========
+u_bank7     7,191.8      9,062.6       +1,870.7
+u_bank6     6,831.1      8,996.1       +2,164.9
+u_bank5     6,489.4      8,996.4       +2,507.0
+u_bank4     6,165.9      8,995.7       +2,829.9
+u_bank3     5,350.2      8,994.8       +3,644.6
+u_bank2     5,014.8      8,998.1       +3,983.3
+u_bank1     4,680.6      9,000.3       +4,319.7
+u_bank0     4,410.2      8,999.2       +4,589.0
+==========  ===========  ============  ==========
+
+The path to ``u_bank7`` runs from the 3 ns input delay at the top's west
+pin through the buffer tree that also feeds the top's own scan flops, 3.3
+ns across the strip, and the required time is the bank arc's setup.
+
+4. Bank layout
+--------------
+
+``make build/sfe_bank/6_final.gds views`` rebuilt the bank from synthesis
+with 8 threads (26,262 cells after synthesis, 25,956 in run 30a). A first
+start on the take-based hold was stopped at global routing after its
+clock tree stage read -30.5 ps (section 1). The flow's figures per stage:
+
+===========  ==========  =========
+Stage        Setup (ps)  Hold (ps)
+===========  ==========  =========
+placement    -4.7        -0.6
+clock tree   +0.5        +7.9
+global       -6.8        +10.0
+route        +10.5       +4.8
+final        +9.0        +6.0
+===========  ==========  =========
+
+The worst placement paths run from ``rel_bucket`` through the bucket
+lookup to the waiter SRAM's address, as in run 30a, and from the park
+queue's slot state to the wake head; no path from the release bus into the
+slot state is among them. The final database's worst setup paths start at
+``wake_pop`` (+9.0 ps) and ``rel_bucket``. Detailed routing took 5,430 s (8,136, 891,
+623, 3 and 0 violations after its passes).
+
+.. image:: 32_bank_final.png
+
+``signoff run signoff/sfe_bank.toml --only size,placement,routing,power,timing``
+(its own ``--out``) passed its 12 checks and gave the figures that
+``tools/record_figures.py`` wrote into ``runs/signoff.csv``: setup +8.0 ps
+at SS, hold +6.0 ps, 14.89 mW, 27,587 timed endpoints (27,542 in run
+30a), 26,259 cells after synthesis and 179,780 um of wire. The bench
+figures (head wake 11 cycles, 2 releases per cycle) came from the run of
+the function checks.
+
+5. Function checks
+------------------
+
+On the sources of this run, ``signoff run ... --only
+lock,design,bench,coverage,mutants`` passed for the bank and for the top,
+and ``--only lock,design,bench`` for the ECO revision's top (16 bench
+items, on the patched sources of ``make eco-src``). The top's draw leaves
+the two survivors of run 31: the clock gate held open (``u_bank3``) and
+the live compare's ``SLOT_CHECK`` term (``u_bank1``), settled as the
+README states. ``make proofs`` on this RTL: check_live, tail_priority,
+reset_facts and reset_read pass, gate_open is undecided at its 1,800 s
+bound as before, and every self-test fails on its broken copy.

@@ -14,17 +14,17 @@ sfe,setup_slack_ns,0.011661
 sfe,synth_cells,17970
 sfe,timed_endpoints,23423
 sfe,wire_length_um,708750
-sfe_bank,bench_head_wake_cycles,9
+sfe_bank,bench_head_wake_cycles,11
 sfe_bank,bench_releases_per_cycle,2
-sfe_bank,cell_area_um2,4475.16
+sfe_bank,cell_area_um2,4518.56
 sfe_bank,core_area_um2,9370.86
 sfe_bank,die_area_um2,9797.76
 sfe_bank,excepted_endpoints,0
 sfe_bank,exceptions,1
-sfe_bank,hold_slack_ns,0.000438
+sfe_bank,hold_slack_ns,0.006043
 sfe_bank,period_ns,1.111
-sfe_bank,power_mw,14.8528
-sfe_bank,setup_slack_ns,0.014097
-sfe_bank,synth_cells,25956
-sfe_bank,timed_endpoints,27542
-sfe_bank,wire_length_um,179333
+sfe_bank,power_mw,14.8905
+sfe_bank,setup_slack_ns,0.008006
+sfe_bank,synth_cells,26259
+sfe_bank,timed_endpoints,27587
+sfe_bank,wire_length_um,179777
