@@ -185,6 +185,8 @@ and ``--only lock,design,bench`` for the ECO revision's top (16 bench
 items, on the patched sources of ``make eco-src``). The top's draw leaves
 the two survivors of run 31: the clock gate held open (``u_bank3``) and
 the live compare's ``SLOT_CHECK`` term (``u_bank1``), settled as the
-README states. ``make proofs`` on this RTL: check_live, tail_priority,
-reset_facts and reset_read pass, gate_open is undecided at its 1,800 s
-bound as before, and every self-test fails on its broken copy.
+README states. On this RTL ``make proofs`` passed check_live, reset_facts
+and reset_read and left gate_open undecided at its 1,800 s bound, as
+before; it ran before tail_priority was added, which passes alone (``make
+proof-tail-priority``). ``make proofs-selftest`` and ``make
+selftest-tail-priority`` failed on every broken copy, as they must.
