@@ -319,18 +319,21 @@ be 0, ``scan_in`` is ignored and ``scan_out`` carries no function.
 
 In func ``scan_en`` is a constant 0 and is not timed. In shift it is left
 free and is timed at sign-off, from its pin to the select of every scan flop
-and the test enable of every clock gate across the whole strip, at the
-100 MHz shift clock with an input delay of 30% of the shift period (3 ns) at
+and the test enable of every clock gate across the whole strip, at the 100
+MHz shift clock with an input delay of 30% of the shift period (3 ns) at
 both levels. The timing views of both levels carry a setup arc on
 ``scan_en`` (the views stage keeps its setup paths, which the flow's own
 constraints leave untimed), so the top's sign-off in shift times the path
 from the top pin across the strip through each bank's arc, and the top's
-views give chip integration the arc into the block. In the bank of run 30, ``scan_en`` reaches its last endpoint
-1.62 ns after the bank pin at SS, with 5.22 ns of setup slack in shift.
-``scan_in`` and ``scan_out`` are timed at 30% of the shift
-period in shift and are bounded by the shift period in func. The constraints
-define no capture mode, so capture with ``scan_en`` at 0 is timed by the
-func constraints.
+views give chip integration the arc into the block. In the bank of run 32,
+``scan_en`` reaches its last endpoint 1.72 ns after the bank pin at SS, with
+5.12 ns of setup slack in shift. On run 31's routed top with run 32's bank
+views it reaches the pin of the far bank (``u_bank7``) 3.33 ns after the
+top's pin, where the bank's arc leaves 1.87 ns of slack (run 32, a timing
+trial; the top of the current RTL is not yet signed off). ``scan_in`` and
+``scan_out`` are timed at 30% of the shift period in shift and are bounded
+by the shift period in func. The constraints define no capture mode, so
+capture with ``scan_en`` at 0 is timed by the func constraints.
 
 8. Port Budgets
 ===============

@@ -139,7 +139,15 @@ u_bank0     4,410.2      8,999.2       +4,589.0
 
 The path to ``u_bank7`` runs from the 3 ns input delay at the top's west
 pin through the buffer tree that also feeds the top's own scan flops, 3.3
-ns across the strip, and the required time is the bank arc's setup.
+ns across the strip, and the required time is the bank arc's setup. Inside
+the bank (a trial of the same kind on its final database and extracted SS
+SPEF) ``scan_en`` reaches its last endpoint, a clock gate's ``SE``, 1.72 ns
+after the pin, with 5.12 ns of slack (run 30a: 1.62 ns and 5.22 ns).
+
+A views trial on run 31's top (the views stage for SS on its final
+database, with this run's bank views) wrote a model whose ``scan_en`` pin
+holds ``setup_rising`` and ``hold_rising`` arcs, so the top's hand-off
+views carry the arc for chip integration once the top is rebuilt.
 
 4. Bank layout
 --------------
