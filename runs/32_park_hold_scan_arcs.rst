@@ -198,3 +198,41 @@ and reset_read and left gate_open undecided at its 1,800 s bound, as
 before; it ran before tail_priority was added, which passes alone (``make
 proof-tail-priority``). ``make proofs-selftest`` and ``make
 selftest-tail-priority`` failed on every broken copy, as they must.
+
+6. Bank sign-off
+----------------
+
+``signoff run signoff/sfe_bank.toml -j 3`` on the final databases of
+this run (sources of commit 974df11) ended **SIGNOFF PASS sfe_bank** (29
+passed; frozen, antenna, rebuilt, levels and faults not applicable):
+setup +8.0 ps at SS, hold +6.0 ps, 14.89 mW, IR drop 0.40% on VSS and
+0.37% on VDD, 99.2% of lines and 98.4% of branches covered, 28 of 30 and
+19 of 20 mutants caught. The survivors are the open clock gate, the
+tail priority that ``make proof-tail-priority`` proves never decides, and
+the reset term of ``read_pending`` (``make proof-reset-read``). The DRC
+deck ran on 36 of the die's 108 windows.
+
+CI (``bash .ci/run``) on commit 9fc6088 in a clean clone with an empty
+HOME: 9 passed, 0 failed, in 30 minutes.
+
+7. Top
+------
+
+The top's stages take the bank's views as inputs, so ``make
+build/sfe/6_final.gds`` rebuilds it from synthesis on this run's bank
+(run 32b, 12 threads, started when the bank's views were written). Its
+placement read +5.9 ps of setup and -0.6 ps of hold, and its clock tree
+stage +22.3 ps and +8.9 ps (run 31: +23.7 ps and +10.9 ps); it was in
+global routing at the end of this record.
+The top of the current RTL is therefore not signed off, and its hand-off
+views wait for it.
+
+8. Not done
+-----------
+
+* The top's layout and sign-off on this run's bank, and the hand-off views
+  of both revisions.
+* Two parks within five cycles of a head-of-chain release: 12 cycles in 3
+  of 880 trials (``head_wake_two_parks``).
+* The ECO revision's routing and sign-off (run 30c).
+* One ``make signoff`` of both levels in a single pass.

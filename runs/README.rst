@@ -80,6 +80,8 @@ Run  Level     Stage      WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC      Area
 30e  sfe       eco        +13.7     0         +7.4       0         0                    ``30_repairs_rebuild.rst``
 30c  sfe_bank  eco        -48.1     -5.22     +0.5                 stopped              ``30_repairs_rebuild.rst``
 31   sfe       eco        +11.7     0         +7.1       0         0                    ``31_top_rebuild.rst``
+32a  sfe_bank  routed     +9.0      0         +6.0       0         0        4,519       ``32_park_hold_scan_arcs.rst``
+32b  sfe       clock      +22.3               +8.9                 not run              ``32_park_hold_scan_arcs.rst``
 ===  ========  =========  ========  ========  =========  ========  =======  ==========  ==========================
 
 Runs 3a and 5b stopped in detailed placement (DPL-0033, DPL-0036), run 5a

@@ -13,70 +13,56 @@ register block, in ASAP7 at 900 MHz.
 
 ## Status
 
-The bank's RTL changed after the last sign-off (run 32,
-`runs/32_park_hold_scan_arcs.rst`): a release at the bank's lookup now goes
-ahead of a park append that has not started, so that a head-of-chain wake
-meets 11 cycles when a park of its bucket arrives just ahead of the release
-(it took 12 before), and the timing views of both levels now carry a setup
-arc on `scan_en`. Neither level of the current RTL is signed off yet. The
-verdicts below, **SIGNOFF PASS sfe_bank** (run 30a) and **SIGNOFF PASS sfe**
-(run 31, on the final databases of commit d0da32b), are of the RTL before
-this change. The ECO revision is not routed and not signed off, so the
-release is not made.
+Run 32 (`runs/32_park_hold_scan_arcs.rst`) changed the bank's RTL at
+commit 974df11: a release at the bank's lookup now goes ahead of a park
+append that has not started, so that a head-of-chain wake meets 11 cycles
+when a park of its bucket arrives just ahead of the release (12 before),
+and the timing views of both levels now carry a setup arc on `scan_en`.
 
-Run 30 (`runs/30_repairs_rebuild.rst`) started from an empty build folder
-on the sources of commit f844257:
+- Bank of the current RTL (run 32a, rebuilt from synthesis): **SIGNOFF PASS sfe_bank** (29 passed),
+  setup +8.0 ps at SS, hold +6.0 ps, 14.89 mW, 26,259 cells after
+  synthesis, built and signed off on the sources of commit 974df11 (its
+  report's input digests equal the files of every later commit of run
+  32, which change records and documents only). Its views hold
+  `setup_rising` on `scan_en` at every corner, and its LEF is line for
+  line that of run 30a.
+- Top: not signed off on the current RTL. Its rebuild from synthesis on
+  run 32a's views (run 32b) was started and had passed its clock tree
+  stage when this was written. The last top sign-off, **SIGNOFF PASS
+  sfe** (run 31, commit d0da32b), is of the RTL before run 32 with run
+  30a's bank. A timing trial in shift on run 31's routed top with run
+  32a's bank views times `scan_en` into all eight banks' pins (worst
+  +1,870.7 ps at `u_bank7`), which run 30a's views left unconstrained.
+- ECO revision: its patches apply to the current RTL and its bench
+  passes with the new signatures, but it is not routed and not signed
+  off (run 30c), so the release is not made.
 
-- Three RTL faults are repaired, each with a test that fails on the RTL
-  before and passes now: a park matched by its buffer check could wake
-  after the wakes of a later release to its word (`release_order`, in
-  `test=ordering`), register reads early in a core reset returned values
-  from before it (`reset_reads`, in `test=reset_core`), and a bank built
-  with 32 or 128 buckets filed parks in the 64-bucket hash
-  (`make bench-bank-buckets`, a CI step). The first repair changes the
-  committed signature of every bench run but `latency`; the sustained
-  rate stays at 2 releases per cycle and the head wake at 9 cycles.
-- `scan_en` is held at 0 in func only and timed in shift at sign-off. In
-  the bank it reaches its last endpoint 1.62 ns after the pin at SS, with
-  5.22 ns of setup slack in shift.
-- Bank (run 30a): **SIGNOFF PASS sfe_bank**, setup +14.1 ps at SS, hold
-  +0.4 ps at FF, 14.85 mW, 28,285 placed cells. Its report's input
-  digests equal the files of the current commit, and the bank's final
-  database rebuilt by run 31's finish stage came out byte for byte equal.
-
-Run 31 (`runs/31_top_rebuild.rst`) built the top from its clock tree
-stage on with the port gating flops' clock chains balanced (commit
-89e6ea5) and the finish stage's slew repair (commit d0da32b):
-
-- Flow figures after the eco stage: setup +11.7 ps at SS, hold +7.1 ps,
-  0 routing violations, 0 slew misses after the finish stage.
-- Flat timing of both routed and extracted levels (`make flat-timing`)
-  passes at every corner: setup +9.2 ps at SS, hold +17.1 ps at SS and
-  +0.4 ps at FF, skew 91.7 ps at SS, 88.2 ps at TT and 89.8 ps at FF
-  (run 30e: 131.7 ps at SS).
-- Top sign-off (`signoff run signoff/sfe.toml`): **SIGNOFF PASS sfe**,
-  setup +11.7 ps at SS, hold +3.3 ps, 128.3 mW, 17,970 cells after
-  synthesis, 708,750 um of wire; its DRC ran on 300 of the die's 1,500
-  windows, as the command draws them.
-- ECO revision (run 30c): the patch on the rebuilt bank (3,725 cells) is
-  proved equal to the changed netlist pin by pin. Placed and repaired, it
-  misses setup by 48.1 ps at SS, and its detailed routing did not converge
-  (23,256 violations in the second pass, 34% more wire than the base bank)
-  and was stopped.
+Earlier runs, of the RTL before run 32: run 30 (`runs/30_repairs_rebuild.rst`,
+commit f844257) repaired three RTL faults and rebuilt both levels, with
+**SIGNOFF PASS sfe_bank** (run 30a: setup +14.1 ps, hold +0.4 ps, 14.85 mW);
+run 31 (`runs/31_top_rebuild.rst`) rebuilt the top from its clock tree
+stage with balanced port gating chains and the finish stage's slew repair,
+with **SIGNOFF PASS sfe** (setup +11.7 ps, hold +3.3 ps, 128.3 mW) and flat
+timing of both levels passing at every corner (setup +9.2 ps at SS, hold
++0.4 ps at FF, skew 91.7 ps at SS). The ECO revision's patch (3,725 cells,
+proved equal to the changed netlist pin by pin) missed setup by 48.1 ps at
+SS after placement on run 30a's bank, and its detailed routing did not
+converge (run 30c).
 
 RTL freeze is declared on the RTL of commit 5e46355 (plan section 8). The
-port gating change, the full-bank retry and run 30's repairs followed it,
+port gating change, the full-bank retry, run 30's repairs and run 32's
+park append hold followed it,
 each with its reason in the plan or the run record. SRAM figures rest on
 their typical view, so timing and power across an SRAM pin are estimates.
 
-CI (`bash .ci/run`): 9 passed, 0 failed on commit c33ef1c, in a clean clone
-with an empty HOME and the sign-off command at 4 jobs, beside run 30's
-layout runs. The later commits change the top's clock tree and finish
-stages (outside CI, which stops at placement), the proofs (outside CI),
-records and documents.
+CI (`bash .ci/run`): 9 passed, 0 failed on commit 9fc6088 (run 32's RTL,
+bench, constraints and views stage), in a clean clone with an empty HOME and
+the sign-off command at 4 jobs, in 30 minutes beside run 32's layout runs.
+The later commits change records and documents only.
 
 Open (`signoff/pending` gives the items with their figures):
-- the layout and sign-off of both levels on the current RTL and views;
+- the top's layout and sign-off on the current RTL and run 32a's bank,
+  and hence the hand-off views of the top with `scan_en`'s setup arc;
 - the head wake with two parks to its bank within five cycles of the
   release: 12 cycles in 3 of 880 trials of `make bench-two-parks`;
 - one `make signoff` of both levels in a single pass;
@@ -114,27 +100,28 @@ broken copy of the RTL.
 
 ## Targets and measured results
 
-The figures come from run 25 (`runs/25_threshold_swaps.rst`), the last run
-in which both levels passed sign-off, of the RTL before the full-bank
-retry, unless the Source column names run 30 (`runs/30_repairs_rebuild.rst`)
-or run 31 (`runs/31_top_rebuild.rst`), which are of the current RTL.
+The figures come from run 25 (`runs/25_threshold_swaps.rst`), of the RTL
+before the full-bank retry, unless the Source column names run 30
+(`runs/30_repairs_rebuild.rst`) or run 31 (`runs/31_top_rebuild.rst`), of
+the RTL before run 32, or run 32 (`runs/32_park_hold_scan_arcs.rst`), of
+the current RTL.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Setup at SS, 1.111 ns, 5% OCV, 30 ps uncertainty | no negative slack at sign-off | bank +14.1 ps (run 30a); top +11.7 ps (run 31); flat +9.2 ps on run 31 with run 30a's bank | runs 30, 31 | met |
-| Hold at SS and FF, 8 ps uncertainty | no negative slack | bank +0.4 ps at FF (run 30a); top +3.3 ps (run 31); flat +17.1 ps at SS and +0.4 ps at FF on run 31 | runs 30, 31 | met |
+| Setup at SS, 1.111 ns, 5% OCV, 30 ps uncertainty | no negative slack at sign-off | bank +8.0 ps (run 32a); top +11.7 ps (run 31, RTL before run 32); flat +9.2 ps on run 31 with run 30a's bank | runs 31, 32 | bank met; top open on the current RTL |
+| Hold at SS and FF, 8 ps uncertainty | no negative slack | bank +6.0 ps (run 32a); top +3.3 ps (run 31, RTL before run 32); flat +17.1 ps at SS and +0.4 ps at FF on run 31 with run 30a's bank | runs 31, 32 | bank met; top open on the current RTL |
 | Port budgets: wait 450, release 550, wake 500, register port 780 ps | as locked | in the SDC; the `sdc` check passes at both levels | run 25 | met |
 | Port register skew | 5% of the period (55.6 ps) | passes at both levels at every corner (`clocks` check) | run 25 | met |
 | Core clock skew across the hierarchy | 100 ps | flat 91.7 ps at SS, 88.2 ps at TT, 89.8 ps at FF on run 31 with run 30a's bank (run 30e: 131.7 ps at SS) | run 31 | met |
 | SLVT share of cells | at most 28% | bank 6.86%, top 4.34% | run 25 | met |
 | Utilization per partition | 52% at RTL freeze | bank sized at 52.0%, 55.5% by the check after placement with the SRAMs; top 7.1% (the check's own measure) | run 14 (sizing); run 25 | sized at freeze |
 | Channels between partitions | at most 12 um | widest 11.976 um (banks 3 and 4) | run 25 | met |
-| Static IR drop per rail, SRAMs at 2 mW | 3% (top 2%, bank 1%) | bank 0.41% (run 30a); top 1.43% on VDD, 1.56% on VSS (run 25) | runs 25, 30 | met |
-| Releases accepted per cycle, sustained | 2 | 2 | test=workload, sign-off run 30a | met |
+| Static IR drop per rail, SRAMs at 2 mW | 3% (top 2%, bank 1%) | bank 0.40% on VSS, 0.37% on VDD (run 32a); top 1.43% on VDD, 1.56% on VSS (run 25) | runs 25, 32 | met |
+| Releases accepted per cycle, sustained | 2 | 2 | test=workload, sign-off run 32a | met |
 | Release to wake, head of chain | at most 11 cycles | 11 at worst with one park to the bank, of the released bucket or another (test=latency, which includes test=bucket_park); same-bank pair 7 idle, 11 worst (test=review); 12 with two parks to the bank within five cycles of the release, in 3 of 880 trials (test=two_parks) | testbench, run 32 | met with one park; missed with two |
-| Cells per bank and at the top | about 24,000 and 12,000; the top's estimate corrected to about 18,000 per unit in plan section 8 | bank 25,956 after synthesis, 28,285 placed (run 30a); top 17,970 after synthesis (run 31) | runs 30, 31 | bank +8%; top at its corrected estimate |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | bank 99.2% lines, 98.3% branches, 96.7% of mutants (run 30a); top passes (run 31) | runs 30, 31 | met |
-| Sign-off of both revisions at every level | SIGNOFF PASS in one `make signoff` | current RTL: bank SIGNOFF PASS (run 30a), top SIGNOFF PASS (run 31); ECO revision placed, not routed (run 30c) | runs 30, 31 | base met; ECO revision open |
+| Cells per bank and at the top | about 24,000 and 12,000; the top's estimate corrected to about 18,000 per unit in plan section 8 | bank 26,259 after synthesis (run 32a); top 17,970 after synthesis (run 31) | runs 31, 32 | bank +9%; top at its corrected estimate |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | bank 99.2% lines, 98.4% branches, 28 of 30 and 19 of 20 mutants (run 32a); top passes on the current RTL (`--only` run, run 32) | run 32 | met |
+| Sign-off of both revisions at every level | SIGNOFF PASS in one `make signoff` | current RTL: bank SIGNOFF PASS (run 32a), top rebuild under way (run 32b); RTL before run 32: top SIGNOFF PASS (run 31); ECO revision placed, not routed (run 30c) | runs 30, 31, 32 | bank met; top and ECO revision open |
 | ECO moves at most 2% of the bank's instances | 565 of 28,288 | run 30c's patch adds 3,725 cells, moves 500 loads to new drivers and removes 432 cells (stage log, before routing) | run 30 | open until routed and signed off |
 
 ## Layout of the repository
