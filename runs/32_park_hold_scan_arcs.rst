@@ -193,11 +193,10 @@ and ``--only lock,design,bench`` for the ECO revision's top (16 bench
 items, on the patched sources of ``make eco-src``). The top's draw leaves
 the two survivors of run 31: the clock gate held open (``u_bank3``) and
 the live compare's ``SLOT_CHECK`` term (``u_bank1``), settled as the
-README states. On this RTL ``make proofs`` passed check_live, reset_facts
-and reset_read and left gate_open undecided at its 1,800 s bound, as
-before; it ran before tail_priority was added, which passes alone (``make
-proof-tail-priority``). ``make proofs-selftest`` and ``make
-selftest-tail-priority`` failed on every broken copy, as they must.
+README states. On this RTL ``make proofs`` passed check_live,
+tail_priority (53 s), reset_facts and reset_read, and gate_open stayed
+undecided at its 1,800 s bound, as before. ``make proofs-selftest`` passed
+all five self-tests: each proof failed on its broken copy, as it must.
 
 6. Bank sign-off
 ----------------
