@@ -136,7 +136,7 @@ $(BUILD)/$(1)/5_eco.odb: $(BUILD)/$(1)/stamps/eco
 	$(call run_openroad,$(1),eco_swap)
 
 $(BUILD)/$(1)/stamps/finish: $(BUILD)/$(1)/5_eco.odb flow/stages/finish.tcl flow/stages/eco_extract.tcl \
-    flow/eco/pin_access.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $(FLOW_LIB) $$($(1)_BLOCKS) FORCE
+    flow/eco/pin_access.tcl flow/$(1)/setup.tcl $(wildcard flow/$(1)/finish.tcl) constraints/$(1).sdc $(FLOW_LIB) $$($(1)_BLOCKS) FORCE
 	@tools/stamp.sh $$@ $$(filter-out FORCE,$$^)
 
 $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/stamps/finish

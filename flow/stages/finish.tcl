@@ -49,8 +49,86 @@ foreach line [split $slew_report "\n"] {
   }
 }
 
+# ============================================================================
+# Hold repair
+# ============================================================================
+
+# The eco stage repairs hold before it routes, on the parasitics of the
+# route stage and estimates for its new nets, so a clock net that it routes
+# again can still move a register's clock by tens of ps (run 32b: the copy
+# of the leaf buffer wire17506 took 141 ps at FF over a 190 um feed, and
+# five scan inputs of the release router missed hold by up to 40.1 ps on
+# the eco database's own extraction). A level that sets finish_hold_margin
+# (ps, in flow/<level>/finish.tcl) has each endpoint under that margin at FF
+# take delay cells at its own data pin, so that only paths into that pin
+# grow; the pin's setup slack at SS must keep finish_hold_setup_reserve
+# after the cells' SS delay, or the miss is left and reported. The cells
+# are listed with their delay at FF and SS in ps, as read on routed paths
+# of this design. The miss is read here, before any buffer of this stage
+# is placed; a slew buffer on a clock net below only shortens the wire to
+# the late leaf and moves its registers' clocks earlier, which adds to the
+# hold slack at their pins.
+if {[file exists flow/$design/finish.tcl]} {
+  source flow/$design/finish.tcl
+}
+set finish_hold_cells {HB4xp67_ASAP7_75t_L 33 82 HB3xp67_ASAP7_75t_L 24 67 HB2xp67_ASAP7_75t_L 17 46 HB1xp67_ASAP7_75t_L 11 30}
+set finish_hold_setup_reserve 30.0
+set hold_repairs {}
+if {[info exists finish_hold_margin]} {
+  set misses {}
+  foreach path [find_timing_paths -path_delay min -scenes FF -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $finish_hold_margin -sort_by_slack] {
+    lappend misses [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  foreach miss $misses {
+    lassign $miss endpoint slack
+    set pin [get_pins -quiet $endpoint]
+    if {[llength $pin] == 0} {
+      puts [format "finish: hold slack %.1f ps at port %s left as it is" $slack $endpoint]
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || ![$master isSequential]} {
+      puts [format "finish: hold slack %.1f ps at %s, not a register of this level, left as it is" $slack $endpoint]
+      continue
+    }
+    set need [expr {$finish_hold_margin - $slack}]
+    set cells {}
+    set hold_gain 0.0
+    set setup_cost 0.0
+    while {$need > 0.0} {
+      set chosen [lrange $finish_hold_cells end-2 end]
+      foreach {cell fast slow} $finish_hold_cells {
+        if {$fast <= $need + 5.0} {
+          set chosen [list $cell $fast $slow]
+          break
+        }
+      }
+      lassign $chosen cell fast slow
+      lappend cells $cell
+      set need [expr {$need - $fast}]
+      set hold_gain [expr {$hold_gain + $fast}]
+      set setup_cost [expr {$setup_cost + $slow}]
+    }
+    set setup [get_property $pin slack_max]
+    if {![string is double -strict $setup] || $setup - $setup_cost < $finish_hold_setup_reserve} {
+      puts [format "finish: hold slack %.1f ps at %s left as it is: setup slack %s ps at SS, %.0f ps of delay cells" \
+        $slack $endpoint $setup $setup_cost]
+      continue
+    }
+    puts [format "finish: hold slack %.1f ps at %s takes %s (%.0f ps at FF, %.0f ps at SS against %.1f ps of setup slack)" \
+      $slack $endpoint $cells $hold_gain $setup_cost $setup]
+    lappend hold_repairs [list $endpoint $cells]
+  }
+}
+
 set slew_buffers {}
-if {[llength $slew_loads]} {
+set hold_buffers {}
+if {[llength $slew_loads] || [llength $hold_repairs]} {
   global_route -start_incremental
   set locked {}
   foreach inst [$block getInsts] {
@@ -78,8 +156,15 @@ if {[llength $slew_loads]} {
     set x [expr {($driver_x + $load_x) / 2.0 / $dbu}]
     set y [expr {($driver_y + $load_y) / 2.0 / $dbu}]
     puts [format "finish: slew miss at %s, buffer at (%.1f, %.1f) on %s" $pin_name $x $y [$net getName]]
-    insert_buffer -buffer_cell BUFx10_ASAP7_75t_L -load_pins [list $pin_name] \
+    # On a clock net the buffer is the clock tree's own, and its new net
+    # stays a clock net, routed on the clock layers
+    set clock_net [expr {[$net getSigType] eq "CLOCK"}]
+    set buffer_cell [expr {$clock_net ? "BUFx12f_ASAP7_75t_SL" : "BUFx10_ASAP7_75t_L"}]
+    insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin_name] \
       -location [list $x $y] -buffer_name slew_repair_$index -net_name slew_repair_net_$index
+    if {$clock_net} {
+      [$iterm getNet] setSigType CLOCK
+    }
     # The tool may number the names it is given, so the buffer is found
     # as the load's new driver
     foreach candidate [[$iterm getNet] getITerms] {
@@ -90,7 +175,29 @@ if {[llength $slew_loads]} {
     incr index
   }
 
-  # Only the new buffers move in legalisation
+  # Delay cells of the hold repair, at the endpoint's own pin
+  set index 0
+  foreach repair $hold_repairs {
+    lassign $repair endpoint cells
+    set iterm [$block findITerm $endpoint]
+    lassign [$iterm getAvgXY] found x y
+    foreach cell $cells {
+      while {[$block findInst finish_hold_$index] ne "NULL"} {
+        incr index
+      }
+      insert_buffer -buffer_cell $cell -load_pins [list $endpoint] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name finish_hold_$index -net_name finish_hold_net_$index
+      foreach candidate [[$iterm getNet] getITerms] {
+        if {[$candidate isOutputSignal]} {
+          lappend hold_buffers [$candidate getInst]
+        }
+      }
+      incr index
+    }
+  }
+
+  # Only the new cells move in legalisation
   set reach_args {}
   if {[info exists detailed_placement_reach]} {
     set reach_args [list -max_displacement $detailed_placement_reach]
@@ -103,7 +210,7 @@ if {[llength $slew_loads]} {
 
   # Both nets of each new buffer are routed again
   set nets {}
-  foreach inst $slew_buffers {
+  foreach inst [concat $slew_buffers $hold_buffers] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} {
@@ -118,11 +225,11 @@ if {[llength $slew_loads]} {
   }
   global_route -end_incremental
   source flow/eco/pin_access.tcl
-  lassign [free_pin_access_nets $slew_buffers] off_access crossing
-  puts "finish: [llength $slew_buffers] slew buffers, [llength $nets] nets routed again, $off_access off their access points, $crossing crossing a new pin"
+  lassign [free_pin_access_nets [concat $slew_buffers $hold_buffers]] off_access crossing
+  puts "finish: [llength $slew_buffers] slew buffers, [llength $hold_buffers] hold delay cells, [llength $nets] nets routed again, $off_access off their access points, $crossing crossing a new pin"
   detailed_route -output_drc $reports/finish_drc.rpt -verbose 1 -droute_end_iter $route_iterations
 }
-puts "finish: [llength $slew_buffers] slew buffers"
+puts "finish: [llength $slew_buffers] slew buffers, [llength $hold_buffers] hold delay cells"
 
 # ============================================================================
 # Filler cells
