@@ -179,7 +179,7 @@ if {[llength $slew_loads] || [llength $hold_repairs]} {
   set index 0
   foreach repair $hold_repairs {
     lassign $repair endpoint cells
-    set iterm [$block findITerm $endpoint]
+    set iterm [sta::sta_to_db_pin [get_pins $endpoint]]
     lassign [$iterm getAvgXY] found x y
     foreach cell $cells {
       while {[$block findInst finish_hold_$index] ne "NULL"} {
