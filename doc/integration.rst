@@ -255,8 +255,9 @@ each layout. The hand-off SDC of each build carries its own.
    ==========================  =====  =====  =====
 
 The specification allows 100 ps of core clock skew across the hierarchy.
-Flat timing of run 25 measured 103.9 ps at SS, 102.4 ps at TT and 103.8 ps
-at FF, which is listed as open in ``signoff/pending``.
+Flat timing of the top of run 32 with its bank measured 132.9 ps at SS,
+107.7 ps at TT and 100.8 ps at FF, which is listed as open in
+``signoff/pending`` (run 31's top: 91.7 ps at SS).
 
 6. Resets
 =========
@@ -327,10 +328,12 @@ constraints leave untimed), so the top's sign-off in shift times the path
 from the top pin across the strip through each bank's arc, and the top's
 views give chip integration the arc into the block. In the bank of run 32,
 ``scan_en`` reaches its last endpoint 1.72 ns after the bank pin at SS, with
-5.12 ns of setup slack in shift. On run 31's routed top with run 32's bank
-views it reaches the pin of the far bank (``u_bank7``) 3.33 ns after the
-top's pin, where the bank's arc leaves 1.87 ns of slack (run 32, a timing
-trial; the top of the current RTL is not yet signed off). ``scan_in`` and
+5.12 ns of setup slack in shift. On the routed top of run 32 it reaches
+the pin of the far bank (``u_bank7``) 3.94 ns after the top's pin, where
+the bank's arc leaves 1.25 ns of slack (run 32, a timing trial at SS in
+shift on the final database). The top's hand-off Liberty views hold
+setup and hold arcs on ``scan_en`` to ``clk`` and ``reg_clk`` at every
+corner. ``scan_in`` and
 ``scan_out`` are timed at 30% of the shift period in shift and are bounded
 by the shift period in func. The constraints define no capture mode, so
 capture with ``scan_en`` at 0 is timed by the func constraints.

@@ -218,13 +218,117 @@ HOME: 9 passed, 0 failed, in 30 minutes.
 ------
 
 The top's stages take the bank's views as inputs, so ``make
-build/sfe/6_final.gds`` rebuilds it from synthesis on this run's bank
-(run 32b, 12 threads, started when the bank's views were written). Its
-placement read +5.9 ps of setup and -0.6 ps of hold, and its clock tree
-stage +22.3 ps and +8.9 ps (run 31: +23.7 ps and +10.9 ps); it was in
-global routing at the end of this record.
-The top of the current RTL is therefore not signed off, and its hand-off
-views wait for it.
+build/sfe/6_final.gds`` rebuilt it from synthesis on this run's bank
+(run 32b, 12 threads, started when the bank's views were written). The
+flow's figures per stage (each stage's own report):
+
+============  ==========  =========  ==========
+Stage         Setup (ps)  Hold (ps)  Time (s)
+============  ==========  =========  ==========
+placement     +5.9        -0.6       451
+clock tree    +22.3       +8.9       1,708
+global        -21.8       -11.8      3,491
+route         +1.7        -21.3      4,228
+eco           +10.9       -40.1      3,748
+final         +10.6       +9.6       4,632
+============  ==========  =========  ==========
+
+Detailed routing ended with 0 violations. The eco stage repaired the route
+stage's hold misses to its 8 ps margin before it routed again, and its
+clock repair split the release router's leaf ``net17506`` (69.97 ps of
+clock slew at SS): 12 of its 13 registers went to a copy of the leaf
+buffer, ``wire17506_eco``, at their centre (657.0, 25.6), fed from the
+leaf buffer's own input net. That net's driver,
+``clkbuf_3_4_0_clock_south_registers_tap_clk``, stands at (509.5, 66.4),
+so the copy's feed ran 190 um, and routed it read 358 ps of slew at SS
+(limit 320 ps) and put the copy's registers 141 ps behind their driver at
+FF. On the eco database's own extraction, five scan inputs of the release
+router then missed hold by 5.4 to 40.1 ps (``credits[21]`` to
+``credits[22]`` SI: launch clock 522.2 ps, capture 648.4 ps at FF) and
+three data pins by up to 1.8 ps. Their setup slack at SS is 800 ps or
+more at SI and 226 ps or more at D. The eco stage's in-session report
+had shown the same figures; the session of run 32 had ended before the
+stage's second session (threshold swaps on its own extraction), which this
+run ran by hand with the stage's command: it swapped no cell and left
+-40.1 ps.
+
+The finish stage (commits 6505551 and 52dcb83) now repairs hold as well as
+slew on the eco database's extraction, in the one incremental routing
+that it already made for slew:
+
+* a level that sets ``finish_hold_margin`` (``flow/sfe/finish.tcl``, 10
+  ps) has each endpoint under it at FF take delay cells at its own pin,
+  chosen by their FF delay, if its setup slack at SS keeps 30 ps after the
+  cells' SS delay. The top took 35 cells on 31 endpoints (four HB4, three
+  HB2 and 28 HB1 cells);
+* the slew buffer on a clock net is the tree's ``BUFx12f`` and its new net
+  stays a clock net. The copy's feed took one, at (583.6, 46.6).
+
+The bank, which sets no margin, reran its finish stage on the change and
+wrote byte-identical odb, DEF, netlist and SDC. At the top the stage routed
+68 nets of the new cells and 925 that meet a pin away from its access
+points (2,402, 447, 274, 4 and 0 violations after its passes) and ended
+at setup +10.6 ps and hold +9.6 ps, with no slew or capacitance miss.
+
+.. image:: 32_top_final.png
+
+Views, shift and flat timing of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-base`` (4 threads) wrote the top's views from its final
+database, one session a corner, with run 32a's bank views, and the
+hand-off folder of both levels of the base revision. The top's ``scan_en``
+pin group holds ``hold_rising`` and ``setup_rising`` arcs to ``clk`` and
+to ``reg_clk`` in the SS, TT and FF Liberty views.
+
+The shift trial of section 3, on this top's final database with the SS
+SPEF of its views, times every bank's ``scan_en`` pin:
+
+==========  ===========  ============  ==========
+Pin         Arrival (ps)  Required (ps)  Slack (ps)
+==========  ===========  ============  ==========
+u_bank7     7,802.4      9,054.4       +1,252.0
+u_bank6     7,520.3      9,058.6       +1,538.3
+u_bank5     7,189.7      9,059.8       +1,870.1
+u_bank4     6,394.9      9,059.4       +2,664.6
+u_bank3     5,471.8      8,994.8       +3,523.1
+u_bank2     5,126.8      8,995.1       +3,868.3
+u_bank1     4,809.9      8,992.9       +4,183.0
+u_bank0     4,474.5      8,991.8       +4,517.2
+==========  ===========  ============  ==========
+
+The path to ``u_bank7`` leaves the top's pin at 3,861.0 ps (clock latency
+and the 3 ns input delay), passes two hold cells at the port and the buffer
+tree that also feeds the top's own scan flops, and reaches the bank's pin
+3.94 ns later (3.33 ns on run 31's top).
+
+``make flat-timing`` (both netlists and SPEF from the final databases,
+one ``sta`` session a corner) fails on clock skew at every corner:
+
+======  ==========  =========  ==========
+Corner  Setup (ps)  Hold (ps)  Skew (ps)
+======  ==========  =========  ==========
+SS      +9.2        +19.4      132.9
+TT      +158.0      +11.7      107.7
+FF      +216.2      +5.8       100.8
+======  ==========  =========  ==========
+
+The limit is 100 ps (specification, core clock skew across the hierarchy);
+run 31's top gave 91.7 ps at SS. Late arrivals at SS by level: banks
+821.2 to 890.9 ps (their SRAM clock pins last), register block 820.3 to
+824.7 ps, wait router 796.5 to 867.3 ps, wake collector 805.5 to 906.8 ps,
+release router 773.9 to 892.8 ps. The earliest pins are 16 registers of
+the release router (``u_age_matrix``, ``entry_fresh``, ``bank_sequence``)
+on the leaf ``clkbuf_3_2_0_clock_south_registers_tap_clk`` (773.9 ps).
+The latest are the wake collector's ``gen_port[1]`` arbiter registers
+(906.8 ps), behind a long-wire buffer that the clock tree stage put on the
+clock net ahead of their leaf (``wire17505``, 93.3 ps at SS on the falling
+edge), and four release router registers (892.8 ps) behind another
+(``wire17508_split_1``, 138.2 ps). These sit in the tree that the clock
+tree stage built; the finish stage's changes moved no register of either
+end. Sign-off's own skew figures count the top's registers only
+(``signoff help levels``), so this is the project's own check, and the
+miss stands open (``flat_clock_skew``).
 
 8. Not done
 -----------
