@@ -231,6 +231,20 @@ if {[llength $slew_loads] || [llength $hold_repairs]} {
 }
 puts "finish: [llength $slew_buffers] slew buffers, [llength $hold_buffers] hold delay cells"
 
+# Cells that a level lists in finish_cell_swaps (flow/<level>/finish.tcl)
+# take a master of the same outline and pins, with no new wire
+if {[info exists finish_cell_swaps]} {
+  foreach {name master} $finish_cell_swaps {
+    set inst [$block findInst $name]
+    set new  [[ord::get_db] findMaster $master]
+    if {$inst eq "NULL" || $new eq "NULL"} {
+      error "finish: no cell $name or no master $master to swap"
+    }
+    puts "finish: $name from [[$inst getMaster] getName] to $master"
+    $inst swapMaster $new
+  }
+}
+
 # ============================================================================
 # Filler cells
 # ============================================================================
