@@ -330,8 +330,8 @@ views give chip integration the arc into the block. In the bank of run 32,
 ``scan_en`` reaches its last endpoint 1.72 ns after the bank pin at SS, with
 5.12 ns of setup slack in shift. On the routed top of run 32 it reaches
 the pin of the far bank (``u_bank7``) 3.94 ns after the top's pin, where
-the bank's arc leaves 1.25 ns of slack (run 32, a timing trial at SS in
-shift on the final database). The top's hand-off Liberty views hold
+the bank's arc leaves 1.27 ns of slack, the worst setup path of the top's
+sign-off in shift at SS (run 32). The top's hand-off Liberty views hold
 setup and hold arcs on ``scan_en`` to ``clk`` and ``reg_clk`` at every
 corner. ``scan_in`` and
 ``scan_out`` are timed at 30% of the shift period in shift and are bounded

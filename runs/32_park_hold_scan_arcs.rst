@@ -300,7 +300,9 @@ u_bank0     4,474.5      8,991.8       +4,517.2
 The path to ``u_bank7`` leaves the top's pin at 3,861.0 ps (clock latency
 and the 3 ns input delay), passes two hold cells at the port and the buffer
 tree that also feeds the top's own scan flops, and reaches the bank's pin
-3.94 ns later (3.33 ns on run 31's top).
+3.94 ns later (3.33 ns on run 31's top). The top's sign-off (section 8)
+reports the same path as its worst setup path in shift at SS, with the
+bank pin reached at 7,781.4 ps and +1,273.0 ps of slack.
 
 ``make flat-timing`` (both netlists and SPEF from the final databases,
 one ``sta`` session a corner) fails on clock skew at every corner:
@@ -330,12 +332,60 @@ end. Sign-off's own skew figures count the top's registers only
 (``signoff help levels``), so this is the project's own check, and the
 miss stands open (``flat_clock_skew``).
 
-8. Not done
+8. Sign-off of both levels
+--------------------------
+
+``signoff run signoff/sfe_bank.toml -j 3 --out build/signoff/sfe_bank_32d``
+on commit 52dcb83 (the finish stage with hold repair; the bank's finish
+stage wrote byte-identical outputs on it) ended **SIGNOFF PASS sfe_bank**
+(29 passed) with the figures of section 6: setup +8.0 ps at SS, hold +6.0
+ps, 14.89 mW, 99.2% of lines and 98.4% of branches, 28 of 30 and 19 of
+20 mutants.
+
+``signoff run signoff/sfe.toml -j 8`` on the same commit passed every
+check that it reached (lock, size, structure, design, equiv, rtl, bench
+with 16 items, coverage, gatesim, mutants, crossings, electrical,
+parasitics, slack, corners, lvs, power, placement, drc, exceptions,
+constrained, sdc and grid; antenna not applicable) but one item of
+``clocks``: ``port_skew/func/SS/clk`` read 56.2 ps against at most 55.55
+ps (5% of the period), with four of the 1,689 port registers over, all on
+the release router's leaf ``clkbuf_3_2_0_clock_south_registers_tap_clk``
+(``u_age_matrix.lower_older[0]`` at 722.7 ps against a mean of 779.0 ps).
+Its timing read setup +10.6 ps at SS and hold +8.2 ps at FF in func, and in
+shift the worst setup path is ``scan_en`` into ``u_bank7`` (+1,273.0 ps).
+Its draw of mutants left the two survivors of run 31, the clock gate held
+open (``u_bank3``) and the live compare's ``SLOT_CHECK`` term
+(``u_bank1``). The run was stopped in its IR step, once its verdict could
+no longer be a pass, to start the next.
+
+Those 16 registers are the earliest of the top (section 7, flat timing). The
+finish stage now applies the threshold swaps that a level lists (commit
+b5f8bf2): the top's leaf buffer goes from ``BUFx12f_ASAP7_75t_SL`` to
+``BUFx12f_ASAP7_75t_L``, with the same outline and pins. On the final
+database with sign-off's SPEF this moves the leaf's registers 4.7 ps later
+at SS and 1.7 ps at FF, and raises the worst slack at them by 4.0 ps
+(setup, SS) and 1.5 ps (hold, FF). The swap was applied to run 32b's final
+database with the stage's own lines in a session of its own, which wrote
+the odb, DEF and netlist as the stage does, and the finish stamp was
+rewritten for the new inputs, so that ``make`` takes the database as the
+stage's output; the GDS and the layout image were then made again by
+``make``. A rerun of the whole finish stage (77 minutes) to the same
+database was not made. The bank lists no swap; its finish stage reran on
+the change and wrote byte-identical outputs again.
+
+``signoff run signoff/sfe.toml -j 12`` on commit b5f8bf2 started at the
+end of this record, with a second bank run on the same commit
+(``--out build/signoff/sfe_bank_32e``, 3 cores) beside it.
+
+9. Not done
 -----------
 
-* The top's layout and sign-off on this run's bank, and the hand-off views
-  of both revisions.
+* The top's sign-off on the swapped leaf buffer was running when this was
+  written (``top_signoff``).
+* The clock skew across the hierarchy: 132.9 ps at SS against 100 ps
+  (``flat_clock_skew``).
 * Two parks within five cycles of a head-of-chain release: 12 cycles in 3
   of 880 trials (``head_wake_two_parks``).
-* The ECO revision's routing and sign-off (run 30c).
+* The ECO revision's routing and sign-off (run 30c), and hence its
+  hand-off views.
 * One ``make signoff`` of both levels in a single pass.

@@ -81,7 +81,7 @@ Run  Level     Stage      WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC      Area
 30c  sfe_bank  eco        -48.1     -5.22     +0.5                 stopped              ``30_repairs_rebuild.rst``
 31   sfe       eco        +11.7     0         +7.1       0         0                    ``31_top_rebuild.rst``
 32a  sfe_bank  routed     +9.0      0         +6.0       0         0        4,519       ``32_park_hold_scan_arcs.rst``
-32b  sfe       clock      +22.3               +8.9                 not run              ``32_park_hold_scan_arcs.rst``
+32b  sfe       final      +10.6     0         +8.2       0         0                    ``32_park_hold_scan_arcs.rst``
 ===  ========  =========  ========  ========  =========  ========  =======  ==========  ==========================
 
 Runs 3a and 5b stopped in detailed placement (DPL-0033, DPL-0036), run 5a
@@ -134,7 +134,11 @@ banks, in a build folder with run 26's bank and top synthesis, 4 threads;
 it was stopped after global routing. Run 28a is the bank's new clock tree
 on run 26's netlist, and run 28b the bank with the full-bank retry and that
 tree; their areas and figures are the flow's own. Run 29d is a second clock tree stage
-on run 29's placement, run outside ``make``.
+on run 29's placement, run outside ``make``. Run 32b is the top rebuilt
+from synthesis on run 32a's bank views; its stage column names the finish
+stage, which repaired hold with delay cells after the eco stage, and its
+slack is that of its first sign-off, on the database before the swap of one
+clock leaf buffer (record, section 8).
 
 2. Commands
 -----------

@@ -9,7 +9,7 @@ is eight hardened bank partitions (`sfe_bank`, three SRAM macros each) under a
 top level (`sfe`) with the routers, the wake collector and an AXI4-Lite
 register block, in ASAP7 at 900 MHz.
 
-![Routed top level, run 31: eight banks in one row, the wait router and collector in the north band, the release router in the south band, the register block in the west column](runs/31_top_final.png)
+![Routed top level, run 32: eight banks in one row, the wait router and collector in the north band, the release router in the south band, the register block in the west column](runs/32_top_final.png)
 
 ## Status
 
@@ -18,21 +18,29 @@ commit 974df11: a release at the bank's lookup now goes ahead of a park
 append that has not started, so that a head-of-chain wake meets 11 cycles
 when a park of its bucket arrives just ahead of the release (12 before),
 and the timing views of both levels now carry a setup arc on `scan_en`.
+Both levels of the current RTL are laid out; the bank is signed off and
+the top is not yet:
 
-- Bank of the current RTL (run 32a, rebuilt from synthesis): **SIGNOFF PASS sfe_bank** (29 passed),
-  setup +8.0 ps at SS, hold +6.0 ps, 14.89 mW, 26,259 cells after
-  synthesis, built and signed off on the sources of commit 974df11 (its
-  report's input digests equal the files of every later commit of run
-  32, which change records and documents only). Its views hold
-  `setup_rising` on `scan_en` at every corner, and its LEF is line for
-  line that of run 30a.
-- Top: not signed off on the current RTL. Its rebuild from synthesis on
-  run 32a's views (run 32b) was started and had passed its clock tree
-  stage when this was written. The last top sign-off, **SIGNOFF PASS
-  sfe** (run 31, commit d0da32b), is of the RTL before run 32 with run
-  30a's bank. A timing trial in shift on run 31's routed top with run
-  32a's bank views times `scan_en` into all eight banks' pins (worst
-  +1,870.7 ps at `u_bank7`), which run 30a's views left unconstrained.
+- Bank (run 32a, rebuilt from synthesis): **SIGNOFF PASS sfe_bank** (29
+  passed) on commit 52dcb83, setup +8.0 ps at SS, hold +6.0 ps, 14.89 mW,
+  26,259 cells after synthesis. Its views hold `setup_rising` on
+  `scan_en` at every corner, and its LEF is line for line that of run 30a.
+- Top (run 32b, rebuilt from synthesis on run 32a's views): its sign-off
+  on commit 52dcb83 failed one item, the port register clock skew at SS
+  (56.2 ps against at most 55.55 ps, four release router registers on one
+  clock leaf), and passed every other check that it reached, with setup
+  +10.6 ps at SS and hold +8.2 ps at FF. The finish stage now swaps that
+  leaf's buffer to LVT (commit b5f8bf2, 4.7 ps later at SS), and the
+  sign-off on that database was running when this was written. Its
+  finish stage also repaired the hold misses that the eco stage's
+  rerouting of a clock net had left (35 delay cells). In shift, sign-off
+  times `scan_en` from the top's pin into every bank's arc (worst
+  +1,273.0 ps at `u_bank7`), and the top's hand-off views hold the
+  `scan_en` setup arc at every corner.
+- Flat timing of the two levels (`make flat-timing`) meets setup and hold
+  at every corner (setup +9.2 ps at SS, hold +5.8 ps at FF) but misses
+  the 100 ps clock skew across the hierarchy: 132.9 ps at SS, 107.7 ps at
+  TT, 100.8 ps at FF (run 31's top: 91.7 ps). This target is open.
 - ECO revision: its patches apply to the current RTL and its bench
   passes with the new signatures, but it is not routed and not signed
   off (run 30c), so the release is not made.
@@ -55,14 +63,16 @@ park append hold followed it,
 each with its reason in the plan or the run record. SRAM figures rest on
 their typical view, so timing and power across an SRAM pin are estimates.
 
-CI (`bash .ci/run`): 9 passed, 0 failed on commit 9fc6088 (run 32's RTL,
-bench, constraints and views stage), in a clean clone with an empty HOME and
-the sign-off command at 4 jobs, in 30 minutes beside run 32's layout runs.
-The later commits change records and documents only.
+CI (`bash .ci/run`): 9 passed, 0 failed on commit 52dcb83, in a clean
+clone with an empty HOME and the sign-off command at 4 jobs, in 40 minutes
+beside the top's sign-off. The later commits change records, documents and
+the finish stage's swaps, which CI does not run.
 
 Open (`signoff/pending` gives the items with their figures):
-- the top's layout and sign-off on the current RTL and run 32a's bank,
-  and hence the hand-off views of the top with `scan_en`'s setup arc;
+- the top's sign-off on the current RTL (`top_signoff`), running on the
+  swapped leaf buffer;
+- the clock skew across the hierarchy of the current top: 132.9 ps at
+  SS against 100 ps (`flat_clock_skew`);
 - the head wake with two parks to its bank within five cycles of the
   release: 12 cycles in 3 of 880 trials of `make bench-two-parks`;
 - one `make signoff` of both levels in a single pass;
@@ -108,11 +118,11 @@ the current RTL.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Setup at SS, 1.111 ns, 5% OCV, 30 ps uncertainty | no negative slack at sign-off | bank +8.0 ps (run 32a); top +11.7 ps (run 31, RTL before run 32); flat +9.2 ps on run 31 with run 30a's bank | runs 31, 32 | bank met; top open on the current RTL |
-| Hold at SS and FF, 8 ps uncertainty | no negative slack | bank +6.0 ps (run 32a); top +3.3 ps (run 31, RTL before run 32); flat +17.1 ps at SS and +0.4 ps at FF on run 31 with run 30a's bank | runs 31, 32 | bank met; top open on the current RTL |
+| Setup at SS, 1.111 ns, 5% OCV, 30 ps uncertainty | no negative slack at sign-off | bank +8.0 ps (run 32a); top +10.6 ps (run 32b, sign-off before the leaf buffer's swap); flat +9.2 ps on run 32b with run 32a's bank | run 32 | met; the top's sign-off after the swap is under way |
+| Hold at SS and FF, 8 ps uncertainty | no negative slack | bank +6.0 ps (run 32a); top +8.2 ps at FF (run 32b, sign-off before the swap); flat +19.4 ps at SS and +5.8 ps at FF on run 32b | run 32 | met; the top's sign-off after the swap is under way |
 | Port budgets: wait 450, release 550, wake 500, register port 780 ps | as locked | in the SDC; the `sdc` check passes at both levels | run 25 | met |
-| Port register skew | 5% of the period (55.6 ps) | passes at both levels at every corner (`clocks` check) | run 25 | met |
-| Core clock skew across the hierarchy | 100 ps | flat 91.7 ps at SS, 88.2 ps at TT, 89.8 ps at FF on run 31 with run 30a's bank (run 30e: 131.7 ps at SS) | run 31 | met |
+| Port register skew | 5% of the period (55.6 ps) | bank passes at every corner (run 32a); top 56.2 ps at SS before the leaf buffer's swap, which moves the early registers 4.7 ps later (run 32b; `clocks` check) | run 32 | bank met; top open until its sign-off after the swap |
+| Core clock skew across the hierarchy | 100 ps | flat 132.9 ps at SS, 107.7 ps at TT, 100.8 ps at FF on run 32b before the swap (run 31: 91.7 ps at SS) | run 32 | missed |
 | SLVT share of cells | at most 28% | bank 6.86%, top 4.34% | run 25 | met |
 | Utilization per partition | 52% at RTL freeze | bank sized at 52.0%, 55.5% by the check after placement with the SRAMs; top 7.1% (the check's own measure) | run 14 (sizing); run 25 | sized at freeze |
 | Channels between partitions | at most 12 um | widest 11.976 um (banks 3 and 4) | run 25 | met |
@@ -121,7 +131,7 @@ the current RTL.
 | Release to wake, head of chain | at most 11 cycles | 11 at worst with one park to the bank, of the released bucket or another (test=latency, which includes test=bucket_park); same-bank pair 7 idle, 11 worst (test=review); 12 with two parks to the bank within five cycles of the release, in 3 of 880 trials (test=two_parks) | testbench, run 32 | met with one park; missed with two |
 | Cells per bank and at the top | about 24,000 and 12,000; the top's estimate corrected to about 18,000 per unit in plan section 8 | bank 26,259 after synthesis (run 32a); top 17,970 after synthesis (run 31) | runs 31, 32 | bank +9%; top at its corrected estimate |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | bank 99.2% lines, 98.4% branches, 28 of 30 and 19 of 20 mutants (run 32a); top passes on the current RTL (`--only` run, run 32) | run 32 | met |
-| Sign-off of both revisions at every level | SIGNOFF PASS in one `make signoff` | current RTL: bank SIGNOFF PASS (run 32a), top rebuild under way (run 32b); RTL before run 32: top SIGNOFF PASS (run 31); ECO revision placed, not routed (run 30c) | runs 30, 31, 32 | bank met; top and ECO revision open |
+| Sign-off of both revisions at every level | SIGNOFF PASS in one `make signoff` | current RTL: bank SIGNOFF PASS (run 32a, commit 52dcb83); top failed the port register skew by 0.7 ps (run 32b), its sign-off after the swap under way; RTL before run 32: top SIGNOFF PASS (run 31); ECO revision placed, not routed (run 30c) | runs 30, 31, 32 | bank met; top and ECO revision open |
 | ECO moves at most 2% of the bank's instances | 565 of 28,288 | run 30c's patch adds 3,725 cells, moves 500 loads to new drivers and removes 432 cells (stage log, before routing) | run 30 | open until routed and signed off |
 
 ## Layout of the repository
