@@ -14,11 +14,16 @@ set finish_hold_margin 10
 
 # Threshold swaps on the routed level, name and new master in pairs. An
 # LVT cell has its SLVT twin's outline and pins, so no wire moves. Run 32b's
-# sign-off read the port registers of the release router's leaf
-# clkbuf_3_2_0_clock_south_registers_tap_clk 56.2 ps ahead of the mean
-# port register clock at SS, against 55.55 ps (5% of the period); its leaf
-# buffer as LVT moves them 4.7 ps later at SS (1.7 ps at FF), and the worst
-# slack at the leaf's registers grows by 4.0 ps for setup at SS and by 1.5
-# ps for hold at FF (trial on run 32b's final database with sign-off's SS
-# and FF SPEF).
-set finish_cell_swaps {clkbuf_3_2_0_clock_south_registers_tap_clk BUFx12f_ASAP7_75t_L}
+# sign-off read four port registers of the release router 55.8 to 56.2 ps
+# ahead of the mean port register clock at SS, against 55.55 ps (5% of the
+# period): three on the leaf clkbuf_3_2_0_clock_south_registers_tap_clk and
+# one on clkbuf_3_3_0_clock_south_registers_tap_clk, whose 16 and 15
+# registers are the earliest of the level. Each leaf buffer as LVT moves
+# its registers 4.6 to 4.7 ps later at SS (1.6 to 1.7 ps at FF), and the
+# worst slack at them grows by 4.0 ps (setup, SS) and 1.5 ps (hold, FF) or
+# stays (trials on run 32b's final database with sign-off's SS and FF
+# SPEF). The next leaves' earliest registers then lead the mean by 52.2 ps.
+set finish_cell_swaps {
+  clkbuf_3_2_0_clock_south_registers_tap_clk BUFx12f_ASAP7_75t_L
+  clkbuf_3_3_0_clock_south_registers_tap_clk BUFx12f_ASAP7_75t_L
+}
