@@ -319,9 +319,10 @@ The limit is 100 ps (specification, core clock skew across the hierarchy);
 run 31's top gave 91.7 ps at SS. Late arrivals at SS by level: banks
 821.2 to 890.9 ps (their SRAM clock pins last), register block 820.3 to
 824.7 ps, wait router 796.5 to 867.3 ps, wake collector 805.5 to 906.8 ps,
-release router 773.9 to 892.8 ps. The earliest pins are 16 registers of
-the release router (``u_age_matrix``, ``entry_fresh``, ``bank_sequence``)
-on the leaf ``clkbuf_3_2_0_clock_south_registers_tap_clk`` (773.9 ps).
+release router 773.9 to 892.8 ps. The earliest pins are 31 registers of
+the release router (``u_age_matrix``, ``entry_fresh``, ``bank_sequence``,
+``sent_count`` and others) on the leaves ``clkbuf_3_2_0`` and
+``clkbuf_3_3_0`` of ``clock_south_registers_tap_clk`` (773.9 ps).
 The latest are the wake collector's ``gen_port[1]`` arbiter registers
 (906.8 ps), behind a long-wire buffer that the clock tree stage put on the
 clock net ahead of their leaf (``wire17505``, 93.3 ps at SS on the falling
@@ -348,9 +349,10 @@ with 16 items, coverage, gatesim, mutants, crossings, electrical,
 parasitics, slack, corners, lvs, power, placement, drc, exceptions,
 constrained, sdc and grid; antenna not applicable) but one item of
 ``clocks``: ``port_skew/func/SS/clk`` read 56.2 ps against at most 55.55
-ps (5% of the period), with four of the 1,689 port registers over, all on
-the release router's leaf ``clkbuf_3_2_0_clock_south_registers_tap_clk``
-(``u_age_matrix.lower_older[0]`` at 722.7 ps against a mean of 779.0 ps).
+ps (5% of the period), with four of the 1,689 port registers over, all in
+the release router (``u_age_matrix.lower_older[0]`` at 722.7 ps against a
+mean of 779.0 ps by sign-off's arrivals, ``bank_sequence[10]``,
+``entry_fresh[1]`` and ``entry_fresh[0]``).
 Its timing read setup +10.6 ps at SS and hold +8.2 ps at FF in func, and in
 shift the worst setup path is ``scan_en`` into ``u_bank7`` (+1,273.0 ps).
 Its draw of mutants left the two survivors of run 31, the clock gate held
@@ -358,29 +360,40 @@ open (``u_bank3``) and the live compare's ``SLOT_CHECK`` term
 (``u_bank1``). The run was stopped in its IR step, once its verdict could
 no longer be a pass, to start the next.
 
-Those 16 registers are the earliest of the top (section 7, flat timing). The
-finish stage now applies the threshold swaps that a level lists (commit
-b5f8bf2): the top's leaf buffer goes from ``BUFx12f_ASAP7_75t_SL`` to
+Those registers are the earliest of the top (section 7, flat timing). The
+finish stage now applies the threshold swaps that a level lists (commits
+b5f8bf2 and 44d2e8a): the top's leaf buffers
+``clkbuf_3_2_0_clock_south_registers_tap_clk`` (16 registers, three of
+the four over) and ``clkbuf_3_3_0_clock_south_registers_tap_clk`` (15
+registers, ``bank_sequence[10]``) go from ``BUFx12f_ASAP7_75t_SL`` to
 ``BUFx12f_ASAP7_75t_L``, with the same outline and pins. On the final
-database with sign-off's SPEF this moves the leaf's registers 4.7 ps later
-at SS and 1.7 ps at FF, and raises the worst slack at them by 4.0 ps
-(setup, SS) and 1.5 ps (hold, FF). The swap was applied to run 32b's final
-database with the stage's own lines in a session of its own, which wrote
-the odb, DEF and netlist as the stage does, and the finish stamp was
-rewritten for the new inputs, so that ``make`` takes the database as the
-stage's output; the GDS and the layout image were then made again by
-``make``. A rerun of the whole finish stage (77 minutes) to the same
-database was not made. The bank lists no swap; its finish stage reran on
-the change and wrote byte-identical outputs again.
+database with sign-off's SPEF each moves its registers 4.6 to 4.7 ps later
+at SS and 1.6 to 1.7 ps at FF, and the worst slack at them grows by 4.0 to
+4.3 ps (setup, SS) and 1.5 ps (hold, FF) or stays. The earliest port
+registers are then those of the next leaves, 52.2 ps ahead of the mean by
+sign-off's arrivals of the first run. The first swap alone was made first,
+and its sign-off was stopped at its start once sign-off's sink list showed
+``bank_sequence[10]`` on the second leaf.
 
-``signoff run signoff/sfe.toml -j 12`` on commit b5f8bf2 started at the
-end of this record, with a second bank run on the same commit
-(``--out build/signoff/sfe_bank_32e``, 3 cores) beside it.
+The swaps were applied to run 32b's final database with the stage's own
+lines in a session of its own, which wrote the odb, DEF and netlist as the
+stage does, and the finish stamp was rewritten for the new inputs, so that
+``make`` takes the database as the stage's output; the GDS and the layout
+image were then made again by ``make``. A rerun of the whole finish stage
+(77 minutes) to the same database was not made. The bank lists no swap;
+its finish stage reran on the change to the stage and wrote
+byte-identical outputs again.
+
+``signoff run signoff/sfe.toml -j 12`` on commit 44d2e8a started at the
+end of this record. A second bank run, ``signoff run signoff/sfe_bank.toml
+-j 3 --out build/signoff/sfe_bank_32e`` on commit b5f8bf2 (whose bank
+files equal those of 44d2e8a, which changes a setting of the top only),
+ran beside it.
 
 9. Not done
 -----------
 
-* The top's sign-off on the swapped leaf buffer was running when this was
+* The top's sign-off on the swapped leaf buffers was running when this was
   written (``top_signoff``).
 * The clock skew across the hierarchy: 132.9 ps at SS against 100 ps
   (``flat_clock_skew``).

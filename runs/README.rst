@@ -137,8 +137,8 @@ tree; their areas and figures are the flow's own. Run 29d is a second clock tree
 on run 29's placement, run outside ``make``. Run 32b is the top rebuilt
 from synthesis on run 32a's bank views; its stage column names the finish
 stage, which repaired hold with delay cells after the eco stage, and its
-slack is that of its first sign-off, on the database before the swap of one
-clock leaf buffer (record, section 8).
+slack is that of its first sign-off, on the database before the swap of two
+clock leaf buffers (record, section 8).
 
 2. Commands
 -----------

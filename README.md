@@ -27,11 +27,12 @@ the top is not yet:
   `scan_en` at every corner, and its LEF is line for line that of run 30a.
 - Top (run 32b, rebuilt from synthesis on run 32a's views): its sign-off
   on commit 52dcb83 failed one item, the port register clock skew at SS
-  (56.2 ps against at most 55.55 ps, four release router registers on one
-  clock leaf), and passed every other check that it reached, with setup
-  +10.6 ps at SS and hold +8.2 ps at FF. The finish stage now swaps that
-  leaf's buffer to LVT (commit b5f8bf2, 4.7 ps later at SS), and the
-  sign-off on that database was running when this was written. Its
+  (56.2 ps against at most 55.55 ps, four release router registers on two
+  clock leaves), and passed every other check that it reached, with setup
+  +10.6 ps at SS and hold +8.2 ps at FF. The finish stage now swaps the
+  buffers of the two earliest leaves to LVT (commit 44d2e8a, 4.6 to 4.7 ps
+  later at SS), and the sign-off on that database was running when this
+  was written. Its
   finish stage also repaired the hold misses that the eco stage's
   rerouting of a clock net had left (35 delay cells). In shift, sign-off
   times `scan_en` from the top's pin into every bank's arc (worst
@@ -70,7 +71,7 @@ the finish stage's swaps, which CI does not run.
 
 Open (`signoff/pending` gives the items with their figures):
 - the top's sign-off on the current RTL (`top_signoff`), running on the
-  swapped leaf buffer;
+  swapped leaf buffers;
 - the clock skew across the hierarchy of the current top: 132.9 ps at
   SS against 100 ps (`flat_clock_skew`);
 - the head wake with two parks to its bank within five cycles of the
@@ -118,10 +119,10 @@ the current RTL.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Setup at SS, 1.111 ns, 5% OCV, 30 ps uncertainty | no negative slack at sign-off | bank +8.0 ps (run 32a); top +10.6 ps (run 32b, sign-off before the leaf buffer's swap); flat +9.2 ps on run 32b with run 32a's bank | run 32 | met; the top's sign-off after the swap is under way |
+| Setup at SS, 1.111 ns, 5% OCV, 30 ps uncertainty | no negative slack at sign-off | bank +8.0 ps (run 32a); top +10.6 ps (run 32b, sign-off before the leaf buffers' swap); flat +9.2 ps on run 32b with run 32a's bank | run 32 | met; the top's sign-off after the swap is under way |
 | Hold at SS and FF, 8 ps uncertainty | no negative slack | bank +6.0 ps (run 32a); top +8.2 ps at FF (run 32b, sign-off before the swap); flat +19.4 ps at SS and +5.8 ps at FF on run 32b | run 32 | met; the top's sign-off after the swap is under way |
 | Port budgets: wait 450, release 550, wake 500, register port 780 ps | as locked | in the SDC; the `sdc` check passes at both levels | run 25 | met |
-| Port register skew | 5% of the period (55.6 ps) | bank passes at every corner (run 32a); top 56.2 ps at SS before the leaf buffer's swap, which moves the early registers 4.7 ps later (run 32b; `clocks` check) | run 32 | bank met; top open until its sign-off after the swap |
+| Port register skew | 5% of the period (55.6 ps) | bank passes at every corner (run 32a); top 56.2 ps at SS before the swap of two leaf buffers, which moves the early registers 4.6 to 4.7 ps later (run 32b; `clocks` check) | run 32 | bank met; top open until its sign-off after the swap |
 | Core clock skew across the hierarchy | 100 ps | flat 132.9 ps at SS, 107.7 ps at TT, 100.8 ps at FF on run 32b before the swap (run 31: 91.7 ps at SS) | run 32 | missed |
 | SLVT share of cells | at most 28% | bank 6.86%, top 4.34% | run 25 | met |
 | Utilization per partition | 52% at RTL freeze | bank sized at 52.0%, 55.5% by the check after placement with the SRAMs; top 7.1% (the check's own measure) | run 14 (sizing); run 25 | sized at freeze |
