@@ -388,7 +388,8 @@ byte-identical outputs again.
 end of this record. A second bank run, ``signoff run signoff/sfe_bank.toml
 -j 3 --out build/signoff/sfe_bank_32e`` on commit b5f8bf2 (whose bank
 files equal those of 44d2e8a, which changes a setting of the top only),
-ran beside it.
+ran beside it and ended **SIGNOFF PASS sfe_bank** (29 passed) with the
+same figures.
 
 9. Not done
 -----------

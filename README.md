@@ -22,7 +22,8 @@ Both levels of the current RTL are laid out; the bank is signed off and
 the top is not yet:
 
 - Bank (run 32a, rebuilt from synthesis): **SIGNOFF PASS sfe_bank** (29
-  passed) on commit 52dcb83, setup +8.0 ps at SS, hold +6.0 ps, 14.89 mW,
+  passed) on commits 52dcb83 and b5f8bf2 (whose bank files equal those of
+  every later commit), setup +8.0 ps at SS, hold +6.0 ps, 14.89 mW,
   26,259 cells after synthesis. Its views hold `setup_rising` on
   `scan_en` at every corner, and its LEF is line for line that of run 30a.
 - Top (run 32b, rebuilt from synthesis on run 32a's views): its sign-off
