@@ -32,8 +32,12 @@ the top is not yet:
   clock leaves), and passed every other check that it reached, with setup
   +10.6 ps at SS and hold +8.2 ps at FF. The finish stage now swaps the
   buffers of the two earliest leaves to LVT (commit 44d2e8a, 4.6 to 4.7 ps
-  later at SS), and the sign-off on that database was running when this
-  was written. Its
+  later at SS). The sign-off on that database ended **SIGNOFF FAIL sfe**
+  (not signed off): 29 checks passed, clocks among them, with setup
+  +10.6 ps at SS, hold +8.4 ps and 128.9 mW, and only `record` failed,
+  since `runs/signoff.csv` still held the top's head wake figure of run 31
+  (9 cycles, now 11). The figures are now recorded from that run; the
+  top's sign-off must be run again for a pass. Its
   finish stage also repaired the hold misses that the eco stage's
   rerouting of a clock net had left (35 delay cells). In shift, sign-off
   times `scan_en` from the top's pin into every bank's arc (worst
@@ -71,8 +75,8 @@ beside the top's sign-off. The later commits change records, documents and
 the finish stage's swaps, which CI does not run.
 
 Open (`signoff/pending` gives the items with their figures):
-- the top's sign-off on the current RTL (`top_signoff`), running on the
-  swapped leaf buffers;
+- the top's sign-off on the current RTL (`top_signoff`): its last run
+  failed only the figure record, now updated, and must be run again;
 - the clock skew across the hierarchy of the current top: 132.9 ps at
   SS against 100 ps (`flat_clock_skew`);
 - the head wake with two parks to its bank within five cycles of the
