@@ -124,11 +124,11 @@ the current RTL.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Setup at SS, 1.111 ns, 5% OCV, 30 ps uncertainty | no negative slack at sign-off | bank +8.0 ps (run 32a); top +10.6 ps (run 32b, sign-off before the leaf buffers' swap); flat +9.2 ps on run 32b with run 32a's bank | run 32 | met; the top's sign-off after the swap is under way |
-| Hold at SS and FF, 8 ps uncertainty | no negative slack | bank +6.0 ps (run 32a); top +8.2 ps at FF (run 32b, sign-off before the swap); flat +19.4 ps at SS and +5.8 ps at FF on run 32b | run 32 | met; the top's sign-off after the swap is under way |
+| Setup at SS, 1.111 ns, 5% OCV, 30 ps uncertainty | no negative slack at sign-off | bank +8.0 ps (run 32a); top +10.6 ps (run 32b, sign-off before the leaf buffers' swap); flat +9.2 ps on run 32b with run 32a's bank | run 32 | met; the top's sign-off after the swaps failed only its figure record |
+| Hold at SS and FF, 8 ps uncertainty | no negative slack | bank +6.0 ps (run 32a); top +8.2 ps at FF (run 32b, sign-off before the swap); flat +19.4 ps at SS and +5.8 ps at FF on run 32b | run 32 | met; the top's sign-off after the swaps failed only its figure record |
 | Port budgets: wait 450, release 550, wake 500, register port 780 ps | as locked | in the SDC; the `sdc` check passes at both levels | run 25 | met |
-| Port register skew | 5% of the period (55.6 ps) | bank passes at every corner (run 32a); top 56.2 ps at SS before the swap of two leaf buffers, which moves the early registers 4.6 to 4.7 ps later (run 32b; `clocks` check) | run 32 | bank met; top open until its sign-off after the swap |
-| Core clock skew across the hierarchy | 100 ps | flat 132.9 ps at SS, 107.7 ps at TT, 100.8 ps at FF on run 32b before the swap (run 31: 91.7 ps at SS) | run 32 | missed |
+| Port register skew | 5% of the period (55.6 ps) | bank passes at every corner (run 32a); top 56.2 ps at SS before the swap of two leaf buffers; after it the `clocks` check passes (earliest sink 52.2 ps ahead of the mean), in a sign-off that failed only its figure record (run 32b) | run 32 | bank met; top met in a run that is not a pass |
+| Core clock skew across the hierarchy | 100 ps | flat 128.9 ps at SS, 104.9 ps at TT, 99.8 ps at FF on run 32b after the swaps (132.9, 107.7 and 100.8 ps before; run 31: 91.7 ps at SS) | run 32 | missed |
 | SLVT share of cells | at most 28% | bank 6.86%, top 4.34% | run 25 | met |
 | Utilization per partition | 52% at RTL freeze | bank sized at 52.0%, 55.5% by the check after placement with the SRAMs; top 7.1% (the check's own measure) | run 14 (sizing); run 25 | sized at freeze |
 | Channels between partitions | at most 12 um | widest 11.976 um (banks 3 and 4) | run 25 | met |
@@ -137,7 +137,7 @@ the current RTL.
 | Release to wake, head of chain | at most 11 cycles | 11 at worst with one park to the bank, of the released bucket or another (test=latency, which includes test=bucket_park); same-bank pair 7 idle, 11 worst (test=review); 12 with two parks to the bank within five cycles of the release, in 3 of 880 trials (test=two_parks) | testbench, run 32 | met with one park; missed with two |
 | Cells per bank and at the top | about 24,000 and 12,000; the top's estimate corrected to about 18,000 per unit in plan section 8 | bank 26,259 after synthesis (run 32a); top 17,970 after synthesis (run 31) | runs 31, 32 | bank +9%; top at its corrected estimate |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | bank 99.2% lines, 98.4% branches, 28 of 30 and 19 of 20 mutants (run 32a); top passes on the current RTL (`--only` run, run 32) | run 32 | met |
-| Sign-off of both revisions at every level | SIGNOFF PASS in one `make signoff` | current RTL: bank SIGNOFF PASS (run 32a, commit 52dcb83); top failed the port register skew by 0.7 ps (run 32b), its sign-off after the swap under way; RTL before run 32: top SIGNOFF PASS (run 31); ECO revision placed, not routed (run 30c) | runs 30, 31, 32 | bank met; top and ECO revision open |
+| Sign-off of both revisions at every level | SIGNOFF PASS in one `make signoff` | current RTL: bank SIGNOFF PASS (run 32a, commit 52dcb83); top failed the port register skew by 0.7 ps (run 32b), and after the swaps only its figure record; RTL before run 32: top SIGNOFF PASS (run 31); ECO revision placed, not routed (run 30c) | runs 30, 31, 32 | bank met; top and ECO revision open |
 | ECO moves at most 2% of the bank's instances | 565 of 28,288 | run 30c's patch adds 3,725 cells, moves 500 loads to new drivers and removes 432 cells (stage log, before routing) | run 30 | open until routed and signed off |
 
 ## Layout of the repository
